@@ -1,0 +1,472 @@
+Ondes-PLX interface
+===================
+
+This page gives everything that is seen at the ports and in the registers of
+``ondes_plx``. The processing behind the ports is specified in the plan
+(Ondes-PLX specification, sections Detection and Plot forming), and the
+numbers here are the ones that a testbench checks.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 117.5 MHz
+   * - ``clk_reg``
+     - in
+     - 1
+     -
+     - register clock, ``clk`` divided by two, rising edges aligned
+   * - ``ssr_clk``
+     - in
+     - 1
+     -
+     - SSR clock, 20 MHz, asynchronous
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - block reset, active low
+   * - ``ssr_rst_n``
+     - in
+     - 1
+     - async
+     - SSR side reset, active low
+   * - ``s_video_tvalid``
+     - in
+     - 1
+     - ``clk``
+     - video beat valid
+   * - ``s_video_tready``
+     - out
+     - 1
+     - ``clk``
+     - video beat accepted
+   * - ``s_video_tdata``
+     - in
+     - 64
+     - ``clk``
+     - four 16-bit magnitudes
+   * - ``s_video_tuser``
+     - in
+     - 28
+     - ``clk``
+     - beat, dwell azimuth, range index
+   * - ``s_video_tlast``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a dwell
+   * - ``m_plot_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - plot beat valid
+   * - ``m_plot_tready``
+     - in
+     - 1
+     - ``clk``
+     - plot beat accepted
+   * - ``m_plot_tdata``
+     - out
+     - 64
+     - ``clk``
+     - plot beat, low half first
+   * - ``m_plot_tlast``
+     - out
+     - 1
+     - ``clk``
+     - second beat of a plot
+   * - ``s_axil_awvalid``, ``s_axil_awready``, ``s_axil_awaddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_reg``
+     - AXI4-Lite write address
+   * - ``s_axil_wvalid``, ``s_axil_wready``, ``s_axil_wdata[31:0]``, ``s_axil_wstrb[3:0]``
+     - in, out, in, in
+     -
+     - ``clk_reg``
+     - AXI4-Lite write data
+   * - ``s_axil_bvalid``, ``s_axil_bready``, ``s_axil_bresp[1:0]``
+     - out, in, out
+     -
+     - ``clk_reg``
+     - AXI4-Lite write response
+   * - ``s_axil_arvalid``, ``s_axil_arready``, ``s_axil_araddr[11:0]``
+     - in, out, in
+     -
+     - ``clk_reg``
+     - AXI4-Lite read address
+   * - ``s_axil_rvalid``, ``s_axil_rready``, ``s_axil_rdata[31:0]``, ``s_axil_rresp[1:0]``
+     - out, in, out, out
+     -
+     - ``clk_reg``
+     - AXI4-Lite read data
+   * - ``ssr_valid``
+     - in
+     - 1
+     - ``ssr_clk``
+     - SSR reply valid
+   * - ``ssr_ready``
+     - out
+     - 1
+     - ``ssr_clk``
+     - SSR reply accepted
+   * - ``ssr_data``
+     - in
+     - 64
+     - ``ssr_clk``
+     - SSR reply
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in functional use
+   * - ``test_mode``
+     - in
+     - 1
+     -
+     - test mode, 0 in functional use
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``
+     - scan chain outputs, 0 in the RTL until the chains are stitched
+
+Every output is driven from a flip-flop, except ``scan_out`` after
+stitching, which comes from the last scan flop of each chain.
+
+Video input
+-----------
+
+Each beat carries four unsigned 16-bit magnitudes. In beat *b* of a range
+cell, filter 4\ *b* + *k* is in ``s_video_tdata[16k+15:16k]``. A range cell is
+two beats, *b* = 0 and then *b* = 1.
+
+.. list-table:: ``s_video_tuser``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [27]
+     - beat *b* within the range cell
+   * - [26:11]
+     - dwell azimuth, 16-bit binary angle (65,536 counts a turn)
+   * - [10:0]
+     - range index
+
+A dwell is ``DWELL_CELLS`` range cells in range order from index 0, the last
+beat marked by ``s_video_tlast``. The block counts cells itself and uses the
+received beat as the beat it expects next, whatever its ``tuser``:
+
+* A beat whose beat flag or range index differs from the expected one counts
+  one protocol error. Its data is used as the expected beat.
+* The dwell azimuth is taken from the first beat of the dwell.
+* ``s_video_tlast`` before the last beat of cell ``DWELL_CELLS`` - 1 ends the
+  dwell early and counts one protocol error. Every cell not received in full
+  is processed as a miss, with magnitude 0 in the CFAR windows.
+* Beats after the last beat of cell ``DWELL_CELLS`` - 1 are extra beats. Each
+  one counts a protocol error and is dropped, up to and including the beat
+  with ``s_video_tlast``. The next beat starts a new dwell.
+
+``s_video_tready`` is high while the block accepts beats. Within a dwell it
+is high on every cycle with ``LANES`` = 4 (one range cell every two cycles)
+and on every other cycle with ``LANES`` = 2. It is low:
+
+* while ``rst_n`` is asserted, and for the 512-cycle clear of the detection
+  state after it,
+* during the soft clear and its 512-cycle clear of the detection state,
+* at the end of each dwell, from its last cell until the CFAR lanes have
+  evaluated every cell, the detection unit has written back every record and
+  the plot former has converted every closed stretch (at most
+  2 x (``REF`` + ``GUARD`` + 1) + 32 cycles, plus the write-back of the last
+  stretch and the plot former's latency),
+* during a flush pass after a change of ``DWELL_CELLS`` (two cycles a cell of
+  the old length).
+
+Plot output
+-----------
+
+A plot is 128 bits, sent as two beats, bits [63:0] first. ``m_plot_tlast``
+is high on the second beat. ``m_plot_tvalid`` and ``m_plot_tdata`` stay
+stable from the cycle that offers a beat until the cycle that it is taken
+with ``m_plot_tready`` high. With ``m_plot_tready`` held high and plots
+queued, one beat leaves every cycle.
+
+.. list-table:: Plot fields
+   :header-rows: 1
+
+   * - bits
+     - field
+     - content
+   * - [14:0]
+     - ``RANGE_CENTROID``
+     - range cells, unsigned, four fraction bits
+   * - [30:15]
+     - ``AZIMUTH_CENTROID``
+     - 16-bit binary angle
+   * - [41:31]
+     - ``RANGE_FIRST``
+     - first range cell of the stretch
+   * - [44:42]
+     - ``RANGE_EXTENT``
+     - cells in the stretch minus one
+   * - [49:45]
+     - ``RUN_DWELLS``
+     - largest run length of its cells in dwells, minus one
+   * - [63:50]
+     -
+     - 0
+   * - [83:64]
+     - ``AMP_SUM``
+     - summed amplitude of every hit in the stretch
+   * - [91:84]
+     - ``PEAK``
+     - top eight bits of the largest hit amplitude
+   * - [94:92]
+     - ``PEAK_FILTER``
+     - Doppler filter of that hit
+   * - [95]
+     - ``SSR_VALID``
+     - an SSR reply was associated
+   * - [107:96]
+     - ``MODE_3A``
+     - that reply's mode 3/A code, else 0
+   * - [108]
+     - ``MODE_C_VALID``
+     - that reply's mode C valid bit, else 0
+   * - [120:109]
+     - ``MODE_C_ALT``
+     - that reply's mode C altitude, else 0
+   * - [121]
+     - ``CUT``
+     - a cell of the stretch reached 32 dwells
+   * - [122]
+     - ``SPLIT``
+     - the stretch continues a stretch that was closed at eight cells
+   * - [123]
+     - ``FLUSH``
+     - the stretch was closed by a flush
+   * - [127:124]
+     -
+     - 0
+
+SSR replies
+-----------
+
+A reply is taken on each ``ssr_clk`` edge with ``ssr_valid`` and
+``ssr_ready`` high. ``ssr_ready`` is low while either side of the SSR FIFO is
+in reset and while the FIFO holds eight replies.
+
+.. list-table:: ``ssr_data``
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [63:52]
+     - reserved, ignored
+   * - [51]
+     - mode C valid
+   * - [50:35]
+     - azimuth, 16-bit binary angle
+   * - [34:24]
+     - range cell
+   * - [23:12]
+     - mode C altitude
+   * - [11:0]
+     - mode 3/A code
+
+Registers
+---------
+
+The AXI4-Lite port decodes ``addr[11:2]``. Every access answers OKAY
+(``resp`` = 0). Reads of unlisted addresses return 0, and writes to them are
+ignored. ``wstrb`` is honoured byte by byte on the read-write registers; a
+write to CTRL or to a counter acts whatever its strobes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - R
+     - 0x504C5801
+     - block identifier and version
+   * - 0x004
+     - ``CTRL``
+     - W
+     - 0
+     - [0] ``APPLY``, [1] ``SOFT_CLEAR``; writing 1 starts the action, reads 0
+   * - 0x008
+     - ``STATUS``
+     - R
+     -
+     - [0] ``APPLY_PENDING``, [1] ``CLEAR_BUSY``, [2] ``FLUSH_BUSY``,
+       [7:4] ``LANES``
+   * - 0x010
+     - ``DWELL_CELLS``
+     - RW
+     - 2048
+     - [11:0] range cells a dwell, used as 16 to 2,048
+   * - 0x014
+     - ``CFAR_WINDOW``
+     - RW
+     - 0x0008_0210
+     - [5:0] ``REF`` reference cells a side, used as 1 to 32;
+       [10:8] ``GUARD`` guard cells a side, used as 0 to 4;
+       [19:16] ``SHIFT`` threshold scale
+   * - 0x018
+     - ``THRESH_0``
+     - RW
+     - 0x4040_4040
+     - 8-bit multiplier ``K`` of filters 0 to 3, filter *k* in [8k+7:8k]
+   * - 0x01C
+     - ``THRESH_1``
+     - RW
+     - 0x4040_4040
+     - ``K`` of filters 4 to 7
+   * - 0x020
+     - ``MOFN``
+     - RW
+     - 0x0000_0503
+     - [3:0] ``M``, [11:8] ``N``; used as 1 <= ``N`` <= 8 and
+       1 <= ``M`` <= ``N``
+   * - 0x024
+     - ``SSR_WINDOW``
+     - RW
+     - 0x0100_0002
+     - [7:0] ``RANGE_WIN`` in cells, [31:16] ``AZ_WIN`` in counts
+   * - 0x040
+     - ``PLOTS_SENT``
+     - R, write clears
+     - 0
+     - plots whose second beat was taken
+   * - 0x044
+     - ``PLOTS_DROPPED``
+     - R, write clears
+     - 0
+     - plots dropped at a full plot FIFO
+   * - 0x048
+     - ``PROTOCOL_ERRORS``
+     - R, write clears
+     - 0
+     - video protocol errors
+   * - 0x04C
+     - ``SSR_REPLIES``
+     - R, write clears
+     - 0
+     - replies stored in the reply store
+   * - 0x050
+     - ``SSR_OVERFLOW``
+     - R, write clears
+     - 0
+     - replies that overwrote a valid entry of the store
+
+The read-write registers are staging registers. They read back exactly as
+written, and the limits in the table are applied when the set is copied
+into the core (a ``REF`` of 0 is used as 1, an ``M`` above ``N`` as ``N``).
+The counters are 32 bits wide, wrap, and live in the ``clk`` domain.
+
+Configuration is applied as one set. Writing ``CTRL.APPLY`` sets
+``STATUS.APPLY_PENDING``. The core copies every staging register at the next
+dwell boundary, which is the first cycle in which no dwell is in progress
+(the previous dwell has finished its end-of-dwell drain, or no dwell has
+started since reset). ``APPLY_PENDING`` then clears. A dwell whose first beat
+is accepted after ``APPLY_PENDING`` reads 0 is processed with the new set.
+If the new ``DWELL_CELLS`` differs from the old one, the copy is followed by
+a flush pass over the old length (``STATUS.FLUSH_BUSY``), which closes every
+open run.
+
+Writing ``CTRL.SOFT_CLEAR`` clears the core without touching the registers or
+the counters: the video input, the CFAR history, the detection state (a
+512-cycle pass of zero records), the dwell azimuth table, the plot former and
+the plot FIFO. Runs in progress are discarded without a plot. A plot whose
+first beat has been offered on ``m_plot_tvalid`` is sent in full, both beats,
+before the FIFO is emptied. If a dwell was in progress, its remaining beats
+up to and including ``s_video_tlast`` are accepted and dropped without
+counting errors. ``STATUS.CLEAR_BUSY`` is high from the write until the
+clear has finished. The reply store is kept.
+
+Concurrent events
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - events in one cycle
+     - outcome
+   * - AXI4-Lite write and read of one address accepted together
+     - the read returns the value before the write
+   * - write to a counter and its increment
+     - the counter reads 1 afterwards: the increment is counted after the
+       clear
+   * - ``CTRL.APPLY`` written during a dwell
+     - the set is copied at the end of that dwell
+   * - ``CTRL.APPLY`` written again while pending
+     - one copy, of the registers as they are at the dwell boundary
+   * - a reply stored while a plot is tagged
+     - a reply takes part from the cycle after it is stored in the reply
+       store, so a plot tagged in the same cycle does not see it
+   * - a plot arrives at a full plot FIFO while a beat is read
+     - the FIFO is full when it holds 128 plots, counted at the plot's first
+       write; a read in the same cycle does not make room, and the plot is
+       dropped and counted
+   * - write response and read response ready together
+     - the two channels are independent; their order is free
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - ``rst_n``
+     - 2 ``ssr_clk`` cycles plus 3 ``clk`` cycles
+     - asserted asynchronously, released in each clock domain through a
+       two-stage synchronizer. Every register, counter, the reply store and
+       the SSR FIFO return to their reset values. The detection state is
+       cleared by a 512-cycle pass after the release.
+   * - ``ssr_rst_n``
+     - 2 ``ssr_clk`` cycles plus 3 ``clk`` cycles
+     - resets the SSR FIFO, its write side directly and its read pointer
+       and synchronizers through a copy of ``ssr_rst_n`` synchronized into
+       ``clk``. Replies not yet in the reply store are lost. The reply store,
+       the registers and the core are kept.
+   * - soft clear (``CTRL.SOFT_CLEAR``)
+     - one write
+     - as described under Registers
+
+No port accepts a transfer while the logic behind it is in reset.
+``s_video_tready``, ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready`` and ``ssr_ready`` are low, and ``m_plot_tvalid``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` are low. ``ssr_ready`` stays low
+until both sides of the SSR FIFO have left reset. A transfer offered in the
+first cycle after a reset ends is accepted as soon as the port's ready rises,
+and ready rises no later than 4 cycles of the port's clock after the release
+(the video port: after the 512-cycle clear).
+
+In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` and
+``ssr_rst_n`` reach every flip-flop directly.
