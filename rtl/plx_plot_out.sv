@@ -1,0 +1,211 @@
+// Plot FIFO and output
+
+module plx_plot_out (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         test_enable,
+  input  logic         clear_start,
+
+  input  logic         plot_valid,
+  input  logic [127:0] plot_data,
+
+  output logic         m_plot_tvalid,
+  input  logic         m_plot_tready,
+  output logic [63:0]  m_plot_tdata,
+  output logic         m_plot_tlast,
+
+  output logic         output_clear_busy,
+  output logic         count_plot_sent,
+  output logic         count_plot_dropped
+);
+
+  // Word pointers
+  // Plot p sits in words 2p and 2p+1, so bit 0 of a word address is the
+  // beat. The extra top bit tells a full RAM from an empty one.
+  logic [8:0] write_pointer;
+  logic [8:0] read_pointer;
+  logic       write_second;
+  logic [7:0] plots_held;
+  logic       full;
+
+  // Read pipeline and output buffer
+  // A read issued in cycle t lands in the wrapper's rdata flops in cycle
+  // t+2 and stays there until the next read lands, so rdata is one slot of
+  // the buffer. The two skid entries take the beats that are still arriving
+  // when m_plot_tready falls.
+  logic        read_issue;
+  logic        read_wait;
+  logic        read_wait_last;
+  logic        rdata_valid;
+  logic        rdata_last;
+  logic [63:0] rdata;
+  logic [1:0]  skid_count;
+  logic [64:0] skid_head;
+  logic [64:0] skid_tail;
+
+  assign full = plots_held[7];
+
+  // Write side
+  logic accept;
+  logic write_now;
+
+  assign accept    = plot_valid & ~full & ~clear_start;
+  assign write_now = accept | (write_second & ~clear_start);
+
+  // Read side
+  logic [2:0] occupancy;
+
+  assign occupancy  = {2'b00, m_plot_tvalid} + {1'b0, skid_count} + {2'b00, rdata_valid}
+                      + {2'b00, read_wait};
+  assign read_issue = ~write_now & ~clear_start & (write_pointer != read_pointer)
+                      & (occupancy < 3'd4);
+
+  // Plot RAM
+  plx_sram_sp256x64 memory (
+    .clk   (clk),
+    .en    (write_now | read_issue),
+    .we    (write_now),
+    .addr  (write_now ? write_pointer[7:0] : read_pointer[7:0]),
+    .wdata (write_second ? plot_data[127:64] : plot_data[63:0]),
+    .rdata (rdata)
+  );
+
+  // Output register moves
+  logic take;
+  logic out_free;
+  logic out_load;
+  logic from_skid;
+  logic rdata_used;
+  logic skid_push;
+  logic skid_pop;
+  logic sent;
+
+  assign take       = m_plot_tvalid & m_plot_tready;
+  assign sent       = take & m_plot_tlast;
+  assign out_free   = ~m_plot_tvalid | m_plot_tready;
+  assign from_skid  = skid_count != 2'd0;
+  assign out_load   = out_free & (from_skid | rdata_valid);
+  assign rdata_used = out_load & ~from_skid;
+  assign skid_pop   = out_load & from_skid;
+  assign skid_push  = rdata_valid & ~rdata_used & read_wait;
+
+  // Address of the second beat of the plot in the output register
+  logic [8:0] second_beat;
+
+  assign second_beat = read_pointer - {7'd0, skid_count} - {8'd0, rdata_valid}
+                       - {8'd0, read_wait};
+
+  // Soft clear keeps only a plot whose first beat has been offered
+  logic keep_first;
+  logic keep_last;
+
+  assign keep_first = m_plot_tvalid & ~m_plot_tlast;
+  assign keep_last  = m_plot_tvalid & m_plot_tlast & ~m_plot_tready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer      <= '0;
+      read_pointer       <= '0;
+      write_second       <= 1'b0;
+      plots_held         <= '0;
+      read_wait          <= 1'b0;
+      read_wait_last     <= 1'b0;
+      rdata_valid        <= 1'b0;
+      rdata_last         <= 1'b0;
+      skid_count         <= '0;
+      output_clear_busy  <= 1'b0;
+      count_plot_sent    <= 1'b0;
+      count_plot_dropped <= 1'b0;
+    end else begin
+      count_plot_sent    <= sent;
+      count_plot_dropped <= plot_valid & full & ~clear_start;
+      read_wait          <= read_issue;
+      read_wait_last     <= read_pointer[0];
+
+      if (clear_start) begin
+        write_second      <= 1'b0;
+        rdata_valid       <= 1'b0;
+        skid_count        <= '0;
+        output_clear_busy <= keep_first | keep_last;
+        plots_held        <= {7'd0, keep_first | keep_last};
+        if (keep_first) begin
+          read_pointer  <= second_beat;
+          write_pointer <= second_beat + 9'd1;
+        end else begin
+          read_pointer  <= '0;
+          write_pointer <= '0;
+        end
+      end else begin
+        write_second <= accept;
+        plots_held   <= plots_held + {7'd0, accept} - {7'd0, sent};
+        if (sent) begin
+          output_clear_busy <= 1'b0;
+        end
+        if (write_now) begin
+          write_pointer <= write_pointer + 9'd1;
+        end
+        if (read_issue) begin
+          read_pointer <= read_pointer + 9'd1;
+        end
+        rdata_valid <= read_wait | (rdata_valid & ~rdata_used & ~skid_push);
+        if (read_wait) begin
+          rdata_last <= read_wait_last;
+        end
+        skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+      end
+    end
+  end
+
+  // Skid entries
+  logic head_load;
+  logic tail_load;
+  logic head_clk;
+  logic tail_clk;
+
+  assign head_load = skid_push & ((skid_count == 2'd0) | ((skid_count == 2'd1) & skid_pop))
+                     | (skid_pop & (skid_count == 2'd2));
+  assign tail_load = skid_push & (((skid_count == 2'd1) & ~skid_pop) | (skid_count == 2'd2));
+
+  plx_clock_gate gate_head (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (test_enable),
+    .gated_clk   (head_clk)
+  );
+
+  plx_clock_gate gate_tail (
+    .clk         (clk),
+    .enable      (tail_load),
+    .test_enable (test_enable),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (skid_count == 2'd2) begin
+      skid_head <= skid_tail;
+    end else begin
+      skid_head <= {rdata_last, rdata};
+    end
+  end
+
+  always_ff @(posedge tail_clk) begin
+    skid_tail <= {rdata_last, rdata};
+  end
+
+  // Output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_plot_tvalid <= 1'b0;
+      m_plot_tlast  <= 1'b0;
+      m_plot_tdata  <= '0;
+    end else if (clear_start) begin
+      m_plot_tvalid <= keep_first & ~m_plot_tready | keep_last;
+    end else if (out_free) begin
+      m_plot_tvalid <= out_load;
+      if (out_load) begin
+        {m_plot_tlast, m_plot_tdata} <= from_skid ? skid_head : {rdata_last, rdata};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,42 @@
+// Plot FIFO RAM
+
+module plx_sram_sp256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  logic [63:0] dout;
+
+  RM_IHPSG13_1P_256x64_c2_bm_bist memory (
+    .A_CLK       (clk),
+    .A_MEN       (en),
+    .A_WEN       (en & we),
+    .A_REN       (en & ~we),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (dout),
+    .A_BM        ({64{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'd0),
+    .A_BIST_DIN  (64'd0),
+    .A_BIST_BM   (64'd0)
+  );
+
+  // Capture the read data at the macro
+  // No enable or mux sits in front of these flops because clock to DOUT
+  // takes most of the cycle at the slow corner. The macro holds DOUT between
+  // reads, so rdata holds the last read as well.
+  always_ff @(posedge clk) begin
+    rdata <= dout;
+  end
+
+endmodule
