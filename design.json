@@ -20,19 +20,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "clk_reg", "period_ns": 17.02, "target_ns": 17.02},
-    {"port": "ssr_clk", "period_ns": 50.0, "target_ns": 50.0}
+    {
+      "port": "clk",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 17.02,
+      "target_ns": 17.02
+    },
+    {
+      "port": "ssr_clk",
+      "period_ns": 50.0,
+      "target_ns": 50.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ssr_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ssr_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ondes_plx_tb",
-    "files": ["tb/ondes_plx_tb.sv"],
+    "files": [
+      "tb/ondes_plx_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=ssr",
+      "+test=resets",
+      "+test=clear",
+      "+test=config",
+      "+test=protocol",
+      "+test=review_runs",
+      "+test=review_cells",
+      "+test=random"
+    ],
+    "defines": [
+      "FUNCTIONAL"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/plx_model.py",
@@ -44,8 +84,16 @@
   "platform": "ihp-sg13g2",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/ondes_plx_func.sdc"]
+    "sdc": [
+      "constraints/ondes_plx_func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_cycles_per_range_cell", "claimed": 2.0},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_cycles_per_range_cell",
+    "claimed": 2.0
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
