@@ -258,7 +258,7 @@ queued, one beat leaves every cycle.
      - a cell of the stretch reached 32 dwells
    * - [122]
      - ``SPLIT``
-     - the stretch continues a stretch that was closed at eight cells
+     - the stretch directly follows a stretch that ended at its eighth cell
    * - [123]
      - ``FLUSH``
      - the stretch was closed by a flush
@@ -382,9 +382,10 @@ write to CTRL or to a counter acts whatever its strobes.
      - 0
      - replies that overwrote a valid entry of the store
 
-The read-write registers are staging registers. They read back exactly as
-written, and the limits in the table are applied when the set is copied
-into the core (a ``REF`` of 0 is used as 1, an ``M`` above ``N`` as ``N``).
+The read-write registers are staging registers. Their fields read back as
+written and their other bits read 0. The limits in the table are applied
+when the set is copied into the core (a ``REF`` of 0 is used as 1, an ``M``
+above ``N`` as ``N``).
 The counters are 32 bits wide, wrap, and live in the ``clk`` domain.
 
 Configuration is applied as one set. Writing ``CTRL.APPLY`` sets
@@ -395,7 +396,9 @@ started since reset). ``APPLY_PENDING`` then clears. A dwell whose first beat
 is accepted after ``APPLY_PENDING`` reads 0 is processed with the new set.
 If the new ``DWELL_CELLS`` differs from the old one, the copy is followed by
 a flush pass over the old length (``STATUS.FLUSH_BUSY``), which closes every
-open run.
+open run. The plots of the flush are tagged with the new SSR windows. When an
+apply arrives between dwells, ``s_video_tready`` drops for the cycle of the
+copy.
 
 Writing ``CTRL.SOFT_CLEAR`` clears the core without touching the registers or
 the counters: the video input, the CFAR history, the detection state (a
@@ -405,7 +408,8 @@ first beat has been offered on ``m_plot_tvalid`` is sent in full, both beats,
 before the FIFO is emptied. If a dwell was in progress, its remaining beats
 up to and including ``s_video_tlast`` are accepted and dropped without
 counting errors. ``STATUS.CLEAR_BUSY`` is high from the write until the
-clear has finished. The reply store is kept.
+clear has finished. The reply store, the active configuration and a pending
+apply are kept.
 
 Concurrent events
 -----------------
@@ -464,9 +468,11 @@ No port accepts a transfer while the logic behind it is in reset.
 ``s_axil_arready`` and ``ssr_ready`` are low, and ``m_plot_tvalid``,
 ``s_axil_bvalid`` and ``s_axil_rvalid`` are low. ``ssr_ready`` stays low
 until both sides of the SSR FIFO have left reset. A transfer offered in the
-first cycle after a reset ends is accepted as soon as the port's ready rises,
-and ready rises no later than 4 cycles of the port's clock after the release
-(the video port: after the 512-cycle clear).
+first cycle after a reset ends is accepted as soon as the port's ready rises.
+On the AXI4-Lite and SSR ports that is no later than the fifth edge of the
+port's clock after the release. On the video port it is no later than the
+520th ``clk`` edge after the release of ``rst_n``, once the 512-cycle clear
+is done.
 
 In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` and
 ``ssr_rst_n`` reach every flip-flop directly.

@@ -188,7 +188,8 @@ member that directly follows a full eight-cell stretch starts a new stretch,
 which carries the ``SPLIT`` flag.
 
 A stretch closes when none of its cells is classed open, or when any of its
-cells has ``len`` = 31 after ageing (``CUT`` flag). A closing stretch sends
+cells has ``len`` = 31 after ageing. The ``CUT`` flag is set in the second
+case, even where the first holds too. A closing stretch sends
 its merged sums to the plot former, and each of its records is written back
 idle with every field but ``hist`` zero. A stretch that stays has its open
 cells written back open and its ending cells written back pending, with

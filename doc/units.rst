@@ -72,8 +72,9 @@ cell every 8 / ``LANES`` cycles.
 Each lane answers with the results of its filters for each cell, in range
 order and with the same latency in every lane, after evaluating the cell's
 leading window. After ``cell_last`` it drains its remaining cells with no
-input. ``lane_busy`` is high from the first cell of a dwell until its last
-result has left.
+input. Each lane's ``lane_busy`` (one bit a lane) is high from the first
+cell of a dwell until its last result has left. The combiner takes the
+strobe, range and last flag of lane 0, since all lanes run in step.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +125,11 @@ Dwell control
    * - ``former_busy``
      - plot former and SSR association to video input
      - a stretch is being converted or tagged
+
+The video input ends each wait (drain, flush, clear) once every busy flag
+has been low for four cycles in a row. Each unit therefore raises its busy
+flag within two cycles of receiving work, and a hand-over between two units
+leaves at most three cycles without busy.
    * - ``cfg_*``
      - video input to the units
      - the active configuration, constant within a dwell
@@ -139,7 +145,10 @@ four cycles. It also drives the dwell azimuth table as ``azt[511:0]``, entry
 *k* in [16k+15:16k].
 
 ``plx_plot_former`` sends each plot, with its SSR fields zero, to
-``plx_ssr_assoc`` as ``pf_valid`` and ``pf_plot[127:0]``, and
+``plx_ssr_assoc`` as ``pf_valid`` and ``pf_plot[127:0]``, with
+``pf_first_azimuth`` (``AZT[D]``, the azimuth of the run's oldest dwell).
+Both hold until the next plot, at least four cycles. The associator takes
+``AZT[0]`` from ``azt[15:0]``, and
 ``plx_ssr_assoc`` sends the tagged plot to ``plx_plot_out`` as
 ``plot_valid`` and ``plot_data[127:0]``.
 
@@ -150,7 +159,8 @@ Registers and counters
 ----------------------
 
 ``plx_regs`` runs on ``clk_reg`` and keeps the counters on ``clk``. It gives
-the staging registers, already limited, to ``plx_video_in`` with
+the staging registers, already limited, to ``plx_video_in`` as ``staged_*``
+(the names of the ``cfg_*`` registers) with
 ``apply_toggle`` and ``clear_toggle``, and takes back ``apply_done_toggle``,
 ``clear_done_toggle``, ``clear_busy`` and ``flush_busy``. The counters count
 the ``clk`` strobes ``count_plot_sent``, ``count_plot_dropped``,
