@@ -1,0 +1,121 @@
+# Placement
+
+source flow/common.tcl
+load_stage pdn func
+
+# Keep plain flip-flops and the clock gates out of repair
+set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+
+# Give each tie load its own tie cell
+repair_tie_fanout sg13g2_tielo/L_LO
+repair_tie_fanout sg13g2_tiehi/L_HI
+
+# Buffer the ports
+buffer_ports
+
+# Place each SRAM's read registers in rows just outside its pin halo, in line with their pins
+# Read data leaves the macros late in the cycle, so these registers must lie within about 50 um of the pins.
+# They are fixed before global placement, which otherwise pulls them toward the logic that they feed.
+# Holding registers behind an enable gate are left to the placer.
+proc read_register {iterm} {
+    foreach load [[$iterm getNet] getITerms] {
+        set inst [$load getInst]
+        if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+            lassign [$iterm getAvgXY] - x y
+            return [list $inst $x $y]
+        }
+    }
+    return {}
+}
+
+proc place_read_registers {macro} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set site [expr {round(0.48 * $dbu)}]
+    set pin_halo [expr {round(10.0 * $dbu)}]
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {[$iterm getNet] ne "NULL" && [string match *DOUT* [[$iterm getMTerm] getName]]} {
+            set register [read_register $iterm]
+            if {[llength $register]} {
+                lappend registers $register
+            }
+        }
+    }
+    if {![llength $registers]} {
+        puts "place: no plain read registers at [$macro getName]"
+        return
+    }
+    set registers [lsort -integer -index 1 $registers]
+
+    # Take the three rows nearest the pin edge
+    set box [$macro getBBox]
+    set pins_above [expr {2 * [lindex $registers 0 2] > [$box yMin] + [$box yMax]}]
+    set rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} {
+            continue
+        }
+        if {$pins_above} {
+            set gap [expr {[$row_box yMin] - [$box yMax] - $pin_halo}]
+        } else {
+            set gap [expr {[$box yMin] - $pin_halo - [$row_box yMax]}]
+        }
+        if {$gap >= 0} {
+            lappend rows [list $gap [$row_box yMin] [$row getOrient]]
+        }
+    }
+    set rows [lrange [lsort -integer -index 0 $rows] 0 2]
+
+    # Put each register in the row where it lands nearest its pin
+    set origin [$box xMin]
+    set cursors [lrepeat [llength $rows] $origin]
+    foreach entry $registers {
+        lassign $entry inst pin_x
+        set width [expr {[[$inst getMaster] getWidth] + 2 * $site}]
+        set want [expr {$origin + ($pin_x - $width / 2 - $origin) / $site * $site}]
+        set best 0
+        for {set index 1} {$index < [llength $cursors]} {incr index} {
+            if {max([lindex $cursors $index], $want) < max([lindex $cursors $best], $want)} {
+                set best $index
+            }
+        }
+        set x [expr {max([lindex $cursors $best], $want)}]
+        lassign [lindex $rows $best] - y orient
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        lset cursors $best [expr {$x + $width}]
+    }
+    if {[tcl::mathfunc::max {*}$cursors] > [$box xMax]} {
+        error "place: the read registers of [$macro getName] do not fit along its pin edge"
+    }
+    puts "place: [llength $registers] read registers of [$macro getName] at its pin edge"
+}
+
+foreach macro [insts_of_master RM_IHPSG13_*] {
+    place_read_registers $macro
+}
+
+# Place for timing
+global_placement -timing_driven -density 0.60
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Check that every cell and SRAM reaches the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report the placed slack over both corners
+estimate_parasitics -placement
+report_worst_slack -max
+report_design_area
+
+save_stage place

@@ -1,0 +1,27 @@
+# Design setup
+
+source flow/common.tcl
+
+# Read the technology and the cells
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+foreach master $macro_masters {
+    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+}
+read_libraries
+
+# Read the netlist and the functional constraints
+read_verilog $::env(PNR_NETLIST)
+link_design ondes_plx
+read_mode_sdc func
+
+# Count what came in
+set block [ord::get_db_block]
+set macros [insts_of_master RM_IHPSG13_*]
+puts "setup: [llength [$block getInsts]] instances, [llength $macros] SRAM macros"
+if {[llength $macros] != 9} {
+    error "setup: expected 9 SRAM macros, found [llength $macros]"
+}
+report_design_area
+
+save_stage setup
