@@ -72,3 +72,22 @@ proc scan_master_of {master} {
     }
     return $twin
 }
+
+# Ask 0.1 ns more hold into the SRAMs, on top of the clocks' own 0.05 ns, once the tree stands
+proc sram_hold_margin {} {
+    foreach macro [insts_of_master RM_IHPSG13_*] {
+        foreach pin {A_CLK B_CLK} {
+            if {[$macro findITerm $pin] ne "NULL"} {
+                set_clock_uncertainty -hold 0.15 [get_pins "[$macro getName]/$pin"]
+            }
+        }
+    }
+}
+
+# Open a stage behind the clock tree, with propagated clocks and port budgets against the tree
+proc load_routed_stage {stage {mode func} {corners {slow fast}}} {
+    set ::clock_tree_built 1
+    load_stage $stage $mode $corners
+    set_propagated_clock [all_clocks]
+    sram_hold_margin
+}
