@@ -68,6 +68,7 @@
       "+test=protocol",
       "+test=review_runs",
       "+test=review_cells",
+      "+test=stretches",
       "+test=random"
     ],
     "defines": [

@@ -29,6 +29,9 @@ MUST, DROPPABLE, DISCARDABLE = 0, 1, 2
 
 RST_CORE, RST_SSR, RST_BOTH = 1, 2, 3
 
+# clk stopped over the release of a reset
+RST_CLOCK_HELD = 4
+
 # 2 ssr_clk + 3 clk cycles, rounded up
 RESET_NS = 126
 
@@ -231,6 +234,26 @@ class Case:
             self.model.ssr_reply(post)
             self.replies_in_flight = True
 
+    def test_reset(self):
+        """Reset in test_mode, with the reset synchronizers bypassed"""
+        self.settle_replies()
+        if self.video_active:
+            self.idle()
+        self.emit("testreset")
+        self.model.reset()
+        self.uncertain_replies = 0
+
+    # Clock
+
+    def stop_clock(self):
+        self.settle_replies()
+        if self.video_active:
+            self.idle()
+        self.emit("clock", 0)
+
+    def start_clock(self):
+        self.emit("clock", 1)
+
     def finish(self):
         self.check_counters()
         self.emit("end")
@@ -362,6 +385,46 @@ def case_ssr():
         case.dwell(1000 + 250 * (d - 16), seed=900 + d, mask=0xFF,
                    targets=[(90, 90, 1, 5, 21000)] if d < 19 else [])
     case.idle()
+    case.note("ten replies offered while clk is stopped: eight queue, then all are stored")
+    case.configure(ssr=(0x0300 << 16) | 3)
+    case.stop_clock()
+    for i in range(10):
+        case.reply(mk(120 + i, 3000 + 10 * i, 0o100 + i, i, i & 1))
+    case.emit("ssrfill", 8)
+    case.start_clock()
+    plots = []
+    for d in range(5):
+        plots += case.dwell(3000 + 50 * d, seed=950 + d, mask=0xFF,
+                            targets=[(125, 125, 1, 2, 30000)] if d < 3 else [])
+    case.idle()
+    # the reply held back by the full FIFO is the newest match
+    assert any((high >> 32) & 0xFFF == 0o110 for high, _ in plots), plots
+
+    case.note("window edges: a reply just inside, then a newer one just outside")
+    range_win, az_win = 3, 0x0123
+    case.configure(mofn=0x0101, ssr=(az_win << 16) | range_win)
+    rng_edges = random.Random(8)
+    for pair in range(8):
+        a0 = rng_edges.randrange(65536)
+        a1 = (a0 + rng_edges.randrange(50, 600)) % 65536
+        low = (a0 - az_win) % 65536
+        high = (a1 + az_win) % 65536
+        middle = (a0 + 20) % 65536
+        code = 0o1000 + 0o20 * pair
+        edges = [(20, low), (20, low - 1), (60, high), (60, high + 1),
+                 (100 - range_win, middle), (100 - range_win - 1, middle),
+                 (140 + range_win, middle), (140 + range_win + 1, middle),
+                 (0, middle), (2047, middle)]
+        for index, (reply_range, reply_az) in enumerate(edges):
+            case.reply(mk(reply_range, reply_az % 65536, code + index, index, 1))
+        targets = [(cell, cell, 1, pair % 8, 30000) for cell in (20, 60, 100, 140, 1)]
+        plots = case.dwell(a0, seed=970 + pair, mask=0, targets=targets)
+        plots += case.dwell(a1, seed=980 + pair, mask=0)
+        # every plot takes the reply inside its window, never the newer one outside
+        tags = sorted((high >> 32) & 0xFFF for high, _ in plots)
+        assert tags == [code + 0, code + 2, code + 4, code + 6, code + 8], (pair, tags)
+    case.idle()
+
     tagged = sum(1 for high, _ in case.all_plots if high >> 31 & 1)
     assert 0 < tagged < len(case.all_plots), (tagged, len(case.all_plots))
     case.note(f"{tagged} of {len(case.all_plots)} plots tagged")
@@ -419,6 +482,20 @@ def case_resets():
         case.dwell(1200, seed=41, mask=0x3F)
         case.idle()
         case.check_counters()
+
+    case.note("clk stopped over the release of both resets, then a reply at once")
+    case.reset(RST_BOTH | RST_CLOCK_HELD, post=mk(12, 900, 0o4444, 4, 1))
+    case.idle()
+    setup()
+    traffic(900, 60)
+    case.check_counters()
+
+    case.note("reset in test_mode")
+    case.test_reset()
+    setup()
+    case.reply(mk(40, 1100, 0o5555, 5, 0))
+    traffic(1000, 70)
+    case.check_counters()
 
     case.note("the store survives ssr_rst_n")
     case.reset(RST_SSR, pre=0, post=mk(41, 800, 0o3333, 3, 1))
@@ -514,6 +591,13 @@ def case_config():
         case.write(addr, 0xFFFF_FFFF)
         case.read(addr)
         case.write(addr, A.STAGING_RESET[addr])
+    for addr in (A.ADDR_DWELL_CELLS, A.ADDR_CFAR_WINDOW, A.ADDR_THRESH_0, A.ADDR_THRESH_1,
+                 A.ADDR_MOFN, A.ADDR_SSR_WINDOW):
+        case.write(addr, 0x5A5A_5A5A, 0x0)
+        case.read(addr)
+    case.write(A.ADDR_THRESH_0, 0x0102_0304, 0xA)
+    case.read(A.ADDR_THRESH_0)
+    case.write(A.ADDR_THRESH_0, A.STAGING_RESET[A.ADDR_THRESH_0])
     case.write(0x030, 0xFFFF_FFFF)
     case.read(0x030, value=0)
     case.write(A.ADDR_ID, 0)
@@ -703,6 +787,69 @@ def case_review_cells():
     return case
 
 
+def case_stretches():
+    case = Case("stretches")
+    case.note("last received cell with a complete leading window, every filter")
+    case.configure(full=True, cells=64, window=0x0008_0208, mofn=0x0101)
+    edge = 64 - 1 - 2 - 8
+    targets = [(56, 63, 1, f, 1000) for f in range(8)]
+    targets += [(edge, edge, 1, f, 200) for f in range(8)]
+    plots = case.dwell(100, seed=1, mask=0, targets=targets)
+    plots += case.dwell(200, seed=2, mask=0)
+    case.idle()
+    # the leading window holds the cell at edge under its threshold
+    assert plots and all((low >> 31) & 0x7FF != edge for _, low in plots), plots
+
+    case.note("eight-cell stretches ending on each write-back slot, and one at the last cell")
+    case.configure(cells=128, window=0x0008_0002)
+    for d in range(4):
+        targets = []
+        if d < 3:
+            targets = [(10 + 13 * s, 17 + 13 * s, 1, s, 5000 + 1000 * s + 300 * d)
+                       for s in range(8)]
+            targets.append((123, 127, 1, 4, 7000 + 300 * d))
+        case.dwell(400 + 100 * d, seed=d, mask=0, targets=targets)
+    case.idle()
+
+    case.note("eight-cell stretches whose eighth cell ends first")
+    for d in range(4):
+        targets = []
+        if d < 3:
+            targets = [(10 + 13 * s, 16 + 13 * s, 1, s, 6000 + 900 * s + 200 * d)
+                       for s in range(8)]
+        if d == 0:
+            targets += [(17 + 13 * s, 17 + 13 * s, 1, 7 - s, 15000) for s in range(8)]
+        case.dwell(900 + 100 * d, seed=d, mask=0, targets=targets)
+    case.idle()
+
+    case.note("a flush from cell 0 to the last cell")
+    case.dwell(1500, seed=5, mask=0, targets=[(0, 2, 1, 2, 9000), (60, 127, 1, 5, 12000)])
+    case.idle()
+    case.configure(cells=32)
+    case.dwell(1600, seed=6, mask=0, targets=[(0, 1, 1, 3, 10000)])
+    case.dwell(1700, seed=7, mask=0)
+    case.idle()
+
+    case.note("a stretch of cells that all hit 31 dwells ago, closed by a regrouping")
+    case.configure(cells=64)
+    plots = []
+    for d in range(33):
+        targets = []
+        if d < 32:
+            targets = [(10, 10, 1, 1, 9000 + 100 * d), (25, 25, 1, 6, 11000 + 50 * d)]
+        if d == 0:
+            targets.append((11, 24, 1, 3, 20000))
+        if d == 31:
+            targets.append((9, 9, 1, 5, 8000))
+        plots += case.dwell((1000 + 700 * d) % 65536, seed=d, mask=0, targets=targets)
+    case.idle()
+    # a mean age of 31 dwells takes AZT[31], the azimuth of the first dwell
+    assert any((low >> 31) & 0x7FF == 17 and (low >> 15) & 0xFFFF == 1000
+               for _, low in plots), plots
+    case.finish()
+    return case
+
+
 def case_random():
     case = Case("random")
     rng = random.Random(2027)
@@ -765,6 +912,7 @@ CASES = {
     "protocol": case_protocol,
     "review_runs": case_review_runs,
     "review_cells": case_review_cells,
+    "stretches": case_stretches,
     "random": case_random,
 }
 

@@ -8,6 +8,7 @@ module ondes_plx_tb;
   localparam int VIDEO_READY_LIMIT = 520;
   localparam int PORT_READY_LIMIT = 5;
   localparam real WATCHDOG_NS = 3_000_000.0;
+  localparam real RESET_NS = 200.0;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
@@ -132,6 +133,9 @@ module ondes_plx_tb;
   endfunction
 
   // Clock generation
+  // clock_hold stops clk and clk_reg low after the next falling edge.
+
+  bit clock_hold = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -142,8 +146,15 @@ module ondes_plx_tb;
       cycle++;
       #(period_ns / 2.0);
       clk = 1'b0;
+      if (clock_hold)
+        wait (!clock_hold);
     end
   end
+
+  task automatic stop_clock();
+    clock_hold = 1'b1;
+    @(negedge clk);
+  endtask
 
   initial begin
     #3.7;
@@ -692,6 +703,42 @@ module ondes_plx_tb;
       fail($sformatf("reply offered after the reset taken at ssr_clk edge %0d", edges));
   endtask
 
+  task automatic test_mode_reset();
+    int edges = 0;
+    clk_edge();
+    test_mode = 1'b1;
+    rst_n = 1'b0;
+    ssr_rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ssr_rst_n = 1'b1;
+    fork
+      check_ready_after_release("s_video_tready", VIDEO_READY_LIMIT, 0);
+      check_ready_after_release("ssr_ready", PORT_READY_LIMIT, 1);
+      begin
+        while (!(s_axil_arready && s_axil_awready && s_axil_wready) && edges < 8) begin
+          @(posedge clk_reg);
+          #1;
+          edges++;
+        end
+        $display("[%0t] AXI4-Lite ready %0d clk_reg edges after a reset in test_mode", $time,
+                 edges);
+        if (edges > 1)
+          fail($sformatf("AXI4-Lite ready %0d clk_reg edges after a reset in test_mode", edges));
+      end
+    join
+
+    // Leave test mode under a functional reset
+    rst_n = 1'b0;
+    ssr_rst_n = 1'b0;
+    #(RESET_NS);
+    test_mode = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ssr_rst_n = 1'b1;
+    check_ready_after_release("s_video_tready", VIDEO_READY_LIMIT, 0);
+  endtask
+
   task automatic pulse_reset(int kind, int length_ns, int offset, logic [63:0] reply_before,
                              logic [63:0] reply_after);
     int sent;
@@ -724,10 +771,23 @@ module ondes_plx_tb;
     while ((kind[0] && video_busy) || ssr_busy)
       #1;
     reply_queue.delete();
+    if (kind[2])
+      stop_clock();
     rst_n = 1'b1;
     ssr_rst_n = 1'b1;
     video_abort = 1'b0;
     ssr_abort = 1'b0;
+
+    // Keep clk stopped for a while, so that the read side of the SSR FIFO stays in reset
+    if (kind[2]) begin
+      repeat (12) begin
+        @(posedge ssr_clk);
+        #1;
+        if (ssr_ready)
+          fail("ssr_ready high while clk is stopped after the reset");
+      end
+      clock_hold = 1'b0;
+    end
     if (kind[0])
       fork
         check_ready_after_release("s_video_tready", VIDEO_READY_LIMIT, 0);
@@ -896,6 +956,34 @@ module ondes_plx_tb;
         reply_queue.push_back(wide[0]);
       end
       "ssrwait": wait_replies();
+      "ssrfill": begin
+        int taken;
+        void'($sscanf(line, "%s %h", word, a[0]));
+        taken = replies_sent;
+        repeat (24)
+          ssr_clk_edge();
+        taken = replies_sent - taken;
+        $display("[%0t] SSR FIFO took %0d replies with clk stopped", $time, taken);
+        if (taken != a[0])
+          fail($sformatf("SSR FIFO took %0d replies with its read side stopped, expected %0d",
+                         taken, a[0]));
+        if (ssr_ready)
+          fail("ssr_ready high at a full SSR FIFO");
+      end
+      "clock": begin
+        void'($sscanf(line, "%s %h", word, a[0]));
+        if (a[0] == 0) begin
+          stop_clock();
+        end else begin
+          clock_hold = 1'b0;
+          clk_edge();
+        end
+      end
+      "testreset": begin
+        sent_base = plots_received;
+        dropped_base = plots_dropped;
+        test_mode_reset();
+      end
       "ready": begin
         void'($sscanf(line, "%s %h %h", word, a[0], a[1]));
         took_beat = 1'b0;
@@ -1000,7 +1088,8 @@ module ondes_plx_tb;
       line = commands[command_index];
       command_index++;
       void'($sscanf(line, "%s", word));
-      if (word == "dwell" || word == "reset" || word == "drain" || word == "figure")
+      if (word == "dwell" || word == "reset" || word == "drain" || word == "figure"
+          || word == "clock" || word == "testreset")
         $display("[%0t] %s", $time, line.substr(0, line.len() - 2));
       run_command(line);
     end
