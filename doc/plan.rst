@@ -344,3 +344,91 @@ Each wrapper ties the BIST inputs off and ``A_DLY`` and ``B_DLY`` to 1, and
 registers the read data in flip-flops placed at the macro's pin edge. At
 ``LANES`` = 2 each lane owns two history RAMs, so the block keeps nine
 macros.
+
+Size
+----
+
+The first synthesis (slow corner, registers kept by name) gave 37,014
+standard cells at ``LANES`` = 4 and 33,736 at ``LANES`` = 2, before scan,
+clock tree and repair. Two lanes come nearer the 31,000 cells first
+estimated, but they take four cycles a range cell, and the specification's
+throughput of one range cell every two cycles holds only with four lanes. The
+block is therefore built with ``LANES`` = 4, and its planned size is
+corrected to about 37,000 cells. The lanes are larger than first estimated
+(about 4,650 cells each, most of them the guard and sample registers of
+their two filters).
+
+Floorplan
+---------
+
+The outline is an L with a 1.6:1 bounding box and the northeast notch left
+out. It is sized from the placed cell area, 846,113 um2 with scan flops,
+and the 1,078,657 um2 of the nine SRAMs, so that both fill 52% of the L core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - size
+   * - bounding box
+     - 2,602.56 x 1,629.18 um
+   * - notch
+     - 911.04 x 653.94 um (35.0% of the width, 40.1% of the height)
+   * - long arm (south)
+     - 2,602.56 x 975.24 um
+   * - L core
+     - 3,587,878 um2
+
+The die is a polygon of six vertices, and no row, strap, pin or cell lies in
+the notch. The four history RAMs stand in one column at the west end of the
+long arm, in two facing pairs (MX below R0), and their pin edges face 82 um
+channels that hold the lane interface registers. The four state banks form
+a 2 x 2 block at the east end, lower row MX and upper row R0, with the read
+capture flops, write-back registers and bank multiplexers in the middle
+channel. The plot FIFO sits on the east bank column below the notch, its
+pins facing the output logic. No SRAM is turned by 90 degrees, because its
+Metal4 supply pins must be crossed by the horizontal Metal5 straps.
+
+Each SRAM keeps a 40 um halo on its three closed edges and 10 um on its pin
+edge. A 40 um halo on the pin edge would fill the 80 um channel between a
+facing pair and leave no room for the interface registers. The read capture
+flops are fixed in the three rows next to each pin edge before placement,
+at most 50 um from their pins, because the read data leaves the SRAM late in
+the cycle.
+
+Pins are placed on the sides that the integration notes give. The grid has
+Metal1 rails and 2.2 um TopMetal1 straps every 60.48 um, which carry the
+block's VDD and VSS pins. Over the SRAMs, 2 um Metal5 straps every 30 um
+cross the SRAM supply pins and leave most of Metal5 for the clock trunks.
+Signals are routed on Metal2 to Metal5.
+
+Timing budget
+-------------
+
+The period is 8.51 ns at the slow corner. The long-life derate of 1.06 on top
+of the 5% sign-off OCV makes every late delay 1.113 times its Liberty value,
+and the setup uncertainty is 0.26 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - 512x64 SRAM read, 6.50 ns x 1.113 = 7.23 ns
+     - 0.71 ns left for skew, wire and the 0.31 ns setup of a scan flop, so
+       the capture flop sits at the pin edge
+   * - 256x32 two-port SRAM read, 5.25 ns x 1.113 = 5.84 ns
+     - 2.4 ns left
+   * - video input, 3.4 ns outside
+     - input registers near the west edge
+   * - plot output, 4.3 ns outside
+     - outputs straight from flip-flops
+   * - range merge loop
+     - one cycle, operands in local registers
+   * - threshold multiply
+     - two pipeline stages
+   * - hold into the SRAMs at the fast corner
+     - delay cells in the pin channels
+
+Placed timing at the slow corner, with scan flops, OCV, the derate and
+uncertainty, must come within 5% of the period (-0.43 ns) before routing.

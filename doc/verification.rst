@@ -1,0 +1,117 @@
+Ondes-PLX verification
+======================
+
+The block is verified against a bit-exact reference model of the
+specification (``model/plx_model.py``). The model generates the case files in
+``tests/cases/`` with ``model/gen_cases.py``: register writes, the seed and
+targets of the video stimulus, SSR replies, and the expected plots and
+counters. The case files are generated and must not be edited; ``make
+cases-check`` fails if they differ from what the model writes.
+
+The self-checking testbench ``tb/ondes_plx_tb.sv`` was written from the
+specification alone. It produces the video samples with the same
+generator as the model, so the case files stay small, and compares every
+plot bit for bit. In every run it checks the AXI4-Stream, AXI4-Lite and SSR
+handshakes and that no ready is high while the logic behind it is in reset.
+
+Runs
+----
+
+You run every case with ``make bench`` (Verilator) or ``make sim-bench``
+(the four-state simulator). Each run is one plusargs entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - six back-to-back 2,048-cell dwells with targets and noise and the
+       output always ready; prints the cycles per accepted range cell and
+       gives the activity for power
+   * - ``backpressure``
+     - random and stopped ``m_plot_tready``, plot FIFO overflow,
+       ``PLOTS_DROPPED``
+   * - ``ssr``
+     - association windows and their exact edges, most recent match, across
+       north, store overflow, the FIFO full at eight replies
+   * - ``resets``
+     - ``rst_n``, ``ssr_rst_n`` and the soft clear alone and together at
+       their minimum length, at eight offsets of an SSR transfer, with the
+       core clock stopped, and an access in the first cycle after each
+       release
+   * - ``clear``
+     - soft clear with a plot's first beat offered and not taken (R10, S5)
+   * - ``config``
+     - several registers applied together (R9), a ``DWELL_CELLS`` change with
+       open runs and back (R6, S4), limits, byte strobes, counter clears,
+       reset in test mode
+   * - ``protocol``
+     - early ``s_video_tlast``, extra beats, beats out of order,
+       ``PROTOCOL_ERRORS``
+   * - ``review_runs``
+     - full-scale amplitudes over 32 dwells and an eight-cell stretch (R1),
+       a longer stretch that splits, a pending cell closed as cut (S1)
+   * - ``review_cells``
+     - a two-cell target whose cells close one dwell apart (R3), a target
+       across north (R2), a 16-cell dwell with 32 reference and 4 guard
+       cells (R7), a false alarm before a target with M = 3 and N = 5 (S2),
+       a weak target below magnitude 16 (S3)
+   * - ``stretches``
+     - eight-cell stretches on every write-back slot, a stretch at the last
+       cell of a dwell, a cell whose leading window just completes
+   * - ``random``
+     - 132 dwells with random settings, targets and replies
+
+All eleven runs pass in about 3.3 s together. Unit testbenches for the
+detection unit, the lanes at ``LANES`` = 4 and 2, and the back end run with
+``make unit``.
+
+Coverage and mutants
+--------------------
+
+The sign-off command measures both (``--only coverage,mutants``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - result
+   * - line coverage
+     - 90%
+     - 99.83% (1,157 of 1,159)
+   * - branch coverage
+     - 90%
+     - 99.77% (441 of 442)
+   * - mutants caught, all modules
+     - 26 of 30
+     - 27 of 30
+   * - mutants caught, control logic
+     - 14 of 20
+     - 20 of 20
+
+These figures come from the run of commit a0311d5 with the default draw.
+The three surviving mutants change no output, so no test can catch them:
+
+* the read-enable flop of the history RAM wrapper stuck at 1 (the RAM
+  model holds its output on write and idle cycles, and every write on that
+  port follows a read),
+* lane 1's result strobe stuck at 1 (only lane 0's strobe is used),
+* lane 2's last flag stuck at 1 (only lane 0's is used, and lane 0 runs in
+  step).
+
+Not covered
+-----------
+
+* A counter write in the same cycle as its increment cannot be arranged from
+  the ports, because the cycle in which a write reaches the ``clk`` domain is
+  not visible there. The outcome is tested in the back-end unit testbench.
+* A plot arriving at a full plot FIFO in the cycle of a read cannot be
+  arranged from the ports for the same reason. The unit testbench covers
+  the full FIFO.
+* The top-level runs use ``LANES`` = 4 only. ``LANES`` = 2 is tested in the
+  lanes unit testbench.
+* The video input ends each dwell wait once every busy flag has been low
+  for four cycles. That rule depends on the other units raising their busy
+  flags within two cycles, which no assertion checks yet.
