@@ -26,3 +26,22 @@ sim-bench: $(BENCH_CASES)
 	test $$failed -eq 0
 
 .PHONY: sim-bench
+
+# Four-state run from an unknown start through reset, on the RTL or, with RESET_X_NETLIST, on a netlist
+RESET_X_DIR ?= build/sim_reset_x
+RESET_X_RTL ?= $(BENCH_RTL)
+RESET_X_NETLIST ?=
+RESET_X_CELLS = -v $(BENCH_CELLS)/sg13g2_stdcell.v -v $(BENCH_CELLS)/sg13g2_udp.v
+RESET_X_OPTS = --top reset_x_tb -DFUNCTIONAL -nospecify --threads 1 --seed 1 --cache $(RESET_X_DIR)/cache
+
+sim-reset-x:
+	@mkdir -p $(RESET_X_DIR)
+	@printf '%s\n' tb/reset_x_tb.sv $(or $(RESET_X_NETLIST),$(RESET_X_RTL)) $(BENCH_MODELS) $(RESET_X_CELLS) \
+		> $(RESET_X_DIR)/files.f
+	@echo "sim-reset-x: $(or $(RESET_X_NETLIST),RTL), log in $(RESET_X_DIR)/reset_x.log"
+	@$(SIM) sim -f $(RESET_X_DIR)/files.f $(RESET_X_OPTS) > $(RESET_X_DIR)/reset_x.log 2>&1; status=$$?; \
+		grep -E '^RESET-X' $(RESET_X_DIR)/reset_x.log | head -30; \
+		if [ $$status -eq 0 ] && grep -qx 'RESET-X PASS' $(RESET_X_DIR)/reset_x.log; then \
+			echo "sim-reset-x: PASS"; else echo "sim-reset-x: FAIL (exit $$status)"; tail -5 $(RESET_X_DIR)/reset_x.log; exit 1; fi
+
+.PHONY: sim-reset-x
