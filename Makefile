@@ -11,6 +11,7 @@ include tb/bench.mk
 include tb/unit/unit.mk
 include tools/sim.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # Whole build from the RTL to the placed layout
 all: longlife synth pnr

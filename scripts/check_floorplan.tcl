@@ -32,10 +32,16 @@ proc report {name ok detail} {
 
 # Read the layout
 puts "check: reading $def_file"
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Use the platform's technology and cell views, which the sign-off reads too
+set platform_lef $::env(PLATFORM_DIR)/lef
+read_lef $platform_lef/sg13g2_tech.lef
+read_lef $platform_lef/sg13g2_stdcell.lef
 foreach master $::env(PNR_MACROS) {
-    read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+    if {[file exists $platform_lef/$master.lef]} {
+        read_lef $platform_lef/$master.lef
+    } else {
+        read_lef $kit_dir/sg13g2_sram/lef/$master.lef
+    }
 }
 read_def $def_file
 set block [ord::get_db_block]

@@ -17,6 +17,18 @@ KIT_REF = Path(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
 MACROS = ("RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist")
 
 
+def default_lefs(with_tech=True):
+    """The LEF files that the flow reads: the platform's, and the kit's for a macro the platform lacks."""
+    platform = Path(os.environ.get("PLATFORM_DIR") or
+                    Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2"), "lef")
+    files = [platform / "sg13g2_tech.lef"] if with_tech else []
+    files.append(platform / "sg13g2_stdcell.lef")
+    for macro in MACROS:
+        own = platform / f"{macro}.lef"
+        files.append(own if own.is_file() else KIT_REF / f"sg13g2_sram/lef/{macro}.lef")
+    return files
+
+
 class Unreadable(Exception):
     pass
 
@@ -295,11 +307,9 @@ def main():
     parser.add_argument("--limits", default="build/longlife/current_limits.csv")
     parser.add_argument("--report", default="build/reports/grid_current.rpt")
     parser.add_argument("--lef", action="append",
-                        help="technology, cell and macro LEF files (default: the kit's and the three SRAMs')")
+                        help="technology, cell and macro LEF files (default: the platform's, as the flow reads them)")
     args = parser.parse_args()
-    lefs = args.lef or [KIT_REF / "sg13g2_stdcell/lef/sg13g2_tech.lef",
-                        KIT_REF / "sg13g2_stdcell/lef/sg13g2_stdcell.lef"] + \
-        [KIT_REF / f"sg13g2_sram/lef/{macro}.lef" for macro in MACROS]
+    lefs = args.lef or default_lefs()
 
     # Read the limits and the grid
     try:

@@ -1,0 +1,68 @@
+# Own checks of the layout, the sign-off outputs and the netlists
+# The reset run (sim-reset-x) lives in tools/sim.mk, which must be included as well.
+
+CHECK_DEF ?= build/pnr/final.def
+CHECK_GDS ?= build/pnr/ondes_plx.gds
+CHECK_SETTINGS ?= build/pnr/settings.tcl
+CHECK_SCAN ?= build/pnr/ondes_plx.scan
+CHECK_SIGNOFF_DIR ?= build/signoff/ondes_plx
+CHECK_OPENROAD ?= openroad
+CHECK_KLAYOUT_PYTHON ?= python3
+CHECK_TEST_DIR ?= build/test_own_checks
+
+# One target a check
+clock-trunks:
+	python3 scripts/clock_trunks.py --def $(CHECK_DEF) --ndr build/longlife/clock_ndr.tcl \
+		--report build/reports/clock_trunks.rpt
+
+clock-slew:
+	CLOCK_SLEW_DEF=$(CHECK_DEF) CLOCK_SLEW_SPEF_DIR=$(CHECK_SIGNOFF_DIR)/parasitics \
+		CLOCK_SLEW_REPORT=build/reports/clock_slew.rpt $(CHECK_OPENROAD) -no_init -no_splash -exit scripts/clock_slew.tcl
+
+grid-current:
+	python3 scripts/grid_current.py --ir-dir $(CHECK_SIGNOFF_DIR)/ir --def $(CHECK_DEF) \
+		--limits build/longlife/current_limits.csv --report build/reports/grid_current.rpt
+
+scan-shift:
+	python3 scripts/scan_shift.py --scan $(CHECK_SCAN) --work build/scan_shift --report build/reports/scan_shift.rpt
+
+tm2-spacing:
+	$(CHECK_KLAYOUT_PYTHON) scripts/tm2_spacing.py --gds $(CHECK_GDS) --report build/reports/tm2_spacing.rpt
+
+l-utilization:
+	python3 scripts/l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) \
+		--report build/reports/l_utilization.rpt
+
+# Run every check, and report each verdict even after a failure
+OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization
+
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+		echo "own-checks: $$check"; \
+		$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS, $(words $(OWN_CHECKS)) checks"
+
+# Each check must fail on a damaged copy of its input
+OWN_CHECK_TESTS = \
+	"python3 tests/test_clock_trunks.py --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/clock_trunks" \
+	"python3 tests/test_clock_slew.py --def $(CHECK_DEF) --openroad $(CHECK_OPENROAD) --work $(CHECK_TEST_DIR)/clock_slew" \
+	"python3 tests/test_grid_current.py --ir-dir $(CHECK_SIGNOFF_DIR)/ir --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/grid_current" \
+	"python3 tests/test_scan_shift.py --scan $(CHECK_SCAN) --work $(CHECK_TEST_DIR)/scan_shift" \
+	"bash tests/test_reset_x.sh $(CHECK_TEST_DIR)/reset_x" \
+	"$(CHECK_KLAYOUT_PYTHON) tests/test_tm2_spacing.py --gds $(CHECK_GDS) --work $(CHECK_TEST_DIR)/tm2_spacing" \
+	"python3 tests/test_l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) --work $(CHECK_TEST_DIR)/l_utilization"
+
+test-own-checks:
+	@failed=0; total=0; \
+	for test in $(OWN_CHECK_TESTS); do \
+		echo "test-own-checks: $$test"; \
+		total=$$((total + 1)); \
+		$$test || failed=$$((failed + 1)); \
+	done; \
+	echo "test-own-checks: $$failed of $$total tests failed"; \
+	test $$failed -eq 0
+
+.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization own-checks test-own-checks
