@@ -1,0 +1,32 @@
+# Parasitics and timing model of one corner
+
+source flow/views_common.tcl
+set corner $::env(VIEWS_CORNER)
+
+# Read this corner's Liberty alone
+# With the slow corner loaded beside it, the fast model took the slow minimum period (8.23 ns for 3.56).
+read_corner_libraries $corner
+read_db $::env(VIEWS_ODB)
+
+# Extract the routed wires and time with the written file
+set spef $views_dir/ondes_plx_$corner.spef
+extract_parasitics -ext_model_file $::env(VIEWS_RULES)
+write_spef $spef
+read_spef $spef
+
+# Read the mode's constraints behind the clock tree
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+# Log the slack that the model stands for
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Write the model
+# The long-life derates reach its checks and periods, but not its output and clock tree delays,
+# which stay underated for the top to derate like its own cells.
+set model $views_dir/ondes_plx_$corner.lib
+write_timing_model -library_name ondes_plx_$corner -cell_name ondes_plx $model
+puts "views: $corner model $model and parasitics $spef in [expr {[clock seconds] - $start}] s"
