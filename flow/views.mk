@@ -12,7 +12,7 @@ VIEWS_SDC_func = $(PNR_SDC_FUNC)
 VIEWS_SDC_shift = $(PNR_SDC_SHIFT)
 VIEWS_WORK = $(VIEWS_DIR)/work
 
-export VIEWS_DIR VIEWS_ODB VIEWS_RULES
+export VIEWS_DIR VIEWS_ODB VIEWS_RULES VIEWS_WORK
 
 views_run = $(if $(PNR),$(PNR),$(error PNR is not set, include tools/tools.mk ahead of flow/views.mk)) \
 	-log $(VIEWS_WORK)/$(or $(2),$(1)).log flow/$(1).tcl > /dev/null \
@@ -55,10 +55,11 @@ $(VIEWS_DIR)/ondes_plx.v: flow/views_netlist.tcl flow/views_common.tcl $(VIEWS_O
 $(VIEWS_WORK)/ondes_plx_func_model.sdc: flow/views_sdc.py $(PNR_SDC) | $(VIEWS_WORK)
 	python3 flow/views_sdc.py $(PNR_SDC_FUNC) --drop-driving-cell -o $@
 
-$(VIEWS_DIR)/ondes_plx_%.lib $(VIEWS_DIR)/ondes_plx_%.spef: flow/views_timing.tcl flow/views_common.tcl \
+$(VIEWS_DIR)/ondes_plx_%.lib $(VIEWS_DIR)/ondes_plx_%.spef: flow/views_timing.tcl flow/views_derate.py flow/views_common.tcl \
 		$(VIEWS_ODB) $(VIEWS_WORK)/ondes_plx_func_model.sdc | $(VIEWS_WORK)
 	VIEWS_CORNER=$* VIEWS_SDC=$(VIEWS_WORK)/ondes_plx_func_model.sdc $(call views_run,views_timing,views_timing_$*)
 	@grep -E '^(worst slack|tns|views:)' $(VIEWS_WORK)/views_timing_$*.log
+	python3 flow/views_derate.py $(VIEWS_WORK)/ondes_plx_$*_underated.lib --corner $* -o $(VIEWS_DIR)/ondes_plx_$*.lib
 
 # Constraints of each mode in one file, with the clock arrival calls resolved on this layout
 $(VIEWS_WORK)/arrival_%.txt: flow/views_arrival.tcl flow/views_common.tcl $(VIEWS_ODB) $(PNR_SDC) \

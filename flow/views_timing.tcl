@@ -25,8 +25,8 @@ report_worst_slack -min -digits 3
 report_tns -digits 3
 
 # Write the model
-# The long-life derates reach its checks and periods, but not its output and clock tree delays,
-# which stay underated for the top to derate like its own cells.
-set model $views_dir/ondes_plx_$corner.lib
+# The long-life derates reach its checks and periods but not its delay arcs, which
+# the next step scales, so this model is an intermediate file.
+set model $::env(VIEWS_WORK)/ondes_plx_${corner}_underated.lib
 write_timing_model -library_name ondes_plx_$corner -cell_name ondes_plx $model
 puts "views: $corner model $model and parasitics $spef in [expr {[clock seconds] - $start}] s"
