@@ -112,6 +112,13 @@ Not covered
   the full FIFO.
 * The top-level runs use ``LANES`` = 4 only. ``LANES`` = 2 is tested in the
   lanes unit testbench.
-* The video input ends each dwell wait once every busy flag has been low
-  for four cycles. That rule depends on the other units raising their busy
-  flags within two cycles, which no assertion checks yet.
+
+Assertion
+---------
+
+The video input ends each dwell wait once every busy flag has been low for
+four cycles, which holds only while the other units raise their busy flags
+soon after taking work. The assertion ``drained_at_dwell_start`` in
+``ondes_plx`` checks in every run that no unit is busy when a dwell starts.
+It was seen to fail in the ``workload`` run on a copy of ``plx_video_in``
+whose wait was removed.

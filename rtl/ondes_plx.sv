@@ -466,4 +466,12 @@ module ondes_plx #(
     .count_plot_dropped (count_plot_dropped)
   );
 
+  // Check that every unit has drained when a dwell starts
+  // The video input ends its wait after four quiet cycles of the busy flags,
+  // which holds only while each unit raises its flag soon after taking work.
+  drained_at_dwell_start : assert property (
+    @(posedge clk) disable iff (!core_rst_n)
+    dwell_start |-> !(detect_busy | former_busy | assoc_busy | (|lane_busy))
+  );
+
 endmodule
