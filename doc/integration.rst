@@ -63,7 +63,18 @@ Ports and sides
      - north edge, beside the AXI4-Lite group
 
 Every input is timed as driven by ``sg13g2_buf_4`` and every output as
-loaded with 20 fF. The input and output budgets outside the block are 3.4 ns
+loaded with 20 fF.
+
+Views
+-----
+
+``make views`` writes the hand-off views under ``build/views/``: the GDS, the
+LEF abstract, slow, fast and typical Liberty models with their SPEF, the
+routed netlist, one self-contained SDC per mode and the scan-chain
+definitions. The Liberty models carry the long-life derates: the slow model's
+delays are 1.113 times and the fast model's 0.95 times the extracted values,
+and their setup and hold checks are derated alike, so the chip must not
+derate the block's arcs again. The models describe the functional mode. The input and output budgets outside the block are 3.4 ns
 for the video port, 4.3 ns for the plot port, 7.7 ns for AXI4-Lite
 (against ``clk_reg``) and 20 ns for the SSR port (against ``ssr_clk``).
 
@@ -72,8 +83,8 @@ Outline and power
 
 The outline is an L whose bounding box has a 1.6:1 aspect ratio. The
 northeast notch, about 35% of the width by 40% of the height, is not part of
-the block and is left for the SSR decoder. The layout abstract carries the
-outline as a polygon.
+the block and is left for the SSR decoder. The DEF outline is a six-point
+polygon, and the LEF abstract gives the L as two OVERLAP rectangles.
 
 Signals use Metal1 to Metal5. The block's ``VDD`` and ``VSS`` pins are
 vertical TopMetal1 straps, and the chip's grid joins them from TopMetal2,
