@@ -63,19 +63,8 @@ Ports and sides
      - north edge, beside the AXI4-Lite group
 
 Every input is timed as driven by ``sg13g2_buf_4`` and every output as
-loaded with 20 fF.
-
-Views
------
-
-``make views`` writes the hand-off views under ``build/views/``: the GDS, the
-LEF abstract, slow, fast and typical Liberty models with their SPEF, the
-routed netlist, one self-contained SDC per mode and the scan-chain
-definitions. The Liberty models carry the long-life derates: the slow model's
-delays are 1.113 times and the fast model's 0.95 times the extracted values,
-and their setup and hold checks are derated alike, so the chip must not
-derate the block's arcs again. The models describe the functional mode. The input and output budgets outside the block are 3.4 ns
-for the video port, 4.3 ns for the plot port, 7.7 ns for AXI4-Lite
+loaded with 20 fF. The input and output budgets outside the block are
+3.4 ns for the video port, 4.3 ns for the plot port, 7.7 ns for AXI4-Lite
 (against ``clk_reg``) and 20 ns for the SSR port (against ``ssr_clk``).
 
 Outline and power
@@ -100,3 +89,14 @@ reset synchronizers are bypassed, so ``rst_n`` and ``ssr_rst_n`` reach every
 flip-flop directly. The block has eight scan chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Their order, length and clock are in the scan-chain
 definitions file that is delivered with the layout.
+
+Views
+-----
+
+``make views`` writes the hand-off views under ``build/views/``: the GDS, the
+LEF abstract, slow, fast and typical Liberty models with their SPEF, the
+routed netlist, one self-contained SDC per mode and the scan-chain
+definitions. The Liberty models carry the long-life derates: the slow model's
+delays are 1.113 times and the fast model's 0.95 times the extracted values,
+and their setup and hold checks are derated alike, so the chip must not
+derate the block's arcs again. The models describe the functional mode.
