@@ -25,6 +25,7 @@ proc read_mode_sdc {mode} {
 }
 
 # Open a stage's database with its libraries, constraints and wire values
+# Settings of the P&R tool's own come last, from the file that PNR_TOOL_SETTINGS names, if any.
 proc load_stage {stage {mode func} {corners {slow fast}}} {
     read_libraries $corners
     read_db $::pnr_dir/$stage.odb
@@ -32,6 +33,9 @@ proc load_stage {stage {mode func} {corners {slow fast}}} {
         read_mode_sdc $mode
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    if {[info exists ::env(PNR_TOOL_SETTINGS)] && $::env(PNR_TOOL_SETTINGS) ne ""} {
+        source $::env(PNR_TOOL_SETTINGS)
+    }
 }
 
 # Write a stage's database and DEF
@@ -85,7 +89,7 @@ proc sram_hold_margin {} {
 }
 
 # Open a stage behind the clock tree, with propagated clocks and port budgets against the tree
-proc load_routed_stage {stage {mode func} {corners {slow fast}}} {
+proc load_clocked_stage {stage {mode func} {corners {slow fast}}} {
     set ::clock_tree_built 1
     load_stage $stage $mode $corners
     set_propagated_clock [all_clocks]

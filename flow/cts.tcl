@@ -6,9 +6,9 @@ load_stage stitch func
 set block [ord::get_db_block]
 set clocks {clk clk_reg ssr_clk}
 
-# Take the SRAM clock pins off their clocks for the tree
+# Detach the SRAM clock pins
 # The tree builder would give the macros a branch of their own, clocked apart from their read and write
-# registers. The pins are hung on the register tree's leaves once it stands.
+# registers, so the pins are hung on the register tree's leaves once it stands.
 set macro_clock_pins {}
 foreach macro [insts_of_master RM_IHPSG13_*] {
     foreach iterm [$macro getITerms] {
@@ -27,20 +27,27 @@ foreach macro [insts_of_master RM_IHPSG13_*] {
 puts "cts: [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins held back"
 
 # Build the trees
-# Leaves take at most eight sinks, the kit's fanout limit, which holds on clocks too.
+# The kit's fanout limit of 8 holds on clocks too. Leaves take seven sinks, so that every leaf beside an
+# SRAM has room for its clock pin, and the slew aim of 0.16 ns at the slow corner keeps register clock
+# pins under 150 ps at the typical one.
 set_routing_layers -clock Metal4-Metal5
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15 -apply_ndr none
+clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.15 -max_slew 0.16 -apply_ndr none
 
-# List the clock nets from the ports down as {net clock gated leaf}
-# A leaf net reaches a register, latch or macro clock pin. Nets behind a clock gate are marked gated.
+# List the clock nets
+# Each entry is {net clock gated leaf}. A leaf net reaches a register, latch or macro clock pin.
 proc clock_nets {} {
     global block clocks
     set found {}
+    set seen {}
     foreach clock $clocks {
         set nets [list [[$block findBTerm $clock] getNet] 0]
         while {[llength $nets]} {
             set next {}
             foreach {net gated} $nets {
+                if {[dict exists $seen $net]} {
+                    continue
+                }
+                dict set seen $net 1
                 set leaf 0
                 foreach iterm [$net getITerms] {
                     if {[$iterm isOutputSignal]} {
@@ -67,6 +74,31 @@ proc clock_nets {} {
     return $found
 }
 
+# Split clock nets over the fanout limit
+# The tree builder can leave more than eight loads at a root that feeds clock gates. The driver keeps as
+# many loads as it can, so that the fewest branches get later.
+foreach entry [clock_nets] {
+    set net [lindex $entry 0]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [$master getName]]} {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    set total [llength $loads]
+    if {$total <= 8} {
+        continue
+    }
+    for {set buffers 1} {$total - (8 - $buffers) > 8 * $buffers} {incr buffers} {}
+    set moved [lrange $loads [expr {8 - $buffers}] end]
+    for {set first 0} {$first < [llength $moved]} {incr first 8} {
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lrange $moved $first [expr {$first + 7}]]] \
+            -buffer_name clock_split -net_name clock_split
+    }
+    puts "cts: [$net getName] drove $total loads, split behind $buffers buffers"
+}
+
 proc net_driver {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -76,8 +108,13 @@ proc net_driver {net} {
     return ""
 }
 
-# Hang each SRAM clock pin on the nearest ungated leaf of its clock that has room for one more sink
+# Hang the SRAMs on nearby leaves
+# Each SRAM clock pin goes to the nearest ungated leaf of its clock with room for it. A leaf takes one SRAM
+# at most, and its driver is sized up to sg13g2_buf_8 for the macro's pin load, which would otherwise slow
+# the edges at the leaf's registers.
 set tree [clock_nets]
+set taken {}
+set strong [[ord::get_db] findMaster sg13g2_buf_8]
 foreach {iterm clock} $macro_clock_pins {
     lassign [$iterm getAvgXY] - x y
     set best ""
@@ -85,7 +122,8 @@ foreach {iterm clock} $macro_clock_pins {
     foreach entry $tree {
         lassign $entry net net_clock gated leaf
         set driver [net_driver $net]
-        if {$net_clock ne $clock || $gated || !$leaf || $driver eq "" || [llength [$net getITerms]] > 8} {
+        if {$net_clock ne $clock || $gated || !$leaf || $driver eq "" || $net in $taken
+                || [llength [$net getITerms]] > 8} {
             continue
         }
         lassign [$driver getAvgXY] - driver_x driver_y
@@ -99,11 +137,17 @@ foreach {iterm clock} $macro_clock_pins {
         error "cts: no leaf of $clock has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     }
     $iterm connect $best
+    lappend taken $best
+    set driver [[net_driver $best] getInst]
+    if {[[$driver getMaster] getWidth] < [$strong getWidth]} {
+        $driver swapMaster $strong
+    }
     puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
 }
 
-# Give the trunks the double-width, double-spacing rule, and keep the leaves on the default one
+# Rule the trunks
+# Every clock net but the leaves gets the double-width, double-spacing rule.
 source $::env(PNR_CLOCK_NDR)
 set trunk_count 0
 foreach entry [clock_nets] {
@@ -115,13 +159,21 @@ foreach entry [clock_nets] {
 }
 puts "cts: clock_trunk rule on $trunk_count trunk nets"
 
+# Repair the test control nets
+# The tree builder moves the clock gates, which stretches their test enable nets. These carry constants
+# under case analysis, which repairs pass over, so the analysis is lifted here and comes back with the
+# constraints below.
+unset_case_analysis [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_design
+
 # Time the ports against the tree
 set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
 sram_hold_margin
 
-# Repair setup and hold over both corners
+# Repair setup and hold
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup
@@ -131,7 +183,7 @@ repair_timing -hold -hold_margin 0.0
 detailed_placement
 check_placement -verbose
 
-# Report the slack over both corners
+# Report the slack
 estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min

@@ -6,12 +6,14 @@ PNR_SDC_FUNC ?= constraints/ondes_plx_func.sdc
 PNR_SDC_SHIFT ?= constraints/ondes_plx_shift.sdc
 PNR_LONGLIFE_SDC ?= build/longlife/longlife.sdc
 PNR_CLOCK_NDR ?= build/longlife/clock_ndr.tcl
+# Settings of the P&R tool's own, sourced after each stage's database, kept in tools/ when there are any
+PNR_TOOL_SETTINGS ?=
 PNR_MACROS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD ?= openroad
 
-export PNR_DIR PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_CLOCK_NDR PNR_MACROS KIT_DIR PLATFORM_DIR
+export PNR_DIR PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_CLOCK_NDR PNR_TOOL_SETTINGS PNR_MACROS KIT_DIR PLATFORM_DIR
 
 # The P&R tool and its options come from tools/tools.mk, which the top Makefile includes first.
 pnr_run = $(if $(PNR),$(PNR),$(error PNR is not set, include tools/tools.mk ahead of flow/flow.mk)) \
@@ -21,14 +23,20 @@ PNR_COMMON := flow/common.tcl
 PNR_SDC := $(wildcard constraints/*.sdc) $(PNR_LONGLIFE_SDC)
 
 .PHONY: pnr pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-report pnr-image \
-	check-floorplan test-check-floorplan clean-pnr
+	pnr-stitch pnr-cts pnr-shift-hold pnr-route pnr-gds pnr-final-image pnr-summary \
+	check-chains check-floorplan test-check-floorplan clean-pnr
 
-pnr: pnr-report pnr-image check-floorplan
+pnr: pnr-report pnr-image check-floorplan pnr-summary pnr-gds pnr-final-image
 pnr-setup: $(PNR_DIR)/setup.odb
 pnr-floorplan: $(PNR_DIR)/floorplan.odb
 pnr-scan: $(PNR_DIR)/scan.odb
 pnr-pdn: $(PNR_DIR)/pdn.odb
 pnr-place: $(PNR_DIR)/place.odb
+pnr-stitch: $(PNR_DIR)/stitch.odb
+pnr-cts: $(PNR_DIR)/cts.odb
+pnr-shift-hold: $(PNR_DIR)/shift_hold.odb
+pnr-route: $(PNR_DIR)/final.odb
+pnr-summary: $(PNR_DIR)/reports/summary.txt
 pnr-report: $(PNR_DIR)/reports/timing_func.rpt $(PNR_DIR)/reports/timing_shift.rpt
 pnr-image: $(PNR_DIR)/reports/place.png
 
@@ -61,10 +69,33 @@ $(PNR_DIR)/ondes_plx.scan: $(PNR_DIR)/stitch.odb
 $(PNR_DIR)/cts.odb: flow/cts.tcl $(PNR_COMMON) $(PNR_CLOCK_NDR) $(PNR_DIR)/stitch.odb
 	$(call pnr_run,cts)
 
-$(PNR_DIR)/route.odb: flow/route.tcl $(PNR_COMMON) $(PNR_DIR)/cts.odb
+$(PNR_DIR)/shift_hold.odb: flow/shift_hold.tcl $(PNR_COMMON) $(PNR_DIR)/cts.odb
+	$(call pnr_run,shift_hold)
+
+$(PNR_DIR)/route.odb: flow/route.tcl $(PNR_COMMON) $(PNR_DIR)/shift_hold.odb
 	$(call pnr_run,route)
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def: $(PNR_DIR)/route.odb
+
+# Stream of the routed layout, merged by KLayout with the kit's cell and SRAM layouts
+KLAYOUT ?= klayout
+KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
+PNR_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(foreach macro,$(PNR_MACROS),$(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef))
+PNR_CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,$(PNR_MACROS),$(KIT_DIR)/sg13g2_sram/gds/$(macro).gds)
+
+pnr-gds: $(PNR_DIR)/ondes_plx.gds
+pnr-final-image: $(PNR_DIR)/reports/final.png
+
+# Picture of the routed layout
+$(PNR_DIR)/reports/final.png: flow/route_image.tcl $(PNR_DIR)/final.def | $(PNR_DIR)/reports
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(PNR_DIR)/logs/route_image.log flow/route_image.tcl
+
+$(PNR_DIR)/ondes_plx.gds: flow/gds.py $(PNR_DIR)/final.def | $(PNR_DIR)/logs
+	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(PNR_DIR)/final.def -rd gds=$@ -rd technology=$(KLAYOUT_TECH) \
+		-rd lefs="$(PNR_LEFS)" -rd cell_gds="$(PNR_CELL_GDS)" > $(PNR_DIR)/logs/gds.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/logs/gds.log; exit 1; }
+	@grep '^gds:' $(PNR_DIR)/logs/gds.log
 
 # Placed timing at the slow corner, one mode a run
 $(PNR_DIR)/reports/timing_%.rpt: flow/report.tcl $(PNR_COMMON) $(PNR_DIR)/place.odb $(PNR_SDC) | $(PNR_DIR)/reports
@@ -73,6 +104,12 @@ $(PNR_DIR)/reports/timing_%.rpt: flow/report.tcl $(PNR_COMMON) $(PNR_DIR)/place.
 # Picture of the placed layout, drawn by OpenROAD from the DEF without a window
 $(PNR_DIR)/reports/place.png: flow/image.tcl $(PNR_DIR)/place.def | $(PNR_DIR)/reports
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(PNR_DIR)/logs/image.log flow/image.tcl
+
+# Trace the scan chains of the routed design against the scan view
+check-chains: $(PNR_DIR)/final.def $(PNR_DIR)/ondes_plx.scan
+	$(OPENROAD) -no_init -exit -log $(PNR_DIR)/logs/check_chains.log flow/check_chains.tcl > /dev/null \
+		|| { grep -E '^(FAIL|chains)' $(PNR_DIR)/logs/check_chains.log; exit 1; }
+	@grep -E '^chains: [0-9]+ links' $(PNR_DIR)/logs/check_chains.log
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PNR_DIR)/place.def
@@ -104,3 +141,20 @@ check-constraints-%: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb $(PNR_SDC) | $(PNR_DIR)/l
 	else echo "check-constraints: $* on $(PNR_CHECK_STAGE) clean"; fi
 
 .PHONY: check-constraints
+
+# Worst slack of a stage, one mode and check a run: setup at the slow corner, hold at the fast one
+PNR_SUMMARY_STAGES = place stitch cts shift_hold route
+PNR_SLACKS = $(foreach stage,$(PNR_SUMMARY_STAGES),$(foreach mode,func shift,$(foreach check,setup hold,\
+	$(PNR_DIR)/reports/slack/$(stage)_$(mode)_$(check).txt)))
+export PNR_SUMMARY_STAGES
+
+define slack_rule
+$(PNR_DIR)/reports/slack/$(1)_%.txt: flow/slack.tcl $(PNR_COMMON) $(PNR_SDC) $(PNR_DIR)/$(1).odb | $(PNR_DIR)/reports
+	PNR_STAGE=$(1) PNR_MODE=$$(word 1,$$(subst _, ,$$*)) PNR_CHECK=$$(word 2,$$(subst _, ,$$*)) \
+		$$(call pnr_run,slack,slack_$(1)_$$*)
+endef
+$(foreach stage,$(PNR_SUMMARY_STAGES),$(eval $(call slack_rule,$(stage))))
+
+$(PNR_DIR)/reports/summary.txt: flow/summary.tcl $(PNR_SLACKS)
+	tclsh flow/summary.tcl
+	@cat $@

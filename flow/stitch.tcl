@@ -8,8 +8,8 @@ set dbu [$block getDbUnitsPerMicron]
 set chain_count 8
 set clocks {clk clk_reg ssr_clk}
 
-# Find each scan flop's clock by following the clock ports through buffers and clock gates
-# A gated clock belongs to its master. The net at the flop's own clock pin is kept for the lockup latches.
+# Trace each flop's clock
+# A gated clock counts as its master. The net at the flop's clock pin is kept for the lockup latches.
 set domain [dict create]
 set clock_net [dict create]
 foreach clock $clocks {
@@ -63,7 +63,7 @@ dict for {clock insts} $members {
     puts "stitch: $clock clocks [llength $insts] scan flops"
 }
 
-# Order one clock's flops along a serpentine of horizontal bands
+# Order flops in serpentine bands
 set band_height 40.0
 proc serpentine {insts} {
     global dbu band_height
@@ -78,10 +78,10 @@ proc serpentine {insts} {
     lmap entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lindex $entry 2}
 }
 
-# Share the chains among the clock groups by their flop counts
-# clk_reg is timed synchronous to clk, so the two may share a chain behind a lockup latch. ssr_clk has no
-# phase relation to them, and a scan path into or out of it would be timed as a crossing in functional mode,
-# so it keeps chains of its own.
+# Share chains among clock groups
+# clk_reg is timed synchronous to clk, so the two may share a chain behind a lockup latch. ssr_clk keeps
+# chains of its own, because a scan path between it and the others would be timed as an unbounded
+# crossing in functional mode.
 set groups {{clk_reg clk} {ssr_clk}}
 set total [llength [concat {*}[dict values $members]]]
 set shares {}
@@ -94,7 +94,8 @@ foreach group $groups {
 }
 lset shares 0 [expr {$chain_count - [tcl::mathop::+ {*}[lrange $shares 1 end]]}]
 
-# Keep a synchronizer's first stage off the end of a chain by moving the nearest other flop behind it
+# Keep synchronizers off chain ends
+# A chain must not end on a synchronizer's first stage, so the nearest other flop is moved behind it.
 proc first_stage {inst} {
     set name [$inst getName]
     expr {[string match *sync* $name] && [regexp {meta|stages\\?\[0\\?\]} $name]}
@@ -109,7 +110,7 @@ proc end_clear {flops} {
     error "stitch: a chain holds nothing but synchronizer first stages"
 }
 
-# Line up each group's flops, clk_reg ahead of clk, and cut the line into chains of equal length
+# Cut each group into chains
 set chain_flops {}
 foreach group $groups share $shares {
     set line {}
@@ -124,7 +125,7 @@ foreach group $groups share $shares {
     }
 }
 
-# Make a net of a given name
+# Make a named net
 proc new_net {name} {
     set net [odb::dbNet_create $::block $name]
     if {$net eq "NULL"} {
@@ -133,7 +134,7 @@ proc new_net {name} {
     return $net
 }
 
-# Put a new cell at an instance's place, for the legalizer to settle
+# Place a new cell beside another
 proc new_cell {master_name name beside} {
     set master [[ord::get_db] findMaster $master_name]
     set inst [odb::dbInst_create $::block $master $name]
@@ -143,7 +144,7 @@ proc new_cell {master_name name beside} {
     return $inst
 }
 
-# Give a flop's Q a net if it has none
+# Find or make a Q net
 proc q_net {inst} {
     set iterm [$inst findITerm Q]
     set net [$iterm getNet]
@@ -154,8 +155,9 @@ proc q_net {inst} {
     return $net
 }
 
-# Add a lockup latch behind a chain's last flop of one clock
-# The latch opens while that clock is low, so the next clock's flop takes the bit half a cycle later.
+# Add a lockup latch
+# The latch is open while the launching clock is low and holds the bit through its high phase, so the
+# next clock's flop takes it safely whatever the skew between the two trees.
 proc lockup_latch {chain index flop} {
     set name scan_lockup_${chain}_$index
     set latch [new_cell sg13g2_dllrq_1 $name $flop]
@@ -170,7 +172,7 @@ proc lockup_latch {chain index flop} {
     return [list $latch $out]
 }
 
-# Stitch each chain from its scan_in to its scan_out
+# Stitch the chains
 set chains {}
 set latch_count 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -198,7 +200,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     lappend segments [list [dict get $domain $previous] $segment]
 
-    # Hand the last bit to the output buffer in place of its tie
+    # Drive scan_out from the last bit
     set driver ""
     foreach iterm [[$out_port getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -223,12 +225,21 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 puts "stitch: $chain_count chains, $latch_count lockup latches"
 
 # Buffer the scan inputs
+# The buffers are set dont_touch, since later repairs would take them out again.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     insert_buffer -net "scan_in\[$chain\]" -buffer_cell sg13g2_buf_1 \
         -buffer_name scan_in_buffer_$chain -net_name scan_in_buffered_$chain
 }
+set_dont_touch [get_cells scan_in_buffer_*]
 
-# Write the chains as a DEF scan chain section
+# Buffer the test controls
+# buffer_ports passes over ports under case analysis.
+foreach port {scan_en test_mode} {
+    insert_buffer -net $port -buffer_cell sg13g2_buf_4 -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+set_dont_touch [get_cells {scan_en_buffer* test_mode_buffer*}]
+
+# Write the scan chain view
 set file [open $pnr_dir/ondes_plx.scan w]
 puts $file "VERSION 5.8 ;"
 puts $file "DESIGN ondes_plx ;"
@@ -255,9 +266,12 @@ puts $file "END SCANCHAINS"
 puts $file "END DESIGN"
 close $file
 
-# Repair the new wires and the scan enable tree, and legalize
+# Repair and legalize
+# The test controls lose their case analysis for this repair. Repairs pass over constant nets, but the
+# limits on slew and fanout still hold on them in both modes.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design
 detailed_placement
 check_placement -verbose
 report_check_types -max_fanout -violators
