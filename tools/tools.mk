@@ -7,6 +7,8 @@ EQUIV_THREADS = 4
 SYNTH = gatesyn
 PNR_EXE = laypnr
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
+PNR_TOOL_SETTINGS = tools/pnr_settings.tcl
+export PNR_TOOL_SETTINGS
 SIM = poppy
 EQUIV = eqcheck
 
