@@ -40,4 +40,17 @@ cells and macros over the L-shaped core.
      - not run
      - 53.6%
 
-The records of these runs are ``place_p1.rst`` and ``place_p2.rst``.
+   * - R1
+     - 5e8e494
+     - routed, GDS
+     - +0.473
+     - 0.00
+     - +23.01
+     - +0.020
+     - 0
+     - 66 router markers at the notch edge
+     - 54.9%
+
+The records of these runs are ``place_p1.rst``, ``place_p2.rst`` and
+``route_r1.rst``. Hold is at the fast corner. The area of R1 is measured
+after fill, without the fill cells.

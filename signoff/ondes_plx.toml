@@ -72,6 +72,11 @@ what = "unread_input"
 names = ["ssr_data[52]", "ssr_data[53]", "ssr_data[54]", "ssr_data[55]", "ssr_data[56]", "ssr_data[57]", "ssr_data[58]", "ssr_data[59]", "ssr_data[60]", "ssr_data[61]", "ssr_data[62]", "ssr_data[63]"]
 reason = "reserved bits of the SSR reply"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between the clk_reg and clk parts of a scan chain"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
