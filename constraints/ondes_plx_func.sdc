@@ -12,4 +12,5 @@ source $constraints/plot.sdc
 source $constraints/axil.sdc
 source $constraints/ssr.sdc
 source $constraints/ssr_fifo.sdc
+source $constraints/scan.sdc
 source $constraints/resets.sdc

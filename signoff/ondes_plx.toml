@@ -112,3 +112,13 @@ name = ["ssr_valid", "ssr_ready", "ssr_data"]
 modes = ["shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
+
+# Scan port budgets in functional mode
+# The specification budgets the scan ports in shift only. They carry no
+# traffic in func but stay constrained there, where the last flop of each
+# chain drives scan_out, so they are held to a nominal 2 ns.
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
