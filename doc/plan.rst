@@ -432,3 +432,11 @@ and the setup uncertainty is 0.26 ns.
 
 Placed timing at the slow corner, with scan flops, OCV, the derate and
 uncertainty, must come within 5% of the period (-0.43 ns) before routing.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e93e0cc, after the first full pass from
+synthesis to a routed GDS and a whole sign-off run in both modes. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+and its commit names that reason.

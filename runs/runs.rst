@@ -51,6 +51,19 @@ cells and macros over the L-shaped core.
      - 66 router markers at the notch edge
      - 54.9%
 
-The records of these runs are ``place_p1.rst``, ``place_p2.rst`` and
-``route_r1.rst``. Hold is at the fast corner. The area of R1 is measured
+   * - R2
+     - 9f9aa74
+     - routed, GDS, whole sign-off S2
+     - +0.509
+     - 0.00
+     - +22.30
+     - +0.071
+     - 0
+     - 0
+     - 54.95%
+
+The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
+``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
+``signoff_s1.rst`` and ``signoff_s2.rst``. The slack of R2 is the sign-off
+command's, with extracted parasitics. Hold is at the fast corner. The area of R1 is measured
 after fill, without the fill cells.

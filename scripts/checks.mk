@@ -23,7 +23,7 @@ grid-current:
 	python3 scripts/grid_current.py --ir-dir $(CHECK_SIGNOFF_DIR)/ir --def $(CHECK_DEF) \
 		--limits build/longlife/current_limits.csv --report build/reports/grid_current.rpt
 
-scan-shift:
+scan-shift: $(PNR_DIR)/final.v
 	python3 scripts/scan_shift.py --scan $(CHECK_SCAN) --work build/scan_shift --report build/reports/scan_shift.rpt
 
 tm2-spacing:
