@@ -5,8 +5,9 @@ The plan was read against the requirements by reviewers with no part in it,
 who worked concrete cases through it. Each row below is a fault that they
 could show, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to
-S5 from a second one. A test named *run:case* is a testbench run
-(``+test=run``) and the directed case inside it.
+S5 from a second one. A test written as *run: case* is a testbench run
+(``+test=run``) and the directed case inside it. Every run passes on the
+frozen RTL.
 
 .. list-table::
    :header-rows: 1
@@ -25,7 +26,7 @@ S5 from a second one. A test named *run:case* is a testbench run
      - Amplitudes enter as ``m >> 4``, weighted sums are relative to the
        current dwell, no azimuth is stored, runs stop at 32 dwells. Every
        field is sized from its maximum.
-     - directed:full_scale (32 dwells at full scale, eight-cell stretch)
+     - review_runs: full-scale runs over 32 dwells, an eight-cell stretch
    * - R2
      - Sums relative to each cell's first azimuth were merged by a plain
        add. Two cells starting in different dwells across north gave 65,512
@@ -33,67 +34,67 @@ S5 from a second one. A test named *run:case* is a testbench run
      - high
      - Every weighted sum is relative to the current dwell, and a 32-entry
        dwell azimuth table converts the age to azimuth modulo 65,536.
-     - directed:north
+     - review_cells: across north
    * - R3
      - Only runs that closed in one dwell were merged, so a two-cell target
        whose cells ended one dwell apart gave two plots.
      - high
      - Stretch merge: an ending cell beside an open one becomes pending, and
        the stretch closes when none of its cells is open.
-     - directed:two_cell
+     - review_cells: two cells that close one dwell apart
    * - R4
      - The nine macros did not fit the long arm in a row (3,376 um against
        2,520 um).
      - high
      - History RAMs in one west column, banks 2 x 2 at the east end, the
        FIFO on the east bank column. No macro is turned by 90 degrees.
-     - floorplan check (make check-floorplan), placed run in runs/
+     - floorplan check (``make check-floorplan``), runs P1 to R2
    * - R5
      - Resetting the SSR side alone cleared only the write pointer, so the
        read side saw 11 entries in an eight-entry FIFO.
      - high
      - ``ssr_rst_n`` also resets the read side through a synchronized copy,
        and ``ssr_ready`` stays low until both sides have left reset.
-     - resets:ssr_alone
+     - resets: ``ssr_rst_n`` alone with replies in the FIFO
    * - R6
      - After a switch to shorter dwells, runs beyond the new end were never
        visited again and could rejoin later with stale sums.
      - medium
      - A change of ``DWELL_CELLS`` runs a flush pass over the old length,
        which closes every live run with the ``FLUSH`` flag.
-     - config:dwell_change
+     - config: ``DWELL_CELLS`` change with open runs and back
    * - R7
      - A 16-cell dwell with 32 reference and 4 guard cells a side left every
        cell without a threshold.
      - medium
      - A cell with neither window complete is a miss.
-     - directed:short_dwell
+     - review_cells: 16 cells with 32 reference and 4 guard cells
    * - R8
      - Three lanes could be chosen but could not share eight filters, and
        two lanes broke the one-word history.
      - medium
      - ``LANES`` is 2 or 4. At two lanes each lane serves four filters and
        owns two history RAMs.
-     - lane unit bench at ``LANES`` = 2 and 4; synthesis of both counts
+     - lanes unit testbench at ``LANES`` = 2 and 4, and both cell counts in the plan
    * - R9
      - A configuration copied at a dwell start could catch a change of
        several registers half done.
      - low
      - Staging registers are copied together at the first dwell boundary
        after ``CTRL.APPLY``.
-     - config:apply_set
+     - config: several registers applied together
    * - R10
      - A soft clear could cut a plot between its two beats.
      - low
      - A plot whose first beat has been offered is completed (see S5).
-     - resets:soft_clear
+     - clear: first beat offered, not taken
    * - R11
      - The SRAM read budget used the best entry of the Liberty table, and
        hold into the SRAMs had no budget.
      - low
      - Read budget restated at 7.23 ns derated, capture flops at the pins,
        hold buffers counted in the size.
-     - placed timing in runs/; sign-off timing at the fast corner
+     - sign-off S2, setup +0.509 ns at the slow corner and hold +0.071 ns at the fast corner
    * - R12
      - The clock ports sat on the south edge under the state banks.
      - low
@@ -105,7 +106,7 @@ S5 from a second one. A test named *run:case* is a testbench run
      - high
      - ``len`` keeps counting while a cell is pending, and the whole stretch
        closes with ``CUT`` when any cell reaches 31.
-     - directed:pending_cut
+     - review_runs: a pending cell beside a long open run
    * - S2
      - Clearing an expired tentative run by zeroing the record lost hits
        that still counted toward M-of-N, so a target after a false alarm was
@@ -113,13 +114,13 @@ S5 from a second one. A test named *run:case* is a testbench run
      - medium
      - An expired run keeps ``hist``, and a hit in the same dwell starts a
        new tentative run.
-     - directed:expiry
+     - review_cells: false alarm in dwell 0, target in dwells 4 to 6
    * - S3
      - A hit below magnitude 16 added amplitude 0, so a closed run divided
        0 by 0.
      - medium
      - ``a = max(1, m >> 4)``.
-     - directed:weak
+     - review_cells: weak target
    * - S4
      - A flush on a ``DWELL_CELLS`` change processed cells as misses, so a
        run with enough hits in its history stayed open beyond the new end
@@ -127,11 +128,11 @@ S5 from a second one. A test named *run:case* is a testbench run
      - medium
      - The flush ends every open or pending run whatever M-of-N gives, and
        writes every record as zero.
-     - config:dwell_change
+     - config: ``DWELL_CELLS`` change with open runs and back
    * - S5
      - A soft clear could withdraw ``m_plot_tvalid`` from a beat that was
        offered but not yet taken, against the AXI4-Stream rules.
      - medium
      - Every plot whose first beat has been offered is completed, both
        beats.
-     - resets:soft_clear
+     - clear: first beat offered, not taken
