@@ -2,9 +2,9 @@ Sign-off S1
 ===========
 
 S1 is the first whole run of the sign-off command, on the routed layout of
-commit 5e8e494 (run R1), in both
-modes and at the slow, typical and fast corners. It took 35 minutes, most of
-it the DRC deck with the extra rules (2,106 s).
+commit 5e8e494 (run R1), in both modes and at the slow, typical and fast
+corners. It took 35 minutes, most of it the DRC deck with the extra rules
+(2,106 s).
 
 ::
 
