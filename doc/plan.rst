@@ -348,7 +348,8 @@ macros.
 Size
 ----
 
-The first synthesis (slow corner, registers kept by name) gave 37,014
+The first synthesis of the full RTL (commit e429824, slow corner, registers
+kept by name) gave 37,014
 standard cells at ``LANES`` = 4 and 33,736 at ``LANES`` = 2, before scan,
 clock tree and repair. Two lanes come nearer the 31,000 cells first
 estimated, but they take four cycles a range cell, and the specification's
@@ -362,8 +363,9 @@ Floorplan
 ---------
 
 The outline is an L with a 1.6:1 bounding box and the northeast notch left
-out. It is sized from the placed cell area, 846,113 um2 with scan flops,
-and the 1,078,657 um2 of the nine SRAMs, so that both fill 52% of the L core:
+out. It is sized from the placed cell area of run P2, 846,113 um2 with scan
+flops, and the 1,078,657 um2 of the nine SRAMs, so that both fill 52% of the
+L core (figures of the floorplan check in run P2):
 
 .. list-table::
    :header-rows: 1
