@@ -349,9 +349,8 @@ Size
 ----
 
 The first synthesis of the full RTL (commit e429824, slow corner, registers
-kept by name) gave 37,014
-standard cells at ``LANES`` = 4 and 33,736 at ``LANES`` = 2, before scan,
-clock tree and repair. Two lanes come nearer the 31,000 cells first
+kept by name) gave 37,014 standard cells at ``LANES`` = 4 and 33,736 at
+``LANES`` = 2, before scan, clock tree and repair. Two lanes come nearer the 31,000 cells first
 estimated, but they take four cycles a range cell, and the specification's
 throughput of one range cell every two cycles holds only with four lanes. The
 block is therefore built with ``LANES`` = 4, and its planned size is
