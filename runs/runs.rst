@@ -64,6 +64,7 @@ cells and macros over the L-shaped core.
 
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
-``signoff_s1.rst`` and ``signoff_s2.rst``. The slack of R2 is the sign-off
+``signoff_s1.rst`` and ``signoff_s2.rst``, and ``signoff_s3.rst`` for
+``make signoff`` from a clean checkout, which rebuilt R2 exactly. The slack of R2 is the sign-off
 command's, with extracted parasitics. Hold is at the fast corner. The area of R1 is measured
 after fill, without the fill cells.
