@@ -8,16 +8,13 @@ import subprocess
 import sys
 from pathlib import Path
 
-KIT_REF = Path(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
+from layout_views import KIT_REF, Unreadable
+
 SRAM_MODELS = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
                "RM_IHPSG13_1P_512x64_c2_bm_bist.v", "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
                "RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 FLOP = re.compile(r"^sg13g2_s?df")
 CHAINS = 8
-
-
-class Unreadable(Exception):
-    pass
 
 
 def read_chains(path):
