@@ -4,6 +4,7 @@ set kit_dir $::env(KIT_DIR)
 set pnr_dir $::env(PNR_DIR)
 set macro_masters $::env(PNR_MACROS)
 set stage_start [clock seconds]
+source flow/read_views.tcl
 
 # Read the slow and fast Liberty of the cells and the SRAMs
 proc read_libraries {{corners {slow fast}}} {

@@ -2,18 +2,8 @@
 
 source flow/common.tcl
 
-# Read the technology and the cells
-# Use the platform's technology and cell views, which the sign-off reads too
-set platform_lef $::env(PLATFORM_DIR)/lef
-read_lef $platform_lef/sg13g2_tech.lef
-read_lef $platform_lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-    if {[file exists $platform_lef/$master.lef]} {
-        read_lef $platform_lef/$master.lef
-    } else {
-        read_lef $kit_dir/sg13g2_sram/lef/$master.lef
-    }
-}
+# Read the views
+read_views
 read_libraries
 
 # Read the netlist and the functional constraints

@@ -2,7 +2,6 @@
 
 set def_file $::env(CHECK_DEF)
 set settings_file $::env(CHECK_SETTINGS)
-set kit_dir $::env(KIT_DIR)
 
 # Targets
 set target_utilization 52.0
@@ -32,17 +31,9 @@ proc report {name ok detail} {
 
 # Read the layout
 puts "check: reading $def_file"
-# Use the platform's technology and cell views, which the sign-off reads too
-set platform_lef $::env(PLATFORM_DIR)/lef
-read_lef $platform_lef/sg13g2_tech.lef
-read_lef $platform_lef/sg13g2_stdcell.lef
-foreach master $::env(PNR_MACROS) {
-    if {[file exists $platform_lef/$master.lef]} {
-        read_lef $platform_lef/$master.lef
-    } else {
-        read_lef $kit_dir/sg13g2_sram/lef/$master.lef
-    }
-}
+# Read the views
+source flow/read_views.tcl
+read_views
 read_def $def_file
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
