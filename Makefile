@@ -31,14 +31,3 @@ test: cases-check bench unit test-longlife
 	@echo "test: cases, bench, unit benches and the long-life refusal passed"
 
 .PHONY: default all test signoff
-
-# The constraint gate must fail on the placed design before stitching,
-# whose 8,173 scan inputs are still open and so unconstrained
-test-check-constraints: $(PNR_DIR)/place.odb
-	@mkdir -p build/reports
-	@if $(MAKE) --no-print-directory check-constraints-func PNR_CHECK_STAGE=place > build/reports/check_constraints_place.log 2>&1; then \
-		echo "test-check-constraints: the gate passed an unstitched design"; echo "0 passed, 1 failed"; exit 1; \
-	else grep -E 'unconstrained endpoints' build/reports/check_constraints_place.log | head -1; \
-		echo "test-check-constraints: the gate failed the unstitched design, as it must"; echo "1 passed, 0 failed"; fi
-
-.PHONY: test-check-constraints

@@ -158,3 +158,14 @@ $(foreach stage,$(PNR_SUMMARY_STAGES),$(eval $(call slack_rule,$(stage))))
 $(PNR_DIR)/reports/summary.txt: flow/summary.tcl $(PNR_SLACKS)
 	tclsh flow/summary.tcl
 	@cat $@
+
+# The constraint gate must fail on the placed design before stitching,
+# whose 8,173 scan inputs are still open and so unconstrained
+test-check-constraints: $(PNR_DIR)/place.odb
+	@mkdir -p build/reports
+	@if $(MAKE) --no-print-directory check-constraints-func PNR_CHECK_STAGE=place > build/reports/check_constraints_place.log 2>&1; then \
+		echo "test-check-constraints: the gate passed an unstitched design"; echo "0 passed, 1 failed"; exit 1; \
+	else grep -E 'unconstrained endpoints' build/reports/check_constraints_place.log | head -1; \
+		echo "test-check-constraints: the gate failed the unstitched design, as it must"; echo "1 passed, 0 failed"; fi
+
+.PHONY: test-check-constraints
