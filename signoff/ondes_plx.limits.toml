@@ -39,28 +39,28 @@ modes = ["shift"]
 period_ns = 50.0                   # scan shift at 20 MHz
 uncertainty_ns = [0.05, 0.26]
 
-# Port budgets in functional mode
+# Port budgets of the functional ports, held in both modes
 [[timing.port]]
 name = ["s_video_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 3.4]
 output_ns = [0.0, 3.4]
 
 [[timing.port]]
 name = ["m_plot_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 4.3]
 output_ns = [0.0, 4.3]
 
 [[timing.port]]
 name = ["s_axil_*"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 7.7]
 output_ns = [0.0, 7.7]
 
 [[timing.port]]
 name = ["ssr_valid", "ssr_ready", "ssr_data"]
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 20.0]
 output_ns = [0.0, 20.0]
 
@@ -81,3 +81,9 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_cycles_per_range_cell"
 max = 2.0
+
+# Outline at RTL freeze: the L outline sized for 52% starting utilization,
+# bounding box 2,602.56 x 1,629.18 um (notch 911.04 x 653.94 um left out)
+[[goal]]
+figure = "die_area_um2"
+max = 4241000
