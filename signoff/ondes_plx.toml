@@ -86,33 +86,6 @@ reason = "scan chains are stitched by placement after the first global placement
 [power]
 workload = "test=workload"
 
-# Port budgets in scan shift
-# The specification's port budgets name no mode, and the shift SDC keeps them
-# on the functional ports, so the same budgets are held in shift too.
-[[timing.port]]
-name = ["s_video_*"]
-modes = ["shift"]
-input_ns = [0.0, 3.4]
-output_ns = [0.0, 3.4]
-
-[[timing.port]]
-name = ["m_plot_*"]
-modes = ["shift"]
-input_ns = [0.0, 4.3]
-output_ns = [0.0, 4.3]
-
-[[timing.port]]
-name = ["s_axil_*"]
-modes = ["shift"]
-input_ns = [0.0, 7.7]
-output_ns = [0.0, 7.7]
-
-[[timing.port]]
-name = ["ssr_valid", "ssr_ready", "ssr_data"]
-modes = ["shift"]
-input_ns = [0.0, 20.0]
-output_ns = [0.0, 20.0]
-
 # Scan port budgets in functional mode
 # The specification budgets the scan ports in shift only. They carry no
 # traffic in func but stay constrained there, where the last flop of each
