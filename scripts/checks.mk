@@ -33,6 +33,18 @@ l-utilization:
 	python3 scripts/l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) \
 		--report build/reports/l_utilization.rpt
 
+# Figures for the run records: worst sign-off paths, placed cells by kind, and the report excerpts
+signoff-paths:
+	python3 scripts/signoff_paths.py $(CHECK_SIGNOFF_DIR) --output build/reports/signoff_paths.rst
+
+cell-split:
+	python3 scripts/cell_split.py --def $(CHECK_DEF) --synth $(SYNTH_NETLIST) --report build/reports/cell_split.rpt
+
+report-excerpts:
+	@test -n "$(RUN)" || { echo "report-excerpts: name the layout's run, as in make report-excerpts RUN=R2"; exit 1; }
+	python3 scripts/report_excerpt.py --clock-trunks build/reports/clock_trunks.rpt \
+		--grid-current build/reports/grid_current.rpt --run $(RUN) --out-dir runs
+
 # Run every check, and report each verdict even after a failure
 OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization
 
@@ -53,7 +65,9 @@ OWN_CHECK_TESTS = \
 	"python3 tests/test_scan_shift.py --scan $(CHECK_SCAN) --work $(CHECK_TEST_DIR)/scan_shift" \
 	"bash tests/test_reset_x.sh $(CHECK_TEST_DIR)/reset_x" \
 	"$(CHECK_KLAYOUT_PYTHON) tests/test_tm2_spacing.py --gds $(CHECK_GDS) --work $(CHECK_TEST_DIR)/tm2_spacing" \
-	"python3 tests/test_l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) --work $(CHECK_TEST_DIR)/l_utilization"
+	"python3 tests/test_l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) --work $(CHECK_TEST_DIR)/l_utilization" \
+	"python3 tests/test_signoff_paths.py --signoff-dir $(CHECK_SIGNOFF_DIR) --work $(CHECK_TEST_DIR)/signoff_paths" \
+	"python3 tests/test_cell_split.py --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/cell_split"
 
 test-own-checks:
 	@failed=0; total=0; \
@@ -65,4 +79,5 @@ test-own-checks:
 	echo "test-own-checks: $$failed of $$total tests failed"; \
 	test $$failed -eq 0
 
-.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization own-checks test-own-checks
+.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization own-checks test-own-checks \
+	signoff-paths cell-split report-excerpts
