@@ -20,10 +20,12 @@ SEQUENTIAL = re.compile(r"^sg13g2_(s?df|s?dl[hl]|sighold)")
 
 
 def read_lef(paths):
-    """Masters with their size, class and pins (direction and boxes), and the layers of each via."""
+    """Masters with their size, class and pins (direction and boxes), the layers of each via, and each
+    layer's kind with its default width and spacing."""
     masters = {}
     via_layers = {}
     layer_kind = {}
+    layer_default = {}
     for path in paths:
         if not Path(path).is_file():
             raise Unreadable(f"{path}: LEF not found")
@@ -42,6 +44,15 @@ def read_lef(paths):
                 in_layer = words[1]
             elif in_layer and keyword == "TYPE":
                 layer_kind[in_layer] = words[1].upper()
+            elif in_layer and keyword in ("WIDTH", "SPACING"):
+                # The least spacing is the first SPACING, or the first entry of the spacing table
+                default = layer_default.setdefault(in_layer, {})
+                if keyword == "WIDTH" and len(words) == 2:
+                    default.setdefault("width", float(words[1]))
+                elif keyword == "WIDTH" and len(words) > 2:
+                    default.setdefault("spacing", float(words[2]))
+                elif keyword == "SPACING" and len(words) == 2:
+                    default.setdefault("spacing", float(words[1]))
             elif macro is not None and pin is None and keyword == "CLASS":
                 macro["class"] = " ".join(words[1:])
             elif macro is not None and pin is None and keyword == "SIZE":
@@ -76,7 +87,7 @@ def read_lef(paths):
         cuts = [layer for layer in layers if layer_kind.get(layer) == "CUT"]
         if len(metals) == 2:
             routing_vias[name] = (metals[0], cuts[0] if cuts else None, metals[1])
-    return masters, routing_vias, layer_kind
+    return masters, routing_vias, layer_kind, layer_default
 
 
 def read_ndr_rule(path):
@@ -232,6 +243,7 @@ def main():
                         help="technology, cell and macro LEF files (default: the platform's, as the flow reads them)")
     parser.add_argument("--roots", nargs="+", default=list(ROOTS))
     parser.add_argument("--report", default="build/reports/clock_trunks.rpt")
+    parser.add_argument("--spots", help="file for the failing pieces, one 'net layer x0 y0 x1 y1' line each, in um")
     args = parser.parse_args()
     lefs = args.lef or default_lefs()
 
@@ -240,7 +252,7 @@ def main():
         print(f"clock_trunks: reading {args.ndr}")
         rule_name, rule_width, rule_spacing = read_ndr_rule(args.ndr)
         print(f"clock_trunks: reading {len(lefs)} LEF files")
-        masters, lef_vias, layer_kind = read_lef(lefs)
+        masters, lef_vias, layer_kind, layer_default = read_lef(lefs)
         print(f"clock_trunks: reading {args.def_file}")
         design = read_def(args.def_file)
     except (Unreadable, OSError, ValueError, IndexError, AttributeError) as error:
@@ -354,48 +366,63 @@ def main():
 
     # Judge each trunk net's wiring
     reach = PIN_REACH_UM * dbu
-    lines = [f"design {args.def_file}",
-             f"rule {rule_name}: " + ", ".join(f"{layer} width {rule_width.get(layer)} spacing "
-                                             f"{rule_spacing.get(layer)} um" for layer in TRUNK_LAYERS),
-             f"pin access: wiring below {TRUNK_LAYERS[0]} within {PIN_REACH_UM} um of one pin of the net",
-             "",
-             f"{'root':8} {'depth':>5} {'net':40} {'rule':14} {'loads':>5} {'sinks':>5}  layers (um)  verdict"]
+    layer_order = list(layer_kind)
+
+    def um(value):
+        return value / dbu
+
+    def at(point):
+        return f"({um(point[0]):.2f}, {um(point[1]):.2f})"
+
+    def default_of(layer):
+        return layer_default.get(layer, {}).get("width"), layer_default.get(layer, {}).get("spacing")
+
+    results = []
     failed_nets = 0
     for root, depth, net_name, driver, loads, sinks in trunks:
         net = design["nets"][net_name]
         pins = []
         for component, pin in net["connections"]:
-            pins.extend(pin_boxes(component, pin))
+            label = f"port {pin}" if component == "PIN" else f"{component}/{pin}"
+            pins.extend((label, box) for box in pin_boxes(component, pin))
         for port in port_of_net.get(net_name, []):
-            pins.extend(pin_boxes("PIN", port))
+            pins.extend((f"port {port}", box) for box in pin_boxes("PIN", port))
 
         def near_one_pin(points):
-            for _, x0, y0, x1, y1 in pins:
+            for label, (_, x0, y0, x1, y1) in pins:
                 if all(math.hypot(max(x0 - x, 0, x - x1), max(y0 - y, 0, y - y1)) <= reach for x, y in points):
-                    return True
-            return False
+                    return label
+            return None
 
         length = defaultdict(float)
+        tapered = defaultdict(float)
         faults = []
-        access = 0.0
+        spots = []
+        pieces = []
+        access_vias = 0
         for layer, a, b, kind in net["wires"]:
             if isinstance(layer, tuple):
                 faults.append(f"unknown via {layer[1]}")
                 continue
             span = (abs(b[0] - a[0]) + abs(b[1] - a[1])) / dbu if kind != "patch" else 0.0
             length[layer] += span
+            if kind is True:
+                tapered[layer] += span
             if layer in TRUNK_LAYERS:
                 if kind is True and not near_one_pin((a, b)):
                     faults.append(f"{layer} at default width (TAPER) at {a[0] / dbu:.2f},{a[1] / dbu:.2f}")
+                    spots.append((layer, a, b))
                 continue
             if layer_kind.get(layer) != "ROUTING":
                 faults.append(f"wire on unknown layer {layer}")
-            elif layer_kind and list(layer_kind).index(layer) > list(layer_kind).index(TRUNK_LAYERS[-1]):
+            elif layer_kind and layer_order.index(layer) > layer_order.index(TRUNK_LAYERS[-1]):
                 faults.append(f"{layer} wire at {a[0] / dbu:.2f},{a[1] / dbu:.2f}")
-            elif near_one_pin((a, b)):
-                access += span
+            elif pin := near_one_pin((a, b)):
+                if span:
+                    pieces.append((layer, span, a, b, pin))
             else:
                 faults.append(f"{layer} wire of {span:.2f} um away from the pins at {a[0] / dbu:.2f},{a[1] / dbu:.2f}")
+                spots.append((layer, a, b))
         for via, point, _ in net["vias"]:
             layers = via_layers.get(via)
             if layers is None:
@@ -403,49 +430,139 @@ def main():
                 continue
             if layers[2] in TRUNK_LAYERS and layers[0] in TRUNK_LAYERS:
                 continue
-            upper = list(layer_kind).index(layers[2]) if layers[2] in layer_kind else math.inf
-            if upper > list(layer_kind).index(TRUNK_LAYERS[-1]):
+            upper = layer_order.index(layers[2]) if layers[2] in layer_kind else math.inf
+            if upper > layer_order.index(TRUNK_LAYERS[-1]):
                 faults.append(f"via {via} above {TRUNK_LAYERS[-1]} at {point[0] / dbu:.2f},{point[1] / dbu:.2f}")
             elif not near_one_pin((point,)):
                 faults.append(f"via {via} away from the pins at {point[0] / dbu:.2f},{point[1] / dbu:.2f}")
+                spots.append((layers[0], point, point))
+            else:
+                access_vias += 1
         if net["rule"] != rule_name:
             faults.insert(0, f"carries rule {net['rule'] or 'none'}, not {rule_name}")
         if not net["routed"] or not net["wires"] and not net["vias"]:
             faults.insert(0, "not routed")
-
-        widths = []
-        for layer in sorted(length, key=lambda name: list(layer_kind).index(name) if name in layer_kind else 99):
-            width = (defined or {}).get(layer, (None, None))[0] if net["rule"] == rule_name else None
-            widths.append(f"{layer} {length[layer]:.1f}" + (f" w{width / dbu:.2f}" if width else ""))
-        verdict = "ok" if not faults else "FAIL " + "; ".join(faults[:3]) + \
-            (f"; and {len(faults) - 3} more" if len(faults) > 3 else "")
         if faults:
             failed_nets += 1
-        lines.append(f"{root:8} {depth:>5} {net_name:40} {net['rule'] or '-':14} {loads:>5} {sinks:>5}  "
-                     f"{', '.join(widths) or '-'} (pin access {access:.1f})  {verdict}")
-        lines.append(f"{'':15}driver {driver}")
+
+        # Width and spacing of each layer, from the net's rule where it has one
+        layers = []
+        for layer in sorted(length, key=lambda name: layer_order.index(name) if name in layer_kind else 99):
+            width, spacing = default_of(layer)
+            source = "default"
+            if net["rule"] and net["rule"] in design["rules"] and layer in design["rules"][net["rule"]]:
+                rule_width_dbu, rule_spacing_dbu = design["rules"][net["rule"]][layer]
+                width = um(rule_width_dbu)
+                if rule_spacing_dbu:
+                    spacing = um(rule_spacing_dbu)
+                    source = net["rule"]
+                else:
+                    source = f"{net['rule']} width, default spacing"
+            layers.append((layer, length[layer], tapered[layer], width, spacing, source))
+        access = sum(piece[1] for piece in pieces)
+        beyond = sum(span for layer, span in length.items() if layer not in TRUNK_LAYERS) - access
+        results.append({"root": root, "depth": depth, "net": net_name, "driver": driver, "loads": loads,
+                        "sinks": sinks, "rule": net["rule"], "layers": layers, "pieces": pieces,
+                        "access": access, "access_vias": access_vias, "beyond": beyond, "faults": faults,
+                        "spots": spots})
+
+    # Sum up by layer and by root
+    by_layer = defaultdict(lambda: defaultdict(float))
+    for result in results:
+        for layer, total, taper, _, _, _ in result["layers"]:
+            entry = by_layer[layer]
+            entry["nets"] += 1
+            entry["length"] += total
+            entry["taper"] += taper
+        for layer, span, _, _, _ in result["pieces"]:
+            by_layer[layer]["access"] += span
+    by_root = defaultdict(lambda: defaultdict(float))
+    for result in results:
+        entry = by_root[result["root"]]
+        entry["nets"] += 1
+        entry["failed"] += bool(result["faults"])
+        entry["length"] += sum(total for _, total, _, _, _, _ in result["layers"])
+
+    if problems:
+        verdict = f"FAIL, {len(problems)} input or rule errors"
+    elif failed_nets:
+        verdict = (f"FAIL, {failed_nets} of {len(trunks)} trunk nets off {'/'.join(TRUNK_LAYERS)} "
+                   f"or off rule {rule_name}")
+    else:
+        verdict = f"PASS, {len(trunks)} trunk nets on {'/'.join(TRUNK_LAYERS)} with rule {rule_name}"
+
+    # Write the report: rules, sums, the worst nets, then every net
+    rule_text = ", ".join(f"{layer} width {rule_width.get(layer)} spacing {rule_spacing.get(layer)} um"
+                          for layer in TRUNK_LAYERS)
+    defined_text = ", ".join(f"{layer} {um(width):.2f}" + (f"/{um(spacing):.2f}" if spacing else "")
+                             for layer, (width, spacing) in (defined or {}).items())
+    default_text = ", ".join(f"{layer} {values.get('width', 0):.2f}/{values.get('spacing', 0):.2f}"
+                             for layer, values in layer_default.items() if layer_kind.get(layer) == "ROUTING")
+    lines = [f"design {args.def_file}",
+             f"rule {rule_name} (long-life clock rule, {args.ndr}): {rule_text}",
+             f"rule {rule_name} as the DEF defines it, width/spacing um: {defined_text or 'not defined'}",
+             f"default width/spacing um (LEF): {default_text}",
+             f"pin access: wiring below {TRUNK_LAYERS[0]} within {PIN_REACH_UM} um of one pin of the net",
+             f"trunk nets: {len(trunks)} from {', '.join(args.roots)}, each from its driver to the inputs of "
+             f"the next buffers or gates; {len(seen)} clock nets in all",
+             "",
+             "by layer",
+             f"{'layer':10} {'nets':>5} {'length um':>10} {'default width um':>17} {'pin access um':>14}"]
+    for layer in sorted(by_layer, key=lambda name: layer_order.index(name) if name in layer_kind else 99):
+        entry = by_layer[layer]
+        lines.append(f"{layer:10} {int(entry['nets']):>5} {entry['length']:>10.1f} {entry['taper']:>17.1f} "
+                     f"{entry['access']:>14.1f}")
+    lines += ["",
+              "by root",
+              f"{'root':10} {'nets':>5} {'failed':>6} {'length um':>10}"]
+    for root in args.roots:
+        entry = by_root.get(root, {})
+        lines.append(f"{root:10} {int(entry.get('nets', 0)):>5} {int(entry.get('failed', 0)):>6} "
+                     f"{entry.get('length', 0.0):>10.1f}")
+    failing = sorted((result for result in results if result["faults"]), key=lambda result: -result["beyond"])
+    lines += ["",
+              f"failed nets, most wiring beyond pin access first ({len(failing)})",
+              f"{'root':8} {'net':36} {'beyond um':>9}  first fault"]
+    for result in failing:
+        lines.append(f"{result['root']:8} {result['net']:36} {result['beyond']:>9.2f}  {result['faults'][0]}"
+                     + (f"; and {len(result['faults']) - 1} more" if len(result["faults"]) > 1 else ""))
+    lines += ["", "nets"]
+    for result in results:
+        state = "FAIL" if result["faults"] else "ok"
+        lines += ["",
+                  f"{result['root']:8} {result['depth']:>2} {result['net']}  driver {result['driver']}, "
+                  f"{result['loads']} tree loads, {result['sinks']} sinks, rule {result['rule'] or 'none'}  {state}"]
+        for layer, total, taper, width, spacing, source in result["layers"]:
+            width_text = f"{width:.2f}" if width else "?"
+            spacing_text = f"{spacing:.2f}" if spacing else "?"
+            lines.append(f"    {layer:10} {total:>9.2f} um  width {width_text} spacing {spacing_text} ({source})"
+                         + (f", {taper:.2f} um at default width (TAPER)" if taper else ""))
+        for layer, span, a, b, pin in result["pieces"]:
+            lines.append(f"    pin access {layer} {span:.2f} um {at(a)}-{at(b)} at {pin}")
+        if result["access_vias"]:
+            lines.append(f"    pin access {result['access_vias']} vias below {TRUNK_LAYERS[0]}")
+        for fault in result["faults"]:
+            lines.append(f"    fault: {fault}")
     lines.append("")
     for problem in problems:
         lines.append(f"error: {problem}")
+    lines.append(f"verdict: {verdict}")
+    if args.spots:
+        with open(args.spots, "w") as spots:
+            for result in results:
+                for layer, a, b in result["spots"]:
+                    spots.write(f"{result['net']} {layer} {a[0] / dbu:.3f} {a[1] / dbu:.3f} {b[0] / dbu:.3f} {b[1] / dbu:.3f}\n")
     report = Path(args.report)
     report.parent.mkdir(parents=True, exist_ok=True)
     report.write_text("\n".join(lines) + "\n")
-    for line in filter(None, lines[:60]):
+    head = [line for line in lines if line][:40]
+    for line in head:
         print(f"clock_trunks: {line}")
-    if len(lines) > 60:
-        print(f"clock_trunks: ... {len(lines) - 60} more lines in the report")
-    print(f"clock_trunks: report in {report}")
+    print(f"clock_trunks: ... {len(lines)} lines in the report, {report}")
 
     # Verdict
-    if problems:
-        print(f"clock_trunks: FAIL, {len(problems)} input or rule errors")
-        return 1
-    if failed_nets:
-        print(f"clock_trunks: FAIL, {failed_nets} of {len(trunks)} trunk nets off {'/'.join(TRUNK_LAYERS)} "
-              f"or off rule {rule_name}")
-        return 1
-    print(f"clock_trunks: PASS, {len(trunks)} trunk nets on {'/'.join(TRUNK_LAYERS)} with rule {rule_name}")
-    return 0
+    print(f"clock_trunks: {verdict}")
+    return 1 if problems or failed_nets else 0
 
 
 if __name__ == "__main__":

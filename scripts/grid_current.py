@@ -3,6 +3,8 @@
 
 import argparse
 import csv
+import heapq
+import itertools
 import math
 import os
 import re
@@ -15,6 +17,7 @@ from layout_views import Unreadable, default_lefs
 HEADER = ["Node0 Layer", "Node0 X location", "Node0 Y location",
           "Node1 Layer", "Node1 X location", "Node1 Y location", "Current"]
 BIN_UM = 20.0
+WORST_LINES = 20
 
 
 def read_limits(path):
@@ -318,6 +321,9 @@ def main():
 
     faults = []
     worst = {}
+    worst_lines = []
+    judged = defaultdict(int)
+    sequence = itertools.count()
     over = defaultdict(int)
     unmatched = defaultdict(int)
     via_current = defaultdict(float)
@@ -330,6 +336,12 @@ def main():
             worst[key] = (value, limit, detail)
         if value > limit:
             over[key] += 1
+        judged[key[1]] += 1
+        entry = (value / limit, next(sequence), key, value, detail)
+        if len(worst_lines) < WORST_LINES:
+            heapq.heappush(worst_lines, entry)
+        elif entry[0] > worst_lines[0][0]:
+            heapq.heapreplace(worst_lines, entry)
 
     for net in args.nets:
         path = Path(args.ir_dir) / f"{net}.current.csv"
@@ -418,13 +430,38 @@ def main():
     if not worst:
         faults.append("nothing judged")
 
-    # Report the worst per net and layer
+    # Report the worst of each layer and via level, over both nets
+    order = list(limits)
     lines = [f"current {args.ir_dir}/{{{','.join(args.nets)}}}.current.csv",
-             f"limits {args.limits}",
+             f"limits {args.limits} (70% of the LEF current density)",
              f"wiring {args.def_file}",
              "",
-             f"{'net':5} {'layer':10} {'kind':8} {'worst':>10} {'limit':>8} {'unit':7} {'over':>6}  where"]
-    order = list(limits)
+             "worst by layer",
+             f"{'layer':10} {'kind':8} {'judged':>7} {'worst':>10} {'limit':>8} {'unit':7} {'of limit':>8} {'over':>5}  "
+             f"net  where"]
+    for layer in order:
+        keys = [key for key in worst if key[1] == layer]
+        if not keys:
+            kind = "segment" if limits[layer][0] == "routing" else "via"
+            lines.append(f"{layer:10} {kind:8} {0:>7} {'-':>10} {limits[layer][1]:>8.4f} "
+                         f"{limits[layer][2]:7} {'-':>8} {0:>5}  no supply wiring or current on this level")
+            continue
+        key = max(keys, key=lambda key: worst[key][0])
+        value, limit, detail = worst[key]
+        lines.append(f"{layer:10} {key[2]:8} {judged[layer]:>7} {value:>10.4f} {limit:>8.4f} {limits[layer][2]:7} "
+                     f"{100 * value / limit:>7.1f}% {sum(over[other] for other in keys):>5}  {key[0]}  {detail}")
+
+    # List the worst segments and vias, against their limits
+    lines += ["",
+              f"worst {len(worst_lines)} segments and vias, by share of their limit",
+              f"{'net':5} {'layer':10} {'kind':8} {'value':>10} {'unit':7} {'of limit':>8}  where"]
+    for share, _, (net, layer, kind), value, detail in sorted(worst_lines, reverse=True):
+        lines.append(f"{net:5} {layer:10} {kind:8} {value:>10.4f} {limits[layer][2]:7} {100 * share:>7.1f}%  {detail}")
+
+    # Report the worst per net and layer
+    lines += ["",
+              "worst by net and layer",
+              f"{'net':5} {'layer':10} {'kind':8} {'worst':>10} {'limit':>8} {'unit':7} {'over':>6}  where"]
     for key in sorted(worst, key=lambda key: (key[0], order.index(key[1]), key[2])):
         value, limit, detail = worst[key]
         net, layer, kind = key
@@ -437,23 +474,24 @@ def main():
     lines.append("")
     for fault in faults:
         lines.append(f"error: {fault}")
-    report = Path(args.report)
-    report.parent.mkdir(parents=True, exist_ok=True)
-    report.write_text("\n".join(lines) + "\n")
-    for line in filter(None, lines):
-        print(f"grid_current: {line}")
-    print(f"grid_current: report in {report}")
 
     # Verdict
     total_over = sum(over.values())
     if faults or rows_read == 0:
-        print(f"grid_current: FAIL, {len(faults)} input errors")
-        return 1
-    if total_over:
-        print(f"grid_current: FAIL, {total_over} segments or vias over 70% of the LEF current density")
-        return 1
-    print(f"grid_current: PASS, {rows_read} segments and vias within their limits")
-    return 0
+        verdict = f"FAIL, {len(faults)} input errors"
+    elif total_over:
+        verdict = f"FAIL, {total_over} segments or vias over 70% of the LEF current density"
+    else:
+        verdict = f"PASS, {rows_read} segments and vias within their limits"
+    lines.append(f"verdict: {verdict}")
+    report = Path(args.report)
+    report.parent.mkdir(parents=True, exist_ok=True)
+    report.write_text("\n".join(lines) + "\n")
+    for line in filter(None, lines[:-1]):
+        print(f"grid_current: {line}")
+    print(f"grid_current: report in {report}")
+    print(f"grid_current: {verdict}")
+    return 1 if faults or rows_read == 0 or total_over else 0
 
 
 if __name__ == "__main__":
