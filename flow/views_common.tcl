@@ -3,12 +3,12 @@
 set views_dir $::env(VIEWS_DIR)
 set kit_dir $::env(KIT_DIR)
 set start [clock seconds]
+set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+set macro_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
 
 # Read the Liberty of the cells and the SRAMs at the given corners
 proc read_corner_libraries {corners} {
-    global kit_dir
-    set cell_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
-    set macro_views {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C}
+    global kit_dir cell_views macro_views
     define_corners {*}$corners
     foreach corner $corners {
         read_liberty -corner $corner $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib

@@ -68,6 +68,101 @@ def inside(box, boxes):
     return abs(covered - area) < 1e-6
 
 
+def read_cell_antennas(paths):
+    # Gate and diffusion areas of every cell pin, by master and pin
+    pins = {}
+    for path in paths:
+        with open(path) as source:
+            text = source.read()
+        for macro in re.finditer(r"^MACRO (\S+)\n(.*?)^END \1\b", text, re.S | re.M):
+            for pin in re.finditer(r"^\s*PIN (\S+)\n(.*?)^\s*END \1\b", macro.group(2), re.S | re.M):
+                direction = re.search(r"DIRECTION (\w+)", pin.group(2))
+                gate = [float(value) for value in re.findall(r"ANTENNAGATEAREA (\S+)", pin.group(2))]
+                diff = [float(value) for value in re.findall(r"ANTENNADIFFAREA (\S+)", pin.group(2))]
+                pins[(macro.group(1), pin.group(1))] = (direction.group(1) if direction else "INOUT",
+                                                        max(gate) if gate else None, max(diff) if diff else None)
+    return pins
+
+
+def read_port_nets(def_path):
+    # Instance pins on each port's net, with each instance's master
+    masters, nets = {}, {}
+    section, name, connections = None, None, []
+    with open(def_path) as source:
+        for line in source:
+            if line.startswith(("COMPONENTS ", "NETS ")):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section == "COMPONENTS":
+                match = re.match(r"\s*- (\S+) (\S+)", line)
+                if match:
+                    masters[match.group(1)] = match.group(2)
+            elif section == "NETS":
+                match = re.match(r"\s*- (\S+)(.*)", line)
+                if match:
+                    name, rest = match.group(1), match.group(2)
+                    connections = []
+                elif name is None:
+                    continue
+                else:
+                    rest = line
+                text = rest.split("+")[0].split(";")[0]
+                connections.extend(re.findall(r"\( (\S+) (\S+) \)", text))
+                if "+" in rest or ";" in rest:
+                    ports = [pin for inst, pin in connections if inst == "PIN"]
+                    for port in ports:
+                        nets[port] = [(inst, pin) for inst, pin in connections if inst != "PIN"]
+                    name = None
+    return masters, nets
+
+
+def antenna_areas(nets, masters, cells):
+    areas, problems = {}, []
+    for port, connections in nets.items():
+        gate, diff = 0.0, 0.0
+        for inst, pin in connections:
+            master = masters.get(inst)
+            if (master, pin) not in cells:
+                problems.append(f"{port}: no LEF pin {master}/{pin} for {inst}")
+                continue
+            _, pin_gate, pin_diff = cells[(master, pin)]
+            if pin_gate is None and pin_diff is None:
+                problems.append(f"{port}: {master}/{pin} has no antenna area in the cell LEF")
+            gate += pin_gate or 0.0
+            diff += pin_diff or 0.0
+        areas[port] = (round(gate, 6), round(diff, 6))
+    return areas, problems
+
+
+def set_pin_antennas(name, text, direction, gate, diff):
+    # Replace the abstract's own gate and diffusion figures by the ones counted from the cells
+    own = {kind: [float(value) for value in re.findall(kind + r" (\S+)", text)]
+           for kind in ("ANTENNAGATEAREA", "ANTENNADIFFAREA")}
+    text = re.sub(r"^\s*ANTENNA(GATE|DIFF)AREA [^;]*;\n", "", text, flags=re.M)
+    lines = []
+    if direction == "OUTPUT" or diff > 0:
+        lines.append(f"    ANTENNADIFFAREA {diff:.6f} ;")
+    if direction == "INPUT" or gate > 0:
+        if "ANTENNAMODEL" not in text:
+            lines.append("    ANTENNAMODEL OXIDE1 ;")
+        gate_line = f"    ANTENNAGATEAREA {gate:.6f} ;"
+    else:
+        gate_line = None
+    use = re.search(r"^\s*USE \w+ ;\n", text, re.M)
+    if use is None:
+        sys.exit(f"views_lef: pin {name} has no USE line")
+    text = text[:use.end()] + "".join(line + "\n" for line in lines) + text[use.end():]
+    if gate_line:
+        model = re.search(r"^\s*ANTENNAMODEL OXIDE1 ;\n", text, re.M)
+        text = text[:model.end()] + gate_line + "\n" + text[model.end():]
+    agrees = all(abs(max(own[kind]) - value) < 1e-4 if own[kind] else value == 0
+                 for kind, value in (("ANTENNAGATEAREA", gate), ("ANTENNADIFFAREA", diff)))
+    return text, agrees
+
+
 def microns(value, units):
     text = f"{value / units:.4f}".rstrip("0").rstrip(".")
     return text or "0"
@@ -80,6 +175,7 @@ def main():
     parser.add_argument("--macro", default="ondes_plx")
     parser.add_argument("--obs-layers", default="Metal1 Metal2 Metal3 Metal4 Metal5")
     parser.add_argument("--grid-layer", default="TopMetal1")
+    parser.add_argument("--cell-lef", action="append", default=[], help="LEF with the antenna areas of the cells")
     parser.add_argument("-o", "--output", required=True)
     options = parser.parse_args()
 
@@ -119,6 +215,41 @@ def main():
                     grid.append(box)
     if outside:
         sys.exit("views_lef: pin shapes outside the die: " + ", ".join(outside[:10]))
+
+    # Count the gate area behind each input and the diffusion area behind each output
+    if not options.cell_lef:
+        sys.exit("views_lef: no --cell-lef, so no antenna areas can be counted")
+    cells = read_cell_antennas(options.cell_lef)
+    masters, nets = read_port_nets(options.def_file)
+    areas, problems = antenna_areas(nets, masters, cells)
+    if problems:
+        sys.exit("views_lef: " + "; ".join(problems[:10]))
+    counts = {"INPUT": 0, "OUTPUT": 0, "unloaded": [], "changed": []}
+    pieces, end = [], 0
+    for pin in re.finditer(r"^  PIN (\S+)\n(.*?)^  END \1\n", body, re.S | re.M):
+        name, pin_text = pin.groups()
+        if re.search(r"USE (POWER|GROUND)", pin_text):
+            continue
+        if name not in areas:
+            sys.exit(f"views_lef: the DEF has no net on pin {name}")
+        direction = re.search(r"DIRECTION (\w+)", pin_text).group(1)
+        gate, diff = areas[name]
+        counts[direction] = counts.get(direction, 0) + 1
+        if direction == "INPUT" and gate == 0:
+            counts["unloaded"].append(name)
+        pin_text, agrees = set_pin_antennas(name, pin_text, direction, gate, diff)
+        if not agrees:
+            counts["changed"].append(name)
+        pieces.append(body[end:pin.start(2)] + pin_text)
+        end = pin.end(2)
+    body = "".join(pieces) + body[end:]
+    obs = re.search(r"^  OBS\n.*?^  END\n", body, re.S | re.M)
+    print(f"views_lef: antenna areas of {counts['INPUT']} inputs and {counts['OUTPUT']} outputs "
+          f"from {len(options.cell_lef)} cell LEF files")
+    if counts["unloaded"]:
+        print(f"views_lef: {len(counts['unloaded'])} inputs drive no gate: {' '.join(counts['unloaded'])}")
+    print(f"views_lef: {len(counts['changed'])} pins differ from the abstract's own figures"
+          + (": " + " ".join(counts["changed"][:10]) if counts["changed"] else ""))
 
     # Block the routing layers over the L, and the grid layer over the straps' extent
     lines = ["  OBS"]

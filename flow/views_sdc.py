@@ -61,6 +61,9 @@ def expand(path, root, options, depth=0):
         if options.drop_driving_cell and re.match(r"^\s*set_driving_cell\b", line):
             print(f"views_sdc: drop '{line.strip()}'")
             continue
+        if options.drop_case_analysis and re.match(r"^\s*set_case_analysis\b", line):
+            print(f"views_sdc: drop '{line.strip()}'")
+            continue
 
         if options.arrivals is not None:
             line = resolve_arrivals(line, options.arrivals, path)
@@ -86,6 +89,7 @@ def main():
     parser.add_argument("sdc")
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--drop-driving-cell", action="store_true")
+    parser.add_argument("--drop-case-analysis", action="store_true")
     parser.add_argument("--arrivals", help="file of clock, tab, resolved at_mean_arrival arguments")
     parser.add_argument("--root", default=".")
     options = parser.parse_args()

@@ -1,18 +1,14 @@
-# Parasitics and timing model of one corner
+# Timing model of one mode and corner
 
 source flow/views_common.tcl
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 
 # Read this corner's Liberty alone
 # With the slow corner loaded beside it, the fast model took the slow minimum period (8.23 ns for 3.56).
 read_corner_libraries $corner
 read_db $::env(VIEWS_ODB)
-
-# Extract the routed wires and time with the written file
-set spef $views_dir/ondes_plx_$corner.spef
-extract_parasitics -ext_model_file $::env(VIEWS_RULES)
-write_spef $spef
-read_spef $spef
+read_spef $views_dir/ondes_plx_$corner.spef
 
 # Read the mode's constraints behind the clock tree
 set ::clock_tree_built 1
@@ -27,6 +23,6 @@ report_tns -digits 3
 # Write the model
 # The long-life derates reach its checks and periods but not its delay arcs, which
 # the next step scales, so this model is an intermediate file.
-set model $::env(VIEWS_WORK)/ondes_plx_${corner}_underated.lib
-write_timing_model -library_name ondes_plx_$corner -cell_name ondes_plx $model
-puts "views: $corner model $model and parasitics $spef in [expr {[clock seconds] - $start}] s"
+set model $::env(VIEWS_WORK)/ondes_plx_${mode}_${corner}_underated.lib
+write_timing_model -library_name ondes_plx_${mode}_$corner -cell_name ondes_plx $model
+puts "views: $mode $corner model $model in [expr {[clock seconds] - $start}] s"

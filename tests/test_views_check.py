@@ -22,7 +22,18 @@ def damage_lef(text):
     print("damage: drop the OVERLAP outline")
     text, count = re.subn(r"^    LAYER OVERLAP ;\n(?:\s+RECT[^;]*;\n)+", "", text, flags=re.M)
     assert count == 1
-    return text, ["lef: no OVERLAP outline", "m_plot_tlast is extra", "the LEF pin clk differs"]
+    print("damage: drop the Metal4 obstructions")
+    text, count = re.subn(r"^    LAYER Metal4 ;\n(?:\s+RECT[^;]*;\n)+", "", text, flags=re.M)
+    assert count == 1
+    print("damage: put a Metal3 obstruction into the notch")
+    text, count = re.subn(r"^(    LAYER Metal3 ;\n)", r"\1      RECT 2000 1200 2100 1300 ;\n", text, flags=re.M)
+    assert count == 1
+    print("damage: drop the gate area of s_video_tvalid")
+    pin = re.search(r"^  PIN s_video_tvalid\n.*?^  END s_video_tvalid\n", text, re.S | re.M).group(0)
+    text = text.replace(pin, re.sub(r"^\s*ANTENNAGATEAREA [^;]*;\n", "", pin, flags=re.M))
+    return text, ["lef: no OVERLAP outline", "m_plot_tlast is extra", "the LEF pin clk differs",
+                  "obs: Metal4 is used by the block but has no OBS", "notch: OBS on Metal3 reaches into the notch",
+                  "antenna: input s_video_tvalid has no single gate area"]
 
 
 def damage_verilog(text):
@@ -39,11 +50,34 @@ def damage_liberty(text):
     return text, ["scan_en is missing", "scan_enable is extra"]
 
 
-def run_check(work, names, def_file):
-    command = ["python3", "flow/views_check.py", "--def", def_file,
+def damage_shift_liberty(text):
+    print("damage: drop the timing groups of scan_in[3] from the shift model")
+    start = text.index('pin("scan_in[3]")')
+    end = text.index("\n    }", start)
+    body = text[start:end]
+    kept = re.sub(r"\n      timing\(\) \{.*?\n      \}", "", body, flags=re.S)
+    assert kept != body
+    return text[:start] + kept + text[end:], ["no scan_in[3] setup_rising arc", "no scan_in[3] hold_rising arc"]
+
+
+def write_parasitics(work, slow_total):
+    # Stand in for the corner files with one net each, the slow one at the given capacitance
+    for corner, total in (("typ", 1.0), ("slow", slow_total)):
+        with open(os.path.join(work, f"{corner}.spef"), "w") as target:
+            target.write(f"*SPEF \"ieee 1481-1999\"\n*D_NET *1 {total}\n*END\n")
+
+
+def run_check(work, names, options):
+    command = ["python3", "flow/views_check.py", "--def", options.def_file, "--tech-lef", options.tech_lef,
                "--lef", os.path.join(work, names["lef"]),
                "--verilog", os.path.join(work, names["verilog"]),
-               "--lib", os.path.join(work, names["liberty"])]
+               "--lib", os.path.join(work, names["liberty"]),
+               "--lib", os.path.join(work, names["shift"]),
+               "--shift-lib", os.path.join(work, names["shift"])]
+    for lef in options.macro_lef:
+        command += ["--macro-lef", lef]
+    for corner, factor in (("typ", 1.0), ("slow", 1.12)):
+        command += ["--spef-scale", f"{corner}={os.path.join(work, corner + '.spef')}={factor}"]
     run = subprocess.run(command, capture_output=True, text=True)
     for line in run.stdout.splitlines():
         print(f"  {line}")
@@ -55,8 +89,11 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--tech-lef", required=True)
+    parser.add_argument("--macro-lef", action="append", default=[])
     args = parser.parse_args()
-    names = {"lef": "ondes_plx.lef", "verilog": "ondes_plx.v", "liberty": "ondes_plx_slow.lib"}
+    names = {"lef": "ondes_plx.lef", "verilog": "ondes_plx.v", "liberty": "ondes_plx_func_slow.lib",
+             "shift": "ondes_plx_shift_slow.lib"}
     passed, failed = 0, 0
 
     # Check the undamaged copies first
@@ -64,8 +101,9 @@ def main():
     os.makedirs(args.work)
     for name in names.values():
         shutil.copy(os.path.join(args.views, name), os.path.join(args.work, name))
+    write_parasitics(args.work, 1.12)
     print("test: the check on undamaged copies")
-    if run_check(args.work, names, args.def_file).returncode == 0:
+    if run_check(args.work, names, args).returncode == 0:
         passed += 1
     else:
         print("test: the check failed on undamaged views")
@@ -73,15 +111,19 @@ def main():
 
     # Damage every view and run the check again
     expected = []
-    for kind, damage in (("lef", damage_lef), ("verilog", damage_verilog), ("liberty", damage_liberty)):
+    for kind, damage in (("lef", damage_lef), ("verilog", damage_verilog), ("liberty", damage_liberty),
+                         ("shift", damage_shift_liberty)):
         path = os.path.join(args.work, names[kind])
         with open(path) as source:
             text, messages = damage(source.read())
         with open(path, "w") as target:
             target.write(text)
         expected.extend(messages)
+    print("damage: give the slow parasitics the typical capacitance")
+    write_parasitics(args.work, 1.0)
+    expected.append("capacitance 1.0000 times the typical file, not 1.12")
     print("test: the check on damaged copies")
-    run = run_check(args.work, names, args.def_file)
+    run = run_check(args.work, names, args)
     problems = []
     if run.returncode == 0:
         problems.append("the check exited 0 on damaged views")

@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""Timing models beside the block's own paths"""
+
+import argparse
+import bisect
+import os
+import re
+import sys
+
+# Output load of the port constraints, in pF
+LOAD = 0.020
+
+
+def read_paths(path):
+    # Each path of a report: its ends, type, clock edges, input delay, arrival, uncertainty and slack
+    with open(path) as source:
+        text = source.read()
+    paths = []
+    for block in text.split("Startpoint: ")[1:]:
+        found = {"start": block.split()[0], "end": re.search(r"Endpoint: (\S+)", block).group(1),
+                 "type": re.search(r"Path Type: (\w+)", block).group(1)}
+        edges = re.findall(r"^\s*\S+\s+(\S+)\s+clock (\S+) \((?:rise|fall) edge\)", block, re.M)
+        found["launch"], found["capture"] = float(edges[0][0]), float(edges[1][0])
+        found["clock"] = edges[1][1]
+        delay = re.search(r"^\s*\S+\s+(\S+) [v^] input external delay", block, re.M)
+        found["input"] = float(delay.group(1)) if delay else None
+        found["arrival"] = float(re.search(r"^\s+(\S+)\s+data arrival time", block, re.M).group(1))
+        found["uncertainty"] = abs(float(re.search(r"^\s*(\S+)\s+\S+\s+clock uncertainty", block, re.M).group(1)))
+        found["slack"] = float(re.search(r"^\s+(\S+)\s+slack", block, re.M).group(1))
+        paths.append(found)
+    return paths
+
+
+def block_figure(path, port):
+    # Setup and hold as seen at the port, without the clock uncertainty, or the clock-to-output delay
+    if path["start"] == port:
+        if path["type"] == "max":
+            return path["capture"] - path["uncertainty"] - path["input"] - path["slack"]
+        return path["input"] - path["capture"] - path["uncertainty"] - path["slack"]
+    return path["arrival"] - path["launch"]
+
+
+def read_liberty(path):
+    with open(path) as source:
+        text = re.sub(r"/\*.*?\*/", "", source.read(), flags=re.S)
+    templates = {}
+    for found in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)\s*\{(.*?)\}", text, re.S):
+        templates[found.group(1)] = found.group(2)
+    pins = {}
+    starts = [(match.start(), match.group(1)) for match in re.finditer(r"\bpin\s*\(\s*\"?([^\")]*)\"?\s*\)\s*\{", text)]
+    for index, (start, name) in enumerate(starts):
+        end = starts[index + 1][0] if index + 1 < len(starts) else len(text)
+        pins[name] = text[start:end]
+    return templates, pins
+
+
+def groups(text, name):
+    # Bodies of the groups of one kind, matched brace by brace
+    for start in re.finditer(name + r"\s*\([^)]*\)\s*\{", text):
+        depth, index = 1, start.end()
+        while depth and index < len(text):
+            depth += {"{": 1, "}": -1}.get(text[index], 0)
+            index += 1
+        yield text[start.start():index]
+
+
+def numbers(text):
+    return [float(value) for value in re.findall(r"-?\d+\.?\d*(?:[eE][-+]?\d+)?", text)]
+
+
+def interpolate(axis, values, point):
+    if len(axis) == 1:
+        return values[0]
+    index = min(max(bisect.bisect_right(axis, point) - 1, 0), len(axis) - 2)
+    share = (point - axis[index]) / (axis[index + 1] - axis[index])
+    return values[index] + share * (values[index + 1] - values[index])
+
+
+def table_value(templates, body, at):
+    # Look a table up at the named variables, two-dimensional or one
+    template = re.match(r"\s*\(\s*(\w+)\s*\)", body).group(1)
+    variables = re.findall(r"variable_\d\s*:\s*(\w+)", templates.get(template, ""))
+    indexes = [numbers(found) for found in re.findall(r"index_\d\s*\(\s*\"([^\"]*)\"", templates.get(template, ""))]
+    own = [numbers(found) for found in re.findall(r"index_\d\s*\(\s*\"([^\"]*)\"", body.split("values")[0])]
+    indexes = own or indexes
+    rows = [numbers(row) for row in re.findall(r"\"([^\"]*)\"", body.split("values", 1)[1])]
+    if template == "scalar" or not variables:
+        return rows[0][0]
+    points = [at[variable] for variable in variables]
+    if len(variables) == 1:
+        return interpolate(indexes[0], rows[0], points[0])
+    column = [interpolate(indexes[1], row, points[1]) for row in rows]
+    return interpolate(indexes[0], column, points[0])
+
+
+def model_figure(templates, pins, port, clock, check):
+    # The model's setup or hold at the port, or its late or early clock-to-output, at zero slew
+    text = pins.get(port)
+    if text is None:
+        sys.exit(f"views_compare: no pin {port} in the model")
+    capacitance = float(re.search(r"\bcapacitance\s*:\s*(\S+);", text).group(1))
+    at = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0, "input_net_transition": 0.0,
+          "total_output_net_capacitance": capacitance + LOAD}
+    results = []
+    for body in groups(text, "timing"):
+        related = re.search(r"related_pin\s*:\s*\"([^\"]*)\"", body)
+        kind = re.search(r"timing_type\s*:\s*(\w+)", body)
+        if not related or related.group(1) != clock or not kind:
+            continue
+        early = "sdf_cond" in body
+        wanted = {"setup": ("setup_rising", ("rise_constraint", "fall_constraint")),
+                  "hold": ("hold_rising", ("rise_constraint", "fall_constraint")),
+                  "late": ("rising_edge", ("cell_rise", "cell_fall")),
+                  "early": ("rising_edge", ("cell_rise", "cell_fall"))}[check]
+        if kind.group(1) != wanted[0] or (check == "late" and early) or (check == "early" and not early):
+            continue
+        for table in wanted[1]:
+            for found in groups(body, table):
+                results.append(table_value(templates, found[len(table):], at))
+    if not results:
+        return None
+    return min(results) if check == "early" else max(results)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--views", required=True)
+    parser.add_argument("--ports", required=True)
+    parser.add_argument("--model", action="append", required=True, help="MODE_CORNER")
+    parser.add_argument("-o", "--output", required=True)
+    options = parser.parse_args()
+    ports = options.ports.split()
+
+    # Read each model and the block's paths of the same mode and corner
+    figures, ends = {}, {}
+    for model in options.model:
+        templates, pins = read_liberty(os.path.join(options.views, f"ondes_plx_{model}.lib"))
+        paths = read_paths(os.path.join(options.views, "work", f"compare_{model}.rpt"))
+        for path in paths:
+            port = path["start"] if path["start"] in ports else path["end"]
+            if port not in ports:
+                sys.exit(f"views_compare: a path of {model} touches none of the ports")
+            inward = path["start"] == port
+            check = ("setup" if path["type"] == "max" else "hold") if inward else \
+                ("late" if path["type"] == "max" else "early")
+            block = block_figure(path, port)
+            value = model_figure(templates, pins, port, path["clock"], check)
+            figures[(port, check, model)] = (value, block)
+            ends[(port, check, model)] = path["end"] if inward else path["start"]
+            shown = "none" if value is None else f"{value:.4f}"
+            print(f"views_compare: {model} {port} {check} against {path['clock']}: model {shown}, "
+                  f"block {block:.4f}, {'to' if inward else 'from'} {ends[(port, check, model)]}")
+
+    # Tabulate model and block side by side, in ns
+    lines = [".. list-table::", "   :header-rows: 1", "", "   * - port", "     - check"]
+    lines += [f"     - {model.replace('_', ' ')}" for model in options.model]
+    worst = 0.0
+    for port in ports:
+        for check in ("setup", "hold", "late", "early"):
+            if not any((port, check, model) in figures for model in options.model):
+                continue
+            label = {"setup": "setup", "hold": "hold", "late": "clock to output, late",
+                     "early": "clock to output, early"}[check]
+            lines += [f"   * - ``{port}``", f"     - {label}"]
+            for model in options.model:
+                value, block = figures.get((port, check, model), (None, None))
+                if block is None:
+                    lines.append("     - no path")
+                elif value is None:
+                    lines.append(f"     - no arc / {block:.3f}")
+                else:
+                    worst = max(worst, abs(value - block))
+                    lines.append(f"     - {value:.3f} / {block:.3f}")
+    with open(options.output, "w") as target:
+        target.write("\n".join(lines) + "\n")
+    print(f"views_compare: {len(figures)} figures, model and block at most {worst * 1000:.1f} ps apart, {options.output}")
+
+
+if __name__ == "__main__":
+    main()

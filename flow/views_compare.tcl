@@ -1,0 +1,40 @@
+# Block timing beside its model, one mode and corner
+
+source flow/views_common.tcl
+set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
+
+# Time the routed block as its model was written
+read_corner_libraries $corner
+read_db $::env(VIEWS_ODB)
+read_spef $views_dir/ondes_plx_$corner.spef
+set ::clock_tree_built 1
+read_sdc $::env(VIEWS_SDC)
+set_propagated_clock [all_clocks]
+
+# Report each port's worst late and early path
+set report $::env(VIEWS_WORK)/compare_${mode}_$corner.rpt
+set crossing $::env(VIEWS_WORK)/crossing_${mode}_$corner.rpt
+close [open $report w]
+close [open $crossing w]
+foreach port $::env(VIEWS_COMPARE_PORTS) {
+    set direction [get_property [get_ports $port] direction]
+    foreach check {max min} {
+        if {$direction eq "input"} {
+            report_checks -from [get_ports $port] -path_delay $check -format full -digits 4 >> $report
+        } else {
+            report_checks -to [get_ports $port] -path_delay $check -format full -digits 4 >> $report
+        }
+    }
+}
+
+# Report the worst paths between clk and clk_reg, both ways, registers only
+# Port paths are left out, since their budgets count from the mean arrival and not from the other clock.
+foreach {from to} {clk clk_reg clk_reg clk} {
+    set launch [all_registers -clock $from -clock_pins]
+    set capture [concat [all_registers -clock $to -data_pins] [all_registers -clock $to -async_pins]]
+    foreach check {max min} {
+        report_checks -from $launch -to $capture -path_delay $check -format full -digits 4 >> $crossing
+    }
+}
+puts "views: $mode $corner block paths in $report and $crossing in [expr {[clock seconds] - $start}] s"
