@@ -24,11 +24,38 @@ Clocks
      - SSR decoder clock, asynchronous
 
 ``clk`` and ``clk_reg`` are timed inside the block as one synchronous pair,
-so the chip must deliver them to the two ports with matched insertion delay.
-The block's constraints allow the two port arrivals to differ by at most
-100 ps in either direction, an allowance that is added to the clock
-uncertainty of every path between the two clocks. ``ssr_clk`` needs no
-relation to the others.
+so you must deliver them to the two ports with matched insertion delay. The
+paths between the two clocks stay inside the block, and the timing models
+describe only the ports, so your timer cannot check them. Instead, keep the
+arrival of ``clk_reg`` at its port within this window of the arrival of
+``clk`` at its port, at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk_reg`` against ``clk``
+     - limit
+     - set by
+   * - earliest
+     - 0.09 ns before
+     - hold of the paths from ``clk_reg`` to ``clk``, fast corner
+   * - latest
+     - 0.37 ns after
+     - hold of the paths from ``clk`` to ``clk_reg``, fast corner
+
+A ``clk_reg`` that arrives later gives the paths from ``clk`` to ``clk_reg``
+more setup slack and less hold slack, and the paths from ``clk_reg`` to
+``clk`` the reverse. The window is therefore bounded by the worst slack of
+each kind on the routed layout, rounded inward to 10 ps, and the block's
+clock uncertainty (0.26 ns for setup, 0.05 ns for hold) stays in place on
+top of it. Your own spread between the two ports, on-chip variation
+included, must fit inside it. The window moves with every layout, and
+``make views-compare`` reports the paths that set it.
+
+Each timing model gives the insertion delay of its clocks as clock tree
+path arcs (at the slow corner 1.28 to 1.82 ns for ``clk`` and 1.00 to
+1.35 ns for ``clk_reg``), which your clock tree builder can balance
+against. ``ssr_clk`` needs no relation to the others.
 
 In scan shift all three clocks run at 20 MHz.
 
@@ -93,10 +120,149 @@ definitions file that is delivered with the layout.
 Views
 -----
 
-``make views`` writes the hand-off views under ``build/views/``: the GDS, the
-LEF abstract, slow, fast and typical Liberty models with their SPEF, the
-routed netlist, one self-contained SDC per mode and the scan-chain
-definitions. The Liberty models carry the long-life derates: the slow model's
-delays are 1.113 times and the fast model's 0.95 times the extracted values,
-and their setup and hold checks are derated alike, so the chip must not
-derate the block's arcs again. The models describe the functional mode.
+``make views`` writes the hand-off views from the routed database into
+``build/views/``. Every file is generated from the layout, so a new layout
+needs only a new ``make views``, which fails if the views disagree with
+each other or with the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``ondes_plx.gds``
+     - the layout
+   * - ``ondes_plx.lef``
+     - abstract with the L outline, obstructions and antenna areas
+   * - ``ondes_plx.v``
+     - routed netlist without fill and decap cells
+   * - ``ondes_plx_func_slow.lib``, ``ondes_plx_func_fast.lib``,
+       ``ondes_plx_func_typ.lib``
+     - timing models of the functional mode
+   * - ``ondes_plx_shift_slow.lib``, ``ondes_plx_shift_fast.lib``
+     - timing models of scan shift
+   * - ``ondes_plx_slow.spef``, ``ondes_plx_fast.spef``,
+       ``ondes_plx_typ.spef``
+     - parasitics of each corner, for flat timing with the netlist
+   * - ``ondes_plx_func.sdc``, ``ondes_plx_shift.sdc``
+     - the block's own constraints of each mode, one file each
+   * - ``ondes_plx.scan``
+     - scan-chain definitions
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is a library of one cell, ``ondes_plx``, for one mode at one
+corner, and is written in a session that has only that corner and that mode
+loaded. A chip timer reads one library for the cell in each mode scenario,
+so the modes are separate libraries rather than one library that merges
+their arcs. Load the ``func`` models in your functional scenarios and the
+``shift`` models in your scan shift scenarios. A timer that is given both
+modes' libraries as corners of one scenario warns that the ``scan_en`` and
+``test_mode`` arcs of the shift model are missing from the functional one.
+
+The functional models hold ``scan_en`` and ``test_mode`` at 0, as the block
+is signed off. The shift models leave both free, so that they carry:
+
+* setup and hold from ``scan_en`` and ``test_mode`` against each clock
+* setup and hold from each ``scan_in[i]`` to the first flip-flop of its
+  chain, against that flip-flop's clock
+* clock to output from the last flip-flop of each chain to ``scan_out[i]``
+
+The block's own shift constraints hold ``scan_en`` and ``test_mode`` at 1,
+so sign-off does not time their arcs. The arcs agree with the block's own
+timing of the same paths.
+
+The models carry the long-life derates. Every late delay and the late clock
+tree path are 1.113 times the extracted value, and every early one 0.95
+times. Each clock-to-output arc is given twice, the early one marked by an
+``sdf_cond``, and a timer takes the larger for setup and the smaller for
+hold. The setup and hold checks are derated alike. Take the block out of
+your own derates (``set_timing_derate -cell_delay 1.0`` on its instance), or
+they apply twice.
+
+Setup and hold count from the clock edge at the block's pin and leave out
+the clock uncertainty, which you apply yourself. Time the block behind your
+clock tree with propagated clocks. With ideal clocks a timer clocks the
+block's registers at zero, and so moves the block's clock pins early by the
+model's insertion delay.
+
+The block's constraints count its port budgets from the mean clock arrival
+at its registers, not from its clock pins. Seen from the block's pins, an
+input must therefore stay stable for up to 1.06 ns after the clock edge at
+the slow corner and 0.46 ns at the fast corner, so the paths that feed the
+block need hold timing against the models.
+
+Parasitics
+~~~~~~~~~~
+
+The three SPEF files carry the RC that sign-off uses at each corner.
+Sign-off extracts the routed layout once with the platform's nominal rules,
+with every via at the kit's resistance, and then scales the wire
+capacitance by 1.12 at the slow corner and by 0.88 at the fast corner. The
+resistance stays nominal at every corner. The views are made in the same
+way, and each file notes its factor in a comment line ahead of the units.
+
+Known gaps
+~~~~~~~~~~
+
+These are open, and your integration must allow for them:
+
+* The parasitics are extracted by the router's extractor with sign-off's
+  rules and factors. Its wire capacitance is 2.9% above that of sign-off's
+  extractor on the same layout, which makes the models slightly
+  pessimistic in setup and slightly optimistic in hold. Use the SPEF for a
+  flat read of the netlist view only. The models need none.
+* The mode SDC files are the block's own sign-off constraints. Their port
+  budgets name registers inside the block as reference pins, and their
+  crossing exceptions name its cells, so a top cannot read them as they
+  are.
+* The abstract's ``SIZE`` is the bounding box of the L. The ``OVERLAP``
+  rectangles give the L, so a floorplanner that counts ``SIZE`` only sees
+  the notch as taken.
+* The obstructions cover Metal1 to Metal5 over the whole L, the pin shapes
+  included. Pin access by your router through an obstruction on the pin's
+  own layer has not been tried.
+* The block's pins sit on a 0.48 um by 0.42 um track grid on Metal1 to
+  Metal5. Your tracks over the block's edge must follow that grid, or most
+  pins lie off track.
+* Sixteen inputs drive no gate (``s_axil_araddr[1:0]``,
+  ``s_axil_awaddr[1:0]`` and ``ssr_data[63:52]``), and their antenna gate
+  area is 0.
+
+Antenna data
+~~~~~~~~~~~~
+
+Every input pin of the abstract carries the sum of the gate areas of the
+cell inputs on its net as ``ANTENNAGATEAREA``, and every output pin the
+diffusion area of its driver as ``ANTENNADIFFAREA``. An input with an
+antenna diode on its net also carries the diode's diffusion area. The areas
+are taken from the platform's cell LEF. ``make views`` fails if a used
+routing layer has a wire outside the obstructions of its layer, or if an
+obstruction or a pin reaches into the notch.
+
+Reading the views back
+----------------------
+
+``make views-readback`` reads the views into an empty top, as your chip
+would, in one session for each model. It is a use of the views, not a
+sign-off check. The top, ``plx_readback_top``, is generated from the
+netlist view and passes every pin of one ``ondes_plx`` out to a top port of
+the same name. Each session:
+
+#. reads the technology and cell LEF, the abstract, the kit's cell Liberty
+   of the corner and the model
+#. places the block 100 um inside a die that is 200 um larger than its
+   bounding box, on the block's own track grid
+#. reads the mode's SDC command by command, and gives each port budget
+   whose reference pin is missing against the clock at the block's pin
+   instead
+#. takes the block out of the derates, propagates the clocks, and reports
+   the worst paths, the compared ports and the total negative slack
+
+The summary of each session is in ``readback_<mode>_<corner>.txt`` in the
+views' work folder. The LEF, the models and the SDC load, the block is
+placed with every pin on track, and setup is met in every session. Hold
+fails at the inputs, because the budgets then count from the clock pins
+with a minimum of 0, which is shorter than the models' hold requirement
+(see Timing models above).
