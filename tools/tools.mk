@@ -8,7 +8,8 @@ SYNTH = gatesyn
 PNR_EXE = laypnr
 PNR = $(PNR_EXE) -no_init -no_splash -threads $(PNR_THREADS) -exit
 PNR_TOOL_SETTINGS = tools/pnr_settings.tcl
-export PNR_TOOL_SETTINGS
+PNR_ROUTE_HOOK = tools/pnr_route_hook.tcl
+export PNR_TOOL_SETTINGS PNR_ROUTE_HOOK
 SIM = poppy
 EQUIV = eqcheck
 
