@@ -394,6 +394,24 @@ def main():
                     return label
             return None
 
+        # A default-width piece that lies wholly inside a rule-width wire of the net on its layer is drawn
+        # at rule width: the router leaves such stubs where a wide wire meets a via.
+        def drawn(layer, a, b, width):
+            half = width * dbu / 2
+            return (min(a[0], b[0]) - half, min(a[1], b[1]) - half, max(a[0], b[0]) + half, max(a[1], b[1]) + half)
+
+        wide = defaultdict(list)
+        for layer, a, b, kind in net["wires"]:
+            if layer in TRUNK_LAYERS and kind is False and layer in rule_width:
+                wide[layer].append(drawn(layer, a, b, rule_width[layer]))
+
+        def covered(layer, a, b):
+            width = default_of(layer)[0]
+            if width is None:
+                return False
+            x0, y0, x1, y1 = drawn(layer, a, b, width)
+            return any(x0 >= u0 - 1 and y0 >= v0 - 1 and x1 <= u1 + 1 and y1 <= v1 + 1 for u0, v0, u1, v1 in wide[layer])
+
         length = defaultdict(float)
         tapered = defaultdict(float)
         faults = []
@@ -409,7 +427,7 @@ def main():
             if kind is True:
                 tapered[layer] += span
             if layer in TRUNK_LAYERS:
-                if kind is True and not near_one_pin((a, b)):
+                if kind is True and not near_one_pin((a, b)) and not covered(layer, a, b):
                     faults.append(f"{layer} at default width (TAPER) at {a[0] / dbu:.2f},{a[1] / dbu:.2f}")
                     spots.append((layer, a, b))
                 continue

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 # Two buffers in a row from the clk port, each stacked up from its pin to Metal4 and Metal5
+# The trunk ends in a 10 nm default-width stub inside its own wide wire, which is drawn at rule width.
 GOOD_DEF = """VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -40,6 +41,7 @@ NETS 3 ;
       + ROUTED Metal1 ( 55600 101680 ) Via1_XX Via2_XX Via3_XX
       NEW Metal4 ( 55600 101680 ) Via4_XX
       NEW Metal5 ( 55600 101680 ) ( 121000 * )
+      NEW Metal5 TAPER ( 121000 101680 ) ( 121010 * )
       NEW Metal4 ( 121000 101680 ) Via4_XX
       NEW Metal1 ( 121000 101680 ) Via1_XX Via2_XX Via3_XX ;
     - leaf ( leaf_buffer X ) ( flop_0 CLK ) ( flop_1 CLK ) + USE CLOCK ;
@@ -64,6 +66,12 @@ def damage_width(text):
     print("damage: define the rule at the default Metal4 width")
     return text.replace("+ LAYER Metal4 WIDTH 400 SPACING 420", "+ LAYER Metal4 WIDTH 200 SPACING 420"), \
         "rule clock_trunk on Metal4"
+
+
+def damage_taper(text):
+    print("damage: leave a default-width Metal5 stub sticking out of the trunk")
+    return text.replace("NEW Metal5 TAPER ( 121000 101680 ) ( 121010 * )", "NEW Metal5 TAPER ( 80000 101680 ) ( 80000 103000 )"), \
+        "at default width (TAPER)"
 
 
 def damage_cut(text):
@@ -101,7 +109,7 @@ def main():
         failed += 1
 
     # Each damaged copy must fail, for the damage made
-    for damage in (damage_layer, damage_rule, damage_width, damage_cut):
+    for damage in (damage_layer, damage_rule, damage_width, damage_taper, damage_cut):
         text, reason = damage(GOOD_DEF)
         path = work / f"{damage.__name__}.def"
         path.write_text(text)
