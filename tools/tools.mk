@@ -45,6 +45,20 @@ $(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraint
 	@python3 scripts/cell_count.py $(SYNTH_NETLIST) --top $(TOP) | tee $(SYNTH_DIR)/cell_count.rpt
 	@grep -E '^(cells|worst slack|total negative)' $(SYNTH_DIR)/results.rpt
 
+# Synthesized cells by unit
+# A second synthesis keeps every module, so that the cells of the flat netlist can be put to their units.
+UNIT_SIZES_DIR ?= build/unit_sizes
+
+unit-sizes: $(SYNTH_NETLIST) tools/unit_sizes.tcl
+	@mkdir -p $(UNIT_SIZES_DIR)
+	@printf '%s\n' $(RTL_FILES) > $(UNIT_SIZES_DIR)/files.f
+	$(SYNTH) tools/unit_sizes.tcl out $(UNIT_SIZES_DIR) files $(UNIT_SIZES_DIR)/files.f sdc $(FUNC_SDC) lanes $(LANES) \
+		threads $(SYNTH_THREADS) longlife $(LONGLIFE_DIR) > $(UNIT_SIZES_DIR)/synth.log 2>&1 || { tail -30 $(UNIT_SIZES_DIR)/synth.log; exit 1; }
+	@! grep 'SDC-002' $(UNIT_SIZES_DIR)/synth.log || { echo "unit sizes: a constraint was dropped"; exit 1; }
+	python3 scripts/cell_split.py --netlist $(UNIT_SIZES_DIR)/$(TOP).v --flat $(SYNTH_NETLIST) --top $(TOP) --report $(UNIT_SIZES_DIR)/units.rpt
+
+.PHONY: unit-sizes
+
 # Equivalence
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
 # with its inputs one level below. The RTL's x values and unique cases (see in/ref.findings) may take any
