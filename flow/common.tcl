@@ -96,3 +96,77 @@ proc load_clocked_stage {stage {mode func} {corners {slow fast}}} {
     set_propagated_clock [all_clocks]
     sram_hold_margin
 }
+
+# Set the routing layers and derate their capacity, for the placer's and the router's congestion estimates
+# These are the shares that suit a block of this size on this kit. They leave tracks free for the detailed
+# router and for later ECOs.
+proc routing_capacity {} {
+    set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
+    set_global_routing_layer_adjustment Metal2 0.65
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+# Count the markers in a router report
+proc markers {path} {
+    if {![file exists $path]} {
+        return 0
+    }
+    set file [open $path]
+    set count [llength [regexp -all -inline -line {^violation type} [read $file]]]
+    close $file
+    return $count
+}
+
+# Count the router's markers where a port's own shape meets the notch
+# The router takes the notch for an obstruction, so every pin on the notch's two inner edges is marked where
+# it touches the outline, with no wire involved. These are counted apart from the wiring's violations.
+proc notch_port_markers {path} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set xs {}
+    set ys {}
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lappend xs [expr {double([lindex $point 0]) / $dbu}]
+        lappend ys [expr {double([lindex $point 1]) / $dbu}]
+    }
+    set x_range [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
+    set y_range [list [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$ys]]
+    foreach x $xs y $ys {
+        if {$x ni $x_range && $y ni $y_range} {
+            set notch [list $x $y]
+        }
+    }
+    if {![info exists notch]} {
+        error "route: no inner corner in the die outline"
+    }
+    lassign $notch notch_x notch_y
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set count 0
+    set pattern {srcs: net:(\S+) obstruction:\s*\n\s*bbox = \(([-.0-9]+), ([-.0-9]+)\) - \(([-.0-9]+), ([-.0-9]+)\)}
+    foreach {- net x0 y0 x1 y1} [regexp -all -inline $pattern $text] {
+        if {[$block findBTerm [string map {\\ {}} $net]] eq "NULL"} {
+            continue
+        }
+        set on_west_edge [expr {abs($x0 - $notch_x) < 0.01 && abs($x1 - $notch_x) < 0.01 && $y0 >= $notch_y}]
+        set on_south_edge [expr {abs($y0 - $notch_y) < 0.01 && abs($y1 - $notch_y) < 0.01 && $x0 >= $notch_x}]
+        if {$on_west_edge || $on_south_edge} {
+            incr count
+        }
+    }
+    return $count
+}
+
+# Write the global route's overflow and the detailed route's violations
+proc write_route_metrics {overflow drc_report} {
+    set notch_ports [notch_port_markers $drc_report]
+    set violations [expr {[markers $drc_report] - $notch_ports}]
+    puts "route: $violations routing violations, $notch_ports port shapes at the notch"
+    set metrics [open $::pnr_dir/reports/route.metrics w]
+    puts $metrics "overflow $overflow"
+    puts $metrics "violations $violations"
+    puts $metrics "notch_port_markers $notch_ports"
+    close $metrics
+}

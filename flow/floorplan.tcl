@@ -40,14 +40,22 @@ lassign [master_size [lindex $banks 0]] bank_width bank_height
 lassign [master_size $plot_fifo] fifo_width fifo_height
 
 # Keep-outs around the macros
-# The pin edge keeps only 10 um, so that the 80 um channel between facing pin edges holds 60 um of rows
-# for the read capture and write registers, within 50 um of the pins.
+# The pin edge keeps only 10 um, so that the channel between facing pin edges has rows for the read capture
+# and write registers within 50 um of the pins.
 set halo 40.0
 set pin_halo 10.0
-set channel 80.0
 
-# Leave a strip for the output logic between the plot FIFO and the notch
-set output_strip 100.0
+# Channels and gaps
+# The SRAMs block Metal1 to Metal4, so wiring north and south can pass only beside them, and the history
+# column and the bank block are kept out of each other's way. The history column stands in the west arm,
+# with rows to its west, and the bank block keeps the whole width of the long arm. Each history pair's
+# channel holds that pair's interface registers. The bank channel also holds the bank multiplexer and the
+# write-back registers and carries their traffic between the two bank columns, and the gap between the
+# columns carries the channel's wiring to the logic north of the banks.
+set history_channel 120.0
+set history_west 240.0
+set bank_channel 160.0
+set bank_gap 240.0
 
 # Size the outline
 set utilization 0.52
@@ -70,13 +78,6 @@ for {set step 0} {$step < 20} {incr step} {
     set width [expr {$width * sqrt($core_target / [l_core_area $width])}]
 }
 
-# Widen the box until the history column and the bank block fit side by side in the long arm
-set macro_row_width [expr {$history_width + 2 * $halo + 2 * ($bank_width + 2 * $halo) + 2 * $margin_x}]
-set history_column [expr {4 * $history_height + 2 * $channel + 4 * $halo}]
-set bank_column [expr {2 * $bank_height + $channel + 2 * $halo + $fifo_height + $halo + $pin_halo + $output_strip}]
-set long_arm_min [expr {max($history_column, $bank_column) + 2 * $margin_y}]
-set width [expr {max($width, $macro_row_width, $aspect * $long_arm_min / (1.0 - $notch_height_share))}]
-
 # Snap the outline to the site and row grid
 proc snap {value step} {
     expr {ceil($value / $step - 1e-9) * $step}
@@ -87,6 +88,15 @@ set notch_x [expr {$die_width - [snap [expr {$notch_width_share * $die_width}] $
 set notch_y [expr {$die_height - [snap [expr {$notch_height_share * $die_height}] $row_height]}]
 puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um, long arm %.2f x %.2f um" \
     $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $die_width $notch_y]
+
+# Hold the outline that was frozen with the RTL
+# The die area is a limit of the block, so a netlist that asks for another outline stops the flow.
+set frozen_outline {2602.56 1629.18 1691.52 975.24}
+foreach value [list $die_width $die_height $notch_x $notch_y] frozen $frozen_outline {
+    if {abs($value - $frozen) > 0.001} {
+        error "floorplan: the outline $die_width x $die_height um with the notch corner at $notch_x, $notch_y is not the frozen one ($frozen_outline)"
+    }
+}
 
 # Lay the L-shaped die and core
 # The notch belongs to the neighbouring block, so the die is a polygon and no row, strap or pin enters it.
@@ -109,9 +119,9 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1
 make_tracks TopMetal2
 
-# Keep signals on Metal2 to Metal5
+# Keep signals on Metal2 to Metal5 and clock trunks on Metal4 and Metal5
 # Metal1 holds the rails and the cells' pins, and is used only to reach them.
-set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_routing_layers -signal Metal2-Metal5 -clock Metal4-Metal5
 
 # Measure the L-shaped core from its rows
 set core_area 0.0
@@ -167,28 +177,28 @@ proc place_sram {inst x y facing {from_east 0}} {
     list $x $y
 }
 
-# Place the history RAMs in one column at the west end
-# Each pair faces its pin edges across a channel that holds the pair's RAM interface registers.
-set x [expr {$core_left + $halo}]
-set y [expr {$core_bottom + $halo}]
-foreach {lower upper} $history {
-    lassign [place_sram $lower $x $y north] _ y_lower
-    lassign [place_sram $upper $x [expr {$y_lower + $history_height + $channel}] south] _ y_upper
-    set y [expr {$y_upper + $history_height + 2 * $halo}]
-}
-
 # Place the state banks as a 2 x 2 block in the south-east corner
-# Both rows face their pin edges across the middle channel, which holds the read capture and write-back
-# registers and the bank multiplexer.
-set east_x [expr {$core_right - $halo - $bank_width}]
-set west_x [expr {$east_x - 2 * $halo - $bank_width}]
+# Both rows face their pin edges across the middle channel.
 set lower_y [expr {$core_bottom + $halo}]
 lassign $banks bank_lower_west bank_lower_east bank_upper_west bank_upper_east
-lassign [place_sram $bank_lower_west $west_x $lower_y north 1] _ lower_y
-lassign [place_sram $bank_lower_east $east_x $lower_y north 1] east_x
-set upper_y [expr {$lower_y + $bank_height + $channel}]
+lassign [place_sram $bank_lower_east [expr {$core_right - $halo - $bank_width}] $lower_y north 1] east_x lower_y
+lassign [place_sram $bank_lower_west [expr {$east_x - $bank_gap - $bank_width}] $lower_y north 1] west_x
+set upper_y [expr {$lower_y + $bank_height + $bank_channel}]
 place_sram $bank_upper_west $west_x $upper_y south 1
 lassign [place_sram $bank_upper_east $east_x $upper_y south 1] _ upper_y
+
+# Place the history RAMs in one column above the bank rows, with rows to its west
+# Each pair faces its pin edges across a channel that holds the pair's RAM interface registers.
+set x [expr {$core_left + $history_west}]
+set y [expr {$upper_y + $bank_height + 2 * $halo}]
+foreach {lower upper} $history {
+    lassign [place_sram $lower $x $y north] _ y_lower
+    lassign [place_sram $upper $x [expr {$y_lower + $history_height + $history_channel}] south] _ y_upper
+    set y [expr {$y_upper + $history_height + 2 * $halo}]
+}
+if {$y - $halo > $core_top} {
+    error "floorplan: the history column reaches past the core"
+}
 
 # Place the plot FIFO on the east bank column, pins facing the output logic below the notch
 lassign [place_sram $plot_fifo $east_x [expr {$upper_y + $bank_height + 2 * $halo}] north 1] _ fifo_y

@@ -8,12 +8,14 @@ PNR_LONGLIFE_SDC ?= build/longlife/longlife.sdc
 PNR_CLOCK_NDR ?= build/longlife/clock_ndr.tcl
 # Settings of the P&R tool's own, sourced after each stage's database, kept in tools/ when there are any
 PNR_TOOL_SETTINGS ?=
+# Router settings of its own for the route stage, kept in tools/ when there are any
+PNR_ROUTE_HOOK ?=
 PNR_MACROS ?= RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD ?= openroad
 
-export PNR_DIR PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_CLOCK_NDR PNR_TOOL_SETTINGS PNR_MACROS KIT_DIR PLATFORM_DIR
+export PNR_DIR PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_CLOCK_NDR PNR_TOOL_SETTINGS PNR_ROUTE_HOOK PNR_MACROS KIT_DIR PLATFORM_DIR
 
 # The P&R tool and its options come from tools/tools.mk, which the top Makefile includes first.
 pnr_run = $(if $(PNR),$(PNR),$(error PNR is not set, include tools/tools.mk ahead of flow/flow.mk)) \
@@ -23,10 +25,10 @@ PNR_COMMON := flow/common.tcl flow/read_views.tcl
 PNR_SDC := $(wildcard constraints/*.sdc) $(PNR_LONGLIFE_SDC)
 
 .PHONY: pnr pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-report pnr-image \
-	pnr-stitch pnr-cts pnr-shift-hold pnr-route pnr-gds pnr-final-image pnr-summary \
+	pnr-stitch pnr-cts pnr-shift-hold pnr-route pnr-trunk-eco pnr-congestion-map pnr-gds pnr-final-image pnr-summary \
 	check-chains check-floorplan test-check-floorplan clean-pnr
 
-pnr: pnr-report pnr-image check-floorplan pnr-summary pnr-gds pnr-final-image
+pnr: pnr-report pnr-image check-floorplan pnr-summary pnr-gds pnr-final-image pnr-congestion-map
 pnr-setup: $(PNR_DIR)/setup.odb
 pnr-floorplan: $(PNR_DIR)/floorplan.odb
 pnr-scan: $(PNR_DIR)/scan.odb
@@ -36,6 +38,7 @@ pnr-stitch: $(PNR_DIR)/stitch.odb
 pnr-cts: $(PNR_DIR)/cts.odb
 pnr-shift-hold: $(PNR_DIR)/shift_hold.odb
 pnr-route: $(PNR_DIR)/final.odb
+pnr-trunk-eco: $(PNR_DIR)/trunk_eco.odb
 pnr-summary: $(PNR_DIR)/reports/summary.txt
 pnr-report: $(PNR_DIR)/reports/timing_func.rpt $(PNR_DIR)/reports/timing_shift.rpt
 pnr-image: $(PNR_DIR)/reports/place.png
@@ -72,10 +75,14 @@ $(PNR_DIR)/cts.odb: flow/cts.tcl $(PNR_COMMON) $(PNR_CLOCK_NDR) $(PNR_DIR)/stitc
 $(PNR_DIR)/shift_hold.odb: flow/shift_hold.tcl $(PNR_COMMON) $(PNR_DIR)/cts.odb
 	$(call pnr_run,shift_hold)
 
-$(PNR_DIR)/route.odb: flow/route.tcl $(PNR_COMMON) $(PNR_DIR)/shift_hold.odb
+$(PNR_DIR)/route.odb: flow/route.tcl $(PNR_COMMON) $(PNR_ROUTE_HOOK) $(PNR_DIR)/shift_hold.odb
 	$(call pnr_run,route)
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.def: $(PNR_DIR)/route.odb
+$(PNR_DIR)/trunk_eco.odb: flow/trunk_eco.tcl $(PNR_COMMON) $(PNR_ROUTE_HOOK) scripts/clock_trunks.py $(PNR_CLOCK_NDR) \
+		$(PNR_DIR)/route.odb
+	$(call pnr_run,trunk_eco)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def: $(PNR_DIR)/trunk_eco.odb
 
 # Stream of the routed layout, merged by KLayout with the kit's cell and SRAM layouts
 KLAYOUT ?= klayout
@@ -86,6 +93,14 @@ PNR_CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,
 
 pnr-gds: $(PNR_DIR)/ondes_plx.gds
 pnr-final-image: $(PNR_DIR)/reports/final.png
+
+# Picture of the global route's overflow over the placed cells and SRAMs
+pnr-congestion-map: $(PNR_DIR)/reports/congestion.png
+
+$(PNR_DIR)/reports/congestion.png: scripts/congestion_map.py $(PNR_DIR)/route.odb
+	python3 scripts/congestion_map.py --def $(PNR_DIR)/shift_hold.def --congestion $(PNR_DIR)/reports/congestion.rpt \
+		$(foreach macro,$(PNR_MACROS),--lef $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)) \
+		--png $@
 
 # Picture of the routed layout
 $(PNR_DIR)/reports/final.png: flow/route_image.tcl $(PNR_DIR)/final.def | $(PNR_DIR)/reports
@@ -143,7 +158,7 @@ check-constraints-%: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb $(PNR_SDC) | $(PNR_DIR)/l
 .PHONY: check-constraints
 
 # Worst slack of a stage, one mode and check a run: setup at the slow corner, hold at the fast one
-PNR_SUMMARY_STAGES = place stitch cts shift_hold route
+PNR_SUMMARY_STAGES = place stitch cts shift_hold route trunk_eco
 PNR_SLACKS = $(foreach stage,$(PNR_SUMMARY_STAGES),$(foreach mode,func shift,$(foreach check,setup hold,\
 	$(PNR_DIR)/reports/slack/$(stage)_$(mode)_$(check).txt)))
 export PNR_SUMMARY_STAGES

@@ -98,8 +98,11 @@ foreach macro [insts_of_master RM_IHPSG13_*] {
     place_read_registers $macro
 }
 
-# Place for timing
-global_placement -timing_driven -density 0.60
+# Place for timing and routes
+# The placer judges congestion with the router's derated capacity, and spreads the cells where the routes
+# crowd, mostly at the mouths of the SRAM channels.
+routing_capacity
+global_placement -timing_driven -routability_driven -density 0.60
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

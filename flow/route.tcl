@@ -3,24 +3,22 @@
 source flow/common.tcl
 load_clocked_stage shift_hold func
 
-# Count the markers in a router report
-proc markers {path} {
-    if {![file exists $path]} {
-        return 0
-    }
-    set file [open $path]
-    set count [llength [regexp -all -inline -line {^violation type} [read $file]]]
-    close $file
-    return $count
+# Keep clock trunks on Metal4 and Metal5, and derate the capacity
+routing_capacity
+
+# Run the router's own settings, if any
+if {[info exists ::env(PNR_ROUTE_HOOK)] && $::env(PNR_ROUTE_HOOK) ne ""} {
+    source $::env(PNR_ROUTE_HOOK)
 }
 
 # Route globally
-# Capacity is not derated. The bank channel and the strip west of the history RAMs overflow any derated
-# grid, and the detailed router closes them as they are.
-set_global_routing_layer_adjustment Metal2-Metal5 0.0
+file mkdir $pnr_dir/reports
 set congestion_report $pnr_dir/reports/congestion.rpt
 file delete $congestion_report
 global_route -congestion_report_file $congestion_report -verbose
+if {![file exists $congestion_report]} {
+    close [open $congestion_report w]
+}
 
 # Stop on overflow
 set overflow [markers $congestion_report]
@@ -39,6 +37,10 @@ repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
+set overflow_after_repair [markers $congestion_report]
+if {$overflow_after_repair} {
+    error "route: $overflow_after_repair gcell edges overflow after repair, listed in $congestion_report"
+}
 
 # Repair antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -56,14 +58,7 @@ detailed_route -output_drc $drc_report -verbose 1
 check_antennas
 
 # Record overflow and violations
-set violations [markers $drc_report]
-puts "route: $violations routing violations"
-set metrics [open $pnr_dir/reports/route.metrics w]
-puts $metrics "overflow $overflow"
-puts $metrics "violations $violations"
-close $metrics
+write_route_metrics $overflow $drc_report
 
-# Write the stage and the final views
+# Write the stage
 save_stage route
-write_db $pnr_dir/final.odb
-write_def $pnr_dir/final.def

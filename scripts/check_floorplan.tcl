@@ -12,7 +12,10 @@ set notch_height_share 0.40
 set shape_tolerance 0.01
 set target_halo 40.0
 set target_pin_halo 10.0
-set target_channel 80.0
+set target_history_channel 120.0
+set target_history_rows 200.0
+set target_bank_channel 160.0
+set target_bank_gap 240.0
 set edge_tolerance 5.0
 set read_register_reach 50.0
 set top_signal_layer Metal5
@@ -277,10 +280,12 @@ set banks [by_master RM_IHPSG13_1P_512x64_c2_bm_bist]
 set fifo [by_master RM_IHPSG13_1P_256x64_c2_bm_bist]
 
 set ok [expr {[llength $history] == 4}]
-set detail "4 history RAMs in one column at the west end of the long arm, facing in pairs"
+set detail "4 history RAMs in one column in the west arm above the bank rows, $target_history_rows um of rows to its west, facing in pairs"
+set bank_top [tcl::mathfunc::max {*}[lmap entry $banks {lindex $entry 4}]]
 foreach entry $history {
     lassign $entry inst x0 y0 x1 y1
-    if {$x1 > $die_left + $notch_width_share * $die_width || $y1 > $core_notch_y || $x0 - $target_halo < $core_left - 0.001} {
+    if {$x1 + $target_halo > $notch_x || $y1 + $target_halo > $core_top + 0.001 || $y0 - $target_halo < $bank_top + $target_halo - 0.001
+            || $x0 - $target_halo - $core_left < $target_history_rows - 0.001} {
         set ok 0
         append detail "; [$inst getName] out of its region"
     }
@@ -288,15 +293,15 @@ foreach entry $history {
 foreach {lower upper} $history {
     lassign $lower lower_inst - - - lower_top
     lassign $upper upper_inst - upper_bottom
-    if {[$lower_inst getOrient] ne "MX" || [$upper_inst getOrient] ne "R0" || $upper_bottom - $lower_top < $target_channel - 0.001} {
+    if {[$lower_inst getOrient] ne "MX" || [$upper_inst getOrient] ne "R0" || $upper_bottom - $lower_top < $target_history_channel - 0.001} {
         set ok 0
-        append detail "; [$lower_inst getName] and [$upper_inst getName] do not face across $target_channel um"
+        append detail "; [$lower_inst getName] and [$upper_inst getName] do not face across $target_history_channel um"
     }
 }
 report history_rams $ok $detail
 
 set ok [expr {[llength $banks] == 4}]
-set detail "4 state banks as a 2 x 2 block against the south and east edges, facing across the middle channel"
+set detail "4 state banks as a 2 x 2 block against the south and east edges, facing across a $target_bank_channel um channel, $target_bank_gap um apart"
 set lower_row [lrange $banks 0 1]
 set upper_row [lrange $banks 2 3]
 foreach entry $lower_row {
@@ -308,9 +313,16 @@ foreach entry $lower_row {
 }
 foreach entry $upper_row {
     lassign $entry inst x0 y0 x1 y1
-    if {[$inst getOrient] ne "R0" || $y0 - [lindex $lower_row 0 4] < $target_channel - 0.001 || $y1 > $core_notch_y} {
+    if {[$inst getOrient] ne "R0" || $y0 - [lindex $lower_row 0 4] < $target_bank_channel - 0.001 || $y1 > $core_notch_y} {
         set ok 0
         append detail "; [$inst getName] is not in the upper row"
+    }
+}
+foreach row [list $lower_row $upper_row] {
+    set row [lsort -real -index 1 $row]
+    if {[llength $row] == 2 && [lindex $row 1 1] - [lindex $row 0 3] < $target_bank_gap - 0.001} {
+        set ok 0
+        append detail "; [[lindex $row 0 0] getName] and [[lindex $row 1 0] getName] are closer than $target_bank_gap um"
     }
 }
 set east_edge [tcl::mathfunc::max {*}[lmap entry $banks {lindex $entry 3}]]

@@ -1,0 +1,94 @@
+# Clock trunk ECO
+
+source flow/common.tcl
+load_clocked_stage route func
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set rounds 3
+set keep_out 1.0
+
+# List the trunk pieces that leave the rule, from the trunk report on a DEF of the design
+proc trunk_spots {round} {
+    global pnr_dir
+    set def $pnr_dir/trunk_eco_$round.def
+    set spots $pnr_dir/reports/trunk_eco_$round.spots
+    write_def $def
+    file delete $spots
+    catch {exec python3 scripts/clock_trunks.py --def $def --ndr $::env(PNR_CLOCK_NDR) \
+        --report $pnr_dir/reports/trunk_eco_$round.rpt --spots $spots} result
+    puts [lindex [split $result "\n"] end]
+    file delete $def
+    if {![file exists $spots]} {
+        error "trunk_eco: the trunk report wrote no list of pieces: $result"
+    }
+    set file [open $spots]
+    set found [split [string trim [read $file]] "\n"]
+    close $file
+    lsearch -all -inline -not $found {}
+}
+
+# Route the failing nets again around their failing pieces
+# Each failing piece is held as an obstruction on its layer, 1 um around, so that the router takes the
+# trunk another way there. Such a piece is mostly a short default-width stretch where a trunk drops to
+# Metal4 right beside an SRAM's Metal4 obstruction. The obstructions go again once the nets are routed.
+routing_capacity
+if {[info exists ::env(PNR_ROUTE_HOOK)] && $::env(PNR_ROUTE_HOOK) ne ""} {
+    source $::env(PNR_ROUTE_HOOK)
+}
+set obstructions {}
+
+# Keep trunk vias off the SRAMs' long edges
+# The SRAMs' Metal4 obstructions run up to their long edges, and a trunk that drops from Metal5 to Metal4
+# within half a micron of such an edge must narrow there to keep its spacing. A band of Metal4 along each
+# long edge, held during the ECO only, moves those drops away from the edge.
+set band 0.6
+foreach macro [insts_of_master RM_IHPSG13_*] {
+    set box [$macro getBBox]
+    set width [expr {round($band * $dbu)}]
+    foreach {low high} [list [expr {[$box yMax]}] [expr {[$box yMax] + $width}] [expr {[$box yMin] - $width}] [expr {[$box yMin]}]] {
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer Metal4] [$box xMin] $low [$box xMax] $high]
+    }
+}
+
+set rerouted 0
+for {set round 1} {$round <= $rounds} {incr round} {
+    set spots [trunk_spots $round]
+    if {![llength $spots]} {
+        break
+    }
+    set nets {}
+    global_route -start_incremental
+    foreach spot $spots {
+        lassign $spot name layer x0 y0 x1 y1
+        set box [lmap value [list [expr {min($x0, $x1) - $keep_out}] [expr {min($y0, $y1) - $keep_out}] \
+            [expr {max($x0, $x1) + $keep_out}] [expr {max($y0, $y1) + $keep_out}]] {expr {round($value * $dbu)}}]
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+        if {$name ni $nets} {
+            lappend nets $name
+            odb::dbWire_destroy [[$block findNet $name] getWire]
+        }
+    }
+    puts "trunk_eco: round $round, [llength $spots] pieces on [llength $nets] nets: $nets"
+    global_route -end_incremental
+    detailed_route -output_drc $pnr_dir/reports/trunk_eco_drc.rpt -verbose 1
+    set rerouted 1
+}
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
+if {$rerouted} {
+    set metrics [open $pnr_dir/reports/route.metrics]
+    regexp {overflow (\d+)} [read $metrics] - overflow
+    close $metrics
+    write_route_metrics $overflow $pnr_dir/reports/trunk_eco_drc.rpt
+}
+if {[llength [trunk_spots final]]} {
+    puts "trunk_eco: pieces left after $rounds rounds"
+}
+
+# Write the stage and the final views
+save_stage trunk_eco
+write_db $pnr_dir/final.odb
+write_def $pnr_dir/final.def
