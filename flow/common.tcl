@@ -25,6 +25,26 @@ proc read_mode_sdc {mode} {
     read_sdc $::env(PNR_SDC_[string toupper $mode])
 }
 
+# Give each via layer the resistance of the technology LEF
+# The platform's wire values set Via1 to Via4 at 2 ohm a cut, a tenth of the kit's 20 ohm, which the
+# sign-off extraction uses. The clock trees then read up to 0.1 ns faster in the flow than at sign-off.
+proc kit_via_resistance {} {
+    set tech [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
+    set layer ""
+    set cut 0
+    while {[gets $tech line] >= 0} {
+        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        }
+    }
+    close $tech
+}
+
 # Open a stage's database with its libraries, constraints and wire values
 # Settings of the P&R tool's own come last, from the file that PNR_TOOL_SETTINGS names, if any.
 proc load_stage {stage {mode func} {corners {slow fast}}} {
@@ -34,6 +54,7 @@ proc load_stage {stage {mode func} {corners {slow fast}}} {
         read_mode_sdc $mode
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    kit_via_resistance
     if {[info exists ::env(PNR_TOOL_SETTINGS)] && $::env(PNR_TOOL_SETTINGS) ne ""} {
         source $::env(PNR_TOOL_SETTINGS)
     }
@@ -89,12 +110,20 @@ proc sram_hold_margin {} {
     }
 }
 
+# Ask 0.1 ns more hold from clk_reg into clk, on top of the clocks' own 0.05 ns, once the tree stands
+# The sign-off extraction reads the deeper clk tree up to 0.08 ns slower than the flow does at the fast
+# corner, which comes off the hold slack of every path from the shallower clk_reg tree into clk.
+proc clock_pair_hold_margin {} {
+    set_clock_uncertainty -hold 0.15 -from [get_clocks clk_reg] -to [get_clocks clk]
+}
+
 # Open a stage behind the clock tree, with propagated clocks and port budgets against the tree
 proc load_clocked_stage {stage {mode func} {corners {slow fast}}} {
     set ::clock_tree_built 1
     load_stage $stage $mode $corners
     set_propagated_clock [all_clocks]
     sram_hold_margin
+    clock_pair_hold_margin
 }
 
 # Set the routing layers and derate their capacity, for the placer's and the router's congestion estimates

@@ -172,6 +172,7 @@ set ::clock_tree_built 1
 read_mode_sdc func
 set_propagated_clock [all_clocks]
 sram_hold_margin
+clock_pair_hold_margin
 
 # Repair setup and hold
 estimate_parasitics -placement
