@@ -14,15 +14,17 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 
-# Whole build from the RTL to the routed layout, the GDS and the views
-all: longlife synth pnr pnr-route pnr-gds views
+# Whole build from the RTL to the routed layout, the GDS, the views and the clock trunk report
+all: longlife synth pnr pnr-route pnr-gds views clock-trunks
 
 # Sign-off: the sign-off command on the routed layout, then the project's own
-# checks; both run even when the first fails, and either failure fails the target
+# checks; both run even when the first fails, and either failure fails the target.
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
+SIGNOFF_FLAGS ?=
 signoff: all
 	@status=0; \
-	signoff run signoff/ondes_plx.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/ondes_plx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -12,6 +12,7 @@ CHECK_TEST_DIR ?= build/test_own_checks
 
 # One target a check
 clock-trunks:
+	@mkdir -p build/reports
 	python3 scripts/clock_trunks.py --def $(CHECK_DEF) --ndr build/longlife/clock_ndr.tcl \
 		--report build/reports/clock_trunks.rpt
 
