@@ -348,29 +348,171 @@ macros.
 Size
 ----
 
-The first synthesis of the full RTL (commit e429824, slow corner, registers
-kept by name) gave 37,014 standard cells at ``LANES`` = 4 and 33,736 at
-``LANES`` = 2, before scan, clock tree and repair. Two lanes come nearer the 31,000 cells first
-estimated, but they take four cycles a range cell, and the specification's
-throughput of one range cell every two cycles holds only with four lanes. The
-block is therefore built with ``LANES`` = 4, and its planned size is
-corrected to about 37,000 cells. The lanes are larger than first estimated
-(about 4,650 cells each, most of them the guard and sample registers of
-their two filters).
+Synthesis at the slow corner, with registers kept by name, gives 37,014
+standard cells and the nine SRAMs at ``LANES`` = 4 (run R2). At ``LANES`` = 2
+it gives 33,736 cells (commit e429824), nearer the 31,000 cells first
+estimated, but two lanes take four cycles a range cell, and the throughput
+of one range cell every two cycles holds only with four lanes. The block is
+therefore built with four lanes, and most of the growth over the first
+estimate lies in them. Each lane takes about 4,630 cells, most of them the
+guard and sample registers of its two filters.
+
+The split by unit below comes from a synthesis with the same settings that
+keeps every module and still optimizes across their borders
+(``make unit-sizes``, run on the R2 sources). The build then groups its
+cells into the units.
+
+.. list-table:: Synthesized cells by unit, R2
+   :header-rows: 1
+
+   * - unit
+     - module
+     - cells
+     - registers
+     - SRAMs
+   * - CFAR lanes (4)
+     - ``plx_cfar_lane``
+     - 18,514
+     - 3,066
+     - 4
+   * - detection state
+     - ``plx_detect``
+     - 5,677
+     - 2,174
+     - 4
+   * - SSR association
+     - ``plx_ssr_assoc``
+     - 4,841
+     - 1,042
+     - 0
+   * - plot former
+     - ``plx_plot_former``
+     - 2,541
+     - 364
+     - 0
+   * - registers
+     - ``plx_regs``
+     - 1,869
+     - 378
+     - 0
+   * - video input
+     - ``plx_video_in``
+     - 1,281
+     - 312
+     - 0
+   * - plot output
+     - ``plx_plot_out``
+     - 1,093
+     - 296
+     - 1
+   * - Doppler combiner
+     - ``plx_doppler_combine``
+     - 659
+     - 81
+     - 0
+   * - SSR FIFO
+     - ``plx_ssr_cdc``
+     - 501
+     - 452
+     - 0
+   * - reset synchronizers (4)
+     - ``plx_reset_sync``
+     - 8
+     - 8
+     - 0
+   * - top level
+     - ``ondes_plx``
+     - 354
+     - 0
+     - 0
+   * - sum of the units
+     -
+     - 37,338
+     - 8,173
+     - 9
+   * - flat netlist
+     -
+     - 37,014
+     - 8,173
+     - 9
+
+The units add up to 324 cells more than the flat netlist. These are 323
+``sg13g2_buf_1`` and one ``sg13g2_inv_1``, which the build adds when it
+keeps the unit borders. Every other cell type has the same count in both.
+
+Layout adds the scan lockup latch, the clock trees, the tie cells and the
+repair buffers, and its repairs take out or rebuild 2,561 of the
+synthesized cells (1,638 buffers, 921 gates and inverters and 2 ties). The
+routed layout of R2 holds 49,365 cells in 892,739 um2, counted as the
+sign-off command counts them, without fill, decap cells and SRAMs. You can
+repeat the split on the current layout with ``make cell-split``.
+
+.. list-table:: Placed cells by kind, R2
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+   * - synthesized logic, 8,173 registers among them
+     - 34,401
+     - 760,615
+   * - clock gates, from synthesis
+     - 52
+     - 1,604
+   * - clock tree buffers and inverters
+     - 1,655
+     - 21,289
+   * - set-up repair buffers
+     - 6,369
+     - 45,425
+   * - logic rebuilt by set-up repair
+     - 430
+     - 4,373
+   * - design repair buffers (slew, capacitance, fanout)
+     - 889
+     - 7,169
+   * - port buffers, scan and test ports included
+     - 326
+     - 2,513
+   * - hold buffers
+     - 2,580
+     - 30,453
+   * - tie cells, one for each tied pin
+     - 2,635
+     - 19,124
+   * - antenna diodes
+     - 27
+     - 147
+   * - scan lockup latch
+     - 1
+     - 29
+   * - placed cells
+     - 49,365
+     - 892,739
+
+In all, layout adds 14,912 cells and takes out 2,561, so the block grows by
+12,351 cells after synthesis. Set-up repair and hold buffers make up 8,949
+of the added cells and tie cells 2,635, so the placed size follows mostly
+from timing repair rather than from the RTL.
 
 Floorplan
 ---------
 
 The outline is an L with a 1.6:1 bounding box and the northeast notch left
-out. It is sized from the placed cell area of run P2, 846,113 um2 with scan
-flops, and the 1,078,657 um2 of the nine SRAMs, so that both fill 52% of the
-L core (figures of the floorplan check in run P2):
+out. The floorplan script sizes it from the synthesized netlist, before the
+scan swap. The standard cells, with each flip-flop counted at the area of
+its scan twin, and the nine SRAMs must fill 52% of the L core. The
+floorplan log of R2 gives these figures:
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - size
+   * - standard cells, flip-flops at their scan twins' area
+     - 784,118 um2
+   * - SRAMs
+     - 1,078,657 um2
    * - bounding box
      - 2,602.56 x 1,629.18 um
    * - notch
@@ -379,29 +521,88 @@ L core (figures of the floorplan check in run P2):
      - 2,602.56 x 975.24 um
    * - L core
      - 3,587,878 um2
+   * - utilization at the floorplan
+     - 51.9%
+
+The core comes out 0.2% above the 3,582,260 um2 that 52% asks for, because
+the outline is snapped to the site and row grid. This outline was frozen with
+the RTL, and the floorplan script stops if a netlist asks for another one.
 
 The die is a polygon of six vertices, and no row, strap, pin or cell lies in
-the notch. The four history RAMs stand in one column at the west end of the
-long arm, in two facing pairs (MX below R0), and their pin edges face 82 um
-channels that hold the lane interface registers. The four state banks form
-a 2 x 2 block at the east end, lower row MX and upper row R0, with the read
-capture flops, write-back registers and bank multiplexers in the middle
-channel. The plot FIFO sits on the east bank column below the notch, its
-pins facing the output logic. No SRAM is turned by 90 degrees, because its
-Metal4 supply pins must be crossed by the horizontal Metal5 straps.
+the notch. No SRAM is turned by 90 degrees, because its Metal4 supply pins
+must be crossed by the horizontal Metal5 straps. The SRAMs block Metal1 to
+Metal4, so wires running north and south can pass only beside them. The
+macros are therefore placed so that each channel opens onto wide gaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - channel and gaps
+   * - four state banks
+     - 2 x 2 block against the south and east edges of the long arm, lower
+       row MX and upper row R0
+     - 160 um middle channel with the read capture flops, write-back
+       registers and bank multiplexers, 240 um between the two bank columns
+   * - plot FIFO
+     - on the east bank column below the notch, pins facing north
+     - output logic between the FIFO and the notch
+   * - four history RAMs
+     - one column in the west arm, just above the bank rows, in two facing
+       pairs (MX below R0)
+     - 120 um channels with the lane interface registers, 200 um of rows west
+       of the column
+
+The plan's first floorplan put the history column at the west end of the
+long arm, beside the bank block. The two then shared the arm's width, which
+left 80 um between the bank columns and no rows west of the history column.
+With the router's capacity derated as below, run R2's placement overflowed
+961 gcell edges there: vertical wiring from the bank channel to the logic
+north of the banks crowded between the bank columns, the channel itself
+crowded where the east banks' read data crossed to the multiplexer, and the
+history channels' wiring crowded the strip along the west edge. Run R3 moved
+the history column into the west arm and widened the channels, and routes
+with no overflow (runs/route_r3.rst).
 
 Each SRAM keeps a 40 um halo on its three closed edges and 10 um on its pin
-edge. A 40 um halo on the pin edge would fill the 80 um channel between a
-facing pair and leave no room for the interface registers. The read capture
-flops are fixed in the three rows next to each pin edge before placement,
-at most 50 um from their pins, because the read data leaves the SRAM late in
-the cycle.
+edge, so that the channel between a facing pair keeps rows for the interface
+registers. The read capture flops are fixed in the three rows next to each
+pin edge before placement, at most 50 um from their pins, because the read
+data leaves the SRAM late in the cycle.
 
 Pins are placed on the sides that the integration notes give. The grid has
 Metal1 rails and 2.2 um TopMetal1 straps every 60.48 um, which carry the
 block's VDD and VSS pins. Over the SRAMs, 2 um Metal5 straps every 30 um
 cross the SRAM supply pins and leave most of Metal5 for the clock trunks.
 Signals are routed on Metal2 to Metal5.
+
+Routing
+-------
+
+Placement and global routing derate the routing capacity by 0.65 on Metal2,
+0.5 on Metal3 and 0.15 on Metal4 and Metal5, the shares that suit a block of
+this size in this kit. This keeps tracks free for the detailed router and
+for later ECOs. Placement is routability-driven with the same capacities.
+The route stage stops on any overflow, before and after timing repair.
+
+Clock trunks, every clock net from a root to the leaf buffers' inputs, are
+routed on Metal4 and Metal5 under the ``clock_trunk`` rule (0.4 um wide and
+0.42 um apart, twice the defaults). The trunk nets are held to those layers
+in both global and detailed routing. Wiring below Metal4 counts as pin
+access when every point of it lies within 3 um of one pin of the net. A
+default-width stub that lies wholly inside the same net's rule-width wire on
+its layer is drawn at rule width, so it does not count as a default-width
+piece. After routing, an ECO stage reads the trunk report, and reroutes each
+trunk net that still leaves the rule with its failing pieces held as
+obstructions, for up to three rounds. A band of Metal4 along each SRAM's
+long edges is held too, because a trunk that drops to Metal4 right beside an
+SRAM's Metal4 obstruction must narrow there.
+
+The router marks each pin on the notch's two inner edges where its shape
+touches the outline, because it takes the notch for an obstruction. These 66
+markers involve no wire, and the flow counts them apart from the wiring's
+violations. The sign-off DRC judges the pins on the layout itself.
 
 Timing budget
 -------------
