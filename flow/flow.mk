@@ -106,6 +106,13 @@ $(PNR_DIR)/reports/congestion.png: scripts/congestion_map.py $(PNR_DIR)/route.od
 $(PNR_DIR)/reports/final.png: flow/route_image.tcl $(PNR_DIR)/final.def | $(PNR_DIR)/reports
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit -log $(PNR_DIR)/logs/route_image.log flow/route_image.tcl
 
+# Small picture of the routed layout for the README, written into runs/
+layout-picture: flow/route_image.tcl $(PNR_DIR)/final.def
+	PNR_IMAGE=runs/layout.png PNR_IMAGE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit -log $(PNR_DIR)/logs/layout_picture.log flow/route_image.tcl
+
+.PHONY: layout-picture
+
 $(PNR_DIR)/ondes_plx.gds: flow/gds.py $(PNR_DIR)/final.def | $(PNR_DIR)/logs
 	$(KLAYOUT) -zz -r flow/gds.py -rd def=$(PNR_DIR)/final.def -rd gds=$@ -rd technology=$(KLAYOUT_TECH) \
 		-rd lefs="$(PNR_LEFS)" -rd cell_gds="$(PNR_CELL_GDS)" > $(PNR_DIR)/logs/gds.log 2>&1 \
