@@ -62,9 +62,25 @@ cells and macros over the L-shaped core.
      - 0
      - 54.95%
 
+   * - R3
+     - 47823e6
+     - routed, GDS, whole sign-off S4
+     - +0.510
+     - 0.00
+     - +22.08
+     - +0.101
+     - 0 with derated capacity
+     - 0
+     - 55.08%
+
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
 ``signoff_s1.rst`` and ``signoff_s2.rst``, and ``signoff_s3.rst`` for
 ``make signoff`` from a clean checkout, which rebuilt R2 exactly. The slack of R2 is the sign-off
 command's, with extracted parasitics. Hold is at the fast corner. The area of R1 is measured
-after fill, without the fill cells.
+after fill, without the fill cells. R1 and R2 routed globally with no
+capacity derating, and R2's placement overflows 961 gcell edges with the
+derating that R3 routes with. ``route_r3.rst`` also holds the trials T1 to
+T10 that led from R2 to R3, and ``signoff_s4.rst`` the whole sign-off run on
+R3 from a clean checkout. ``views_v1.rst`` records the hand-off views read
+back on R2's layout.
