@@ -441,59 +441,57 @@ The units add up to 324 cells more than the flat netlist. These are 323
 keeps the unit borders. Every other cell type has the same count in both.
 
 Layout adds the scan lockup latch, the clock trees, the tie cells and the
-repair buffers, and its repairs take out or rebuild 2,561 of the
-synthesized cells (1,638 buffers, 921 gates and inverters and 2 ties). The
-routed layout of R2 holds 49,365 cells in 892,739 um2, counted as the
+repair buffers, and its repairs take out or rebuild 2,016 of the
+synthesized cells (1,638 buffers, 376 gates and inverters and 2 ties). The
+routed layout of R3 holds 50,040 cells in 897,618 um2, counted as the
 sign-off command counts them, without fill, decap cells and SRAMs. You can
 repeat the split on the current layout with ``make cell-split``.
 
-.. list-table:: Placed cells by kind, R2
+.. list-table:: Placed cells by kind, R3
    :header-rows: 1
 
    * - kind
      - cells
      - area (um2)
    * - synthesized logic, 8,173 registers among them
-     - 34,401
-     - 760,615
+     - 34,946
+     - 766,188
    * - clock gates, from synthesis
      - 52
      - 1,604
    * - clock tree buffers and inverters
-     - 1,655
-     - 21,289
+     - 1,650
+     - 22,128
    * - set-up repair buffers
-     - 6,369
-     - 45,425
-   * - logic rebuilt by set-up repair
-     - 430
-     - 4,373
+     - 6,686
+     - 46,554
    * - design repair buffers (slew, capacitance, fanout)
-     - 889
-     - 7,169
+     - 784
+     - 6,256
    * - port buffers, scan and test ports included
-     - 326
-     - 2,513
+     - 321
+     - 2,651
    * - hold buffers
-     - 2,580
-     - 30,453
+     - 2,922
+     - 32,855
    * - tie cells, one for each tied pin
-     - 2,635
-     - 19,124
+     - 2,632
+     - 19,102
    * - antenna diodes
-     - 27
-     - 147
+     - 46
+     - 250
    * - scan lockup latch
      - 1
      - 29
    * - placed cells
-     - 49,365
-     - 892,739
+     - 50,040
+     - 897,618
 
-In all, layout adds 14,912 cells and takes out 2,561, so the block grows by
-12,351 cells after synthesis. Set-up repair and hold buffers make up 8,949
-of the added cells and tie cells 2,635, so the placed size follows mostly
-from timing repair rather than from the RTL.
+In all, layout adds 15,042 cells and takes out 2,016, so the block grows by
+13,026 cells after synthesis. Set-up repair and hold buffers make up 9,608
+of the added cells and tie cells 2,632, so the placed size follows mostly
+from timing repair rather than from the RTL. Run R2, on the first
+floorplan, held 49,365 cells.
 
 Floorplan
 ---------
@@ -502,7 +500,7 @@ The outline is an L with a 1.6:1 bounding box and the northeast notch left
 out. The floorplan script sizes it from the synthesized netlist, before the
 scan swap. The standard cells, with each flip-flop counted at the area of
 its scan twin, and the nine SRAMs must fill 52% of the L core. The
-floorplan log of R2 gives these figures:
+floorplan log of R3 gives these figures, which R2 gave too:
 
 .. list-table::
    :header-rows: 1
