@@ -37,25 +37,30 @@ arrival of ``clk_reg`` at its port within this window of the arrival of
      - limit
      - set by
    * - earliest
-     - 0.09 ns before
+     - 0.27 ns before
      - hold of the paths from ``clk_reg`` to ``clk``, fast corner
    * - latest
-     - 0.37 ns after
+     - 0.45 ns after
      - hold of the paths from ``clk`` to ``clk_reg``, fast corner
 
 A ``clk_reg`` that arrives later gives the paths from ``clk`` to ``clk_reg``
 more setup slack and less hold slack, and the paths from ``clk_reg`` to
 ``clk`` the reverse. The window is therefore bounded by the worst slack of
-each kind on the routed layout, rounded inward to 10 ps, and the block's
-clock uncertainty (0.26 ns for setup, 0.05 ns for hold) stays in place on
-top of it. Your own spread between the two ports, on-chip variation
-included, must fit inside it. The window moves with every layout, and
-``make views-compare`` reports the paths that set it.
+each kind on the routed layout, and the block's clock uncertainty (0.26 ns
+for setup, 0.05 ns for hold) stays in place on top of it. On R3 the views'
+timer reads hold at +0.299 ns from ``clk_reg`` to ``clk`` and +0.480 ns
+from ``clk`` to ``clk_reg``, both at the fast corner, and the setup slack of
+both kinds is above 1.2 ns. Each limit keeps 0.02 ns of that in hand,
+because the views' extraction reads hold up to 0.02 ns better than the
+sign-off's (run V1), and is rounded inward to 10 ps. Your own spread
+between the two ports, on-chip variation included, must fit inside it. The
+window moves with every layout, and ``make views-compare`` reports the
+paths that set it.
 
 Each timing model gives the insertion delay of its clocks as clock tree
-path arcs (at the slow corner 1.28 to 1.82 ns for ``clk`` and 1.00 to
-1.35 ns for ``clk_reg``), which your clock tree builder can balance
-against. ``ssr_clk`` needs no relation to the others.
+path arcs (at the slow corner 1.23 to 2.08 ns for ``clk`` and 0.87 to
+1.52 ns for ``clk_reg`` over the tables' input slews, on R3), which your
+clock tree builder can balance against. ``ssr_clk`` needs no relation to the others.
 
 In scan shift all three clocks run at 20 MHz.
 
@@ -66,7 +71,10 @@ Resets
 asynchronously. Each must stay low for at least two ``ssr_clk`` cycles plus
 three ``clk`` cycles (about 126 ns), with every clock running, so that every
 synchronizer and the SSR FIFO's pointers are cleared. The release is
-synchronized inside the block. After ``rst_n`` the block clears its
+synchronized inside the block. The two resets need no order between them:
+each may be asserted and released on its own, and ``ssr_ready`` stays low
+until both sides of the SSR FIFO are out of reset. After ``rst_n`` the
+block clears its
 detection state for 512 ``clk`` cycles, and ``s_video_tready`` stays low
 until that is done.
 
@@ -78,16 +86,29 @@ Ports and sides
 
    * - group
      - side
+     - layer
    * - ``s_video_*``
      - west edge of the upper arm
+     - Metal3
    * - ``m_plot_*``
      - east edge, below the notch
-   * - ``ssr_*``
-     - the notch's two inner edges, facing the SSR decoder
+     - Metal3
+   * - ``ssr_valid``, ``ssr_ready``, ``ssr_data[31:0]``
+     - the notch's west inner edge, facing the SSR decoder
+     - Metal3
+   * - ``ssr_data[63:32]``
+     - the notch's south inner edge, facing the SSR decoder
+     - Metal2
    * - ``s_axil_*``
      - north edge, west of the notch
+     - Metal2
    * - clocks, resets, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - north edge, beside the AXI4-Lite group
+     - Metal2
+
+Each pin is 0.2 um wide and 0.72 um deep, on the block's track grid, and the
+LEF abstract gives its exact place. The pins of a group are spread evenly
+along their stretch of edge in name order.
 
 Every input is timed as driven by ``sg13g2_buf_4`` and every output as
 loaded with 20 fF. The input and output budgets outside the block are
@@ -121,7 +142,7 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/views/``. Every file is generated from the layout, so a new layout
+``build/views/``, and plain ``make`` builds them with the layout. Every file is generated from the layout, so a new layout
 needs only a new ``make views``, which fails if the views disagree with
 each other or with the routed DEF.
 
