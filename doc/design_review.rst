@@ -46,9 +46,11 @@ frozen RTL.
      - The nine macros did not fit the long arm in a row (3,376 um against
        2,520 um).
      - high
-     - History RAMs in one west column, banks 2 x 2 at the east end, the
-       FIFO on the east bank column. No macro is turned by 90 degrees.
-     - floorplan check (``make check-floorplan``), runs P1 to R2
+     - History RAMs in one column, banks 2 x 2 at the east end, the FIFO on
+       the east bank column. No macro is turned by 90 degrees. From R3 the
+       history column stands in the west arm above the bank rows, so that
+       the banks take the long arm's width (``runs/route_r3.rst``).
+     - floorplan check (``make check-floorplan``), runs P1 to R3
    * - R5
      - Resetting the SSR side alone cleared only the write pointer, so the
        read side saw 11 entries in an eight-entry FIFO.
@@ -94,7 +96,7 @@ frozen RTL.
      - low
      - Read budget restated at 7.23 ns derated, capture flops at the pins,
        hold buffers counted in the size.
-     - sign-off S2, setup +0.509 ns at the slow corner and hold +0.071 ns at the fast corner
+     - sign-off S4, setup +0.510 ns at the slow corner and hold +0.101 ns at the fast corner
    * - R12
      - The clock ports sat on the south edge under the state banks.
      - low

@@ -63,7 +63,7 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
    * - ``random``
      - 132 dwells with random settings, targets and replies
 
-All eleven runs pass in about 3.3 s together (sign-off S2, bench check). Unit testbenches for the
+All eleven runs pass in about 3.3 s together (sign-off S4, bench check). Unit testbenches for the
 detection unit, the lanes at ``LANES`` = 4 and 2, and the back end run with
 ``make unit``.
 
@@ -92,7 +92,7 @@ The sign-off command measures both (``--only coverage,mutants``).
      - 20 of 20
 
 These figures come from the run of commit a0311d5 with the default draw, and
-sign-off S2 gave the same.
+sign-offs S2 and S4 gave the same.
 The three surviving mutants change no output, so no test can catch them:
 
 * the read-enable flop of the history RAM wrapper stuck at 1 (the RAM
