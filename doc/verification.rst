@@ -63,7 +63,7 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
    * - ``random``
      - 132 dwells with random settings, targets and replies
 
-All eleven runs pass in about 3.3 s together (sign-off S4, bench check). Unit testbenches for the
+All eleven runs pass (sign-off S4, bench check), in about 3.3 s together as timed in S2. Unit testbenches for the
 detection unit, the lanes at ``LANES`` = 4 and 2, and the back end run with
 ``make unit``.
 
