@@ -228,6 +228,12 @@ Before and after
    * - trunk nets failing
      - 84 of 465
      - 0 of 475
+   * - longest trunk piece below Metal4
+     - 31 um, beyond pin access
+     - 2.16 um (Metal3), pin access
+   * - trunk wiring below Metal4, all pin access in R3
+     - not summed
+     - 120.8 um on Metal2, 159.5 um on Metal3
    * - placed cells (``make cell-split``)
      - 49,365 in 892,739 um2
      - 50,040 in 897,618 um2
