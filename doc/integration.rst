@@ -114,6 +114,14 @@ Every input is timed as driven by ``sg13g2_buf_4`` and every output as
 loaded with 20 fF. The input and output budgets outside the block are
 3.4 ns for the video port, 4.3 ns for the plot port, 7.7 ns for AXI4-Lite
 (against ``clk_reg``) and 20 ns for the SSR port (against ``ssr_clk``).
+These budgets hold in both modes.
+
+At the SSR port the decoder must launch ``ssr_valid`` and ``ssr_data`` from
+``ssr_clk`` within its 20 ns, and hold both until a rising ``ssr_clk`` edge
+sees ``ssr_ready`` high. ``ssr_ready`` is low while either side of the SSR
+FIFO is in reset and while the FIFO is full, so the decoder must not treat
+a low ``ssr_ready`` after reset as a fault. The port needs no relation
+between ``ssr_clk`` and the other clocks.
 
 Outline and power
 -----------------
