@@ -64,3 +64,6 @@ The project's own checks after S1: the clock trunk report failed, 71 of 458
 trunk nets with Metal2 or Metal3 pieces outside the 3 um pin-access
 allowance (69) or a piece at default width on Metal4 (2). The clock-pin slew
 was at most 0.306 ns at the slow corner against the 0.5 ns limit.
+
+The timing reports of S1 were not kept, so this record has no table of its
+worst paths. S2 and S4 have one.
