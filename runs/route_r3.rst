@@ -256,8 +256,10 @@ The stage figures of the flow's own summary for R3, in ns:
   route          0.454        0.005       22.191        0.005         0      0        897660
 
 The flow's own hold at the fast corner (+0.005 ns) reads lower than
-sign-off's +0.101 ns. The two timers and extractions still differ, and the
-cause of this difference was not traced. Placed timing before routing is
+sign-off's +0.101 ns, because the flow asks 0.1 ns more hold at the SRAM
+clock pins than the constraints do. Its worst path ends at the history RAM
+of lane 3 (from ``g_lane[3].cfar.addr_lead_q[3]``), which has about 0.1 ns
+to spare without that margin. Placed timing before routing is
 +0.327 ns, inside the 5% of the period that the plan allows.
 
 Not checked here: the trials' timing beyond the tree stage, and any
