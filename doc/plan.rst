@@ -599,8 +599,9 @@ SRAM's Metal4 obstruction must narrow there.
 
 The router marks each pin on the notch's two inner edges where its shape
 touches the outline, because it takes the notch for an obstruction. These 66
-markers involve no wire, and the flow counts them apart from the wiring's
-violations. The sign-off DRC judges the pins on the layout itself.
+markers (run R3) involve no wire, and the flow counts them apart from the
+wiring's violations. The sign-off DRC judges the pins on the layout itself,
+and found them clean in S4.
 
 Timing budget
 -------------
