@@ -5,6 +5,7 @@ set pnr_dir $::env(PNR_DIR)
 set macro_masters $::env(PNR_MACROS)
 set stage_start [clock seconds]
 source flow/read_views.tcl
+source flow/kit_rc.tcl
 
 # Read the slow and fast Liberty of the cells and the SRAMs
 proc read_libraries {{corners {slow fast}}} {
@@ -25,28 +26,9 @@ proc read_mode_sdc {mode} {
     read_sdc $::env(PNR_SDC_[string toupper $mode])
 }
 
-# Give each via layer the resistance of the technology LEF
-# The platform's wire values set Via1 to Via4 at 2 ohm a cut, a tenth of the kit's 20 ohm, which the
-# sign-off extraction uses. The clock trees then read up to 0.1 ns faster in the flow than at sign-off.
-proc kit_via_resistance {} {
-    set tech [open $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef]
-    set layer ""
-    set cut 0
-    while {[gets $tech line] >= 0} {
-        if {[regexp {^LAYER\s+(\S+)} $line -> name]} {
-            set layer $name
-            set cut 0
-        } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
-            set cut 1
-        } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
-            set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
-        }
-    }
-    close $tech
-}
-
 # Open a stage's database with its libraries, constraints and wire values
-# Settings of the P&R tool's own come last, from the file that PNR_TOOL_SETTINGS names, if any.
+# The vias take the kit's resistance, in the Liberty's kilohm. Settings of the P&R tool's own come last,
+# from the file that PNR_TOOL_SETTINGS names, if any.
 proc load_stage {stage {mode func} {corners {slow fast}}} {
     read_libraries $corners
     read_db $::pnr_dir/$stage.odb
@@ -54,7 +36,9 @@ proc load_stage {stage {mode func} {corners {slow fast}}} {
         read_mode_sdc $mode
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
-    kit_via_resistance
+    dict for {layer ohms} [kit_via_ohms $::env(PLATFORM_DIR)/lef/sg13g2_tech.lef] {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
     if {[info exists ::env(PNR_TOOL_SETTINGS)] && $::env(PNR_TOOL_SETTINGS) ne ""} {
         source $::env(PNR_TOOL_SETTINGS)
     }
@@ -134,6 +118,14 @@ proc routing_capacity {} {
     set_global_routing_layer_adjustment Metal2 0.65
     set_global_routing_layer_adjustment Metal3 0.5
     set_global_routing_layer_adjustment Metal4-Metal5 0.15
+}
+
+# Set the routing capacity and run the router's own settings, if any, ahead of routing
+proc route_settings {} {
+    routing_capacity
+    if {[info exists ::env(PNR_ROUTE_HOOK)] && $::env(PNR_ROUTE_HOOK) ne ""} {
+        uplevel #0 source $::env(PNR_ROUTE_HOOK)
+    }
 }
 
 # Count the markers in a router report

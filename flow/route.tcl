@@ -3,13 +3,8 @@
 source flow/common.tcl
 load_clocked_stage shift_hold func
 
-# Keep clock trunks on Metal4 and Metal5, and derate the capacity
-routing_capacity
-
-# Run the router's own settings, if any
-if {[info exists ::env(PNR_ROUTE_HOOK)] && $::env(PNR_ROUTE_HOOK) ne ""} {
-    source $::env(PNR_ROUTE_HOOK)
-}
+# Keep clock trunks on Metal4 and Metal5, derate the capacity and run the router's own settings
+route_settings
 
 # Route globally
 file mkdir $pnr_dir/reports

@@ -33,10 +33,7 @@ proc trunk_spots {round} {
 # Each failing piece is held as an obstruction on its layer, 1 um around, so that the router takes the
 # trunk another way there. Such a piece is mostly a short default-width stretch where a trunk drops to
 # Metal4 right beside an SRAM's Metal4 obstruction. The obstructions go again once the nets are routed.
-routing_capacity
-if {[info exists ::env(PNR_ROUTE_HOOK)] && $::env(PNR_ROUTE_HOOK) ne ""} {
-    source $::env(PNR_ROUTE_HOOK)
-}
+route_settings
 set obstructions {}
 
 # Keep trunk vias off the SRAMs' long edges

@@ -71,7 +71,7 @@ $(VIEWS_DIR)/ondes_plx.v: flow/views_netlist.tcl flow/views_common.tcl $(VIEWS_O
 	$(call views_run,views_netlist)
 
 # Parasitics, extracted once and scaled for each corner
-$(VIEWS_WORK)/ondes_plx_nominal.spef: flow/views_extract.tcl flow/views_common.tcl $(VIEWS_ODB) $(VIEWS_TECH_LEF) | $(VIEWS_WORK)
+$(VIEWS_WORK)/ondes_plx_nominal.spef: flow/views_extract.tcl flow/views_common.tcl flow/kit_rc.tcl $(VIEWS_ODB) $(VIEWS_TECH_LEF) | $(VIEWS_WORK)
 	$(call views_run,views_extract)
 
 $(VIEWS_DIR)/ondes_plx_%.spef: flow/views_spef.py $(VIEWS_WORK)/ondes_plx_nominal.spef
