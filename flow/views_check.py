@@ -292,21 +292,11 @@ def check_spef_scales(scales, problems):
 
 
 def read_die_area(path):
-    units = 1000
-    with open(path) as source:
-        for line in source:
-            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = int(match.group(1))
-            if line.startswith("DIEAREA"):
-                numbers = [int(value) / units for value in re.findall(r"-?\d+", line)]
-                points = list(zip(numbers[0::2], numbers[1::2]))
-                if len(points) == 2:
-                    (x1, y1), (x2, y2) = points
-                    return abs(x2 - x1) * abs(y2 - y1)
-                twice = sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))
-                return abs(twice) / 2
-    return None
+    points, _ = read_die_polygon(path)
+    if points is None:
+        return None
+    twice = sum(x1 * y2 - x2 * y1 for (x1, y1), (x2, y2) in zip(points, points[1:] + points[:1]))
+    return abs(twice) / 2
 
 
 def read_def_pins(path):

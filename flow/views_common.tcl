@@ -17,3 +17,13 @@ proc read_corner_libraries {corners} {
         }
     }
 }
+
+# Open the routed block at one corner behind its clock tree, with that corner's parasitics and a mode's SDC
+proc load_timed_block {corner sdc} {
+    read_corner_libraries $corner
+    read_db $::env(VIEWS_ODB)
+    read_spef $::views_dir/ondes_plx_$corner.spef
+    set ::clock_tree_built 1
+    read_sdc $sdc
+    set_propagated_clock [all_clocks]
+}

@@ -5,12 +5,7 @@ set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 
 # Time the routed block as its model was written
-read_corner_libraries $corner
-read_db $::env(VIEWS_ODB)
-read_spef $views_dir/ondes_plx_$corner.spef
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
+load_timed_block $corner $::env(VIEWS_SDC)
 
 # Report each port's worst late and early path
 set report $::env(VIEWS_WORK)/compare_${mode}_$corner.rpt

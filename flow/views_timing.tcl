@@ -4,16 +4,9 @@ source flow/views_common.tcl
 set corner $::env(VIEWS_CORNER)
 set mode $::env(VIEWS_MODE)
 
-# Read this corner's Liberty alone
+# Read this corner's Liberty alone, and the mode's constraints behind the clock tree
 # With the slow corner loaded beside it, the fast model took the slow minimum period (8.23 ns for 3.56).
-read_corner_libraries $corner
-read_db $::env(VIEWS_ODB)
-read_spef $views_dir/ondes_plx_$corner.spef
-
-# Read the mode's constraints behind the clock tree
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
-set_propagated_clock [all_clocks]
+load_timed_block $corner $::env(VIEWS_SDC)
 
 # Log the slack that the model stands for
 report_worst_slack -max -digits 3
