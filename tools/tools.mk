@@ -33,7 +33,7 @@ SYNTH_CLOCK_GATING ?= 0
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraints/*.sdc) $(LONGLIFE_DIR)/longlife.sdc
+$(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl tools/synth_setup.tcl $(wildcard constraints/*.sdc) $(LONGLIFE_DIR)/longlife.sdc
 	@mkdir -p $(SYNTH_DIR)
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.f
 	@echo "synthesis: $(TOP), LANES=$(LANES), log in $(SYNTH_DIR)/synth.log"
@@ -49,7 +49,7 @@ $(SYNTH_NETLIST): design.json $(RTL_FILES) tools/synth.tcl $(wildcard constraint
 # A second synthesis keeps every module, so that the cells of the flat netlist can be put to their units.
 UNIT_SIZES_DIR ?= build/unit_sizes
 
-unit-sizes: $(SYNTH_NETLIST) tools/unit_sizes.tcl
+unit-sizes: $(SYNTH_NETLIST) tools/unit_sizes.tcl tools/synth_setup.tcl
 	@mkdir -p $(UNIT_SIZES_DIR)
 	@printf '%s\n' $(RTL_FILES) > $(UNIT_SIZES_DIR)/files.f
 	$(SYNTH) tools/unit_sizes.tcl out $(UNIT_SIZES_DIR) files $(UNIT_SIZES_DIR)/files.f sdc $(FUNC_SDC) lanes $(LANES) \

@@ -1,24 +1,11 @@
 # Synthesis of ondes_plx by unit
 
-# Settings as in synth.tcl, so that the units add up to the flat netlist
 set options [dict merge {top ondes_plx lanes 4 threads 4 longlife build/longlife} $argv]
 set out [dict get $options out]
-set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out
 
-# Read the slow corner, macros last
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach macro {1P_512x64 2P_256x32 1P_256x64} {
-    read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_${macro}_c2_bm_bist_slow_1p08V_125C.lib
-}
-read_lef -tech $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set_thread_count [dict get $options threads]
-
-set_dont_use {sg13g2_lgcp_1 sg13g2_dlygate*}
-unset_dont_use sg13g2_slgcp_1
-set_register_policy keep
-set_keep_registers
-set_design_rules -same_polarity
+# Read the libraries and set the cell and register rules as the flat build does
+source tools/synth_setup.tcl
 
 # Keep every module, with logic still optimised across the borders
 # The cells are then grouped into the modules that they serve, so the units add up to nearly the flat
