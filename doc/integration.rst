@@ -219,9 +219,10 @@ model's insertion delay.
 
 The block's constraints count its port budgets from the mean clock arrival
 at its registers, not from its clock pins. Seen from the block's pins, an
-input must therefore stay stable for up to 1.06 ns after the clock edge at
-the slow corner and 0.46 ns at the fast corner, so the paths that feed the
-block need hold timing against the models.
+input must therefore stay stable for up to 1.32 ns after the clock edge at
+the slow corner and 0.63 ns at the fast corner (the largest hold entries of
+the R3 models, at ``s_video_tuser[19]``, over the tables' input slews), so
+the paths that feed the block need hold timing against the models.
 
 Parasitics
 ~~~~~~~~~~
