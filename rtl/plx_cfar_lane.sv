@@ -8,6 +8,7 @@ module plx_cfar_lane #(
 ) (
     input  logic                    clk,
     input  logic                    rst_n,
+    input  logic                    scan_en,
     input  logic                    clear_start,
 
     input  logic [5:0]              cfg_ref,
@@ -82,13 +83,28 @@ module plx_cfar_lane #(
     logic                  mask_lag_q;
     logic [7:0]            addr_lead_q;
     logic [7:0]            addr_lag_q;
+    logic                  step_clk;
 
     assign step_go   = cell_valid || drain_tick;
     assign step_next = (cell_valid && cell_first) ? 12'd0 : step_pos + 12'd1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            step_q      <= 1'b0;
+            step_q <= 1'b0;
+        end else begin
+            step_q <= step_go && !clear_start;
+        end
+    end
+
+    plx_clock_gate step_gate (
+        .clk         (clk),
+        .enable      (step_go),
+        .test_enable (scan_en),
+        .gated_clk   (step_clk)
+    );
+
+    always_ff @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
             step_pos    <= '0;
             first_q     <= 1'b0;
             lead_ok_q   <= 1'b0;
@@ -103,21 +119,18 @@ module plx_cfar_lane #(
                 sample_q[k] <= '0;
             end
         end else begin
-            step_q <= step_go && !clear_start;
-            if (step_go) begin
-                step_pos    <= step_next;
-                first_q     <= cell_valid && cell_first;
-                lead_ok_q   <= cell_valid;
-                lag_ok_q    <= step_next >= span;
-                emit_q      <= step_next >= reach;
-                last_q      <= drain_tick && (drain_left == 6'd1);
-                mask_lead_q <= step_next < ref_cells;
-                mask_lag_q  <= step_next < back;
-                addr_lead_q <= step_next[7:0] - ref_cells[7:0];
-                addr_lag_q  <= step_next[7:0] - back[7:0];
-                for (int k = 0; k < FILTERS; k++) begin
-                    sample_q[k] <= cell_valid ? cell_data[16*(LANE + k*LANES) +: 16] : 16'd0;
-                end
+            step_pos    <= step_next;
+            first_q     <= cell_valid && cell_first;
+            lead_ok_q   <= cell_valid;
+            lag_ok_q    <= step_next >= span;
+            emit_q      <= step_next >= reach;
+            last_q      <= drain_tick && (drain_left == 6'd1);
+            mask_lead_q <= step_next < ref_cells;
+            mask_lag_q  <= step_next < back;
+            addr_lead_q <= step_next[7:0] - ref_cells[7:0];
+            addr_lag_q  <= step_next[7:0] - back[7:0];
+            for (int k = 0; k < FILTERS; k++) begin
+                sample_q[k] <= cell_valid ? cell_data[16*(LANE + k*LANES) +: 16] : 16'd0;
             end
         end
     end
@@ -137,17 +150,18 @@ module plx_cfar_lane #(
 
     for (genvar m = 0; m < RAMS; m++) begin : g_ram
         plx_sram_2p256x32 u_history (
-            .clk     (clk),
-            .a_en    (step_q || write_q),
-            .a_we    (write_q),
-            .a_addr  (write_q ? step_pos[7:0] : addr_lead_q),
-            .a_wdata ({sample_q[m + RAMS], sample_q[m]}),
-            .a_rdata (read_lead[m]),
-            .b_en    (step_q),
-            .b_we    (1'b0),
-            .b_addr  (addr_lag_q),
-            .b_wdata (32'd0),
-            .b_rdata (read_lag[m])
+            .clk         (clk),
+            .scan_en     (scan_en),
+            .a_en        (step_q || write_q),
+            .a_we        (write_q),
+            .a_addr      (write_q ? step_pos[7:0] : addr_lead_q),
+            .a_wdata     ({sample_q[m + RAMS], sample_q[m]}),
+            .a_rdata     (read_lead[m]),
+            .b_en        (step_q),
+            .b_we        (1'b0),
+            .b_addr      (addr_lag_q),
+            .b_wdata     (32'd0),
+            .b_rdata     (read_lag[m])
         );
     end
 
@@ -162,8 +176,16 @@ module plx_cfar_lane #(
     logic        held_mask_lead;
     logic        held_mask_lag;
     logic [15:0] held_sample [FILTERS];
+    logic        held_clk;
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    plx_clock_gate held_gate (
+        .clk         (clk),
+        .enable      (write_q),
+        .test_enable (scan_en),
+        .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk or negedge rst_n) begin
         if (!rst_n) begin
             held_first     <= 1'b0;
             held_lead_ok   <= 1'b0;
@@ -175,7 +197,7 @@ module plx_cfar_lane #(
             for (int k = 0; k < FILTERS; k++) begin
                 held_sample[k] <= '0;
             end
-        end else if (write_q) begin
+        end else begin
             held_first     <= first_q;
             held_lead_ok   <= lead_ok_q;
             held_lag_ok    <= lag_ok_q;
@@ -251,24 +273,29 @@ module plx_cfar_lane #(
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (int k = 0; k < FILTERS; k++) begin
+    for (genvar k = 0; k < FILTERS; k++) begin : g_sum
+        logic sum_clk;
+
+        plx_clock_gate sum_gate (
+            .clk         (clk),
+            .enable      (sum_on && (sum_phase == PHASE_BITS'(k))),
+            .test_enable (scan_en),
+            .gated_clk   (sum_clk)
+        );
+
+        always_ff @(posedge sum_clk or negedge rst_n) begin
+            if (!rst_n) begin
                 lead_sum[k] <= '0;
                 lag_sum[k]  <= '0;
                 for (int j = 0; j < SLOTS; j++) begin
                     slot[k][j] <= '0;
                 end
-            end
-        end else begin
-            for (int k = 0; k < FILTERS; k++) begin
-                if (sum_on && (sum_phase == PHASE_BITS'(k))) begin
-                    lead_sum[k] <= lead_next[k];
-                    lag_sum[k]  <= lag_next[k];
-                    slot[k][0]  <= leaving_lead[k];
-                    for (int j = 1; j < SLOTS; j++) begin
-                        slot[k][j] <= held_first ? 16'd0 : slot[k][j-1];
-                    end
+            end else begin
+                lead_sum[k] <= lead_next[k];
+                lag_sum[k]  <= lag_next[k];
+                slot[k][0]  <= leaving_lead[k];
+                for (int j = 1; j < SLOTS; j++) begin
+                    slot[k][j] <= held_first ? 16'd0 : slot[k][j-1];
                 end
             end
         end
@@ -427,34 +454,71 @@ module plx_cfar_lane #(
 
     // Send the results in range order
     logic [10:0] out_count;
+    logic        out_go;
+    logic        range_clk;
+    logic        count_clk;
+
+    assign out_go = full_on && !clear_start && full_emit && (full_phase == PHASE_BITS'(FILTERS - 1));
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             res_valid <= 1'b0;
+        end else begin
+            res_valid <= out_go;
+        end
+    end
+
+    for (genvar k = 0; k < FILTERS; k++) begin : g_result
+        logic result_clk;
+
+        plx_clock_gate result_gate (
+            .clk         (clk),
+            .enable      (full_on && !clear_start && (full_phase == PHASE_BITS'(k))),
+            .test_enable (scan_en),
+            .gated_clk   (result_clk)
+        );
+
+        always_ff @(posedge result_clk or negedge rst_n) begin
+            if (!rst_n) begin
+                res_hit[k]          <= 1'b0;
+                res_mag[16*k +: 16] <= '0;
+            end else begin
+                res_hit[k]          <= hit;
+                res_mag[16*k +: 16] <= full_cell;
+            end
+        end
+    end
+
+    plx_clock_gate range_gate (
+        .clk         (clk),
+        .enable      (out_go),
+        .test_enable (scan_en),
+        .gated_clk   (range_clk)
+    );
+
+    always_ff @(posedge range_clk or negedge rst_n) begin
+        if (!rst_n) begin
             res_range <= '0;
             res_last  <= 1'b0;
-            res_hit   <= '0;
-            res_mag   <= '0;
+        end else begin
+            res_range <= out_count;
+            res_last  <= full_last;
+        end
+    end
+
+    // Count the results
+    plx_clock_gate count_gate (
+        .clk         (clk),
+        .enable      (out_go || (cell_valid && cell_first)),
+        .test_enable (scan_en),
+        .gated_clk   (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+        if (!rst_n) begin
             out_count <= '0;
         end else begin
-            res_valid <= 1'b0;
-            if (cell_valid && cell_first) begin
-                out_count <= '0;
-            end
-            if (full_on && !clear_start) begin
-                for (int k = 0; k < FILTERS; k++) begin
-                    if (full_phase == PHASE_BITS'(k)) begin
-                        res_hit[k]          <= hit;
-                        res_mag[16*k +: 16] <= full_cell;
-                    end
-                end
-                if (full_emit && (full_phase == PHASE_BITS'(FILTERS - 1))) begin
-                    res_valid <= 1'b1;
-                    res_range <= out_count;
-                    res_last  <= full_last;
-                    out_count <= out_count + 11'd1;
-                end
-            end
+            out_count <= out_go ? out_count + 11'd1 : '0;
         end
     end
 

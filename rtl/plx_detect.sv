@@ -70,19 +70,25 @@ module plx_detect (
 
   logic       clear_active;
   logic [8:0] clear_address;
+  logic       clear_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  plx_clock_gate clear_gate (
+    .clk         (clk),
+    .enable      (clear_start || clear_active),
+    .test_enable (scan_en),
+    .gated_clk   (clear_clk)
+  );
+
+  always_ff @(posedge clear_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear_active  <= 1'b0;
       clear_address <= 9'd0;
     end else if (clear_start) begin
       clear_active  <= 1'b1;
       clear_address <= 9'd0;
-    end else if (clear_active) begin
+    end else begin
+      clear_active  <= clear_address != 9'd511;
       clear_address <= clear_address + 9'd1;
-      if (clear_address == 9'd511) begin
-        clear_active <= 1'b0;
-      end
     end
   end
 
@@ -92,28 +98,55 @@ module plx_detect (
   logic        flush_phase;
   logic [10:0] flush_range;
   logic [10:0] flush_final;
+  logic        final_clk;
+  logic        step_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_active <= 1'b0;
       flush_phase  <= 1'b0;
-      flush_range  <= 11'd0;
-      flush_final  <= 11'd0;
     end else if (clear_start) begin
       flush_active <= 1'b0;
     end else if (flush_start) begin
       flush_active <= 1'b1;
       flush_phase  <= 1'b0;
-      flush_range  <= 11'd0;
-      flush_final  <= 11'(flush_cells - 12'd1);
     end else if (flush_active) begin
       flush_phase <= !flush_phase;
-      if (!flush_phase) begin
-        flush_range <= flush_range + 11'd1;
-        if (flush_range == flush_final) begin
-          flush_active <= 1'b0;
-        end
+      if (!flush_phase && flush_range == flush_final) begin
+        flush_active <= 1'b0;
       end
+    end
+  end
+
+  // Take the last range at the start
+  plx_clock_gate final_gate (
+    .clk         (clk),
+    .enable      (flush_start && !clear_start),
+    .test_enable (scan_en),
+    .gated_clk   (final_clk)
+  );
+
+  always_ff @(posedge final_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_final <= 11'd0;
+    end else begin
+      flush_final <= 11'(flush_cells - 12'd1);
+    end
+  end
+
+  // Step the range every other cycle
+  plx_clock_gate step_gate (
+    .clk         (clk),
+    .enable      (!clear_start && (flush_start || (flush_active && !flush_phase))),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_range <= 11'd0;
+    end else begin
+      flush_range <= flush_start ? 11'd0 : flush_range + 11'd1;
     end
   end
 

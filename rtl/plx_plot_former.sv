@@ -4,6 +4,7 @@ module plx_plot_former (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         scan_en,
   input  logic         clear_start,
 
   input  logic         st_valid,
@@ -59,8 +60,18 @@ module plx_plot_former (
   // Stretches arrive at least four cycles apart, so each group of four
   // phases holds at most one stretch and every stage is reused in turn.
   logic [8:1] phase;
+  logic       phase_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign former_busy = st_valid | (|phase) | pf_valid;
+
+  plx_clock_gate gate_phase (
+    .clk         (clk),
+    .enable      (clear_start | former_busy),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase    <= '0;
       pf_valid <= 1'b0;
@@ -72,8 +83,6 @@ module plx_plot_former (
       pf_valid <= phase[8];
     end
   end
-
-  assign former_busy = st_valid | (|phase) | pf_valid;
 
   // Capture the stretch
   fields_t first_fields;

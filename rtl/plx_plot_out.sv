@@ -4,6 +4,7 @@ module plx_plot_out (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         scan_en,
   input  logic         clear_start,
 
   input  logic         plot_valid,
@@ -104,10 +105,7 @@ module plx_plot_out (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pointer      <= '0;
-      read_pointer       <= '0;
       write_second       <= 1'b0;
-      plots_held         <= '0;
       read_wait          <= 1'b0;
       read_wait_last     <= 1'b0;
       rdata_valid        <= 1'b0;
@@ -127,25 +125,10 @@ module plx_plot_out (
         rdata_valid       <= 1'b0;
         skid_count        <= '0;
         output_clear_busy <= keep_first | keep_last;
-        plots_held        <= {7'd0, keep_first | keep_last};
-        if (keep_first) begin
-          read_pointer  <= second_beat;
-          write_pointer <= second_beat + 9'd1;
-        end else begin
-          read_pointer  <= '0;
-          write_pointer <= '0;
-        end
       end else begin
         write_second <= accept;
-        plots_held   <= plots_held + {7'd0, accept} - {7'd0, sent};
         if (sent) begin
           output_clear_busy <= 1'b0;
-        end
-        if (write_now) begin
-          write_pointer <= write_pointer + 9'd1;
-        end
-        if (read_issue) begin
-          read_pointer <= read_pointer + 9'd1;
         end
         rdata_valid <= read_wait | (rdata_valid & ~rdata_used & ~skid_push);
         if (read_wait) begin
@@ -153,6 +136,66 @@ module plx_plot_out (
         end
         skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
       end
+    end
+  end
+
+  // Write pointer
+  logic write_clk;
+
+  plx_clock_gate gate_write (
+    .clk         (clk),
+    .enable      (clear_start | write_now),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (clear_start) begin
+      write_pointer <= keep_first ? second_beat + 9'd1 : '0;
+    end else begin
+      write_pointer <= write_pointer + 9'd1;
+    end
+  end
+
+  // Read pointer
+  logic read_clk;
+
+  plx_clock_gate gate_read (
+    .clk         (clk),
+    .enable      (clear_start | read_issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_pointer <= '0;
+    end else if (clear_start) begin
+      read_pointer <= keep_first ? second_beat : '0;
+    end else begin
+      read_pointer <= read_pointer + 9'd1;
+    end
+  end
+
+  // Plot count
+  logic held_clk;
+
+  plx_clock_gate gate_held (
+    .clk         (clk),
+    .enable      (clear_start | accept | sent),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      plots_held <= '0;
+    end else if (clear_start) begin
+      plots_held <= {7'd0, keep_first | keep_last};
+    end else begin
+      plots_held <= plots_held + {7'd0, accept} - {7'd0, sent};
     end
   end
 
@@ -196,15 +239,28 @@ module plx_plot_out (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_plot_tvalid <= 1'b0;
-      m_plot_tlast  <= 1'b0;
-      m_plot_tdata  <= '0;
     end else if (clear_start) begin
       m_plot_tvalid <= keep_first & ~m_plot_tready | keep_last;
     end else if (out_free) begin
       m_plot_tvalid <= out_load;
-      if (out_load) begin
-        {m_plot_tlast, m_plot_tdata} <= from_skid ? skid_head : {rdata_last, rdata};
-      end
+    end
+  end
+
+  logic out_clk;
+
+  plx_clock_gate gate_out (
+    .clk         (clk),
+    .enable      (out_load & ~clear_start),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_plot_tlast <= 1'b0;
+      m_plot_tdata <= '0;
+    end else begin
+      {m_plot_tlast, m_plot_tdata} <= from_skid ? skid_head : {rdata_last, rdata};
     end
   end
 

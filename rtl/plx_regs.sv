@@ -8,6 +8,7 @@ module plx_regs #(
   input  logic        clk_reg,
   input  logic        rst_reg_n,
   input  logic        test_enable,
+  input  logic        scan_en,
 
   // AXI4-Lite slave on clk_reg
   // Address bits [1:0] are not decoded
@@ -115,14 +116,33 @@ module plx_regs #(
     end
   end
 
-  always_ff @(posedge clk_reg) begin
-    if (aw_fire) begin
-      aw_word_held <= s_axil_awaddr[11:2];
-    end
-    if (w_fire) begin
-      w_data_held <= s_axil_wdata;
-      w_strb_held <= s_axil_wstrb;
-    end
+  // Hold the write address
+  logic aw_word_clk;
+
+  plx_clock_gate aw_word_gate (
+    .clk         (clk_reg),
+    .enable      (aw_fire),
+    .test_enable (scan_en),
+    .gated_clk   (aw_word_clk)
+  );
+
+  always_ff @(posedge aw_word_clk) begin
+    aw_word_held <= s_axil_awaddr[11:2];
+  end
+
+  // Hold the write data
+  logic w_data_clk;
+
+  plx_clock_gate w_data_gate (
+    .clk         (clk_reg),
+    .enable      (w_fire),
+    .test_enable (scan_en),
+    .gated_clk   (w_data_clk)
+  );
+
+  always_ff @(posedge w_data_clk) begin
+    w_data_held <= s_axil_wdata;
+    w_strb_held <= s_axil_wstrb;
   end
 
   assign s_axil_bresp = 2'b00;
@@ -356,12 +376,21 @@ module plx_regs #(
   end
 
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic counter_clk;
+
+    plx_clock_gate gate (
+      .clk         (clk),
+      .enable      (counter_clear[index] | counter_increment[index]),
+      .test_enable (scan_en),
+      .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         counter[index] <= '0;
       end else if (counter_clear[index]) begin
         counter[index] <= {31'd0, counter_increment[index]};
-      end else if (counter_increment[index]) begin
+      end else begin
         counter[index] <= counter[index] + 32'd1;
       end
     end
@@ -422,10 +451,19 @@ module plx_regs #(
     end
   end
 
-  always_ff @(posedge clk_reg or negedge rst_reg_n) begin
+  logic read_data_clk;
+
+  plx_clock_gate read_data_gate (
+    .clk         (clk_reg),
+    .enable      (ar_fire),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_reg_n) begin
     if (!rst_reg_n) begin
       s_axil_rdata <= '0;
-    end else if (ar_fire) begin
+    end else begin
       s_axil_rdata <= read_value;
     end
   end

@@ -2,6 +2,7 @@
 
 module plx_sram_2p256x32 (
     input  logic        clk,
+    input  logic        scan_en,
 
     input  logic        a_en,
     input  logic        a_we,
@@ -20,6 +21,8 @@ module plx_sram_2p256x32 (
     logic [31:0] b_dout;
     logic        a_read_q;
     logic        b_read_q;
+    logic        a_read_clk;
+    logic        b_read_clk;
 
     // Instance the macro
     RM_IHPSG13_2P_256x32_c2_bm_bist u_macro (
@@ -59,18 +62,35 @@ module plx_sram_2p256x32 (
         .B_BIST_BM   (32'd0)
     );
 
-    // Register the read data
-    // DOUT goes straight into these flops with no logic in front, because
-    // the macro's clock-to-output takes most of a cycle at the slow corner.
+    // Mark the read cycles
     always_ff @(posedge clk) begin
         a_read_q <= a_en & ~a_we;
         b_read_q <= b_en & ~b_we;
-        if (a_read_q) begin
-            a_rdata <= a_dout;
-        end
-        if (b_read_q) begin
-            b_rdata <= b_dout;
-        end
+    end
+
+    // Register the read data
+    // DOUT goes straight into these flops with no logic in front, because
+    // the macro's clock-to-output takes most of a cycle at the slow corner.
+    plx_clock_gate a_read_gate (
+        .clk         (clk),
+        .enable      (a_read_q),
+        .test_enable (scan_en),
+        .gated_clk   (a_read_clk)
+    );
+
+    plx_clock_gate b_read_gate (
+        .clk         (clk),
+        .enable      (b_read_q),
+        .test_enable (scan_en),
+        .gated_clk   (b_read_clk)
+    );
+
+    always_ff @(posedge a_read_clk) begin
+        a_rdata <= a_dout;
+    end
+
+    always_ff @(posedge b_read_clk) begin
+        b_rdata <= b_dout;
     end
 
 endmodule

@@ -4,6 +4,7 @@ module plx_ssr_assoc (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         test_enable,
+  input  logic         scan_en,
   input  logic         clear_start,
 
   input  logic [7:0]   cfg_range_win,
@@ -94,23 +95,36 @@ module plx_ssr_assoc (
   logic [3:0]  store_next;
   logic [51:0] store_word [16];
   logic        store_write;
+  logic        store_clk;
 
   assign reply_ready = ~window_valid;
   assign store_write = reply_valid & reply_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_valid        <= '0;
-      store_next         <= '0;
       count_ssr_reply    <= 1'b0;
       count_ssr_overflow <= 1'b0;
     end else begin
       count_ssr_reply    <= store_write;
       count_ssr_overflow <= store_write & store_valid[store_next];
-      if (store_write) begin
-        store_valid[store_next] <= 1'b1;
-        store_next              <= store_next + 4'd1;
-      end
+    end
+  end
+
+  plx_clock_gate gate_store (
+    .clk         (clk),
+    .enable      (store_write),
+    .test_enable (scan_en),
+    .gated_clk   (store_clk)
+  );
+
+  // Mark the entry and advance the pointer
+  always_ff @(posedge store_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      store_valid <= '0;
+      store_next  <= '0;
+    end else begin
+      store_valid <= store_valid | (16'd1 << store_next);
+      store_next  <= store_next + 4'd1;
     end
   end
 
@@ -134,23 +148,29 @@ module plx_ssr_assoc (
 
   // Compare the plot with every entry
   logic [15:0] match;
+  logic        match_clk;
 
-  always_ff @(posedge clk) begin
-    if (window_valid) begin
-      for (int entry = 0; entry < 16; entry++) begin
-        logic [10:0] reply_range;
-        logic [15:0] reply_azimuth;
-        logic [15:0] offset;
-        logic        range_hit;
-        logic        azimuth_hit;
-        reply_range   = store_word[entry][34:24];
-        reply_azimuth = store_word[entry][50:35];
-        offset        = reply_azimuth - azimuth_low;
-        range_hit     = ($signed({2'b00, reply_range}) >= range_low)
-                        && ($signed({2'b00, reply_range}) <= range_high);
-        azimuth_hit   = azimuth_all || (offset <= azimuth_span);
-        match[entry] <= store_valid[entry] & range_hit & azimuth_hit;
-      end
+  plx_clock_gate gate_match (
+    .clk         (clk),
+    .enable      (window_valid),
+    .test_enable (scan_en),
+    .gated_clk   (match_clk)
+  );
+
+  always_ff @(posedge match_clk) begin
+    for (int entry = 0; entry < 16; entry++) begin
+      logic [10:0] reply_range;
+      logic [15:0] reply_azimuth;
+      logic [15:0] offset;
+      logic        range_hit;
+      logic        azimuth_hit;
+      reply_range   = store_word[entry][34:24];
+      reply_azimuth = store_word[entry][50:35];
+      offset        = reply_azimuth - azimuth_low;
+      range_hit     = ($signed({2'b00, reply_range}) >= range_low)
+                      && ($signed({2'b00, reply_range}) <= range_high);
+      azimuth_hit   = azimuth_all || (offset <= azimuth_span);
+      match[entry] <= store_valid[entry] & range_hit & azimuth_hit;
     end
   end
 

@@ -5,6 +5,7 @@ module plx_video_in #(
 ) (
     input  logic             clk,
     input  logic             rst_n,
+    input  logic             scan_en,
 
     input  logic             s_video_tvalid,
     output logic             s_video_tready,
@@ -239,14 +240,12 @@ module plx_video_in #(
             mode              <= MODE_CLEAR;
             skip              <= 1'b0;
             s_video_tready    <= 1'b0;
-            expect_cell       <= '0;
             expect_beat       <= 1'b0;
             pace              <= '0;
             quiet_count       <= '0;
             clear_taken       <= 1'b0;
             clear_soft        <= 1'b0;
             clear_done_toggle <= 1'b0;
-            apply_done_toggle <= 1'b0;
             clear_busy        <= 1'b1;
             flush_busy        <= 1'b0;
         end else begin
@@ -274,24 +273,14 @@ module plx_video_in #(
                 clear_done_toggle <= clear_taken;
             end
 
-            // Acknowledge an apply
-            if (copy_config) begin
-                apply_done_toggle <= apply_toggle;
-            end
-
             // Track the expected beat
             if (take_beat) begin
                 if (s_video_tlast && !final_beat) begin
-                    expect_cell <= expect_beat ? expect_cell + 12'd1 : expect_cell;
                     expect_beat <= 1'b0;
                 end else begin
-                    expect_cell <= expect_beat ? expect_cell + 12'd1 : expect_cell;
                     expect_beat <= !expect_beat;
                 end
-            end else if (send_fill) begin
-                expect_cell <= expect_cell + 12'd1;
             end else if (mode_next == MODE_IDLE) begin
-                expect_cell <= '0;
                 expect_beat <= 1'b0;
             end
 
@@ -306,38 +295,78 @@ module plx_video_in #(
         end
     end
 
+    // Count the expected cell
+    logic expect_clk;
+
+    plx_clock_gate expect_gate (
+        .clk         (clk),
+        .enable      ((take_beat && expect_beat) || send_fill || (mode_next == MODE_IDLE)),
+        .test_enable (scan_en),
+        .gated_clk   (expect_clk)
+    );
+
+    always_ff @(posedge expect_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            expect_cell <= '0;
+        end else begin
+            expect_cell <= (take_beat || send_fill) ? expect_cell + 12'd1 : '0;
+        end
+    end
+
     // Assemble and send the cells
+    logic send_cell;
+
+    assign send_cell = (take_beat && expect_beat) || send_fill;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            beat_low      <= '0;
+            cell_valid <= 1'b0;
+        end else begin
+            cell_valid <= send_cell;
+        end
+    end
+
+    // Store the first beat of a cell
+    logic low_clk;
+
+    plx_clock_gate low_gate (
+        .clk         (clk),
+        .enable      ((take_beat && !expect_beat) || send_fill),
+        .test_enable (scan_en),
+        .gated_clk   (low_clk)
+    );
+
+    always_ff @(posedge low_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_low <= '0;
+        end else begin
+            beat_low <= send_fill ? '0 : s_video_tdata;
+        end
+    end
+
+    // Store the second beat and the cell place
+    logic cell_clk;
+
+    plx_clock_gate cell_gate (
+        .clk         (clk),
+        .enable      (send_cell),
+        .test_enable (scan_en),
+        .gated_clk   (cell_clk)
+    );
+
+    always_ff @(posedge cell_clk or negedge rst_n) begin
+        if (!rst_n) begin
             beat_high     <= '0;
-            cell_valid    <= 1'b0;
             cell_range    <= '0;
             cell_received <= 1'b0;
             cell_first    <= 1'b0;
             cell_last     <= 1'b0;
         end else begin
-            cell_valid <= 1'b0;
-            if (take_beat && !expect_beat) begin
-                beat_low <= s_video_tdata;
-            end
-            if (take_beat && expect_beat) begin
-                beat_high     <= s_video_tdata;
-                cell_valid    <= 1'b1;
-                cell_range    <= expect_cell[10:0];
-                cell_received <= 1'b1;
-                cell_first    <= expect_cell == 12'd0;
-                cell_last     <= cell_is_last;
-            end
-            if (send_fill) begin
-                beat_low      <= '0;
-                beat_high     <= '0;
-                cell_valid    <= 1'b1;
-                cell_range    <= expect_cell[10:0];
-                cell_received <= 1'b0;
-                cell_first    <= expect_cell == 12'd0;
-                cell_last     <= cell_is_last;
-            end
+            beat_high     <= send_fill ? '0 : s_video_tdata;
+            cell_range    <= expect_cell[10:0];
+            cell_received <= !send_fill;
+            cell_first    <= expect_cell == 12'd0;
+            cell_last     <= cell_is_last;
         end
     end
 
@@ -367,45 +396,68 @@ module plx_video_in #(
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             dwell_start <= 1'b0;
-            dwell_az    <= '0;
             flush_start <= 1'b0;
-            flush_cells <= '0;
             clear_start <= 1'b1;
         end else begin
             dwell_start <= take_beat && (mode == MODE_IDLE);
             flush_start <= copy_config && length_change;
             clear_start <= start_clear;
-            if (take_beat && (mode == MODE_IDLE)) begin
-                dwell_az <= s_video_tuser[26:11];
-            end
-            if (copy_config) begin
-                flush_cells <= cfg_dwell_cells;
-            end
+        end
+    end
+
+    // Take the dwell azimuth
+    logic azimuth_clk;
+
+    plx_clock_gate azimuth_gate (
+        .clk         (clk),
+        .enable      (take_beat && (mode == MODE_IDLE)),
+        .test_enable (scan_en),
+        .gated_clk   (azimuth_clk)
+    );
+
+    always_ff @(posedge azimuth_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            dwell_az <= '0;
+        end else begin
+            dwell_az <= s_video_tuser[26:11];
         end
     end
 
     // Hold the active configuration
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic config_clk;
+
+    plx_clock_gate config_gate (
+        .clk         (clk),
+        .enable      (copy_config),
+        .test_enable (scan_en),
+        .gated_clk   (config_clk)
+    );
+
+    always_ff @(posedge config_clk or negedge rst_n) begin
         if (!rst_n) begin
-            cfg_dwell_cells <= 12'd2048;
-            cfg_ref         <= 6'd16;
-            cfg_guard       <= 3'd2;
-            cfg_shift       <= 4'd8;
-            cfg_k           <= {8{8'h40}};
-            cfg_m           <= 4'd3;
-            cfg_n           <= 4'd5;
-            cfg_range_win   <= 8'd2;
-            cfg_az_win      <= 16'h0100;
-        end else if (copy_config) begin
-            cfg_dwell_cells <= staged_dwell_cells;
-            cfg_ref         <= staged_ref;
-            cfg_guard       <= staged_guard;
-            cfg_shift       <= staged_shift;
-            cfg_k           <= staged_k;
-            cfg_m           <= staged_m;
-            cfg_n           <= staged_n;
-            cfg_range_win   <= staged_range_win;
-            cfg_az_win      <= staged_az_win;
+            cfg_dwell_cells   <= 12'd2048;
+            cfg_ref           <= 6'd16;
+            cfg_guard         <= 3'd2;
+            cfg_shift         <= 4'd8;
+            cfg_k             <= {8{8'h40}};
+            cfg_m             <= 4'd3;
+            cfg_n             <= 4'd5;
+            cfg_range_win     <= 8'd2;
+            cfg_az_win        <= 16'h0100;
+            flush_cells       <= '0;
+            apply_done_toggle <= 1'b0;
+        end else begin
+            cfg_dwell_cells   <= staged_dwell_cells;
+            cfg_ref           <= staged_ref;
+            cfg_guard         <= staged_guard;
+            cfg_shift         <= staged_shift;
+            cfg_k             <= staged_k;
+            cfg_m             <= staged_m;
+            cfg_n             <= staged_n;
+            cfg_range_win     <= staged_range_win;
+            cfg_az_win        <= staged_az_win;
+            flush_cells       <= cfg_dwell_cells;
+            apply_done_toggle <= apply_toggle;
         end
     end
 

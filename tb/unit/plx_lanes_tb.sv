@@ -10,7 +10,7 @@ module plx_lanes_tb #(
     localparam int FILTERS = 8 / LANES;
 
     logic clk = 1'b0;
-    logic rst_n = 1'b0;
+    logic rst_n = 1'b1;
 
     always #5 clk = ~clk;
 
@@ -83,6 +83,7 @@ module plx_lanes_tb #(
     plx_video_in #(.LANES(LANES)) u_video (
         .clk                  (clk),
         .rst_n                (rst_n),
+        .scan_en              (1'b0),
         .s_video_tvalid       (s_video_tvalid),
         .s_video_tready       (s_video_tready),
         .s_video_tdata        (s_video_tdata),
@@ -134,6 +135,7 @@ module plx_lanes_tb #(
         plx_cfar_lane #(.LANES(LANES), .LANE(i)) u_lane (
             .clk         (clk),
             .rst_n       (rst_n),
+            .scan_en     (1'b0),
             .clear_start (clear_start),
             .cfg_ref     (cfg_ref),
             .cfg_guard   (cfg_guard),
@@ -658,6 +660,8 @@ module plx_lanes_tb #(
         int seed;
         int reset_low;
         int dwells;
+        // Start the reset after time zero, so that the simulator sees its edge
+        rst_n = 1'b0;
         dwells = DWELLS;
         if ($value$plusargs("seed=%d", seed)) begin
             void'($urandom(seed));

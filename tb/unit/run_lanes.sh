@@ -20,8 +20,11 @@ verilator --binary --timing -j 4 \
   "$root/rtl/plx_cfar_lane.sv" \
   "$root/rtl/plx_doppler_combine.sv" \
   "$root/rtl/plx_sram_2p256x32.sv" \
+  "$root/rtl/plx_clock_gate.sv" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
+  -v "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
+  -v "$kit/sg13g2_stdcell/verilog/sg13g2_udp.v" \
   > "$build/verilator.log" 2>&1 || { cat "$build/verilator.log"; exit 1; }
 
 echo "Running the lanes testbench with LANES=$lanes"
