@@ -108,3 +108,49 @@ build/eq:
 	mkdir -p $@
 
 .PHONY: synth eq
+
+# Equivalence with the frozen RTL
+# The clock gates of release 1.1 are written into the RTL, so the synthesized netlist is also proved equal
+# to the RTL as frozen at FROZEN_COMMIT, cycle by cycle from both resets, with each library clock gate
+# standing for the enable of its flip-flops. Scan enable is held at 0, outside shift, and the
+# synthesis stages guide the search.
+FROZEN_COMMIT ?= e93e0cc
+FROZEN_DIR = $(realpath build/eq)/frozen
+
+eq-frozen: $(SYNTH_NETLIST) | build/eq
+	@test -n "$(realpath build/eq)" || { echo "frozen equivalence: no build/eq folder"; exit 1; }
+	rm -rf $(FROZEN_DIR)
+	mkdir -p $(FROZEN_DIR)/in $(FROZEN_DIR)/rtl
+	git archive $(FROZEN_COMMIT) rtl design.json | tar -x -C $(FROZEN_DIR)/rtl
+	@echo "frozen equivalence: $(SYNTH_NETLIST) against the RTL of $(FROZEN_COMMIT) (LANES=$(LANES)), in $(FROZEN_DIR)"
+	cd $(FROZEN_DIR)/rtl && $(SYNTH) ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) -G LANES=$(LANES) --unit-per-file \
+		--remove-port scan_out -o $(FROZEN_DIR)/in/ref.v \
+		$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+		> $(FROZEN_DIR)/ref.log 2>&1 || { tail -20 $(FROZEN_DIR)/ref.log; exit 1; }
+	python3 scripts/drop_ports.py $(SYNTH_NETLIST) $(FROZEN_DIR)/in/net.v --top $(TOP) --port scan_out
+	cp -r $(SYNTH_DIR)/stages $(FROZEN_DIR)/in/stages
+	@{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - 'in/net.v'"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(EQ_LIBS)]"; \
+	  echo "mode: reset"; \
+	  echo "golden_x: dont_care"; \
+	  echo "reset: {rst_n: 0, ssr_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQ_CLOCKS)]"; \
+	  echo "clock_gates: as_enables"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eq.log'"; } > $(FROZEN_DIR)/job.yaml
+	cd $(FROZEN_DIR) && $(EQUIV) --config job.yaml > eq.out 2>&1; status=$$?; \
+		grep -E 'Verdict' $(FROZEN_DIR)/eq.out | sed 's/^.*\] //'; \
+		echo "frozen equivalence: exit $$status"; exit $$status
+
+.PHONY: eq-frozen
