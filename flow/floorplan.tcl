@@ -57,45 +57,22 @@ set history_west 240.0
 set bank_channel 160.0
 set bank_gap 240.0
 
-# Size the outline
-set utilization 0.52
-set aspect 1.6
-set notch_width_share 0.35
-set notch_height_share 0.40
+# Take the outline of release 1.0
+# The chip holds this abstract, so the outline, the macro positions and the pins are fixed inputs, and the
+# starting utilization follows from the netlist.
+set die_width 2602.56
+set die_height 1629.18
+set notch_x 1691.52
+set notch_y 975.24
 set row_height 3.78
 set site_width 0.48
 set margin_x [expr {11 * $site_width}]
 set margin_y [expr {2 * $row_height}]
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-proc l_core_area {width} {
-    global aspect margin_x margin_y notch_width_share notch_height_share
-    set height [expr {$width / $aspect}]
-    expr {($width - 2 * $margin_x) * ($height - 2 * $margin_y) \
-        - $notch_width_share * $width * $notch_height_share * $height}
-}
-set width [expr {sqrt($core_target * $aspect)}]
-for {set step 0} {$step < 20} {incr step} {
-    set width [expr {$width * sqrt($core_target / [l_core_area $width])}]
-}
-
-# Snap the outline to the site and row grid
-proc snap {value step} {
-    expr {ceil($value / $step - 1e-9) * $step}
-}
-set die_width [snap $width [expr {2 * $site_width}]]
-set die_height [snap [expr {$width / $aspect}] $row_height]
-set notch_x [expr {$die_width - [snap [expr {$notch_width_share * $die_width}] $site_width]}]
-set notch_y [expr {$die_height - [snap [expr {$notch_height_share * $die_height}] $row_height]}]
 puts [format "floorplan: die %.2f x %.2f um, notch %.2f x %.2f um, long arm %.2f x %.2f um" \
     $die_width $die_height [expr {$die_width - $notch_x}] [expr {$die_height - $notch_y}] $die_width $notch_y]
 
-# Hold the outline that was frozen with the RTL
-# The die area is a limit of the block, so a netlist that asks for another outline stops the flow.
-set frozen_outline {2602.56 1629.18 1691.52 975.24}
-foreach value [list $die_width $die_height $notch_x $notch_y] frozen $frozen_outline {
-    if {abs($value - $frozen) > 0.001} {
-        error "floorplan: the outline $die_width x $die_height um with the notch corner at $notch_x, $notch_y is not the frozen one ($frozen_outline)"
-    }
+proc snap {value step} {
+    expr {ceil($value / $step - 1e-9) * $step}
 }
 
 # Lay the L-shaped die and core
@@ -129,8 +106,8 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     set core_area [expr {$core_area + [$box dx] * [$box dy] / double($dbu * $dbu)}]
 }
-puts [format "floorplan: L core %.0f um2, utilization %.1f %%" $core_area \
-    [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+set utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: L core %.0f um2, starting utilization %.1f %%" $core_area [expr {100.0 * $utilization}]]
 
 # Find the long edge that carries a master's signal pins
 proc pin_edge {master} {
@@ -207,6 +184,30 @@ if {$fifo_top + $pin_halo > $core_notch_y} {
     error "floorplan: the plot FIFO reaches into the notch"
 }
 
+# Hold the macro positions of release 1.0
+set release_macros {
+    detect.bank[0].ram.memory {747.84 49.14 MX}
+    detect.bank[1].ram.memory {1772.64 49.14 MX}
+    detect.bank[2].ram.memory {747.84 400.68 R0}
+    detect.bank[3].ram.memory {1772.64 400.68 R0}
+    g_lane[0].cfar.g_ram[0].u_history.u_macro {245.28 672.84 MX}
+    g_lane[1].cfar.g_ram[0].u_history.u_macro {245.28 929.88 R0}
+    g_lane[2].cfar.g_ram[0].u_history.u_macro {245.28 1149.12 MX}
+    g_lane[3].cfar.g_ram[0].u_history.u_macro {245.28 1406.16 R0}
+    plot_out.memory.memory {1772.64 672.84 MX}
+}
+foreach {name position} $release_macros {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "floorplan: no macro $name"
+    }
+    lassign [$inst getLocation] x y
+    set placed [list [format %.2f [microns $x]] [format %.2f [microns $y]] [$inst getOrient]]
+    if {$placed ne [list {*}[lrange $position 0 1] [lindex $position 2]]} {
+        error "floorplan: $name stands at $placed, not at its release 1.0 position $position"
+    }
+}
+
 # Cut the rows under the macros and their halos
 cut_rows -row_min_width 10
 
@@ -255,7 +256,7 @@ spread_pins [port_names {clk clk_reg ssr_clk rst_n ssr_rst_n scan_en test_mode s
 
 # Record the settings that the floorplan check holds to its targets
 set settings [open $pnr_dir/settings.tcl w]
-puts $settings "set utilization_target $utilization"
+puts $settings "set starting_utilization $utilization"
 puts $settings "set core_polygon {[lmap value $core_polygon {format %.3f $value}]}"
 puts $settings "set halo $halo"
 puts $settings "set pin_halo $pin_halo"

@@ -16,7 +16,6 @@ buffer_ports
 # Place each SRAM's read registers in rows just outside its pin halo, in line with their pins
 # Read data leaves the macros late in the cycle, so these registers must lie within about 50 um of the pins.
 # They are fixed before global placement, which otherwise pulls them toward the logic that they feed.
-# Holding registers behind an enable gate are left to the placer.
 proc read_register {iterm} {
     foreach load [[$iterm getNet] getITerms] {
         set inst [$load getInst]
@@ -33,6 +32,7 @@ proc place_read_registers {macro} {
     set dbu [$block getDbUnitsPerMicron]
     set site [expr {round(0.48 * $dbu)}]
     set pin_halo [expr {round(10.0 * $dbu)}]
+    set side [expr {round(20.0 * $dbu)}]
     set registers {}
     foreach iterm [$macro getITerms] {
         if {[$iterm getNet] ne "NULL" && [string match *DOUT* [[$iterm getMTerm] getName]]} {
@@ -66,30 +66,40 @@ proc place_read_registers {macro} {
             lappend rows [list $gap [$row_box yMin] [$row getOrient]]
         }
     }
-    set rows [lrange [lsort -integer -index 0 $rows] 0 2]
+    set rows [lsort -integer -index 0 $rows]
 
     # Put each register in the row where it lands nearest its pin
+    # The nearest three rows take the 64 registers, and may run up to 20 um past the macro's end, where the
+    # last pins sit. Rows are added, one at a time, up to six (23 um from the halo), if they do not fit.
     set origin [$box xMin]
-    set cursors [lrepeat [llength $rows] $origin]
-    foreach entry $registers {
-        lassign $entry inst pin_x
-        set width [expr {[[$inst getMaster] getWidth] + 2 * $site}]
-        set want [expr {$origin + ($pin_x - $width / 2 - $origin) / $site * $site}]
-        set best 0
-        for {set index 1} {$index < [llength $cursors]} {incr index} {
-            if {max([lindex $cursors $index], $want) < max([lindex $cursors $best], $want)} {
-                set best $index
+    for {set count 3} {$count <= 6} {incr count} {
+        set cursors [lrepeat $count $origin]
+        set places {}
+        foreach entry $registers {
+            lassign $entry inst pin_x
+            set width [expr {[[$inst getMaster] getWidth] + 2 * $site}]
+            set want [expr {$origin + ($pin_x - $width / 2 - $origin) / $site * $site}]
+            set best 0
+            for {set index 1} {$index < $count} {incr index} {
+                if {max([lindex $cursors $index], $want) < max([lindex $cursors $best], $want)} {
+                    set best $index
+                }
             }
+            set x [expr {max([lindex $cursors $best], $want)}]
+            lappend places $inst $x {*}[lrange [lindex $rows $best] 1 2]
+            lset cursors $best [expr {$x + $width}]
         }
-        set x [expr {max([lindex $cursors $best], $want)}]
-        lassign [lindex $rows $best] - y orient
+        if {[tcl::mathfunc::max {*}$cursors] <= [$box xMax] + $side} {
+            break
+        }
+    }
+    if {$count > 6} {
+        error "place: the read registers of [$macro getName] do not fit along its pin edge"
+    }
+    foreach {inst x y orient} $places {
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
-        lset cursors $best [expr {$x + $width}]
-    }
-    if {[tcl::mathfunc::max {*}$cursors] > [$box xMax]} {
-        error "place: the read registers of [$macro getName] do not fit along its pin edge"
     }
     puts "place: [llength $registers] read registers of [$macro getName] at its pin edge"
 }

@@ -7,6 +7,10 @@ set settings_file $::env(CHECK_SETTINGS)
 set target_utilization 52.0
 set utilization_band 4.0
 set target_aspect 1.6
+set release_width 2602.56
+set release_height 1629.18
+set release_notch_x 1691.52
+set release_notch_y 975.24
 set notch_width_share 0.35
 set notch_height_share 0.40
 set shape_tolerance 0.01
@@ -182,8 +186,11 @@ set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 report utilization [expr {abs($utilization - $target_utilization) <= $utilization_band}] \
     [format "cells %.0f um2 and macros %.0f um2 over an L core of %.0f um2: %.1f %% (target %.0f +- %.0f %%)" \
         $cell_area $macro_area $core_area $utilization $target_utilization $utilization_band]
-report utilization_setting [expr {abs(100.0 * $utilization_target - $target_utilization) < 0.5}] \
-    "the flow sizes the outline for [expr {100.0 * $utilization_target}] %"
+report release_outline [expr {[near $die_width $release_width] && [near $die_height $release_height] \
+        && [near $notch_x $release_notch_x] && [near $notch_y $release_notch_y]}] \
+    [format "die %.2f x %.2f um with the notch corner at %.2f, %.2f (release 1.0: %s); the flow started at %.1f %%" \
+        $die_width $die_height $notch_x $notch_y \
+        [list $release_width $release_height $release_notch_x $release_notch_y] [expr {100.0 * $starting_utilization}]]
 
 # Check that nothing of the block lies in the notch
 set intruders {}
