@@ -14,8 +14,8 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 
-# Whole build from the RTL to the routed layout, the GDS, the views and the clock trunk report
-all: longlife synth pnr pnr-route pnr-gds views clock-trunks
+# Whole build from the RTL to the routed layout, the GDS, the views, and the clock trunk and clock gating reports
+all: longlife synth pnr pnr-route pnr-gds views clock-trunks clock-gating
 
 # Sign-off: the sign-off command on the routed layout, then the project's own
 # checks; both run even when the first fails, and either failure fails the target.

@@ -30,6 +30,10 @@ scan-shift: $(PNR_DIR)/final.v
 tm2-spacing:
 	$(CHECK_KLAYOUT_PYTHON) scripts/tm2_spacing.py --gds $(CHECK_GDS) --report build/reports/tm2_spacing.rpt
 
+clock-gating: $(PNR_DIR)/final.v
+	python3 scripts/clock_gating.py --netlist $(PNR_DIR)/final.v --reasons flow/ungated_groups.tsv \
+		--report build/reports/clock_gating.rpt
+
 l-utilization:
 	python3 scripts/l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) \
 		--report build/reports/l_utilization.rpt
@@ -47,7 +51,7 @@ report-excerpts:
 		--grid-current build/reports/grid_current.rpt --run $(RUN) --out-dir runs
 
 # Run every check, and report each verdict even after a failure
-OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization
+OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization clock-gating
 
 own-checks:
 	@failed=""; \
@@ -68,7 +72,8 @@ OWN_CHECK_TESTS = \
 	"$(CHECK_KLAYOUT_PYTHON) tests/test_tm2_spacing.py --gds $(CHECK_GDS) --work $(CHECK_TEST_DIR)/tm2_spacing" \
 	"python3 tests/test_l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) --work $(CHECK_TEST_DIR)/l_utilization" \
 	"python3 tests/test_signoff_paths.py --signoff-dir $(CHECK_SIGNOFF_DIR) --work $(CHECK_TEST_DIR)/signoff_paths" \
-	"python3 tests/test_cell_split.py --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/cell_split"
+	"python3 tests/test_cell_split.py --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/cell_split" \
+	"python3 tests/test_clock_gating.py --netlist $(PNR_DIR)/final.v --work $(CHECK_TEST_DIR)/clock_gating"
 
 test-own-checks:
 	@failed=0; total=0; \
@@ -80,5 +85,5 @@ test-own-checks:
 	echo "test-own-checks: $$failed of $$total tests failed"; \
 	test $$failed -eq 0
 
-.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization own-checks test-own-checks \
+.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization clock-gating own-checks test-own-checks \
 	signoff-paths cell-split report-excerpts
