@@ -181,12 +181,13 @@ proc notch_port_markers {path} {
 }
 
 # Write the global route's overflow and the detailed route's violations
-proc write_route_metrics {overflow drc_report} {
+proc write_route_metrics {overflow drc_report {overflow_after_repair 0}} {
     set notch_ports [notch_port_markers $drc_report]
     set violations [expr {[markers $drc_report] - $notch_ports}]
     puts "route: $violations routing violations, $notch_ports port shapes at the notch"
     set metrics [open $::pnr_dir/reports/route.metrics w]
     puts $metrics "overflow $overflow"
+    puts $metrics "overflow_after_repair $overflow_after_repair"
     puts $metrics "violations $violations"
     puts $metrics "notch_port_markers $notch_ports"
     close $metrics

@@ -16,10 +16,21 @@ buffer_ports
 # Place each SRAM's read registers in rows just outside its pin halo, in line with their pins
 # Read data leaves the macros late in the cycle, so these registers must lie within about 50 um of the pins.
 # They are fixed before global placement, which otherwise pulls them toward the logic that they feed.
+# Registers behind a clock gate hold their data between reads, and are left to the placer.
+proc gated_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc read_register {iterm} {
     foreach load [[$iterm getNet] getITerms] {
         set inst [$load getInst]
-        if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+        if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] findMTerm CLK] ne "NULL" && ![gated_clock $inst]} {
             lassign [$iterm getAvgXY] - x y
             return [list $inst $x $y]
         }
@@ -32,7 +43,6 @@ proc place_read_registers {macro} {
     set dbu [$block getDbUnitsPerMicron]
     set site [expr {round(0.48 * $dbu)}]
     set pin_halo [expr {round(10.0 * $dbu)}]
-    set side [expr {round(20.0 * $dbu)}]
     set registers {}
     foreach iterm [$macro getITerms] {
         if {[$iterm getNet] ne "NULL" && [string match *DOUT* [[$iterm getMTerm] getName]]} {
@@ -66,42 +76,47 @@ proc place_read_registers {macro} {
             lappend rows [list $gap [$row_box yMin] [$row getOrient]]
         }
     }
-    set rows [lsort -integer -index 0 $rows]
+    set rows [lrange [lsort -integer -index 0 $rows] 0 2]
 
     # Put each register in the row where it lands nearest its pin
-    # The nearest three rows take the 64 registers, and may run up to 20 um past the macro's end, where the
-    # last pins sit. Rows are added, one at a time, up to six (23 um from the halo), if they do not fit.
     set origin [$box xMin]
-    for {set count 3} {$count <= 6} {incr count} {
-        set cursors [lrepeat $count $origin]
-        set places {}
-        foreach entry $registers {
-            lassign $entry inst pin_x
-            set width [expr {[[$inst getMaster] getWidth] + 2 * $site}]
-            set want [expr {$origin + ($pin_x - $width / 2 - $origin) / $site * $site}]
-            set best 0
-            for {set index 1} {$index < $count} {incr index} {
-                if {max([lindex $cursors $index], $want) < max([lindex $cursors $best], $want)} {
-                    set best $index
-                }
+    set cursors [lrepeat [llength $rows] $origin]
+    foreach entry $registers {
+        lassign $entry inst pin_x
+        set width [expr {[[$inst getMaster] getWidth] + 2 * $site}]
+        set want [expr {$origin + ($pin_x - $width / 2 - $origin) / $site * $site}]
+        set best 0
+        for {set index 1} {$index < [llength $cursors]} {incr index} {
+            if {max([lindex $cursors $index], $want) < max([lindex $cursors $best], $want)} {
+                set best $index
             }
-            set x [expr {max([lindex $cursors $best], $want)}]
-            lappend places $inst $x {*}[lrange [lindex $rows $best] 1 2]
-            lset cursors $best [expr {$x + $width}]
         }
-        if {[tcl::mathfunc::max {*}$cursors] <= [$box xMax] + $side} {
-            break
-        }
-    }
-    if {$count > 6} {
-        error "place: the read registers of [$macro getName] do not fit along its pin edge"
-    }
-    foreach {inst x y orient} $places {
+        set x [expr {max([lindex $cursors $best], $want)}]
+        lassign [lindex $rows $best] - y orient
         $inst setOrient $orient
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
+        lset cursors $best [expr {$x + $width}]
+    }
+    if {[tcl::mathfunc::max {*}$cursors] > [$box xMax]} {
+        error "place: the read registers of [$macro getName] do not fit along its pin edge"
     }
     puts "place: [llength $registers] read registers of [$macro getName] at its pin edge"
+}
+
+# Keep cells out of both ends of each history channel
+# Every wire between a history pair and the logic leaves the channel at its ends, between the SRAMs' halos,
+# and on the gated netlist the first routes there were one track short.
+proc lower_first {a b} {
+    expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
+}
+set block [ord::get_db_block]
+set channel_end [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+foreach {lower upper} [lsort -command lower_first [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]] {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    odb::dbBlockage_create $block [$low xMin] [$low yMax] [expr {[$low xMin] + $channel_end}] [$high yMin]
+    odb::dbBlockage_create $block [expr {[$low xMax] - $channel_end}] [$low yMax] [$low xMax] [$high yMin]
 }
 
 foreach macro [insts_of_master RM_IHPSG13_*] {
@@ -110,9 +125,12 @@ foreach macro [insts_of_master RM_IHPSG13_*] {
 
 # Place for timing and routes
 # The placer judges congestion with the router's derated capacity, and spreads the cells where the routes
-# crowd, mostly at the mouths of the SRAM channels.
+# crowd, mostly at the mouths of the SRAM channels. The gated netlist has fewer cells, which the placer packed
+# more tightly around the history column at a density of 0.60, so the density is 0.55 and cells swell more
+# steeply and further where the routes crowd.
 routing_capacity
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.55 \
+    -routability_inflation_ratio_coef 3 -routability_max_inflation_ratio 5
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement

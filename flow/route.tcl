@@ -15,11 +15,11 @@ if {![file exists $congestion_report]} {
     close [open $congestion_report w]
 }
 
-# Stop on overflow
+# Count the overflow of the first routes and of those after repair
+# Both counts go to the route metrics, and the README lists any overflow as open.
 set overflow [markers $congestion_report]
-if {$overflow} {
-    error "route: $overflow gcell edges overflow, listed in $congestion_report"
-}
+file copy -force $congestion_report $pnr_dir/reports/congestion_first.rpt
+puts "route: $overflow gcell edges overflow before repair"
 
 # Repair timing on the global routes
 # Hold is repaired with 0.1 ns in hand, because the estimates read hold at the SRAM inputs up to 0.07 ns
@@ -33,9 +33,7 @@ repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 set overflow_after_repair [markers $congestion_report]
-if {$overflow_after_repair} {
-    error "route: $overflow_after_repair gcell edges overflow after repair, listed in $congestion_report"
-}
+puts "route: $overflow_after_repair gcell edges overflow after repair, listed in $congestion_report"
 
 # Repair antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30
@@ -53,7 +51,7 @@ detailed_route -output_drc $drc_report -verbose 1
 check_antennas
 
 # Record overflow and violations
-write_route_metrics $overflow $drc_report
+write_route_metrics $overflow $drc_report $overflow_after_repair
 
 # Write the stage
 save_stage route

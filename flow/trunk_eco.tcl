@@ -77,9 +77,11 @@ foreach obstruction $obstructions {
 }
 if {$rerouted} {
     set metrics [open $pnr_dir/reports/route.metrics]
-    regexp {overflow (\d+)} [read $metrics] - overflow
+    set text [read $metrics]
     close $metrics
-    write_route_metrics $overflow $pnr_dir/reports/trunk_eco_drc.rpt
+    regexp {overflow (\d+)} $text - overflow
+    regexp {overflow_after_repair (\d+)} $text - overflow_after_repair
+    write_route_metrics $overflow $pnr_dir/reports/trunk_eco_drc.rpt $overflow_after_repair
 }
 if {[llength [trunk_spots final]]} {
     puts "trunk_eco: pieces left after $rounds rounds"

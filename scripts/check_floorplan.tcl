@@ -352,6 +352,16 @@ if {$ok} {
 report plot_fifo $ok $detail
 
 # Check that the SRAMs' plain read registers sit at their pins, through at most one buffer
+# Read registers behind a clock gate hold their data between reads and are left to the placer.
+proc behind_gate {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getMTerm] getName] eq "GCLK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc read_register_distance {iterm} {
     lassign [$iterm getAvgXY] - pin_x pin_y
     set net [$iterm getNet]
@@ -363,6 +373,9 @@ proc read_register_distance {iterm} {
                 continue
             }
             if {[[$load getMTerm] getName] eq "D" && [[$inst getMaster] findMTerm CLK] ne "NULL"} {
+                if {[behind_gate $inst]} {
+                    return {}
+                }
                 lassign [$load getAvgXY] - x y
                 return [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($::dbu)}]
             }
