@@ -22,14 +22,15 @@ file copy -force $congestion_report $pnr_dir/reports/congestion_first.rpt
 puts "route: $overflow gcell edges overflow before repair"
 
 # Repair timing on the global routes
-# Hold is repaired with 0.1 ns in hand, because the estimates read hold at the SRAM inputs up to 0.07 ns
-# better than extraction does.
+# Hold is repaired to zero slack, and the router's own padding of narrowly met endpoints is left out (the
+# margin just under zero), since sign-off met hold without either on R5. The SRAM inputs and the paths from
+# clk_reg into clk keep their extra 0.1 ns of hold uncertainty.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin -0.001
 detailed_placement
 global_route -end_incremental
 set overflow_after_repair [markers $congestion_report]
@@ -45,9 +46,24 @@ filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-# Route in detail
+# Route in detail, with trunk vias kept off the SRAMs' long edges
+# The SRAMs' Metal4 obstructions run up to their long edges, and a trunk that drops from Metal5 to Metal4
+# within a micron of such an edge must narrow there to keep its spacing. A band of Metal4 along each long
+# edge, held while the router runs, moves those drops away from the edges.
+set block [ord::get_db_block]
+set band [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+set metal4 [[ord::get_db_tech] findLayer Metal4]
+set bands {}
+foreach macro [insts_of_master RM_IHPSG13_*] {
+    set box [$macro getBBox]
+    lappend bands [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]]
+    lappend bands [odb::dbObstruction_create $block $metal4 [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]]
+}
 set drc_report $pnr_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
+foreach obstruction $bands {
+    odb::dbObstruction_destroy $obstruction
+}
 check_antennas
 
 # Record overflow and violations
