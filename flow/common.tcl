@@ -94,11 +94,13 @@ proc sram_hold_margin {} {
     }
 }
 
-# Ask 0.1 ns more hold from clk_reg into clk, on top of the clocks' own 0.05 ns, once the tree stands
-# The sign-off extraction reads the deeper clk tree up to 0.08 ns slower than the flow does at the fast
-# corner, which comes off the hold slack of every path from the shallower clk_reg tree into clk.
+# Hold the paths between clk and clk_reg to the window that the integration notes promise the chip
+# The chip may deliver clk_reg up to 0.27 ns before clk and up to 0.45 ns after it. Each way, the window comes
+# on top of the clocks' own 0.05 ns of hold, with 0.03 ns (0.08 ns into clk, behind whose gates the flow's
+# estimate read hold 0.04 ns better than extraction on R6) for the estimate against extraction.
 proc clock_pair_hold_margin {} {
-    set_clock_uncertainty -hold 0.15 -from [get_clocks clk_reg] -to [get_clocks clk]
+    set_clock_uncertainty -hold 0.40 -from [get_clocks clk_reg] -to [get_clocks clk]
+    set_clock_uncertainty -hold 0.55 -from [get_clocks clk] -to [get_clocks clk_reg]
 }
 
 # Open a stage behind the clock tree, with propagated clocks and port budgets against the tree
