@@ -5,7 +5,8 @@ The plan was read against the requirements by reviewers with no part in it,
 who worked concrete cases through it. Each row below is a fault that they
 could show, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to
-S5 from a second one. A test written as *run: case* is a testbench run
+S5 from a second one, and rows P1 to P5 from the review of the power recovery
+of release 1.1 (clock gating throughout and the repair margins). A test written as *run: case* is a testbench run
 (``+test=run``) and the directed case inside it. Every run passes on the
 frozen RTL.
 
@@ -138,3 +139,51 @@ frozen RTL.
      - Every plot whose first beat has been offered is completed, both
        beats.
      - clear: first beat offered, not taken
+   * - P1
+     - The floorplan sized the outline from the netlist's area at 52% and
+       stopped on any outline but the frozen one, and the gated netlist has
+       another area. The die-area goal had 961 um2 left.
+     - high
+     - Release 1.0's outline, SRAM positions and pins are fixed inputs of
+       the floorplan, which stops if an SRAM lands elsewhere. The starting
+       utilization follows from the netlist (50.8%).
+     - floorplan stage of every 1.1 run; the floorplan check's
+       ``release_outline``
+   * - P2
+     - A proof of the new netlist against new RTL does not show that the
+       function is unchanged: a gate enable of the plot FIFO pointers that
+       misses the soft-clear cycle passes it.
+     - high
+     - The gates are written in the RTL, because synthesis gated none of
+       the registers behind the clk_reg-to-clk toggle synchronizers. The
+       synthesized netlist is proved equal to the RTL frozen at e93e0cc,
+       from reset, with each gate standing for its enable.
+     - ``make eq-frozen`` (equal; not equal, naming the gate, with the
+       soft-clear term taken out)
+   * - P3
+     - Trimming the hold margin from ``clk_reg`` into ``clk``, or gating
+       ``clk_reg`` registers, moves the clock window that the integration
+       notes promise, and sign-off never sees it.
+     - medium
+     - The window is measured again on the 1.1 layout as the notes measure
+       it, and must be no narrower than 1.0's (0.27 ns early, 0.45 ns
+       late). Each repair margin is kept only where a run needs it.
+     - ``make views-compare`` on the 1.1 layout; the 1.1 route record
+   * - P4
+     - Gating the bank and FIFO read capture registers would clock them
+       apart from their SRAM, on which the R11 read budget rests.
+     - medium
+     - They load every cycle, stay ungated, and are placed at the pin
+       edge on their SRAM's leaf. The history RAMs' capture registers hold
+       between reads and are gated.
+     - ``make clock-gating`` (listed ungated); worst setup paths of the
+       1.1 sign-off run
+   * - P5
+     - With the bench locked, a surviving mutant of new gating RTL cannot
+       be answered with a test, and an enable kept both in a gate and in an
+       ``if`` survives a stuck-at-1 mutant.
+     - medium
+     - Each enable is written once, in its gate, and every gated block
+       loads on each gated edge. Coverage and mutants run on the gated RTL
+       before the release layout.
+     - sign-off ``coverage`` and ``mutants`` on the gated RTL

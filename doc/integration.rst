@@ -47,20 +47,30 @@ A ``clk_reg`` that arrives later gives the paths from ``clk`` to ``clk_reg``
 more setup slack and less hold slack, and the paths from ``clk_reg`` to
 ``clk`` the reverse. The window is therefore bounded by the worst slack of
 each kind on the routed layout, and the block's clock uncertainty (0.26 ns
-for setup, 0.05 ns for hold) stays in place on top of it. On R3 the views'
-timer reads hold at +0.299 ns from ``clk_reg`` to ``clk`` and +0.480 ns
-from ``clk`` to ``clk_reg``, both at the fast corner, and the setup slack of
-both kinds is above 1.2 ns. Each limit keeps 0.02 ns of that in hand,
-because the views' extraction reads hold up to 0.02 ns better than the
-sign-off's (run V1), and is rounded inward to 10 ps. Your own spread
-between the two ports, on-chip variation included, must fit inside it. The
+for setup, 0.05 ns for hold) stays in place on top of it. Each limit keeps
+0.02 ns of that slack in hand, because the views' extraction reads hold up
+to 0.02 ns better than the sign-off's (run V1), and is rounded inward to
+10 ps. Your own spread between the two ports, on-chip variation included,
+must fit inside it.
+
+The window is release 1.0's, and release 1.1 keeps it. In release 1.1 the
+``video_in`` configuration words and the AXI4-Lite read data sit behind
+clock gates, whose later capture clocks cut into the hold of the paths
+between the two clocks, so the flow now asks hold of 0.40 ns from
+``clk_reg`` into ``clk`` and 0.55 ns from ``clk`` into ``clk_reg`` to keep
+the window. On R7 the views' timer reads hold at +0.333 ns from ``clk_reg``
+to ``clk`` and +0.512 ns from ``clk`` to ``clk_reg``, both at the fast
+corner, which would allow 0.31 ns early and 0.49 ns late; the setup slack of
+both kinds is above 5.8 ns. (On R3 it read +0.299 ns and +0.480 ns.) The
 window moves with every layout, and ``make views-compare`` reports the
-paths that set it.
+paths that set it (``build/views/work/crossing_*.rpt``).
 
 Each timing model gives the insertion delay of its clocks as clock tree
-path arcs (at the slow corner 1.23 to 2.08 ns for ``clk`` and 0.87 to
-1.52 ns for ``clk_reg`` over the tables' input slews, on R3), which your
-clock tree builder can balance against. ``ssr_clk`` needs no relation to the others.
+path arcs (at the slow corner 1.67 to 2.74 ns for ``clk`` and 1.09 to
+1.83 ns for ``clk_reg`` over the tables' input slews, on R7; 1.23 to 2.08
+and 0.87 to 1.52 ns on R3), which your clock tree builder can balance
+against. The clock gates of release 1.1 make the ``clk`` tree deeper.
+``ssr_clk`` needs no relation to the others.
 
 In scan shift all three clocks run at 20 MHz.
 
@@ -219,10 +229,11 @@ model's insertion delay.
 
 The block's constraints count its port budgets from the mean clock arrival
 at its registers, not from its clock pins. Seen from the block's pins, an
-input must therefore stay stable for up to 1.32 ns after the clock edge at
-the slow corner and 0.63 ns at the fast corner (the largest hold entries of
-the R3 models, at ``s_video_tuser[19]``, over the tables' input slews), so
-the paths that feed the block need hold timing against the models.
+input must therefore stay stable for up to 1.95 ns after the clock edge at
+the slow corner and 0.82 ns at the fast corner (the largest hold entries of
+the R7 models, at ``s_video_tdata``, over the tables' input slews; 1.32 and
+0.63 ns on R3, whose ``clk`` tree was shallower), so the paths that feed
+the block need hold timing against the models.
 
 Parasitics
 ~~~~~~~~~~

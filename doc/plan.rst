@@ -313,9 +313,19 @@ Resets and modes
 The resets are given in the interface page. The two functional modes of
 timing are ``func``, with ``scan_en`` and ``test_mode`` at 0 and every clock
 at its frequency, and ``shift``, with both at 1 and every clock at 20 MHz.
-Scan is full, in eight chains stitched by placement. Register groups with a
-load enable are clock gated with ``sg13g2_slgcp_1`` through
-``plx_clock_gate``, whose test enable is ``scan_en`` or ``test_mode``.
+Scan is full, in eight chains stitched by placement.
+
+Every register group that holds its value in some cycle sits behind a
+clock gate, ``sg13g2_slgcp_1`` through ``plx_clock_gate``, in both ``clk``
+and ``clk_reg``, with its enable written once, in the gate. The gates of
+release 1.0 take ``scan_en`` or ``test_mode`` as their test enable. The
+gates added in release 1.1 take ``scan_en`` alone, so that shift clocks
+every flip-flop while every other mode, a reset under ``test_mode``
+included, runs exactly as the RTL frozen at e93e0cc. Registers that load
+every cycle, the synchronizers, groups under 8 bits and the SRAM read
+capture registers stay on the free-running clock. ``make clock-gating``
+lists each ungated group with its reason (``flow/ungated_groups.tsv``) and
+counts the gated share by unit in the routed netlist.
 
 Memories
 --------
@@ -493,14 +503,64 @@ of the added cells and tie cells 2,632, so the placed size follows mostly
 from timing repair rather than from the RTL. Run R2, on the first
 floorplan, held 49,365 cells.
 
+Release 1.1 writes a clock gate in front of every register group that
+holds its value, and the enable multiplexers in front of those registers
+go. Synthesis then gives 32,291 cells, 4,723 fewer, with the same 8,173
+registers behind 112 gates. The routed layout of R7 holds 43,983 cells in
+854,884 um2:
+
+.. list-table:: Placed cells by kind, R7
+   :header-rows: 1
+
+   * - kind
+     - cells
+     - area (um2)
+   * - synthesized logic, 8,173 registers among them
+     - 30,671
+     - 730,704
+   * - clock gates
+     - 112
+     - 3,455
+   * - clock tree buffers and inverters
+     - 1,844
+     - 24,442
+   * - set-up repair buffers
+     - 5,550
+     - 40,102
+   * - design repair buffers (slew, capacitance, fanout)
+     - 806
+     - 6,575
+   * - port buffers, scan and test ports included
+     - 311
+     - 2,504
+   * - hold buffers
+     - 2,008
+     - 27,691
+   * - tie cells, one for each tied pin
+     - 2,642
+     - 19,175
+   * - antenna diodes
+     - 38
+     - 207
+   * - scan lockup latch
+     - 1
+     - 29
+   * - placed cells
+     - 43,983
+     - 854,884
+
 Floorplan
 ---------
 
 The outline is an L with a 1.6:1 bounding box and the northeast notch left
-out. The floorplan script sizes it from the synthesized netlist, before the
-scan swap. The standard cells, with each flip-flop counted at the area of
-its scan twin, and the nine SRAMs must fill 52% of the L core. The
-floorplan log of R3 gives these figures, which R2 gave too:
+out. Release 1.0 sized it from the synthesized netlist, before the scan
+swap: the standard cells, with each flip-flop counted at the area of its
+scan twin, and the nine SRAMs filled 52% of the L core. The chip holds
+that abstract, so from release 1.1 on the outline, the SRAM positions and
+the pins are fixed inputs of the floorplan, which stops if an SRAM lands
+elsewhere. The gated netlist of release 1.1 has 744,592 um2 of standard
+cells by the same count, so it starts at 50.8%. The floorplan log of R3
+gives these figures, which R2 gave too:
 
 .. list-table::
    :header-rows: 1
@@ -641,3 +701,16 @@ The RTL is frozen at commit e93e0cc, after the first full pass from
 synthesis to a routed GDS and a whole sign-off run in both modes. A later
 change to ``rtl/`` needs a reason from a report, a review or a failing test,
 and its commit names that reason.
+
+Release 1.1 changes the RTL once, for power. The release 1.0 sign-off run
+read 60.04 mW at the workload, and its synthesized netlist clocked 4,861
+of the 8,173 flip-flops every cycle (52 gates drove the other 3,312). The
+gates are written into the RTL, not inferred in synthesis: tried on the
+frozen RTL, synthesis gated no register whose enable follows a
+``clk_reg``-to-``clk`` toggle synchronizer (none of ``video_in``'s 312
+flip-flops) and none whose clear passes the test-mode reset bypass under
+the functional constraints. ``make eq-frozen`` proves the synthesized
+netlist equal to the RTL frozen at e93e0cc, from both resets, with scan
+enable at 0 and each gate standing for its enable. It fails, naming the
+gate, when the soft-clear term is taken out of the plot FIFO's write
+pointer gate.

@@ -70,37 +70,68 @@ detection unit, the lanes at ``LANES`` = 4 and 2, and the back end run with
 Coverage and mutants
 --------------------
 
-The sign-off command measures both (``--only coverage,mutants``).
+The sign-off command measures both (``--only coverage,mutants``). The
+gated RTL of release 1.1 was measured before its layout, with the bench
+unchanged; release 1.0's figures stand beside it.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - bar
-     - result
+     - release 1.1
+     - release 1.0
    * - line coverage
      - 90%
+     - 99.83% (1,165 of 1,167)
      - 99.83% (1,157 of 1,159)
    * - branch coverage
      - 90%
+     - 99.77% (430 of 431)
      - 99.77% (441 of 442)
    * - mutants caught, all modules
      - 26 of 30
+     - 28 of 30 (one more proved equivalent)
      - 27 of 30
    * - mutants caught, control logic
      - 14 of 20
+     - 19 of 20
      - 20 of 20
 
-These figures come from the run of commit a0311d5 with the default draw, and
-sign-offs S2 and S4 gave the same.
-The three surviving mutants change no output, so no test can catch them:
+The 1.1 figures come from ``signoff run --only bench,coverage,mutants`` on
+commit 21c3b00 with the default draw; the 1.0 figures from commit a0311d5,
+and sign-offs S2 and S4 gave the same. The gates draw a new set of mutants,
+and three survive. None changes an output, so no test can catch them, and
+the bench is locked in any case:
 
-* the read-enable flop of the history RAM wrapper stuck at 1 (the RAM
-  model holds its output on write and idle cycles, and every write on that
-  port follows a read),
-* lane 1's result strobe stuck at 1 (only lane 0's strobe is used),
-* lane 2's last flag stuck at 1 (only lane 0's is used, and lane 0 runs in
-  step).
+* the history RAM wrapper's port A read strobe stuck at 1 in lane 1, which
+  then reloads its read capture register on write and idle cycles, where
+  the RAM model holds its output,
+* lane 1's ``pick_emit`` stuck at 1 (only lane 0's result strobe is used),
+* ``full_on`` stuck at 1 in the enable of lane 0's second result gate,
+  which then reloads ``res_hit`` and ``res_mag`` in cycles where
+  ``res_valid`` is low and nothing reads them.
+
+The last one is a gate enable that a stuck-at-1 does not expose: the result
+registers are read only beside their valid bit.
+
+Clock gates and the frozen RTL
+------------------------------
+
+Release 1.1 writes clock gates into the RTL frozen at commit e93e0cc, so a
+proof against the new RTL alone cannot show that the function stayed the
+same. ``make eq-frozen`` proves the synthesized netlist equal to the frozen
+RTL, from both resets, with ``scan_en`` at 0 and each clock gate standing
+for the enable of its flip-flops. It also runs in CI. With the soft-clear
+term taken out of the plot FIFO's write pointer gate, it finds the two
+different and names that gate, which the locked bench would see only in a
+``clear`` case with plots queued.
+
+The gates added in 1.1 take ``scan_en`` alone as their test enable. The
+``resets`` run resets the block under ``test_mode``, and with ``scan_en |
+test_mode`` on the new gates it failed: every gated register then loaded on
+every edge, and ``s_video_tready`` rose 10,401 edges after the reset, where
+at most 520 are allowed. Which register held the clear back was not traced.
 
 Not covered
 -----------
