@@ -73,6 +73,39 @@ cells and macros over the L-shaped core.
      - 0
      - 55.08%
 
+   * - R4
+     - 00212c6
+     - routed, GDS; power check only
+     - +0.453 (flow)
+     - 0.00
+     - +22.5 (flow)
+     - +0.026 (flow)
+     - 1, 5 after repair
+     - 0
+     - not measured
+
+   * - R5
+     - c6b5a55
+     - routed, GDS; slack check only
+     - +0.485
+     - 0.00
+     - +22.90
+     - +0.016
+     - 1, 1 after repair
+     - 0
+     - not measured
+
+   * - R7
+     - 84f4c0a
+     - routed, GDS, whole sign-off S5
+     - +0.483
+     - 0.00
+     - +21.88
+     - +0.030
+     - 5, 5 after repair
+     - 0
+     - 53.9%
+
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
 ``signoff_s1.rst`` and ``signoff_s2.rst``, and ``signoff_s3.rst`` for
@@ -83,4 +116,10 @@ capacity derating, and R2's placement overflows 961 gcell edges with the
 derating that R3 routes with. ``route_r3.rst`` also holds the trials T1 to
 T10 that led from R2 to R3, and ``signoff_s4.rst`` the whole sign-off run on
 R3 from a clean checkout. ``views_v1.rst`` records the hand-off views read
-back on R2's layout.
+back on R2's layout. Rows R4 to R7
+are release 1.1, the gated netlist inside release 1.0's floorplan, and
+``route_r7.rst`` holds them and their trials; R6 was not committed. Their
+slack is the sign-off command's slack check unless marked as the flow's
+own estimate at the route stage. Their overflow counts gcell edges over
+the derated capacity at the first global route and after repair, each one
+track over.
