@@ -15,7 +15,7 @@ SRAM positions and pins. Runs R4 to R6 led to it, and sign-off S5
      - R7
    * - synthesized cells
      - 37,014
-     - 32,291
+     - 32,290
    * - flip-flops behind a clock gate
      - 3,312 of 8,173 (52 gates)
      - 6,339 of 8,173 (112 gates)
