@@ -144,8 +144,9 @@ polygon, and the LEF abstract gives the L as two OVERLAP rectangles.
 Signals use Metal1 to Metal5. The block's ``VDD`` and ``VSS`` pins are
 vertical TopMetal1 straps, and the chip's grid joins them from TopMetal2,
 which the block leaves free. The static drop inside the block is held
-within 2.5% of the supply at the sustained workload, and sign-off S4
-measured 0.06% (0.76 mV) from the TopMetal1 pins at 60.0 mW. The chip's
+within 2.5% of the supply at the sustained workload, and sign-off S5
+measured 0.08% (0.98 mV) from the TopMetal1 pins at 48.0 mW (S4, release
+1.0: 0.06% at 60.0 mW). The chip's
 own grid adds its drop to this, measured to the block's pins.
 
 Test

@@ -505,7 +505,7 @@ floorplan, held 49,365 cells.
 
 Release 1.1 writes a clock gate in front of every register group that
 holds its value, and the enable multiplexers in front of those registers
-go. Synthesis then gives 32,291 cells, 4,723 fewer, with the same 8,173
+go. Synthesis then gives 32,290 cells, 4,724 fewer, with the same 8,173
 registers behind 112 gates. The routed layout of R7 holds 43,983 cells in
 854,884 um2:
 
