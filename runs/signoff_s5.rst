@@ -143,6 +143,12 @@ of this run. Excerpt of ``build/reports/clock_gating.rpt``:
 
   PASS clock gating: 6339 of 8173 flip-flops behind 112 gates, 0 ungated groups without a reason, 0 unused reasons, 0 clock traces that end elsewhere
 
+The tree stage places each gate near its flip-flops. Measured on R7's
+placement by the same script, run again after S5 with ``--def`` added, a
+gate stands a median 22 um from the centre of its flip-flops, 90% of the
+gates within 98 um, and lane 0's step gate, whose 67 flip-flops spread from
+the west strip into the history channel, 326 um.
+
 The ungated groups are listed in ``flow/ungated_groups.tsv`` with their
 reasons: pipeline stages that load every cycle beside their valid bit,
 the bank and plot FIFO read capture registers on their SRAMs' leaves,

@@ -30,9 +30,9 @@ scan-shift: $(PNR_DIR)/final.v
 tm2-spacing:
 	$(CHECK_KLAYOUT_PYTHON) scripts/tm2_spacing.py --gds $(CHECK_GDS) --report build/reports/tm2_spacing.rpt
 
-clock-gating: $(PNR_DIR)/final.v
-	python3 scripts/clock_gating.py --netlist $(PNR_DIR)/final.v --reasons flow/ungated_groups.tsv \
-		--report build/reports/clock_gating.rpt
+clock-gating: $(PNR_DIR)/final.v $(PNR_DIR)/final.def
+	python3 scripts/clock_gating.py --netlist $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def \
+		--reasons flow/ungated_groups.tsv --report build/reports/clock_gating.rpt
 
 l-utilization:
 	python3 scripts/l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) \

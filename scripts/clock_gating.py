@@ -57,6 +57,21 @@ def unit_of(name):
     return name.split(".")[0] if "." in name else "(top)"
 
 
+def read_places(path):
+    text = Path(path).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not units or not components:
+        raise NetlistError(f"{path} has no units or no COMPONENTS section")
+    scale = float(units.group(1))
+    places = {}
+    for match in re.finditer(r"^\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \)",
+                             components.group(1), re.M):
+        name = match.group(1).replace("\\", "")
+        places[name] = (int(match.group(2)) / scale, int(match.group(3)) / scale)
+    return places
+
+
 def read_reasons(path):
     reasons = []
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
@@ -75,6 +90,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="ondes_plx")
     parser.add_argument("--reasons", required=True, help="tab-separated list of ungated groups and reasons")
+    parser.add_argument("--def", dest="def_file", help="placed DEF, for the distance from each gate to its flip-flops")
     parser.add_argument("--report")
     args = parser.parse_args()
 
@@ -82,6 +98,7 @@ def main():
     try:
         instances = read_instances(args.netlist, args.top)
         reasons = read_reasons(args.reasons)
+        places = read_places(args.def_file) if args.def_file else None
     except (OSError, NetlistError) as error:
         print(f"FAIL clock gating: {args.netlist} could not be read: {error}")
         return 1
@@ -139,6 +156,24 @@ def main():
             ungated[group_of(name)][0] += 1
             ungated[group_of(name)][1] = root
 
+    # Measure how far each gate stands from the centre of its flip-flops
+    distances = []
+    unplaced = []
+    if places is not None:
+        members = defaultdict(list)
+        for name, root, gate in flops:
+            if gate:
+                members[gate].append(name)
+        for gate, names in members.items():
+            points = [places.get(name.replace("\\", "")) for name in names]
+            if places.get(gate.replace("\\", "")) is None or None in points:
+                unplaced.append(f"{gate}: gate or flip-flop not placed in {args.def_file}")
+                continue
+            gate_x, gate_y = places[gate.replace("\\", "")]
+            centre_x = sum(x for x, _ in points) / len(points)
+            centre_y = sum(y for _, y in points) / len(points)
+            distances.append((abs(gate_x - centre_x) + abs(gate_y - centre_y), gate, len(points)))
+
     # Give each ungated group its reason
     unlisted = []
     for group in sorted(ungated):
@@ -163,6 +198,13 @@ def main():
     lines.append(f"{'clock':28s} {'flip-flops':>10s} {'gated':>7s}")
     for root in sorted(clocks, key=str):
         lines.append(f"{str(root):28s} {clocks[root]['flops']:10d} {clocks[root]['gated']:7d}")
+    if distances:
+        distances.sort()
+        lengths = [distance for distance, _, _ in distances]
+        lines.append("")
+        lines.append(f"gate to the centre of its flip-flops (um, Manhattan): median {lengths[len(lengths) // 2]:.0f}, "
+                     f"90% within {lengths[int(0.9 * (len(lengths) - 1))]:.0f}, most {lengths[-1]:.0f} "
+                     f"({distances[-1][1]}, {distances[-1][2]} flip-flops)")
     lines.append("")
     lines.append("Ungated groups, by reason")
     for pattern, _, text, bits in reasons:
@@ -174,11 +216,14 @@ def main():
         lines.append(f"FAIL reason that matches no ungated group: {pattern}")
     for problem in problems[:20]:
         lines.append(f"FAIL clock trace: {problem}")
-    failed = bool(unlisted or unused or problems)
+    for problem in unplaced[:20]:
+        lines.append(f"FAIL placement: {problem}")
+    failed = bool(unlisted or unused or problems or unplaced)
     verdict = "FAIL" if failed else "PASS"
     lines.append(f"{verdict} clock gating: {total['gated']} of {total['flops']} flip-flops behind {len(gates)} gates, "
                  f"{len(unlisted)} ungated groups without a reason, {len(unused)} unused reasons, "
-                 f"{len(problems)} clock traces that end elsewhere")
+                 f"{len(problems)} clock traces that end elsewhere"
+                 + (f", {len(unplaced)} gates with unplaced cells" if places is not None else ""))
     text = "\n".join(lines) + "\n"
     if args.report:
         Path(args.report).parent.mkdir(parents=True, exist_ok=True)

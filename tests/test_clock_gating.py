@@ -28,6 +28,17 @@ endmodule
 
 SAMPLE_REASONS = "core.stage\tloads every cycle\nsync.stages\treset synchronizer\n"
 
+SAMPLE_DEF = """VERSION 5.8 ;
+DESIGN sample ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 3 ;
+    - core.step_gate.gate_cell sg13g2_slgcp_1 + PLACED ( 10000 3780 ) N ;
+    - core.step_pos[0]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 20000 3780 ) N ;
+    - core.step_pos[1]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 40000 3780 ) N ;
+END COMPONENTS
+END DESIGN
+"""
+
 
 def damage_bypass(netlist, reasons):
     print("damage: clock a gated register from the free-running leaf")
@@ -97,6 +108,33 @@ def main():
         else:
             print(f"test: {damage.__name__} was not caught ('{expected}' expected)")
             failed += 1
+
+    # Measure the gate's distance on the sample's placement, and fail where a flip-flop is not placed
+    netlist = work / "good.v"
+    reasons = work / "good.tsv"
+    placed = work / "good.def"
+    placed.write_text(SAMPLE_DEF)
+    print("test: clean sample with its placement")
+    run = subprocess.run([sys.executable, "scripts/clock_gating.py", "--netlist", str(netlist), "--top", "sample",
+                          "--reasons", str(reasons), "--def", str(placed)], capture_output=True, text=True)
+    if run.returncode == 0 and "median 20," in run.stdout:
+        passed += 1
+    else:
+        print(run.stdout[-1500:])
+        print("test: the gate's distance on the sample was not 20 um")
+        failed += 1
+    print("damage: leave a gated flip-flop out of the placement")
+    unplaced = work / "unplaced.def"
+    unplaced.write_text(SAMPLE_DEF.replace("    - core.step_pos[1]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 40000 3780 ) N ;\n", ""))
+    run = subprocess.run([sys.executable, "scripts/clock_gating.py", "--netlist", str(netlist), "--top", "sample",
+                          "--reasons", str(reasons), "--def", str(unplaced)], capture_output=True, text=True)
+    last = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else "(no output)"
+    print(f"  exit {run.returncode}: {last}")
+    if run.returncode != 0 and "not placed" in run.stdout:
+        passed += 1
+    else:
+        print("test: the unplaced flip-flop was not caught")
+        failed += 1
 
     # Take one gate of the routed netlist out of the tree too, once it exists
     if Path(args.netlist).is_file():
