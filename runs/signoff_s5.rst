@@ -326,8 +326,13 @@ The project's own checks
      - PASS, 6,339 of 8,173 flip-flops behind 112 gates, every ungated
        group listed
 
+Outside sign-off, the stricter copy of the kit's antenna deck that
+``signoff help closing`` gives (a driver joined only through a higher metal
+counts for nothing) ran on this run's GDS in 15 minutes and marked nothing,
+as on R3.
+
 Not run
 -------
 
-The DRC deck's density rules (no metal fill), a timed gate-level
-simulation and the stricter antenna deck on this GDS were not run.
+The DRC deck's density rules (no metal fill) and a timed gate-level
+simulation were not run.
