@@ -71,6 +71,35 @@ EQ_CLOCKS = 'clk', 'clk_reg', 'ssr_clk'
 comma = ,
 EQ_LIBS = $(subst $() ,$(comma) ,$(foreach lib,$(SLOW_LIBS),'$(lib)'))
 
+# The job file of both proofs; each target sets the candidate's input, the mode and any further keys
+eq_job = { echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - $(EQ_JOB_CANDIDATE)"; \
+	  echo "verilog_design1_top: '$(TOP)'"; \
+	  echo "verilog_design2_top: '$(TOP)'"; \
+	  echo "liberty_files: [$(EQ_LIBS)]"; \
+	  echo "mode: $(EQ_JOB_MODE)"; \
+	  echo "golden_x: dont_care"; \
+	  echo "reset: {rst_n: 0, ssr_rst_n: 0}"; \
+	  echo "reset_cycles: 4"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [$(EQ_CLOCKS)]"; \
+	  $(EQ_JOB_EXTRA) \
+	  echo "hints: ['in/stages']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
+	  echo "threads: $(EQUIV_THREADS)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eq.log'"; }
+
+# Run a job in its folder and print the verdict; only exit 0 passes
+eq_run = cd $(1) && $(EQUIV) --config job.yaml > eq.out 2>&1; status=$$?; \
+	grep -E 'Verdict' $(1)/eq.out | sed 's/^.*\] //'; \
+	echo "$(2): exit $$status"; exit $$status
+
+eq: EQ_JOB_CANDIDATE = ['in/net.v', 'in/ref.v.boxes']
+eq: EQ_JOB_MODE = replace
 eq: $(EQ_NETLIST) | build/eq
 	@test -n "$(realpath build/eq)" || { echo "equivalence: no build/eq folder"; exit 1; }
 	rm -rf $(EQ_DIR)
@@ -81,28 +110,8 @@ eq: $(EQ_NETLIST) | build/eq
 		> $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 	python3 scripts/drop_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) --port scan_out
 	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(EQ_LIBS)]"; \
-	  echo "mode: replace"; \
-	  echo "golden_x: dont_care"; \
-	  echo "reset: {rst_n: 0, ssr_rst_n: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(EQ_CLOCKS)]"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eq.log'"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQUIV) --config job.yaml > eq.out 2>&1; status=$$?; \
-		grep -E 'Verdict' $(EQ_DIR)/eq.out | sed 's/^.*\] //'; \
-		echo "equivalence: exit $$status"; exit $$status
+	@$(eq_job) > $(EQ_DIR)/job.yaml
+	$(call eq_run,$(EQ_DIR),equivalence)
 
 build/eq:
 	mkdir -p $@
@@ -117,6 +126,9 @@ build/eq:
 FROZEN_COMMIT ?= e93e0cc
 FROZEN_DIR = $(realpath build/eq)/frozen
 
+eq-frozen: EQ_JOB_CANDIDATE = 'in/net.v'
+eq-frozen: EQ_JOB_MODE = reset
+eq-frozen: EQ_JOB_EXTRA = echo "clock_gates: as_enables";
 eq-frozen: $(SYNTH_NETLIST) | build/eq
 	@test -n "$(realpath build/eq)" || { echo "frozen equivalence: no build/eq folder"; exit 1; }
 	rm -rf $(FROZEN_DIR)
@@ -129,28 +141,7 @@ eq-frozen: $(SYNTH_NETLIST) | build/eq
 		> $(FROZEN_DIR)/ref.log 2>&1 || { tail -20 $(FROZEN_DIR)/ref.log; exit 1; }
 	python3 scripts/drop_ports.py $(SYNTH_NETLIST) $(FROZEN_DIR)/in/net.v --top $(TOP) --port scan_out
 	cp -r $(SYNTH_DIR)/stages $(FROZEN_DIR)/in/stages
-	@{ echo "input_paths:"; \
-	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
-	  echo "  - 'in/net.v'"; \
-	  echo "verilog_design1_top: '$(TOP)'"; \
-	  echo "verilog_design2_top: '$(TOP)'"; \
-	  echo "liberty_files: [$(EQ_LIBS)]"; \
-	  echo "mode: reset"; \
-	  echo "golden_x: dont_care"; \
-	  echo "reset: {rst_n: 0, ssr_rst_n: 0}"; \
-	  echo "reset_cycles: 4"; \
-	  echo "coarse_cells: true"; \
-	  echo "clock: [$(EQ_CLOCKS)]"; \
-	  echo "clock_gates: as_enables"; \
-	  echo "hints: ['in/stages']"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  echo "budget_wall_s: $(EQ_BUDGET_S)"; \
-	  echo "threads: $(EQUIV_THREADS)"; \
-	  echo "report_json: 'report.json'"; \
-	  echo "log_file: 'eq.log'"; } > $(FROZEN_DIR)/job.yaml
-	cd $(FROZEN_DIR) && $(EQUIV) --config job.yaml > eq.out 2>&1; status=$$?; \
-		grep -E 'Verdict' $(FROZEN_DIR)/eq.out | sed 's/^.*\] //'; \
-		echo "frozen equivalence: exit $$status"; exit $$status
+	@$(eq_job) > $(FROZEN_DIR)/job.yaml
+	$(call eq_run,$(FROZEN_DIR),frozen equivalence)
 
 .PHONY: eq-frozen
