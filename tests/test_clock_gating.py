@@ -63,9 +63,9 @@ def damage_cut(netlist, reasons):
     return netlist[:netlist.index("  sg13g2_dllrq_1")], reasons, "could not be read"
 
 
-def run_check(netlist, reasons):
-    run = subprocess.run([sys.executable, "scripts/clock_gating.py", "--netlist", str(netlist), "--top", "sample",
-                          "--reasons", str(reasons)], capture_output=True, text=True)
+def run_check(netlist, reasons, *extra, top="sample"):
+    run = subprocess.run([sys.executable, "scripts/clock_gating.py", "--netlist", str(netlist), "--top", top,
+                          "--reasons", str(reasons), *extra], capture_output=True, text=True)
     last = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else "(no output)"
     print(f"  exit {run.returncode}: {last}")
     return run
@@ -115,8 +115,7 @@ def main():
     placed = work / "good.def"
     placed.write_text(SAMPLE_DEF)
     print("test: clean sample with its placement")
-    run = subprocess.run([sys.executable, "scripts/clock_gating.py", "--netlist", str(netlist), "--top", "sample",
-                          "--reasons", str(reasons), "--def", str(placed)], capture_output=True, text=True)
+    run = run_check(netlist, reasons, "--def", str(placed))
     if run.returncode == 0 and "median 20," in run.stdout:
         passed += 1
     else:
@@ -126,10 +125,7 @@ def main():
     print("damage: leave a gated flip-flop out of the placement")
     unplaced = work / "unplaced.def"
     unplaced.write_text(SAMPLE_DEF.replace("    - core.step_pos[1]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 40000 3780 ) N ;\n", ""))
-    run = subprocess.run([sys.executable, "scripts/clock_gating.py", "--netlist", str(netlist), "--top", "sample",
-                          "--reasons", str(reasons), "--def", str(unplaced)], capture_output=True, text=True)
-    last = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else "(no output)"
-    print(f"  exit {run.returncode}: {last}")
+    run = run_check(netlist, reasons, "--def", str(unplaced))
     if run.returncode != 0 and "not placed" in run.stdout:
         passed += 1
     else:
@@ -148,10 +144,7 @@ def main():
             damaged = text[:gate.start()] + f"sg13g2_buf_8 {name} (.A({source} ), .X({gated} ));" + text[gate.end():]
             path = work / "final_damaged.v"
             path.write_text(damaged)
-            run = subprocess.run([sys.executable, "scripts/clock_gating.py", "--netlist", str(path),
-                                  "--reasons", args.reasons], capture_output=True, text=True)
-            last = run.stdout.strip().splitlines()[-1] if run.stdout.strip() else "(no output)"
-            print(f"  exit {run.returncode}: {last}")
+            run = run_check(path, args.reasons, top="ondes_plx")
             if run.returncode != 0 and "ungated group without a reason" in run.stdout:
                 passed += 1
             else:
