@@ -146,7 +146,7 @@ frozen RTL.
      - high
      - Release 1.0's outline, SRAM positions and pins are fixed inputs of
        the floorplan, which stops if an SRAM lands elsewhere. The starting
-       utilization follows from the netlist (50.8%).
+       utilization follows from the netlist (50.8% on R7).
      - floorplan stage of every 1.1 run; the floorplan check's
        ``release_outline``
    * - P2

@@ -506,8 +506,8 @@ floorplan, held 49,365 cells.
 Release 1.1 writes a clock gate in front of every register group that
 holds its value, and the enable multiplexers in front of those registers
 go. Synthesis then gives 32,290 cells, 4,724 fewer, with the same 8,173
-registers behind 112 gates. The routed layout of R7 holds 43,983 cells in
-854,884 um2:
+registers, 6,339 of them behind 112 gates (sign-off S5). The routed
+layout of R7 holds 43,983 cells in 854,884 um2:
 
 .. list-table:: Placed cells by kind, R7
    :header-rows: 1
@@ -559,8 +559,8 @@ scan twin, and the nine SRAMs filled 52% of the L core. The chip holds
 that abstract, so from release 1.1 on the outline, the SRAM positions and
 the pins are fixed inputs of the floorplan, which stops if an SRAM lands
 elsewhere. The gated netlist of release 1.1 has 744,592 um2 of standard
-cells by the same count, so it starts at 50.8%. The floorplan log of R3
-gives these figures, which R2 gave too:
+cells by the same count, so it starts at 50.8% (floorplan log of R7).
+The floorplan log of R3 gives these figures, which R2 gave too:
 
 .. list-table::
    :header-rows: 1

@@ -129,7 +129,8 @@ different and names that gate, which the locked bench would see only in a
 
 The gates added in 1.1 take ``scan_en`` alone as their test enable. The
 ``resets`` run resets the block under ``test_mode``, and with ``scan_en |
-test_mode`` on the new gates it failed: every gated register then loaded on
+test_mode`` on the new gates it failed (``make bench`` on the gated RTL
+before commit 21c3b00 took ``scan_en`` alone): every gated register then loaded on
 every edge, and ``s_video_tready`` rose 10,401 edges after the reset, where
 at most 520 are allowed. Which register held the clear back was not traced.
 
