@@ -130,6 +130,23 @@ proc route_settings {} {
     }
 }
 
+# Hold a band of Metal4 along each SRAM long edge, and return the obstructions
+# The SRAMs' Metal4 obstructions run up to their long edges, and a clock trunk that drops from Metal5 to
+# Metal4 within about a micron of such an edge must narrow there to keep its spacing. The band moves those
+# drops away from the edges while the router runs; the caller removes it afterwards.
+proc sram_edge_bands {} {
+    set block [ord::get_db_block]
+    set width [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+    set metal4 [[ord::get_db_tech] findLayer Metal4]
+    set bands {}
+    foreach macro [insts_of_master RM_IHPSG13_*] {
+        set box [$macro getBBox]
+        lappend bands [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $width}]]
+        lappend bands [odb::dbObstruction_create $block $metal4 [$box xMin] [expr {[$box yMin] - $width}] [$box xMax] [$box yMin]]
+    }
+    return $bands
+}
+
 # Count the markers in a router report
 proc markers {path} {
     if {![file exists $path]} {

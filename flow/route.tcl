@@ -47,18 +47,7 @@ global_connect
 check_placement -verbose
 
 # Route in detail, with trunk vias kept off the SRAMs' long edges
-# The SRAMs' Metal4 obstructions run up to their long edges, and a trunk that drops from Metal5 to Metal4
-# within a micron of such an edge must narrow there to keep its spacing. A band of Metal4 along each long
-# edge, held while the router runs, moves those drops away from the edges.
-set block [ord::get_db_block]
-set band [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
-set metal4 [[ord::get_db_tech] findLayer Metal4]
-set bands {}
-foreach macro [insts_of_master RM_IHPSG13_*] {
-    set box [$macro getBBox]
-    lappend bands [odb::dbObstruction_create $block $metal4 [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + $band}]]
-    lappend bands [odb::dbObstruction_create $block $metal4 [$box xMin] [expr {[$box yMin] - $band}] [$box xMax] [$box yMin]]
-}
+set bands [sram_edge_bands]
 set drc_report $pnr_dir/reports/route_drc.rpt
 detailed_route -output_drc $drc_report -verbose 1
 foreach obstruction $bands {

@@ -34,20 +34,9 @@ proc trunk_spots {round} {
 # trunk another way there. Such a piece is mostly a short default-width stretch where a trunk drops to
 # Metal4 right beside an SRAM's Metal4 obstruction. The obstructions go again once the nets are routed.
 route_settings
-set obstructions {}
 
-# Keep trunk vias off the SRAMs' long edges
-# The SRAMs' Metal4 obstructions run up to their long edges, and a trunk that drops from Metal5 to Metal4
-# within half a micron of such an edge must narrow there to keep its spacing. A band of Metal4 along each
-# long edge, held during the ECO only, moves those drops away from the edge.
-set band 0.6
-foreach macro [insts_of_master RM_IHPSG13_*] {
-    set box [$macro getBBox]
-    set width [expr {round($band * $dbu)}]
-    foreach {low high} [list [expr {[$box yMax]}] [expr {[$box yMax] + $width}] [expr {[$box yMin] - $width}] [expr {[$box yMin]}]] {
-        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer Metal4] [$box xMin] $low [$box xMax] $high]
-    }
-}
+# Keep trunk vias off the SRAMs' long edges while the ECO routes
+set obstructions [sram_edge_bands]
 
 set rerouted 0
 for {set round 1} {$round <= $rounds} {incr round} {
