@@ -4,6 +4,7 @@
     "rtl/plx_sync.sv",
     "rtl/plx_reset_sync.sv",
     "rtl/plx_clock_gate.sv",
+    "rtl/plx_revision.sv",
     "rtl/plx_sram_sp512x64.sv",
     "rtl/plx_sram_2p256x32.sv",
     "rtl/plx_sram_sp256x64.sv",

@@ -57,7 +57,8 @@ module plx_regs #(
   input  logic        count_ssr_overflow
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h504C_5801;
+  localparam logic [23:0] BLOCK_NAME = 24'h504C_58;
+  localparam logic [7:0]  REVISION   = 8'h01;
 
   // Word addresses
   localparam logic [9:0] ADDR_ID          = 10'h000;
@@ -72,6 +73,15 @@ module plx_regs #(
   localparam logic [9:0] ADDR_COUNTER     = 10'h010;
 
   localparam int COUNTERS = 5;
+
+  // Revision from metal-programmable tie pairs
+  logic [7:0] revision_value;
+
+  plx_revision #(
+    .VALUE (REVISION)
+  ) revision (
+    .value (revision_value)
+  );
 
   // Write channel
   // Address and data are taken as they come and held until both are there
@@ -424,7 +434,7 @@ module plx_regs #(
   always_comb begin
     read_value = '0;
     unique case (read_word)
-      ADDR_ID:              read_value = BLOCK_ID;
+      ADDR_ID:              read_value = {BLOCK_NAME, revision_value};
       ADDR_STATUS:          read_value = status_word;
       ADDR_DWELL_CELLS:     read_value = dwell_cells_word;
       ADDR_CFAR_WINDOW:     read_value = cfar_window_word;
