@@ -1,7 +1,7 @@
 # Clock trees
 
 source flow/common.tcl
-load_stage stitch func
+load_stage spares func
 
 set block [ord::get_db_block]
 set clocks {clk clk_reg ssr_clk}
@@ -32,6 +32,13 @@ puts "cts: [expr {[llength $macro_clock_pins] / 2}] SRAM clock pins held back"
 # pins under 150 ps at the typical one.
 set_routing_layers -clock Metal4-Metal5
 clock_tree_synthesis -sink_clustering_size 7 -max_skew 0.15 -max_slew 0.16 -apply_ndr none
+
+# Hold the spare flip-flops, now that the tree stands
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
 
 # List the clock nets
 # Each entry is {net clock gated leaf}. A leaf net reaches a register, latch or macro clock pin.

@@ -25,7 +25,7 @@ PNR_COMMON := flow/common.tcl flow/read_views.tcl flow/kit_rc.tcl
 PNR_SDC := $(wildcard constraints/*.sdc) $(PNR_LONGLIFE_SDC)
 
 .PHONY: pnr pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-report pnr-image \
-	pnr-stitch pnr-cts pnr-shift-hold pnr-route pnr-trunk-eco pnr-congestion-map pnr-gds pnr-final-image pnr-summary \
+	pnr-stitch pnr-spares pnr-cts pnr-shift-hold pnr-route pnr-trunk-eco pnr-congestion-map pnr-gds pnr-final-image pnr-summary \
 	check-chains check-floorplan test-check-floorplan clean-pnr
 
 pnr: pnr-report pnr-image check-floorplan pnr-summary pnr-gds pnr-final-image pnr-congestion-map
@@ -35,6 +35,7 @@ pnr-scan: $(PNR_DIR)/scan.odb
 pnr-pdn: $(PNR_DIR)/pdn.odb
 pnr-place: $(PNR_DIR)/place.odb
 pnr-stitch: $(PNR_DIR)/stitch.odb
+pnr-spares: $(PNR_DIR)/spares.odb
 pnr-cts: $(PNR_DIR)/cts.odb
 pnr-shift-hold: $(PNR_DIR)/shift_hold.odb
 pnr-route: $(PNR_DIR)/final.odb
@@ -69,7 +70,12 @@ $(PNR_DIR)/stitch.odb: flow/stitch.tcl $(PNR_COMMON) $(PNR_DIR)/place.odb
 
 $(PNR_DIR)/ondes_plx.scan: $(PNR_DIR)/stitch.odb
 
-$(PNR_DIR)/cts.odb: flow/cts.tcl $(PNR_COMMON) $(PNR_CLOCK_NDR) $(PNR_DIR)/stitch.odb
+$(PNR_DIR)/spares.odb: flow/spares.tcl flow/spare_kinds.tsv $(PNR_COMMON) $(PNR_DIR)/stitch.odb
+	$(call pnr_run,spares)
+
+$(PNR_DIR)/spare_cells.tsv: $(PNR_DIR)/spares.odb
+
+$(PNR_DIR)/cts.odb: flow/cts.tcl $(PNR_COMMON) $(PNR_CLOCK_NDR) $(PNR_DIR)/spares.odb
 	$(call pnr_run,cts)
 
 $(PNR_DIR)/shift_hold.odb: flow/shift_hold.tcl $(PNR_COMMON) $(PNR_DIR)/cts.odb

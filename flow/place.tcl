@@ -6,6 +6,66 @@ load_stage pdn func
 # Keep plain flip-flops and the clock gates out of repair
 set_dont_use {sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
+# Place the revision pairs side by side under the register port
+# The two tie cells of a pair abut, so that a later revision changes only the Metal1 to Metal2 connection
+# beside them. They are fixed and kept out of tie repair, which would give each load a tie cell of its own.
+set block [ord::get_db_block]
+set pairs {}
+for {set bit 0} {$bit < 8} {incr bit} {
+    foreach side {tie_high tie_low} {
+        set inst [$block findInst "regs.revision.g_bit\[$bit\].$side"]
+        if {$inst eq "NULL"} {
+            error "place: revision bit $bit has no $side cell"
+        }
+        lappend pairs $inst
+    }
+}
+set read_pins [lmap port [get_ports s_axil_rdata*] {$block findBTerm [get_full_name $port]}]
+set pin_x 0
+foreach bterm $read_pins {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    incr pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set pin_x [expr {$pin_x / [llength $read_pins]}]
+set site [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
+set span 0
+foreach inst $pairs {
+    incr span [[$inst getMaster] getWidth]
+}
+incr span [expr {7 * 2 * $site}]
+set core_top [[$block getCoreArea] yMax]
+set row_height [expr {round(3.78 * [$block getDbUnitsPerMicron])}]
+set start [expr {$pin_x - $span / 2}]
+set placed 0
+foreach row [lsort -command {apply {{a b} {expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]}}}} [$block getRows]] {
+    set box [$row getBBox]
+    if {[$box yMin] > $core_top - 4 * $row_height || [$box xMin] > $start || [$box xMax] < $start + $span} {
+        continue
+    }
+    set x [expr {[$box xMin] + ($start - [$box xMin]) / $site * $site}]
+    foreach {high low} $pairs {
+        foreach inst [list $high $low] {
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [$box yMin]
+            $inst setPlacementStatus FIRM
+            $inst setDoNotTouch 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    [$iterm getNet] setDoNotTouch 1
+                }
+            }
+            incr x [[$inst getMaster] getWidth]
+        }
+        incr x [expr {2 * $site}]
+    }
+    set placed 1
+    puts [format "place: revision pairs at (%.2f, %.2f)" [microns $start] [microns [$box yMin]]]
+    break
+}
+if {!$placed} {
+    error "place: no row under the register port holds the revision pairs"
+}
+
 # Give each tie load its own tie cell
 repair_tie_fanout sg13g2_tielo/L_LO
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -6,7 +6,7 @@ load_clocked_stage route func
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
-set rounds 3
+set rounds 5
 set keep_out 1.0
 
 # List the trunk pieces that leave the rule, from the trunk report on a DEF of the design
