@@ -34,6 +34,15 @@ clock-gating: $(PNR_DIR)/final.v $(PNR_DIR)/final.def
 	python3 scripts/clock_gating.py --netlist $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def \
 		--reasons flow/ungated_groups.tsv --report build/reports/clock_gating.rpt
 
+# Spare cell groups and revision pairs of the routed layout
+SPARE_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
+
+spare-cells: $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/spare_cells.tsv flow/spare_kinds.tsv
+	python3 scripts/spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v \
+		--manifest $(PNR_DIR)/spare_cells.tsv --kinds flow/spare_kinds.tsv $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+		--liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --revision 0x01 --max-distance 200 \
+		--report build/reports/spare_cells.rpt
+
 l-utilization:
 	python3 scripts/l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) \
 		--report build/reports/l_utilization.rpt
@@ -51,7 +60,7 @@ report-excerpts:
 		--grid-current build/reports/grid_current.rpt --run $(RUN) --out-dir runs
 
 # Run every check, and report each verdict even after a failure
-OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization clock-gating
+OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization clock-gating spare-cells
 
 own-checks:
 	@failed=""; \
@@ -73,7 +82,8 @@ OWN_CHECK_TESTS = \
 	"python3 tests/test_l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) --work $(CHECK_TEST_DIR)/l_utilization" \
 	"python3 tests/test_signoff_paths.py --signoff-dir $(CHECK_SIGNOFF_DIR) --work $(CHECK_TEST_DIR)/signoff_paths" \
 	"python3 tests/test_cell_split.py --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/cell_split" \
-	"python3 tests/test_clock_gating.py --netlist $(PNR_DIR)/final.v --work $(CHECK_TEST_DIR)/clock_gating"
+	"python3 tests/test_clock_gating.py --netlist $(PNR_DIR)/final.v --work $(CHECK_TEST_DIR)/clock_gating" \
+	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --work $(CHECK_TEST_DIR)/spare_cells"
 
 test-own-checks:
 	@failed=0; total=0; \
@@ -85,5 +95,5 @@ test-own-checks:
 	echo "test-own-checks: $$failed of $$total tests failed"; \
 	test $$failed -eq 0
 
-.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization clock-gating own-checks test-own-checks \
+.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization clock-gating spare-cells own-checks test-own-checks \
 	signoff-paths cell-split report-excerpts

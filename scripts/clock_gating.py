@@ -11,6 +11,7 @@ TREE_CELL = re.compile(r"sg13g2_(buf|inv)_\d+$")
 GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+$")
 FLOP_CELL = re.compile(r"sg13g2_s?dfr\w*$")
 OUTPUT_PINS = ("X", "Y", "GCLK", "Q", "Q_N")
+SPARE_PREFIX = "spare_"
 
 
 class NetlistError(Exception):
@@ -103,6 +104,11 @@ def main():
         print(f"FAIL clock gating: {args.netlist} could not be read: {error}")
         return 1
 
+    # Leave the spare cells out, since their clock pins are tied low
+    spares = [(cell, name) for cell, name, _ in instances if name.startswith(SPARE_PREFIX)]
+    print(f"clock gating: left out {len(spares)} spare cells, "
+          f"{sum(1 for cell, _ in spares if FLOP_CELL.match(cell))} of them flip-flops")
+
     # Map each net to its driver
     drivers = {}
     for cell, name, pins in instances:
@@ -114,7 +120,7 @@ def main():
     problems = []
     flops = []
     for cell, name, pins in instances:
-        if not FLOP_CELL.match(cell):
+        if not FLOP_CELL.match(cell) or name.startswith(SPARE_PREFIX):
             continue
         net = pins.get("CLK")
         gate = None

@@ -62,7 +62,7 @@ def inside(points, x, y):
     return crossings % 2 == 1
 
 
-def read_def_components(path):
+def read_def_components(path, details=False):
     if not Path(path).is_file():
         raise Unreadable(f"{path}: DEF not found")
     text = Path(path).read_text()
@@ -86,7 +86,16 @@ def read_def_components(path):
             location = (int(place.group(2)) / dbu, int(place.group(3)) / dbu, place.group(4))
         else:
             location = None
-        components.append((match.group(1), match.group(2), location))
+        component = (match.group(1), match.group(2), location)
+
+        # Add the placement status and the halo on request
+        if details:
+            halo = re.search(r"\+ HALO (?:SOFT )?(-?\d+) (-?\d+) (-?\d+) (-?\d+)", match.group(3))
+            if "+ HALO" in match.group(3) and not halo:
+                raise Unreadable(f"{path}: unparsed halo '{statement[:80]}'")
+            component += (place.group(1) if place else None,
+                          tuple(int(value) / dbu for value in halo.groups()) if halo else None)
+        components.append(component)
     declared = int(section.group(1))
     if declared != len(components):
         raise Unreadable(f"{path}: COMPONENTS declares {declared}, {len(components)} read")

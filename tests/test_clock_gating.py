@@ -26,6 +26,13 @@ SAMPLE_NETLIST = r"""module sample (clk, scan_en, d, q);
 endmodule
 """
 
+# A spare flip-flop and a spare clock gate, both clocked from a tie-low cell
+SPARE_CELLS = r"""  sg13g2_tielo spare_g000_tie0 (.L_LO(spare_g000_tie0));
+  sg13g2_sdfrbpq_1 spare_g000_flop0 (.CLK(spare_g000_tie0), .D(spare_g000_tie0), .RESET_B(spare_g000_tie0),
+    .SCD(spare_g000_tie0), .SCE(spare_g000_tie0));
+  sg13g2_slgcp_1 spare_g000_clock_gate (.CLK(spare_g000_tie0), .GATE(spare_g000_tie0), .SCE(spare_g000_tie0));
+"""
+
 SAMPLE_REASONS = "core.stage\tloads every cycle\nsync.stages\treset synchronizer\n"
 
 SAMPLE_DEF = """VERSION 5.8 ;
@@ -56,6 +63,12 @@ def damage_logic(netlist, reasons):
     return netlist.replace("sg13g2_buf_8 clkbuf_leaf_0_clk (.A(clk), .X(clk_leaf))",
                            "sg13g2_nand2_1 clkbuf_leaf_0_clk (.A(clk), .B(d), .Y(clk_leaf))"), \
         reasons, "clock passes sg13g2_nand2_1"
+
+
+def damage_tied(netlist, reasons):
+    print("damage: give the spare flip-flop, clock tied low, the name of a register")
+    return netlist.replace("  sg13g2_dllrq_1", SPARE_CELLS.replace("spare_g000_flop0 ", "\\core.tied$_DFF_P_  ")
+                           + "  sg13g2_dllrq_1"), reasons, "ungated group without a reason: core.tied"
 
 
 def damage_cut(netlist, reasons):
@@ -95,8 +108,21 @@ def main():
         print("test: the clean sample was not counted as built")
         failed += 1
 
+    # Leave the spare cells out and count the sample as before
+    netlist = work / "spares.v"
+    netlist.write_text(SAMPLE_NETLIST.replace("  sg13g2_dllrq_1", SPARE_CELLS + "  sg13g2_dllrq_1"))
+    print("test: clean sample with a spare flip-flop and a spare clock gate, clocks tied low")
+    run = run_check(netlist, reasons)
+    if run.returncode == 0 and "left out 3 spare cells, 1 of them flip-flops" in run.stdout \
+            and "PASS clock gating: 2 of 4 flip-flops behind 1 gates" in run.stdout:
+        passed += 1
+    else:
+        print(run.stdout[-1500:])
+        print("test: the spare cells were not left out")
+        failed += 1
+
     # Each damaged copy must fail, for the damage made
-    for damage in (damage_bypass, damage_stale, damage_logic, damage_cut):
+    for damage in (damage_bypass, damage_stale, damage_logic, damage_tied, damage_cut):
         text, reason_text, expected = damage(SAMPLE_NETLIST, SAMPLE_REASONS)
         netlist = work / f"{damage.__name__}.v"
         reasons = work / f"{damage.__name__}.tsv"
