@@ -14,22 +14,34 @@ include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
 
-# Whole build from the RTL to the routed layout, the GDS, the views, and the clock trunk and clock gating reports
-all: longlife synth pnr pnr-route pnr-gds views clock-trunks clock-gating
+# Whole build from the RTL to the routed layout, the GDS, the views, and the clock trunk, clock gating and spare cell reports
+all: longlife synth pnr pnr-route pnr-gds views clock-trunks clock-gating spare-cells
 
 # Sign-off: the sign-off command on the routed layout, then the project's own
 # checks; both run even when the first fails, and either failure fails the target.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-signoff: all
+signoff: all release-1.1-floorplan
 	@status=0; \
 	signoff run signoff/ondes_plx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Floorplan of release 1.1, rebuilt from its commit in a worktree
+# The chip holds the block's abstract, so sign-off's frozen check holds ports, pins and outline to it.
+RELEASE_1_1_COMMIT = 84f4c0a
+RELEASE_1_1_DIR = build/release_1_1
+release-1.1-floorplan: $(RELEASE_1_1_DIR)/build/pnr/floorplan.def
+
+$(RELEASE_1_1_DIR)/build/pnr/floorplan.def:
+	rm -rf $(RELEASE_1_1_DIR)
+	git worktree prune
+	git worktree add --detach $(RELEASE_1_1_DIR) $(RELEASE_1_1_COMMIT)
+	$(MAKE) -C $(RELEASE_1_1_DIR) pnr-floorplan
+
 # Functional tests and the self-tests of the project's own checks
 test: cases-check bench unit test-longlife
 	@echo "test: cases, bench, unit benches and the long-life refusal passed"
 
-.PHONY: default all test signoff
+.PHONY: default all test signoff release-1.1-floorplan

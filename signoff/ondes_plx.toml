@@ -83,6 +83,13 @@ ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
 
+# The chip holds the abstract of release 1.1 (commit 84f4c0a), so its ports, pins
+# and outline stay; the SRAMs and channels inside the L may move.
+[frozen]
+start = "build/release_1_1/build/pnr/floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip holds the block's abstract of release 1.1"
+
 [power]
 workload = "test=workload"
 
