@@ -17,7 +17,9 @@ COLORS = {
     "macro": (70, 110, 200),
     "Horizontal": (255, 60, 40),
     "Vertical": (255, 200, 0),
+    "spare": (0, 230, 255),
 }
+SPARE_MARK_UM = 4.0
 
 
 class Unreadable(Exception):
@@ -38,6 +40,7 @@ def read_def(path):
         die_points = [(x0, y0), (x0, y1), (x1, y1), (x1, y0)]
     macros = []
     cells = []
+    spares = []
     for entry in components.group(1).split(";"):
         words = entry.split()
         if len(words) < 3 or words[0] != "-":
@@ -50,7 +53,9 @@ def read_def(path):
             macros.append((words[2], x, y, place.group(3)))
         elif not words[2].startswith(("sg13g2_fill", "sg13g2_decap")):
             cells.append((x, y))
-    return die_points, macros, cells
+            if words[1].startswith("spare_"):
+                spares.append((x, y))
+    return die_points, macros, cells, spares
 
 
 def macro_sizes(lef_paths):
@@ -94,7 +99,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        die, macros, cells = read_def(args.def_path)
+        die, macros, cells, spares = read_def(args.def_path)
         sizes = macro_sizes(args.lef)
         overflow = read_congestion(args.congestion)
     except (Unreadable, OSError) as error:
@@ -122,6 +127,12 @@ def main():
             macro_width, macro_height = macro_height, macro_width
         image[int(y / SCALE_UM):int((y + macro_height) / SCALE_UM), int(x / SCALE_UM):int((x + macro_width) / SCALE_UM)] = COLORS["macro"]
 
+    # Mark the spare cells
+    reach = int(SPARE_MARK_UM / SCALE_UM)
+    for x, y in spares:
+        row, column = int(y / SCALE_UM), int(x / SCALE_UM)
+        image[max(row - reach, 0):row + reach + 1, max(column - reach, 0):column + reach + 1] = COLORS["spare"]
+
     # Mark the overflowing gcell edges
     by_kind = {"Horizontal": 0, "Vertical": 0}
     for kind, capacity, usage, x0, y0, x1, y1 in overflow:
@@ -139,7 +150,8 @@ def main():
     image[~inside] = 0
     write_png(args.png, image)
     print(f"congestion_map: {len(overflow)} overflowing gcell edges "
-          f"({by_kind.get('Horizontal', 0)} horizontal, {by_kind.get('Vertical', 0)} vertical), picture in {args.png}")
+          f"({by_kind.get('Horizontal', 0)} horizontal, {by_kind.get('Vertical', 0)} vertical), "
+          f"{len(spares)} spare cells marked, picture in {args.png}")
     return 0
 
 
