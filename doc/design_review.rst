@@ -187,3 +187,47 @@ frozen RTL.
        loads on each gated edge. Coverage and mutants run on the gated RTL
        before the release layout.
      - sign-off ``coverage`` and ``mutants`` on the gated RTL
+   * - E1
+     - A trial ECO that sets the revision to 0x02 fails the locked bench,
+       which checks ``ID`` = 0x504C5801 in the resets run and in the
+       config case.
+     - high
+     - No trial ECO is kept in the repository. A real change later carries
+       its test changes as a patch in ``eco/``, as the ECO procedure in the
+       plan says.
+     - locked bench on the 1.2 RTL (``ID`` reads 0x504C5801); the ECO
+       procedure
+   * - E2
+     - A trial kept on a branch, or in a variant that ``make`` skips,
+       cannot be rebuilt from a clean checkout, and a committed trial is a
+       demonstration.
+     - high
+     - As E1. The ECO procedure is written down instead, and a scratch
+       trial would be recorded as such. None was run for release 1.2.
+     - the ECO procedure in the plan
+   * - E3
+     - Spare flip-flops break the flow. The stitch script stops on a scan
+       flip-flop that no clock reaches, a dont_touch flip-flop stops the
+       tree builder, and a flip-flop with a tied clock cannot shift.
+     - high
+     - The spares are made after stitching, spare flip-flops get
+       dont_touch only once the tree stands, and they stay off the chains.
+     - spare stage and clock tree stage of S6; ``make spare-cells``;
+       ``check-chains``
+   * - E4
+     - The revision pairs do not survive as drawn. Synthesis drops the
+       unused tie of each pair, tie repair replaces each used tie with a
+       new one beside its load, and the unused partner lands anywhere.
+     - high
+     - ``plx_revision`` keeps the pairs with ``dont_touch``, placement
+       fixes them side by side and sets them dont_touch before tie repair,
+       and the routed DEF is checked for each pair.
+     - ``make spare-cells`` (revision pairs); ``make eq-frozen``
+   * - E5
+     - An abstract comparison against release 1.1 has no reference in a
+       clean checkout, because views are built, not committed.
+     - medium
+     - Sign-off's ``[frozen]`` table holds ports, pins, pin order and
+       outline to release 1.1's floorplan, rebuilt from commit 84f4c0a in
+       a worktree.
+     - sign-off ``frozen`` in S6; ``make release-1.1-floorplan``

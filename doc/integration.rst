@@ -53,23 +53,24 @@ to 0.02 ns better than the sign-off's (run V1), and is rounded inward to
 10 ps. Your own spread between the two ports, on-chip variation included,
 must fit inside it.
 
-The window is release 1.0's, and release 1.1 keeps it. In release 1.1 the
+The window is release 1.0's, and releases 1.1 and 1.2 keep it. In release 1.1 the
 ``video_in`` configuration words and the AXI4-Lite read data sit behind
 clock gates, whose later capture clocks cut into the hold of the paths
 between the two clocks, so the flow now asks hold of 0.40 ns from
 ``clk_reg`` into ``clk`` and 0.55 ns from ``clk`` into ``clk_reg`` to keep
-the window. On R7 the views' timer reads hold at +0.333 ns from ``clk_reg``
-to ``clk`` and +0.512 ns from ``clk`` to ``clk_reg``, both at the fast
-corner, which would allow 0.31 ns early and 0.49 ns late; the setup slack of
-both kinds is above 5.8 ns. (On R3 it read +0.299 ns and +0.480 ns.) The
-window moves with every layout, and ``make views-compare`` reports the
+the window. On R8, the layout of release 1.2, the views' timer reads hold
+at +0.331 ns from ``clk_reg`` to ``clk`` and +0.609 ns from ``clk`` to
+``clk_reg``, both at the fast corner, which would allow 0.31 ns early and
+0.58 ns late (R7: 0.31 ns and 0.49 ns; R3: +0.299 ns and +0.480 ns of
+hold). The window moves with every layout, and ``make views-compare`` reports the
 paths that set it (``build/views/work/crossing_*.rpt``).
 
 Each timing model gives the insertion delay of its clocks as clock tree
-path arcs (at the slow corner 1.67 to 2.74 ns for ``clk`` and 1.09 to
-1.83 ns for ``clk_reg`` over the tables' input slews, on R7; 1.23 to 2.08
-and 0.87 to 1.52 ns on R3), which your clock tree builder can balance
-against. The clock gates of release 1.1 make the ``clk`` tree deeper.
+path arcs (at the slow corner 1.26 to 2.32 ns for ``clk`` and 0.45 to
+1.13 ns for ``clk_reg`` over the tables' input slews, on R8; 1.67 to 2.74
+and 1.09 to 1.83 ns on R7, 1.23 to 2.08 and 0.87 to 1.52 ns on R3), which
+your clock tree builder can balance against. The trees of each release
+differ, so balance against the models of the release that you use.
 ``ssr_clk`` needs no relation to the others.
 
 In scan shift all three clocks run at 20 MHz.
@@ -144,9 +145,9 @@ polygon, and the LEF abstract gives the L as two OVERLAP rectangles.
 Signals use Metal1 to Metal5. The block's ``VDD`` and ``VSS`` pins are
 vertical TopMetal1 straps, and the chip's grid joins them from TopMetal2,
 which the block leaves free. The static drop inside the block is held
-within 2.5% of the supply at the sustained workload, and sign-off S5
-measured 0.08% (0.98 mV) from the TopMetal1 pins at 48.0 mW (S4, release
-1.0: 0.06% at 60.0 mW). The chip's
+within 2.5% of the supply at the sustained workload, and sign-off S6
+measured 0.11% (1.31 mV) from the TopMetal1 pins at 47.8 mW (S5, release
+1.1: 0.08% at 48.0 mW; S4, release 1.0: 0.06% at 60.0 mW). The chip's
 own grid adds its drop to this, measured to the block's pins.
 
 Test
@@ -157,6 +158,30 @@ reset synchronizers are bypassed, so ``rst_n`` and ``ssr_rst_n`` reach every
 flip-flop directly. The block has eight scan chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Their order, length and clock are in the scan-chain
 definitions file that is delivered with the layout.
+
+Spare cells and revision
+------------------------
+
+From release 1.2 the block carries spare cells and a metal-programmable
+revision, so that a later fix to its function can be made in the metal
+layers alone. The abstract is release 1.1's: the outline, the pins and
+their order, the obstructions and the supply pins are unchanged, and
+sign-off's frozen check holds ports, pins, pin order and outline to release
+1.1's floorplan (run S6). The chip's floorplan and wiring to the block
+need no change to take release 1.2 in place of 1.1, but the timing models
+are new (run V4), so time the chip again with them.
+
+The 104 spare groups (1,560 cells and 520 tie cells) stand on a grid over
+the block, and every standard cell outside the SRAM halos has a complete
+group within 200 um. Their inputs are tied low and their outputs are open,
+so they carry no signal and no timing path, and they are on no scan chain.
+The netlist view lists them under names that start with ``spare_``.
+
+The version field of ``ID`` (bits [7:0]) reads 0x01 in release 1.2, and
+``ID`` reads 0x504C5801. Each bit comes from a tie-high and a tie-low cell
+side by side, so a later revision is a change of Metal1 and Metal2 at
+those cells, and software can tell the revisions apart by ``ID``. No
+metal-only change has been made on this base.
 
 Views
 -----
@@ -230,11 +255,11 @@ model's insertion delay.
 
 The block's constraints count its port budgets from the mean clock arrival
 at its registers, not from its clock pins. Seen from the block's pins, an
-input must therefore stay stable for up to 1.95 ns after the clock edge at
-the slow corner and 0.82 ns at the fast corner (the largest hold entries of
-the R7 models, at ``s_video_tdata``, over the tables' input slews; 1.32 and
-0.63 ns on R3, whose ``clk`` tree was shallower), so the paths that feed
-the block need hold timing against the models.
+input must therefore stay stable for up to 1.49 ns after the clock edge at
+the slow corner and 0.68 ns at the fast corner (the largest hold entries of
+the R8 models, at ``s_video_tdata``, over the tables' input slews; 1.95 and
+0.82 ns on R7, 1.32 and 0.63 ns on R3), so the paths that feed the block
+need hold timing against the models.
 
 Parasitics
 ~~~~~~~~~~

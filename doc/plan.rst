@@ -549,6 +549,10 @@ layout of R7 holds 43,983 cells in 854,884 um2:
      - 43,983
      - 854,884
 
+Release 1.2 adds 104 spare groups (1,560 cells and 520 tie cells,
+33,399 um2) and the 16 revision tie cells. Its layout, run R8, holds 46,057
+cells in 886,995 um2, below release 1.0's 897,618 um2 (sign-off S6).
+
 Floorplan
 ---------
 
@@ -560,6 +564,13 @@ that abstract, so from release 1.1 on the outline, the SRAM positions and
 the pins are fixed inputs of the floorplan, which stops if an SRAM lands
 elsewhere. The gated netlist of release 1.1 has 744,592 um2 of standard
 cells by the same count, so it starts at 50.8% (floorplan log of R7).
+Release 1.2 keeps these positions. The chip holds the abstract, not the
+SRAM positions inside it, so the SRAMs and channels could move, and
+sign-off's frozen table now holds the outline and pins. Twelve attempts
+to move the history column or to change its channels (run R8's record)
+routed no better than release 1.1's floorplan, which routes with no
+overflow once the spares and revision pairs are in.
+
 The floorplan log of R3 gives these figures, which R2 gave too:
 
 .. list-table::
@@ -642,7 +653,8 @@ Placement and global routing derate the routing capacity by 0.65 on Metal2,
 0.5 on Metal3 and 0.15 on Metal4 and Metal5, the shares that suit a block of
 this size in this kit. This keeps tracks free for the detailed router and
 for later ECOs. Placement is routability-driven with the same capacities.
-The route stage stops on any overflow, before and after timing repair.
+The route stage writes the overflow before and after timing repair to its
+metrics, and any overflow is a missed target.
 
 Clock trunks, every clock net from a root to the leaf buffers' inputs, are
 routed on Metal4 and Metal5 under the ``clock_trunk`` rule (0.4 um wide and
@@ -714,3 +726,143 @@ netlist equal to the RTL frozen at e93e0cc, from both resets, with scan
 enable at 0 and each gate standing for its enable. It fails, naming the
 gate, when the soft-clear term is taken out of the plot FIFO's write
 pointer gate.
+
+Release 1.2 changes the RTL a second time, because the review of release
+1.1 found no metal-programmable revision. The version field of ``ID``
+(bits [7:0]) now comes from ``plx_revision``, and ``ID`` still reads
+0x504C5801. ``make eq-frozen`` proves the synthesized netlist equal to the
+RTL frozen at e93e0cc, as for release 1.1.
+
+ECO readiness
+-------------
+
+Release 1.2 is the base for later metal-only fixes. It keeps the function
+and the abstract of release 1.1 and adds spare cells and a revision field
+that a change of Metal1 and Metal2 can set. No metal-only change has been
+made on this base.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix in this design is most often a changed condition, a missing term in
+an enable or a register that holds one more cycle. The spare groups
+therefore carry the gates that build such logic, a register and a clock
+gate for a changed enable, and buffers for a longer wire:
+
+.. list-table:: A spare group
+   :header-rows: 1
+
+   * - cells
+     - why
+   * - ``sg13g2_inv_2``, ``nand2_1``, ``nor2_1``, ``and2_1``, ``or2_1``
+     - conditions and enables of either polarity
+   * - ``sg13g2_xor2_1``, ``xnor2_1``
+     - parity, compare and counter bits
+   * - ``sg13g2_a21oi_1``, ``o21ai_1``
+     - a term added to an existing condition in one cell
+   * - ``sg13g2_mux2_1``
+     - a changed selection or a hold path
+   * - ``sg13g2_buf_1``, ``sg13g2_buf_4``
+     - a hold delay, or a new load across the block
+   * - two ``sg13g2_sdfrbpq_1``
+     - a pipeline or sticky bit, with the asynchronous reset that the
+       design's own registers use
+   * - ``sg13g2_slgcp_1``
+     - an enable for a register group, as ``plx_clock_gate`` builds it
+
+``flow/spare_kinds.tsv`` lists the kinds, and the flow builds every group
+from it. Each input is tied low through an ``sg13g2_tielo`` of its group,
+at most eight inputs a tie, and every output is left open, so a spare
+flip-flop rests in reset with its clock low. Cells and nets are named
+``spare_gNNN_KIND`` and ``spare_gNNN_tieK``, and the tie nets ``spare_gNNN_tieK_low``.
+
+The groups stand on a 230 um grid over the L's rows. A grid point that
+falls on an SRAM or within 40 um of one moves to the nearest free spot,
+because the rows along the SRAMs belong to their interface registers, and
+a point within a third of the grid pitch of another group is dropped. Rows
+that are then more than 180 um from every group get a group of their own:
+these are the strips between the history column and the core edge, and
+the channels between the SRAMs. No group lies in the notch or in an SRAM
+halo. On R8 this gives 104 groups, 61 of them on the grid, with 2,080
+cells and ties in 33,399 um2; the farthest standard cell lies 199.2 um
+from a complete group, and 90% lie within 123.3 um (sign-off S6).
+
+The spare stage runs after scan stitching and before the clock tree, and
+fixes every spare in place. The stitch script stops on a scan flip-flop
+that no clock reaches, so the spares come after it, and they stay off the
+chains, since their tied clock pins could not shift them. Every spare but
+the flip-flops is set dont_touch as it is made. The flip-flops get it once
+the tree stands, because the tree builder stops on a dont_touch flip-flop.
+From then on no repair, sizing, buffering, removal or fill touches a spare.
+Sign-off takes them with no entry of their own.
+
+``make spare-cells`` reads the routed DEF and netlist and reports the
+count, area and leakage of the spares, and for every standard cell outside
+the SRAM halos the distance to the nearest complete group. Its target is
+200 um for every cell. It fails on a group that lacks a kind, a floating or
+wrongly tied spare input, a spare on a clock net, a spare that was resized
+or moved since the spare stage wrote ``spare_cells.tsv``, and on a
+revision pair that is split or has both or no outputs in use.
+
+Revision
+~~~~~~~~
+
+Each bit of the version field comes from a pair of an ``sg13g2_tiehi`` and
+an ``sg13g2_tielo`` side by side, with one output connected. A later
+revision changes only that connection, on Metal1 and Metal2 at the pair.
+``plx_revision`` holds the pairs with the ``dont_touch`` attribute, so that
+synthesis keeps the unused cell. The placement stage fixes the eight pairs
+in one row, four rows below the core's north edge and centred on the
+``s_axil_rdata`` pins, and sets them dont_touch before tie repair, which
+would otherwise give each load a tie cell of its own and leave the unused
+cell anywhere. The spare cell report confirms in the routed DEF that each
+pair abuts with one output open, and reads the value (0x01).
+
+Abstract
+~~~~~~~~
+
+The chip holds the block's abstract (outline, pins, obstructions and
+supply pins), not the positions of the SRAMs inside it. Sign-off's
+``[frozen]`` table holds the ports, pins, pin order and outline to release
+1.1's floorplan, which ``make release-1.1-floorplan`` rebuilds from commit
+84f4c0a in a worktree under ``build/``.
+
+ECO procedure
+~~~~~~~~~~~~~
+
+A later fix on this base follows the steps below. The base's RTL and
+scripts stay as they are, so that ``make`` at the release 1.2 commit
+rebuilds the database the fix starts from.
+
+#. Rebuild the base with ``make all`` at the release 1.2 commit. The routed
+   database is ``build/pnr/final.odb`` and the spares are listed in
+   ``build/pnr/spare_cells.tsv``.
+#. Write the change as a patch in ``eco/NAME/`` against ``rtl/``, and
+   against ``tb/`` or ``tests/cases/`` where the test must change with it.
+   A new revision changes the locked bench's ``ID`` check, so its patch
+   carries that change. ``make`` applies the patches to a copy of the
+   sources and synthesizes the copy.
+#. Compare the new netlist with the base netlist register by register, and
+   take the fan-in cone of each changed register. Map each cone onto the
+   spares of the nearest complete groups, a gate to a spare of its kind.
+#. Run the ECO script on the routed database, as a stage of its own: read
+   the database and the sign-off parasitics of each corner, take out the
+   fill cells, start an incremental global route, disconnect each chosen
+   spare input from its tie net and connect it to its new net, connect the
+   spare outputs to their loads, destroy the wires of every net whose pins
+   changed, end the incremental route, route in detail and fill again. No
+   cell is added, moved or resized, so only Metal1 to Metal5 and their
+   vias change. TopMetal1 and TopMetal2 hold the supply and are left alone.
+   A revision change moves the bit's connection from one cell of its pair
+   to the other.
+#. Sign the fix off with a configuration of its own,
+   ``signoff/ondes_plx_eco_NAME.toml``, with the same limits, the patched
+   netlist as its synthesized netlist and a ``[frozen]`` table whose start
+   is the base's routed DEF. Keep ``ports``, ``pins``, ``pin_order``,
+   ``outline``, ``placement`` and ``base_layers``, list the metal layers
+   and vias that may change, and list the rewired spares (``spare_*``)
+   under ``except`` with that reason.
+
+A trial fix is not kept in the repository. It would be a demonstration, it
+would fail the locked bench (which checks ``ID`` = 0x504C5801), and it
+could not be rebuilt from committed files.

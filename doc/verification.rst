@@ -134,6 +134,20 @@ before commit 21c3b00 took ``scan_en`` alone): every gated register then loaded 
 every edge, and ``s_video_tready`` rose 10,401 edges after the reset, where
 at most 520 are allowed. Which register held the clear back was not traced.
 
+Revision field
+--------------
+
+Release 1.2 takes the version field of ``ID`` from tie pairs in
+``plx_revision``. The locked bench reads ``ID`` in the ``resets`` and
+``config`` runs and passed all eleven runs on the changed RTL. ``make
+eq-frozen`` still proves the synthesized netlist equal to the RTL frozen at
+e93e0cc (EQUIVALENT, 32 seconds). Sign-off S6 measured coverage and mutants
+on it with the figures of release 1.1 (99.83% and 99.77%, 28 of 30 and
+19 of 20, the same three survivors); the tie cells add no line, branch or
+mutant of their own. The spare cells are not in the RTL and carry no
+signal, so no simulation covers them; ``make spare-cells`` checks that they
+are tied and unconnected.
+
 Not covered
 -----------
 
