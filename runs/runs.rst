@@ -106,6 +106,17 @@ cells and macros over the L-shaped core.
      - 0
      - 53.9%
 
+   * - R8
+     - bab026d
+     - routed, GDS, whole sign-off S6
+     - +0.580
+     - 0.00
+     - +22.07
+     - +0.030
+     - 0, 0 after repair
+     - 0
+     - 54.8%, spares included
+
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
 ``signoff_s1.rst`` and ``signoff_s2.rst``, and ``signoff_s3.rst`` for
@@ -122,4 +133,7 @@ are release 1.1, the gated netlist inside release 1.0's floorplan, and
 slack is the sign-off command's slack check unless marked as the flow's
 own estimate at the route stage. Their overflow counts gcell edges over
 the derated capacity at the first global route and after repair, each one
-track over.
+track over. R8 is release 1.2, with spare cells and the revision pairs in
+release 1.1's floorplan; ``route_r8.rst`` holds it and the floorplan
+attempts that led to it, ``signoff_s6.rst`` its sign-off from a clean
+checkout and ``views_v4.rst`` its views.

@@ -1,15 +1,15 @@
 name,figure,value
 ondes_plx,bench_cycles_per_range_cell,2
-ondes_plx,cell_area_um2,854884
+ondes_plx,cell_area_um2,886995
 ondes_plx,core_area_um2,4.18364e+06
 ondes_plx,die_area_um2,4.24004e+06
 ondes_plx,excepted_endpoints,11984
 ondes_plx,exceptions,12
-ondes_plx,hold_slack_ns,0.030379
+ondes_plx,hold_slack_ns,0.029906
 ondes_plx,max_delays_ns,58.51
 ondes_plx,period_ns,8.51
-ondes_plx,power_mw,48.0009
-ondes_plx,setup_slack_ns,0.483499
-ondes_plx,synth_cells,32290
+ondes_plx,power_mw,47.809
+ondes_plx,setup_slack_ns,0.579764
+ondes_plx,synth_cells,32215
 ondes_plx,timed_endpoints,42898
-ondes_plx,wire_length_um,2.98675e+06
+ondes_plx,wire_length_um,3.01729e+06
