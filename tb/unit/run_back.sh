@@ -22,6 +22,7 @@ verilator --binary --timing -j 4 \
   "$root/rtl/plx_sync.sv" \
   "$root/rtl/plx_reset_sync.sv" \
   "$root/rtl/plx_clock_gate.sv" \
+  "$root/rtl/plx_revision.sv" \
   "$root/rtl/plx_sram_sp256x64.sv" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
