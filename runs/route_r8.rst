@@ -159,7 +159,9 @@ behind a gate and are left to the placer, and the SRAM's read takes 5.95 ns
 of the 8.51 ns period at the slow corner. The clock tree stage repairs it
 (+0.53 ns after the tree, +0.53 ns at the route stage). Fixing the capture
 flip-flops at the pin edge (attempt K) gives +0.13 ns but 22 edges of
-overflow.
+overflow. Repairing setup at the place stage as well, on R8's flow, gave
++0.71 ns at placement but overflowed 4 edges at the first global route and
+2 after repair, so it was not taken either.
 
 Trunk ECO
 ---------
