@@ -202,9 +202,10 @@ frozen RTL.
        cannot be rebuilt from a clean checkout, and a committed trial is a
        demonstration.
      - high
-     - As E1. The ECO procedure is written down instead, and a scratch
-       trial would be recorded as such. None was run for release 1.2.
-     - the ECO procedure in the plan
+     - As E1. The ECO procedure is written down instead, and the scratch
+       trial X1, a revision change on R8 outside the repository, is
+       recorded as such.
+     - the ECO procedure in the plan; scratch run X1
    * - E3
      - Spare flip-flops break the flow. The stitch script stops on a scan
        flip-flop that no clock reaches, a dont_touch flip-flop stops the

@@ -847,22 +847,33 @@ rebuilds the database the fix starts from.
    spares of the nearest complete groups, a gate to a spare of its kind.
 #. Run the ECO script on the routed database, as a stage of its own: read
    the database and the sign-off parasitics of each corner, take out the
-   fill cells, start an incremental global route, disconnect each chosen
-   spare input from its tie net and connect it to its new net, connect the
-   spare outputs to their loads, destroy the wires of every net whose pins
-   changed, end the incremental route, route in detail and fill again. No
-   cell is added, moved or resized, so only Metal1 to Metal5 and their
-   vias change. TopMetal1 and TopMetal2 hold the supply and are left alone.
-   A revision change moves the bit's connection from one cell of its pair
-   to the other.
+   fill cells, lift dont_touch from the spares and nets to be changed,
+   start an incremental global route, disconnect each chosen spare input
+   from its tie net and connect it to its new net, connect the spare
+   outputs to their loads, destroy the wires of every net whose pins
+   changed, end the incremental route, route in detail, fill again and set
+   dont_touch back. No cell is added, moved or resized, so only Metal1 to
+   Metal5 and their vias change. TopMetal1 and TopMetal2 hold the supply
+   and are left alone.
+#. A revision change moves the bit's connection from one cell of its pair
+   to the other, after taking the unused output off its single-pin net.
+   A net whose wires are destroyed is routed anew on every layer, so to
+   keep the change on Metal1 and Metal2, hold the net's other shapes
+   while the router joins the new pin (scratch run X1 routed the whole
+   net anew).
 #. Sign the fix off with a configuration of its own,
    ``signoff/ondes_plx_eco_NAME.toml``, with the same limits, the patched
    netlist as its synthesized netlist and a ``[frozen]`` table whose start
    is the base's routed DEF. Keep ``ports``, ``pins``, ``pin_order``,
-   ``outline``, ``placement`` and ``base_layers``, list the metal layers
-   and vias that may change, and list the rewired spares (``spare_*``)
-   under ``except`` with that reason.
+   ``outline``, ``placement`` and ``base_layers``, list under ``layers``
+   the metal layers and vias that must stay unchanged (for a revision
+   change, Metal3 and above with their vias), and list the rewired spares
+   (``spare_*``) under ``except`` with that reason.
 
 A trial fix is not kept in the repository. It would be a demonstration, it
 would fail the locked bench (which checks ``ID`` = 0x504C5801), and it
-could not be rebuilt from committed files.
+could not be rebuilt from committed files. One scratch run, X1, set the
+revision to 0x02 on R8 outside the repository to test the base: the spare
+cell report read 0x02, the router left no violation, and sign-off's frozen
+check found placement and base layers unchanged
+(``runs/eco_scratch_x1.rst``).

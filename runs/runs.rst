@@ -136,4 +136,6 @@ the derated capacity at the first global route and after repair, each one
 track over. R8 is release 1.2, with spare cells and the revision pairs in
 release 1.1's floorplan; ``route_r8.rst`` holds it and the floorplan
 attempts that led to it, ``signoff_s6.rst`` its sign-off from a clean
-checkout and ``views_v4.rst`` its views.
+checkout and ``views_v4.rst`` its views. ``eco_scratch_x1.rst`` records a
+scratch revision change on R8, made outside the repository and kept out of
+it.
