@@ -71,20 +71,26 @@ def listing(items):
     return ", ".join(items[:-1]) + " and " + items[-1] if len(items) > 1 else "".join(items)
 
 
-def read_kinds(path):
+def read_table(path, header, what):
+    """Line number and fields of each row of a tab-separated table after its header."""
     if not Path(path).is_file():
-        raise Unreadable(f"{path}: kinds table not found")
-    kinds = {}
-    header = None
+        raise Unreadable(f"{path}: {what} not found")
+    seen_header = False
     for number, line in enumerate(Path(path).read_text().splitlines(), 1):
         if not line.strip() or line.startswith("#"):
             continue
         fields = [field.strip() for field in line.split("\t")]
-        if header is None:
-            if fields != KINDS_HEADER:
-                raise Unreadable(f"{path}:{number}: expected the header 'kind<TAB>master'")
-            header = fields
+        if not seen_header:
+            if fields != header:
+                raise Unreadable(f"{path}:{number}: expected the header '{chr(9).join(header)}'")
+            seen_header = True
             continue
+        yield number, line, fields
+
+
+def read_kinds(path):
+    kinds = {}
+    for number, _, fields in read_table(path, KINDS_HEADER, "kinds table"):
         if len(fields) != 2 or not re.fullmatch(r"[a-z]\w*", fields[0]) or not re.fullmatch(r"\w+", fields[1]):
             raise Unreadable(f"{path}:{number}: expected a kind and a master, parted by one tab")
         if fields[0] in kinds:
@@ -98,19 +104,8 @@ def read_kinds(path):
 
 
 def read_manifest(path):
-    if not Path(path).is_file():
-        raise Unreadable(f"{path}: manifest not found")
     rows = []
-    header = None
-    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
-        if not line.strip() or line.startswith("#"):
-            continue
-        fields = [field.strip() for field in line.split("\t")]
-        if header is None:
-            if fields != MANIFEST_HEADER:
-                raise Unreadable(f"{path}:{number}: expected the header '{chr(9).join(MANIFEST_HEADER)}'")
-            header = fields
-            continue
+    for number, line, fields in read_table(path, MANIFEST_HEADER, "manifest"):
         if len(fields) != len(MANIFEST_HEADER):
             raise Unreadable(f"{path}:{number}: {len(fields)} fields, {len(MANIFEST_HEADER)} expected")
         group, kind, name, master, x, y, orient = fields
