@@ -84,6 +84,14 @@ def run_check(netlist, reasons, *extra, top="sample"):
     return run
 
 
+def judge(ok, run, failure, show_output=True):
+    if not ok:
+        if show_output:
+            print(run.stdout[-1500:])
+        print(f"test: {failure}")
+    return ok
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", default="build/test_own_checks/clock_gating")
@@ -92,7 +100,7 @@ def main():
     args = parser.parse_args()
     work = Path(args.work)
     work.mkdir(parents=True, exist_ok=True)
-    passed = failed = 0
+    results = []
 
     # Count the clean sample first: two of four flip-flops behind one gate
     netlist = work / "good.v"
@@ -101,25 +109,17 @@ def main():
     reasons.write_text(SAMPLE_REASONS)
     print("test: clean sample")
     run = run_check(netlist, reasons)
-    if run.returncode == 0 and "PASS clock gating: 2 of 4 flip-flops behind 1 gates" in run.stdout:
-        passed += 1
-    else:
-        print(run.stdout[-1500:])
-        print("test: the clean sample was not counted as built")
-        failed += 1
+    results.append(judge(run.returncode == 0 and "PASS clock gating: 2 of 4 flip-flops behind 1 gates" in run.stdout,
+                         run, "the clean sample was not counted as built"))
 
     # Leave the spare cells out and count the sample as before
     netlist = work / "spares.v"
     netlist.write_text(SAMPLE_NETLIST.replace("  sg13g2_dllrq_1", SPARE_CELLS + "  sg13g2_dllrq_1"))
     print("test: clean sample with a spare flip-flop and a spare clock gate, clocks tied low")
     run = run_check(netlist, reasons)
-    if run.returncode == 0 and "left out 3 spare cells, 1 of them flip-flops" in run.stdout \
-            and "PASS clock gating: 2 of 4 flip-flops behind 1 gates" in run.stdout:
-        passed += 1
-    else:
-        print(run.stdout[-1500:])
-        print("test: the spare cells were not left out")
-        failed += 1
+    results.append(judge(run.returncode == 0 and "left out 3 spare cells, 1 of them flip-flops" in run.stdout
+                         and "PASS clock gating: 2 of 4 flip-flops behind 1 gates" in run.stdout,
+                         run, "the spare cells were not left out"))
 
     # Each damaged copy must fail, for the damage made
     for damage in (damage_bypass, damage_stale, damage_logic, damage_tied, damage_cut):
@@ -129,11 +129,8 @@ def main():
         netlist.write_text(text)
         reasons.write_text(reason_text)
         run = run_check(netlist, reasons)
-        if run.returncode != 0 and expected in run.stdout:
-            passed += 1
-        else:
-            print(f"test: {damage.__name__} was not caught ('{expected}' expected)")
-            failed += 1
+        results.append(judge(run.returncode != 0 and expected in run.stdout,
+                             run, f"{damage.__name__} was not caught ('{expected}' expected)", show_output=False))
 
     # Measure the gate's distance on the sample's placement, and fail where a flip-flop is not placed
     netlist = work / "good.v"
@@ -142,23 +139,16 @@ def main():
     placed.write_text(SAMPLE_DEF)
     print("test: clean sample with its placement")
     run = run_check(netlist, reasons, "--def", str(placed))
-    if run.returncode == 0 and "median 20," in run.stdout:
-        passed += 1
-    else:
-        print(run.stdout[-1500:])
-        print("test: the gate's distance on the sample was not 20 um")
-        failed += 1
+    results.append(judge(run.returncode == 0 and "median 20," in run.stdout,
+                         run, "the gate's distance on the sample was not 20 um"))
     print("damage: leave a gated flip-flop out of the placement")
     unplaced = work / "unplaced.def"
     unplaced.write_text(SAMPLE_DEF.replace("    - core.step_pos[1]$_DFF_PP0_ sg13g2_sdfrbpq_1 + PLACED ( 40000 3780 ) N ;\n", ""))
     run = run_check(netlist, reasons, "--def", str(unplaced))
-    if run.returncode != 0 and "not placed" in run.stdout:
-        passed += 1
-    else:
-        print("test: the unplaced flip-flop was not caught")
-        failed += 1
+    results.append(judge(run.returncode != 0 and "not placed" in run.stdout,
+                         run, "the unplaced flip-flop was not caught", show_output=False))
 
-    # Take one gate of the routed netlist out of the tree too, once it exists
+    # Take one gate of the routed netlist out of the tree too
     if Path(args.netlist).is_file():
         text = Path(args.netlist).read_text()
         gate = re.search(r"sg13g2_slgcp_1\s+(\\\S+|\S+)\s*\((.*?)\);", text, re.S)
@@ -171,19 +161,17 @@ def main():
             path = work / "final_damaged.v"
             path.write_text(damaged)
             run = run_check(path, args.reasons, top="ondes_plx")
-            if run.returncode != 0 and "ungated group without a reason" in run.stdout:
-                passed += 1
-            else:
-                print("test: the routed netlist with a gate taken out was not caught")
-                failed += 1
+            results.append(judge(run.returncode != 0 and "ungated group without a reason" in run.stdout,
+                                 run, "the routed netlist with a gate taken out was not caught", show_output=False))
         else:
             print(f"test: {args.netlist} has no clock gate")
-            failed += 1
+            results.append(False)
     else:
-        print(f"test: {args.netlist} does not exist yet, only the sample was damaged")
+        print(f"test: {args.netlist} does not exist")
+        results.append(False)
 
-    print(f"{passed} passed, {failed} failed")
-    return 0 if failed == 0 else 1
+    print(f"{results.count(True)} passed, {results.count(False)} failed")
+    return 0 if all(results) else 1
 
 
 if __name__ == "__main__":
