@@ -170,7 +170,6 @@ proc place_read_registers {macro} {
 proc lower_first {a b} {
     expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
 }
-set block [ord::get_db_block]
 set channel_end [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
 foreach {lower upper} [lsort -command lower_first [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]] {
     set low [$lower getBBox]

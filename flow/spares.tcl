@@ -202,42 +202,4 @@ foreach cells $groups {
 }
 close $manifest
 
-# Measure the reach of the groups
-# This is the flow's own estimate over every logic cell; the spare cell report measures the routed layout.
-set centres {}
-foreach cells $groups {
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach {inst kind} $cells {
-        set box [$inst getBBox]
-        set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
-        set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
-    }
-    set count [expr {[llength $cells] / 2}]
-    lappend centres [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-}
-set distances {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match spare_* [$inst getName]] || [string match sg13g2_fill* [$master getName]]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
-    set nearest ""
-    foreach centre $centres {
-        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
-        if {$nearest eq "" || $distance < $nearest} {
-            set nearest $distance
-        }
-    }
-    lappend distances [list $nearest [$inst getName] $x $y]
-}
-set distances [lsort -real -index 0 $distances]
-set count [llength $distances]
-lassign [lindex $distances end] farthest name x y
-puts [format "spares: %d cells, 90%% within %.0f um of a group, farthest %s at (%.0f, %.0f), %.0f um" $count \
-    [microns [lindex $distances [expr {int(0.9 * $count)}] 0]] $name [microns $x] [microns $y] [microns $farthest]]
-
 save_stage spares
