@@ -171,9 +171,9 @@ sign-off's frozen check holds ports, pins, pin order and outline to release
 need no change to take release 1.2 in place of 1.1, but the timing models
 are new (run V4), so time the chip again with them.
 
-The 104 spare groups (1,560 cells and 520 tie cells) stand on a grid over
-the block, and every standard cell outside the SRAM halos has a complete
-group within 200 um. Their inputs are tied low and their outputs are open,
+The 104 spare groups (1,560 cells and 520 tie cells, run S6) stand on a
+grid over the block, and every standard cell outside the SRAM halos has a
+complete group within 200 um (199.2 um at most on S6). Their inputs are tied low and their outputs are open,
 so they carry no signal and no timing path, and they are on no scan chain.
 The netlist view lists them under names that start with ``spare_``.
 
