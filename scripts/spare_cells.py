@@ -17,6 +17,7 @@ TIE = re.compile(r"tie\d+$")
 TIE_MASTER = "sg13g2_tielo"
 TIE_OUTPUT = "L_LO"
 TIE_FANOUT = 8
+TIE_OUTPUTS = ("L_LO", "L_HI")
 PAIR = re.compile(r"regs\.revision\.g_bit\[(\d+)\]\.tie_(high|low)$")
 PAIR_SIDES = {"high": ("sg13g2_tiehi", "L_HI"), "low": ("sg13g2_tielo", "L_LO")}
 BITS = 8
@@ -25,6 +26,7 @@ CLOCK_DRIVER = "GCLK"
 PHYSICAL_ONLY = re.compile(r"sg13g2_(fill|decap)_\w+$")
 KINDS_HEADER = ["kind", "master"]
 MANIFEST_HEADER = ["group", "kind", "name", "master", "x", "y", "orient"]
+USED_HEADER = ["name", "master", "reason"]
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
 POWER_UNITS = {"fW": 1e-9, "pW": 1e-6, "nW": 1e-3, "uW": 1.0, "mW": 1e3, "W": 1e6}
 SHOWN = 20
@@ -119,6 +121,17 @@ def read_manifest(path):
                      "x": float(x), "y": float(y), "orient": orient, "line": number})
     if not rows:
         raise Unreadable(f"{path}: lists no spare cell")
+    return rows
+
+
+def read_used(path):
+    rows = []
+    for number, _, fields in read_table(path, USED_HEADER, "table of used spares"):
+        if len(fields) != len(USED_HEADER) or not all(fields):
+            raise Unreadable(f"{path}:{number}: expected a name, a master and a reason, parted by one tab each")
+        if any(row["name"] == fields[0] for row in rows):
+            raise Unreadable(f"{path}:{number}: {fields[0]} listed twice")
+        rows.append({"name": fields[0], "master": fields[1], "reason": fields[2], "line": number})
     return rows
 
 
@@ -272,6 +285,7 @@ def main():
     parser.add_argument("--liberty", help="typical-corner Liberty, for the leakage")
     parser.add_argument("--revision", help="expected revision value, such as 0x01")
     parser.add_argument("--max-distance", help="largest distance from a logic cell to a complete group (um)")
+    parser.add_argument("--used", help="spare cells that a metal-only change put to use: name, master and reason")
     parser.add_argument("--report")
     args = parser.parse_args()
     report = Report()
@@ -304,13 +318,17 @@ def main():
                                 ("LEF", args.lef, read_lef_masters),
                                 ("Liberty", args.liberty, read_liberty),
                                 ("DEF", args.def_file, read_layout),
-                                ("netlist", args.netlist, lambda path: read_instances(path, args.top))):
+                                ("netlist", args.netlist, lambda path: read_instances(path, args.top)),
+                                ("used spares", args.used, read_used)):
+        if label == "used spares" and not args.used:
+            continue
         print(f"spare cells: reading {label} {' '.join(path) if isinstance(path, list) else path}")
         try:
             inputs[label] = reader(path)
         except (Unreadable, NetlistError, OSError, ValueError) as error:
             report.fail("inputs", f"{label} could not be read: {error}")
-    if any(label not in inputs for label in ("kinds table", "LEF", "Liberty", "DEF", "netlist")):
+    if any(label not in inputs for label in ("kinds table", "LEF", "Liberty", "DEF", "netlist")) \
+            or args.used and "used spares" not in inputs:
         return report.finish(args.report)
     kinds = inputs["kinds table"]
     manifest = inputs.get("manifest")
@@ -403,6 +421,21 @@ def main():
                 report.fail("moved", f"{name} is at ({x:.2f}, {y:.2f}) {orient} in the DEF, "
                                      f"({row['x']:.2f}, {row['y']:.2f}) {row['orient']} in the manifest")
 
+    # Check the listed spares
+    used = {}
+    for row in inputs.get("used spares", ()):
+        name = row["name"]
+        if name not in spares or name not in listed:
+            report.fail("used", f"{name} is listed as used but is not a spare cell of the manifest")
+        elif spares[name][1] == "tie":
+            report.fail("used", f"{name} is listed as used but is a tie")
+        else:
+            if row["master"] != listed[name]["master"]:
+                report.fail("used", f"{name} is listed as used with {row['master']}, "
+                                    f"the manifest gives {listed[name]['master']}")
+            used[name] = row
+    spent = sorted({spares[name][0] for name in used})
+
     # Check that each group holds every kind once
     sources = {"DEF": Counter(), "netlist": Counter()}
     if manifest is not None:
@@ -431,7 +464,7 @@ def main():
             if doubled:
                 report.fail("groups", f"group g{group} holds {kind} more than once in the {listing(doubled)}")
             whole = whole and not lacking and not doubled
-        if whole:
+        if whole and group not in spent:
             complete.append(group)
 
     # Count the spare cells of the DEF by kind
@@ -463,6 +496,21 @@ def main():
     report.say(f"area {area['cells'] + area['ties']:.1f} um2 with the ties, {area['cells']:.1f} um2 without")
     report.say(f"leakage at the typical corner {leakage['cells'] + leakage['ties']:.4f} uW with the ties, "
                f"{leakage['cells']:.4f} uW without (leakage_power_unit {inputs['Liberty']['unit']})")
+
+    # List the spares in use
+    if args.used:
+        report.say("")
+        report.say(f"Spare cells in use, as listed in {args.used}")
+        for name, row in sorted(used.items()):
+            location = placed.get(name, {}).get("location")
+            place = f"at ({location[0]:.2f}, {location[1]:.2f}) {location[2]}" if location else "not placed"
+            nets = ", ".join(f"{pin} {net or 'open'}" for pin, net in cells.get(name, ("", {}))[1].items())
+            report.say(f"  {name} {row['master']}, group g{spares[name][0]} {place}: {nets or 'no pin connected'}")
+            report.say(f"    {row['reason']}")
+        if not used:
+            report.say("  none")
+        report.say(f"groups no longer complete: {', '.join(f'g{group}' for group in spent) or 'none'}")
+        report.say(f"complete groups left: {len(complete)} of {len(members)}")
 
     # Build the keep-out box of each SRAM from its halo, turned to the placed orientation
     report.say("")
@@ -535,6 +583,8 @@ def main():
             report.fail("inputs", f"{master} of {name} is not in {args.liberty}")
             continue
         connected = [(pin, pins[pin]) for pin in pins if pins[pin]]
+        logic_inputs = []
+        output_loads = []
         for pin, net in connected:
             reasons = clock_reasons(net, name, pin)
             if reasons:
@@ -560,6 +610,10 @@ def main():
             if not net:
                 report.fail("floating", f"{name} input {pin} is on no net")
                 continue
+            if name in used and not clock_reasons(net, name, pin) \
+                    and not any(other_pin in TIE_OUTPUTS for _, other_pin in net_pins[net]):
+                logic_inputs.append(pin)
+                continue
             ties = [other for other, other_pin in net_pins[net] if other_pin == TIE_OUTPUT
                     and spares.get(other, ("", ""))[1] == "tie"]
             strangers = [f"{other}.{other_pin}" for other, other_pin in net_pins[net]
@@ -576,9 +630,15 @@ def main():
                 report.fail("tie-off", f"{name} input {pin} shares net {net} with {', '.join(strangers[:3])}")
         for pin in liberty[master]["outputs"]:
             net = pins.get(pin)
-            loads = others_on(net, name, pin) if net else []
-            if loads:
-                report.fail("open outputs", f"{name} output {pin} drives {', '.join(loads[:3])} on {net}")
+            driven = others_on(net, name, pin) if net else []
+            output_loads += driven
+            if driven and name not in used:
+                report.fail("open outputs", f"{name} output {pin} drives {', '.join(driven[:3])} on {net}"
+                            + (f", and {args.used} does not list it as used" if args.used else ""))
+        if name in used and not (logic_inputs and output_loads):
+            faults = ([] if output_loads else ["its output drives no load"]) \
+                + ([] if logic_inputs else ["no input is on a logic net"])
+            report.fail("used", f"{name} is listed as used, but {listing(faults)}")
 
     # Cross-check the nets of the spare and pair pins between the netlist and the DEF
     watched = {name for name in set(cells) & set(placed) if name in spares or PAIR.match(name)}
@@ -697,8 +757,9 @@ def main():
         lengths = [distance for distance, _, _ in found]
         distance, group, (name, x, y) = found[-1]
         report.say(f"median {lengths[len(lengths) // 2]:.1f}, 90% within {lengths[int(0.9 * (len(lengths) - 1))]:.1f}, "
-                   f"most {distance:.1f} ({name} at ({x:.2f}, {y:.2f}), to group g{group})")
-        if distance > max_distance:
+                   f"most {distance:.1f} ({name} at ({x:.2f}, {y:.2f}), to group g{group})"
+                   + (f"; not held to {max_distance:g} um, since spares are in use" if args.used else ""))
+        if distance > max_distance and not args.used:
             report.fail("distance", f"{name} at ({x:.2f}, {y:.2f}) stands {distance:.1f} um from the nearest "
                                     f"complete group g{group}, more than {max_distance:g}")
 

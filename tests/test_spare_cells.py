@@ -293,6 +293,73 @@ def damage_both(files):
             "manifest": files["manifest"]}, "bit 0: both of the pair's outputs used"
 
 
+def net_holding(text, name, pin):
+    """DEF name and statement of the net holding a pin"""
+    _, nets, _ = split_nets(text)
+    at = nets.find(f"( {def_name(name)} {pin} )")
+    if at < 0:
+        return None, ""
+    statement = nets[nets.rfind(";", 0, at) + 1:nets.find(";", at)]
+    return statement.split()[1], statement
+
+
+def use_spare(files):
+    """Rewire the first spare NAND ahead of a logic NAND's A input"""
+    _, _, spare, master, *_ = next(row for row in spare_rows(files["manifest"]) if row[3] == "sg13g2_nand2_1")
+    output = CELLS[master][1]
+    netlist, text = files["netlist"], files["def"]
+
+    # Find a logic NAND
+    for match in re.finditer(r"^ *sg13g2_nand2_1 +(?!\\?spare_)(\\\S+ |\S+) *\(", netlist, re.M):
+        load = match.group(1).lstrip("\\").rstrip()
+        net, statement = net_holding(text, load, "A")
+        if net and "USE CLOCK" not in statement and not re.search(r" L_(LO|HI) \)", statement):
+            break
+    else:
+        raise ValueError("no logic NAND with its A input on a logic net")
+    logic = dict(pins_of(instance(netlist, load)))["A"]
+    print(f"use: {spare} A from its tie net to {net}, its {output} to A of {load} on eco_spare_output")
+
+    # Rewire the netlist
+    pins = [(pin, logic if pin == "A" else value) for pin, value in pins_of(instance(netlist, spare))]
+    netlist = set_pins(netlist, spare, pins + [(output, "eco_spare_output")])
+    netlist = set_pins(netlist, load, [(pin, "eco_spare_output" if pin == "A" else value)
+                                       for pin, value in pins_of(instance(netlist, load))])
+
+    # Rewire the DEF
+    text = add_connection(drop_connection(text, spare, "A"), net, spare, "A")
+    head, nets, tail = split_nets(drop_connection(text, load, "A"))
+    head = re.sub(r"^NETS (\d+) ;", lambda count: f"NETS {int(count.group(1)) + 1} ;", head, flags=re.M)
+    nets += f"    - eco_spare_output ( {def_name(spare)} {output} ) ( {def_name(load)} A ) + USE SIGNAL ;\n"
+    return {**files, "def": head + nets + tail, "netlist": netlist}, spare, master, load
+
+
+def swap_pair(files, bit):
+    """Move a revision bit's read net to the other cell of its pair"""
+    outputs = {"high": "L_HI", "low": "L_LO"}
+    names = {side: f"regs.revision.g_bit[{bit}].tie_{side}" for side in outputs}
+    other = {"high": "low", "low": "high"}
+    print(f"use: move the read net of revision bit {bit} to the other cell of its pair")
+    text = files["def"]
+    nets = {side: net_holding(text, names[side], outputs[side])[0] for side in outputs}
+    for side in outputs:
+        if nets[side]:
+            text = drop_connection(text, names[side], outputs[side])
+    for side in outputs:
+        if nets[other[side]]:
+            text = add_connection(text, nets[other[side]], names[side], outputs[side])
+    held = {side: pins_of(instance(files["netlist"], names[side])) for side in outputs}
+    netlist = files["netlist"]
+    for side in outputs:
+        netlist = set_pins(netlist, names[side], [(outputs[side], net) for _, net in held[other[side]]])
+    return {**files, "def": text, "netlist": netlist}
+
+
+def caught(run, expected):
+    return run.returncode != 0 and expected in run.stdout and "Traceback" not in run.stderr \
+        and re.search(r"spare cells: FAIL \(\d+ problems\)$", run.stdout.strip())
+
+
 def run_check(paths, options, report):
     command = [sys.executable, "scripts/spare_cells.py", "--def", str(paths["def"]), "--netlist",
                str(paths["netlist"]), "--manifest", str(paths["manifest"]), "--report", str(report), *options]
@@ -335,12 +402,61 @@ def run_cases(work, stem, files, options, name):
             continue
         stem_damaged = f"{stem}_{damage.__name__}"
         run = run_check(write(work, stem_damaged, damaged), options, work / f"{stem_damaged}.rpt")
-        if run.returncode != 0 and expected in run.stdout and "Traceback" not in run.stderr \
-                and re.search(r"spare cells: FAIL \(\d+ problems\)$", run.stdout.strip()):
+        if caught(run, expected):
             passed += 1
         else:
             print(run.stdout[-2000:])
             print(f"test: {damage.__name__} was not caught ('{expected}' expected)")
+            failed += 1
+    return passed, failed
+
+
+def run_used_cases(work, stem, files, options, revision, name):
+    passed = failed = 0
+
+    # Make the release 1.3 sample
+    print(f"test: {name} with a spare in use")
+    try:
+        changed, spare, master, load = use_spare(files)
+        for bit in (0, 1):
+            changed = swap_pair(changed, bit)
+    except (ValueError, StopIteration, AttributeError, IndexError) as error:
+        print(f"test: no spare could be used on {name}: {error}")
+        return 0, 1
+    paths = write(work, f"{stem}_used", changed)
+    value = revision ^ 0b11
+    group = re.match(r"spare_g(\d+)_", spare).group(1)
+    manifest_rows = spare_rows(files["manifest"])
+    _, _, unused, unused_master, *_ = next(row for row in manifest_rows if row[0] != manifest_rows[0][0])
+    listed = f"{spare}\t{master}\tsecond term ahead of {load}"
+
+    # Judge each table of used spares
+    for case, rows, expected_revision, expected in (
+            ("listed", [listed], value, None),
+            ("unlisted", [], value, f"open outputs: {spare} output"),
+            ("unused", [listed, f"{unused}\t{unused_master}\tkept for later"], value,
+             f"used: {unused} is listed as used, but its output drives no load and no input is on a logic net"),
+            ("logic", [listed, f"{load}\tsg13g2_nand2_1\tnot a spare"], value,
+             f"used: {load} is listed as used but is not a spare cell of the manifest"),
+            ("master", [f"{spare}\t{master[:-2]}_2\tsecond term ahead of {load}"], value,
+             f"used: {spare} is listed as used with {master[:-2]}_2, the manifest gives {master}"),
+            ("revision", [listed], revision, f"revision 0x{value:02x} read, 0x{revision:02x} expected")):
+        print(f"test: {name} with {spare} in use, table '{case}', revision 0x{expected_revision:02x}")
+        used = work / f"{stem}_used_{case}.tsv"
+        used.write_text("name\tmaster\treason\n" + "".join(row + "\n" for row in rows))
+        run = run_check(paths, options + ["--used", str(used), "--revision", f"0x{expected_revision:02x}"],
+                        work / f"{stem}_used_{case}.rpt")
+        if expected is None:
+            good = run.returncode == 0 and run.stdout.strip().endswith("spare cells: PASS") \
+                and f"  {spare} {master}, group g{group} at" in run.stdout \
+                and f"groups no longer complete: g{group}" in run.stdout and "um, since spares are in use" in run.stdout
+        else:
+            good = caught(run, expected)
+        if good:
+            passed += 1
+        else:
+            print(run.stdout[-2000:])
+            print(f"test: table '{case}' gave the wrong verdict" + (f" ('{expected}' expected)" if expected else ""))
             failed += 1
     return passed, failed
 
@@ -368,8 +484,12 @@ def main():
     # Check the sample: four groups and eight pairs that read 0x01
     kinds = work / "sample_kinds.tsv"
     kinds.write_text("kind\tmaster\n" + "".join(f"{kind}\t{master}\n" for kind, master in KINDS))
-    passed, failed = run_cases(work, "sample", build_sample(0x01),
+    sample = build_sample(0x01)
+    passed, failed = run_cases(work, "sample", sample,
                                common + ["--kinds", str(kinds), "--revision", "0x01", "--top", "sample"], "the sample")
+    more = run_used_cases(work, "sample", sample, common + ["--kinds", str(kinds), "--top", "sample"], 0x01,
+                          "the sample")
+    passed, failed = passed + more[0], failed + more[1]
 
     # Check the routed inputs too
     # A layout without spares must fail cleanly, and missing inputs fail the test.
@@ -398,6 +518,9 @@ def main():
         else:
             more = run_cases(work, "routed", files, common + ["--kinds", args.kinds, "--revision", args.revision],
                              f"the routed {args.def_file}")
+            passed, failed = passed + more[0], failed + more[1]
+            more = run_used_cases(work, "routed", files, common + ["--kinds", args.kinds], int(args.revision, 0),
+                                  f"the routed {args.def_file}")
             passed, failed = passed + more[0], failed + more[1]
 
     print(f"{passed} passed, {failed} failed")
