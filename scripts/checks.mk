@@ -9,47 +9,56 @@ CHECK_SIGNOFF_DIR ?= build/signoff/ondes_plx
 CHECK_OPENROAD ?= openroad
 CHECK_KLAYOUT_PYTHON ?= python3
 CHECK_TEST_DIR ?= build/test_own_checks
+CHECK_NETLIST ?= $(PNR_DIR)/final.v
+CHECK_SPARE_MANIFEST ?= $(PNR_DIR)/spare_cells.tsv
+CHECK_REPORT_DIR ?= build/reports
+SCAN_SHIFT_WORK ?= build/scan_shift
 
 # One target a check
 clock-trunks:
-	@mkdir -p build/reports
+	@mkdir -p $(CHECK_REPORT_DIR)
 	python3 scripts/clock_trunks.py --def $(CHECK_DEF) --ndr build/longlife/clock_ndr.tcl \
-		--report build/reports/clock_trunks.rpt
+		--report $(CHECK_REPORT_DIR)/clock_trunks.rpt
 
 clock-slew:
 	CLOCK_SLEW_DEF=$(CHECK_DEF) CLOCK_SLEW_SPEF_DIR=$(CHECK_SIGNOFF_DIR)/parasitics \
-		CLOCK_SLEW_REPORT=build/reports/clock_slew.rpt $(CHECK_OPENROAD) -no_init -no_splash -exit scripts/clock_slew.tcl
+		CLOCK_SLEW_REPORT=$(CHECK_REPORT_DIR)/clock_slew.rpt $(CHECK_OPENROAD) -no_init -no_splash -exit scripts/clock_slew.tcl
 
 grid-current:
 	python3 scripts/grid_current.py --ir-dir $(CHECK_SIGNOFF_DIR)/ir --def $(CHECK_DEF) \
-		--limits build/longlife/current_limits.csv --report build/reports/grid_current.rpt
+		--limits build/longlife/current_limits.csv --report $(CHECK_REPORT_DIR)/grid_current.rpt
 
-scan-shift: $(PNR_DIR)/final.v
-	python3 scripts/scan_shift.py --scan $(CHECK_SCAN) --work build/scan_shift --report build/reports/scan_shift.rpt
+scan-shift: $(CHECK_NETLIST)
+	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --scan $(CHECK_SCAN) --work $(SCAN_SHIFT_WORK) \
+		--report $(CHECK_REPORT_DIR)/scan_shift.rpt
 
 tm2-spacing:
-	$(CHECK_KLAYOUT_PYTHON) scripts/tm2_spacing.py --gds $(CHECK_GDS) --report build/reports/tm2_spacing.rpt
+	$(CHECK_KLAYOUT_PYTHON) scripts/tm2_spacing.py --gds $(CHECK_GDS) --report $(CHECK_REPORT_DIR)/tm2_spacing.rpt
 
-clock-gating: $(PNR_DIR)/final.v $(PNR_DIR)/final.def
-	python3 scripts/clock_gating.py --netlist $(PNR_DIR)/final.v --def $(PNR_DIR)/final.def \
-		--reasons flow/ungated_groups.tsv --report build/reports/clock_gating.rpt
+clock-gating: $(CHECK_NETLIST) $(CHECK_DEF)
+	python3 scripts/clock_gating.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
+		--reasons flow/ungated_groups.tsv --report $(CHECK_REPORT_DIR)/clock_gating.rpt
 
 # Spare cell groups and revision pairs of the routed layout
 SPARE_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
-spare-cells: $(PNR_DIR)/final.v $(PNR_DIR)/final.def $(PNR_DIR)/spare_cells.tsv flow/spare_kinds.tsv
-	python3 scripts/spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v \
-		--manifest $(PNR_DIR)/spare_cells.tsv --kinds flow/spare_kinds.tsv $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
-		--liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --revision 0x01 --max-distance 200 \
-		--report build/reports/spare_cells.rpt
+# An ECO names the spares it used and its revision.
+SPARE_REVISION ?= 0x01
+SPARE_USED ?=
+
+spare-cells: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPARE_MANIFEST) flow/spare_kinds.tsv
+	python3 scripts/spare_cells.py --def $(CHECK_DEF) --netlist $(CHECK_NETLIST) \
+		--manifest $(CHECK_SPARE_MANIFEST) --kinds flow/spare_kinds.tsv $(foreach lef,$(SPARE_LEFS),--lef $(lef)) \
+		--liberty $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib --revision $(SPARE_REVISION) \
+		$(if $(SPARE_USED),--used $(SPARE_USED)) --max-distance 200 --report $(CHECK_REPORT_DIR)/spare_cells.rpt
 
 l-utilization:
 	python3 scripts/l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) \
-		--report build/reports/l_utilization.rpt
+		--report $(CHECK_REPORT_DIR)/l_utilization.rpt
 
 # Figures for the run records: worst sign-off paths, placed cells by kind, and the report excerpts
 signoff-paths:
-	python3 scripts/signoff_paths.py $(CHECK_SIGNOFF_DIR) --output build/reports/signoff_paths.rst
+	python3 scripts/signoff_paths.py $(CHECK_SIGNOFF_DIR) --output $(CHECK_REPORT_DIR)/signoff_paths.rst
 
 cell-split:
 	python3 scripts/cell_split.py --def $(CHECK_DEF) --synth $(SYNTH_NETLIST) --report build/reports/cell_split.rpt
@@ -83,6 +92,7 @@ OWN_CHECK_TESTS = \
 	"python3 tests/test_signoff_paths.py --signoff-dir $(CHECK_SIGNOFF_DIR) --work $(CHECK_TEST_DIR)/signoff_paths" \
 	"python3 tests/test_cell_split.py --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/cell_split" \
 	"python3 tests/test_clock_gating.py --netlist $(PNR_DIR)/final.v --work $(CHECK_TEST_DIR)/clock_gating" \
+	"python3 tests/test_eco_layers.py --work $(CHECK_TEST_DIR)/eco_layers" \
 	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --work $(CHECK_TEST_DIR)/spare_cells"
 
 test-own-checks:
