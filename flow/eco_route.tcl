@@ -1,0 +1,59 @@
+# Metal-only ECO: route the changed nets
+
+source flow/common.tcl
+set eco_dir $::env(ECO_DIR)
+read_db $eco_dir/netlist.odb
+set block [ord::get_db_block]
+
+# Read the nets to route
+set file [open $eco_dir/routed_nets.txt]
+set routed_nets [split [string trim [read $file]] "\n"]
+close $file
+
+# Hold every other net as special wiring
+# The router otherwise moves neighbours of the changed nets, the clock trunks among them, even where
+# their wires are fixed. Special wires stay as drawn and block the router like the power grid.
+set held {}
+set shapes 0
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial] || [$net getName] in $routed_nets} {
+        continue
+    }
+    set special [odb::dbSWire_create $net ROUTED]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            odb::dbSBox_create $special $via $x $y NONE
+        } else {
+            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+        incr shapes
+    }
+    odb::dbWire_destroy $wire
+    $net setSpecial
+    lappend held $net
+}
+puts "eco_route: [llength $held] nets held with $shapes shapes, [llength $routed_nets] to route"
+
+# Route the changed nets
+routing_capacity
+global_route -verbose
+detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
+
+# Write the routed nets alone
+# The held nets go back to plain nets without wires, since the DEF writer takes no special wire
+# with both sides odd, such as a via's patch. Their wires come from the changed design itself.
+foreach net $held {
+    foreach special [$net getSWires] {
+        odb::dbSWire_destroy $special
+    }
+    $net clearSpecial
+}
+write_def $eco_dir/routed.def
+puts "eco_route: done in [expr {[clock seconds] - $stage_start}] s"
