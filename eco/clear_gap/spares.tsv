@@ -1,0 +1,3 @@
+name	master	reason
+spare_g034_inv	sg13g2_inv_2	drives keep_first's pointer loads with second_beat[0]
+spare_g034_aoi21	sg13g2_a21oi_1	builds the plot count and clear busy term from second_beat[0] and keep_last
