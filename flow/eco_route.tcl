@@ -46,6 +46,34 @@ routing_capacity
 global_route -verbose
 detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
 
+# Stop on a violation that touches a routed net
+# The report also holds the notch pins of every layout and the revision nets' old vias, which are
+# held here with their new pins and which the splice cuts.
+set file [open $eco_dir/route_drc.rpt]
+set own 0
+set others 0
+foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line - sources]} {
+        continue
+    }
+    set hit 0
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        if {$name in $routed_nets} {
+            set hit 1
+        }
+    }
+    if {$hit} {
+        incr own
+    } else {
+        incr others
+    }
+}
+close $file
+puts "eco_route: $own violations on the routed nets, $others on held nets and pins"
+if {$own} {
+    error "eco_route: the routed nets are not clean, see $eco_dir/route_drc.rpt"
+}
+
 # Write the routed nets alone
 # The held nets go back to plain nets without wires, since the DEF writer takes no special wire
 # with both sides odd, such as a via's patch. Their wires come from the changed design itself.
