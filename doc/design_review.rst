@@ -5,8 +5,12 @@ The plan was read against the requirements by reviewers with no part in it,
 who worked concrete cases through it. Each row below is a fault that they
 could show, the fix now in the specification, and the test or run that
 covers it. Rows R1 to R12 come from the first review of the plan, rows S1 to
-S5 from a second one, and rows P1 to P5 from the review of the power recovery
-of release 1.1 (clock gating throughout and the repair margins). A test written as *run: case* is a testbench run
+S5 from a second one, rows P1 to P5 from the review of the power recovery
+of release 1.1 (clock gating throughout and the repair margins), and rows E1
+to E5 from that of the ECO base of release 1.2. Row F1 is a fault of
+releases 1.0 to 1.2 found by reading the plot output against the interface
+after release 1.2, and rows C1 to C5 come from the review of its ECO
+(release 1.3). A test written as *run: case* is a testbench run
 (``+test=run``) and the directed case inside it. Every run passes on the
 frozen RTL.
 
@@ -232,3 +236,67 @@ frozen RTL.
        outline to release 1.1's floorplan, rebuilt from commit 84f4c0a in
        a worktree.
      - sign-off ``frozen`` in S6; ``make release-1.1-floorplan``
+   * - F1
+     - A soft clear that lands while the output is empty between a plot's
+       two beats loses the second beat. Writes to the plot RAM take
+       priority over reads, so after a first beat is taken from a backlog
+       ``m_plot_tvalid`` can stay low for two cycles, ``keep_first`` is 0
+       there, and the clear empties the FIFO. The sink sees a first beat
+       and then the next plot's two beats, and ``PLOTS_SENT`` misses the
+       plot. Releases 1.0, 1.1 and 1.2 have it.
+     - high
+     - ``keep_second`` (``second_beat[0]``) sets the pointers,
+       ``plots_held`` and ``output_clear_busy``, so a plot whose first beat
+       was offered or taken is kept until its second beat is loaded. A
+       metal-only ECO on release 1.2 (release 1.3).
+     - unit sweep of the back-end testbench (fails at clear offsets 28, 29,
+       38, 39 and 28, 29 on release 1.2's RTL); clear_gap (fails on 1.2's
+       RTL); sign-off fault ``keep_first_loads``
+   * - C1
+     - A fix that widens ``keep_first`` on ``m_plot_tvalid`` sends the first
+       beat twice: taken at cycle c, ``m_plot_tready`` low at c+1, and a
+       clear at c+1 sets ``m_plot_tvalid`` while ``m_plot_tdata`` still
+       holds that beat.
+     - high
+     - ``m_plot_tvalid`` keeps release 1.2's clear term; the change is on
+       the pointer, count and busy loads alone.
+     - clear_gap and the unit sweep under back-pressure (the bench's beat
+       pairing and ``m_plot_tlast`` checks)
+   * - C2
+     - A new flip-flop clocked from the nearest leaf can take ``ssr_clk``
+       or a gated leaf, or a leaf that already carries eight loads, and
+       linked into the SSR chain it leaves a shift hold link unrepaired.
+     - high
+     - The fix needs no flip-flop: two combinational spares (an inverter
+       and an AOI) of one group. No clock tree, chain or scan definition
+       changes.
+     - sign-off ``frozen`` (clock_tree and placement unchanged);
+       ``check-chains`` and the scan shift simulation on the ECO layout
+   * - C3
+     - A block-level sweep with ``m_plot_tready`` held high passes on
+       release 1.2's RTL at every offset, because no write falls between
+       two beats without a backlog.
+     - medium
+     - clear_gap queues plots with ``m_plot_tready`` low, raises it in the
+       cycle that puts reads out of step with the writes, and steps the
+       clear one ``clk_reg`` cycle at a time.
+     - clear_gap fails on release 1.2's RTL (steps 14, 16, 18, 20 and 22)
+       and in the sign-off fault run
+   * - C4
+     - Moving a revision bit while holding the net's shapes keeps the old
+       tie's access via, so both ties of the abutting pair drive the net.
+       The spare report and equivalence pass, and only LVS fails.
+     - medium
+     - The ECO cuts the old pin's Via1 and the Metal2 over it and draws a
+       Metal2 stub with a Via1 onto the other tie. The layers report holds
+       each bit net to Metal1, Via1 and Metal2.
+     - sign-off ``lvs`` and ``drc`` on the ECO layout; ``make eco-layers``
+   * - C5
+     - With no CI step applying the ``eco/`` patches, the ECO
+       configuration's design check finds no files, and coverage or
+       mutants of the new logic could fall with CI green.
+     - medium
+     - CI runs ``make eco-copy`` (the target ``make signoff`` uses) and the
+       ECO configuration's lock, design, bench, coverage and mutants into
+       their own output folder.
+     - ``.ci/run`` steps eco-copy and eco-signoff-sources

@@ -183,6 +183,43 @@ side by side, so a later revision is a change of Metal1 and Metal2 at
 those cells, and software can tell the revisions apart by ``ID``. No
 metal-only change has been made on this base.
 
+Errata
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - releases
+     - ``ID``
+   * - A soft clear between a plot's two beats loses the second beat.
+     - 1.0, 1.1, 1.2
+     - 0x504C5801
+   * - none known
+     - 1.3
+     - 0x504C5802
+
+The plot FIFO writes a plot while it reads out the plots before it, and a
+write takes the RAM for its cycle. When the sink takes a plot's first beat
+while plots are still arriving, ``m_plot_tvalid`` can stay low for two cycles
+before the second beat. In releases 1.0 to 1.2, a ``CTRL.SOFT_CLEAR`` write
+that reaches the FIFO in one of those two cycles empties it, and the second
+beat is never sent. Your sink then sees a first beat without ``m_plot_tlast``,
+followed by the next plot's two beats, so one packet of three beats arrives.
+A sink that pairs beats by count mis-pairs every later plot, and
+``PLOTS_SENT`` does not count the plot. It can happen only when a soft clear
+is written while plots drain after ``m_plot_tready`` was low; a clear
+written with the output idle, or with the sink always ready, is not affected.
+
+Release 1.3 fixes it by a metal-only change of release 1.2: a plot is kept
+from the cycle its first beat is offered until its second beat is loaded,
+so it leaves whole. The block's abstract, pins and timing budgets are
+unchanged. Software tells the revisions apart by ``ID`` (0x504C5801 in
+releases 1.0 to 1.2, 0x504C5802 in release 1.3). With an older revision,
+discard a packet that does not end in ``m_plot_tlast`` on its second beat,
+or keep ``m_plot_tready`` high whenever a soft clear may be written, so that
+no backlog of plots builds up.
+
 Views
 -----
 

@@ -206,7 +206,9 @@ A plot is 128 bits, sent as two beats, bits [63:0] first. ``m_plot_tlast``
 is high on the second beat. ``m_plot_tvalid`` and ``m_plot_tdata`` stay
 stable from the cycle that offers a beat until the cycle that it is taken
 with ``m_plot_tready`` high. With ``m_plot_tready`` held high and plots
-queued, one beat leaves every cycle.
+queued, one beat leaves every cycle while no plot is being written. Writes to
+the plot FIFO's RAM take priority over reads, so while plots arrive the output
+can go empty for up to two cycles, also between the two beats of a plot.
 
 .. list-table:: Plot fields
    :header-rows: 1
@@ -310,8 +312,9 @@ write to CTRL or to a counter acts whatever its strobes.
    * - 0x000
      - ``ID``
      - R
-     - 0x504C5801
-     - block identifier and version
+     - 0x504C5802
+     - block identifier and version: 0x504C58 and the revision, 0x02 in
+       release 1.3 (0x01 in releases 1.0 to 1.2)
    * - 0x004
      - ``CTRL``
      - W
@@ -405,7 +408,10 @@ the counters: the video input, the CFAR history, the detection state (a
 512-cycle pass of zero records), the dwell azimuth table, the plot former and
 the plot FIFO. Runs in progress are discarded without a plot. A plot whose
 first beat has been offered on ``m_plot_tvalid`` is sent in full, both beats,
-before the FIFO is emptied. If a dwell was in progress, its remaining beats
+before the FIFO is emptied, also when its first beat has been taken and the
+output is empty while its second beat is read. Releases 1.0 to 1.2 lose the
+second beat when the clear lands in that gap (see the integration notes,
+Errata). If a dwell was in progress, its remaining beats
 up to and including ``s_video_tlast`` are accepted and dropped without
 counting errors. ``STATUS.CLEAR_BUSY`` is high from the write until the
 clear has finished. The reply store, the active configuration and a pending

@@ -276,7 +276,11 @@ Plot FIFO
 
 The single-port 256x64 RAM holds 128 plots, two words each. Writes have
 priority over reads. A two-beat output buffer keeps ``m_plot_tvalid`` high on
-consecutive cycles while no write is pending. A plot that finds 128 plots in
+consecutive cycles while no write is pending, and a write can hold the
+second beat of a plot back for two cycles after the first is taken. A soft
+clear keeps a plot from the cycle its first beat is offered until its second
+beat is loaded (``second_beat[0]``), so that the plot leaves whole even when
+the clear lands in that gap. A plot that finds 128 plots in
 the FIFO is dropped and counted in ``PLOTS_DROPPED``, and the video input is
 never held for it.
 
@@ -738,8 +742,8 @@ ECO readiness
 
 Release 1.2 is the base for later metal-only fixes. It keeps the function
 and the abstract of release 1.1 and adds spare cells and a revision field
-that a change of Metal1 and Metal2 can set. No metal-only change has been
-made on this base.
+that a change of Metal1 and Metal2 can set. Release 1.3 is the first
+metal-only change on it (ECO clear_gap, below).
 
 Spare cells
 ~~~~~~~~~~~
@@ -802,7 +806,11 @@ the SRAM halos the distance to the nearest complete group. Its target is
 200 um for every cell. It fails on a group that lacks a kind, a floating or
 wrongly tied spare input, a spare on a clock net, a spare that was resized
 or moved since the spare stage wrote ``spare_cells.tsv``, and on a
-revision pair that is split or has both or no outputs in use.
+revision pair that is split or has both or no outputs in use. An ECO names
+the spares it used (``--used``, with master and reason) and its revision:
+each listed spare must drive a load from a logic input, a group with one is
+no longer complete, and the distance to the complete groups left is reported
+and not held to the target.
 
 Revision
 ~~~~~~~~
@@ -830,50 +838,94 @@ supply pins), not the positions of the SRAMs inside it. Sign-off's
 ECO procedure
 ~~~~~~~~~~~~~
 
-A later fix on this base follows the steps below. The base's RTL and
-scripts stay as they are, so that ``make`` at the release 1.2 commit
-rebuilds the database the fix starts from.
+A fix on this base follows the steps below, and ``flow/eco.mk`` runs them.
+The base's RTL and scripts stay as they are, so that ``make all`` rebuilds
+the database the fix starts from (``build/pnr/final.odb``, with the spares
+listed in ``build/pnr/spare_cells.tsv``).
 
-#. Rebuild the base with ``make all`` at the release 1.2 commit. The routed
-   database is ``build/pnr/final.odb`` and the spares are listed in
-   ``build/pnr/spare_cells.tsv``.
-#. Write the change as a patch in ``eco/NAME/`` against ``rtl/``, and
-   against ``tb/`` or ``tests/cases/`` where the test must change with it.
-   A new revision changes the locked bench's ``ID`` check, so its patch
-   carries that change. ``make`` applies the patches to a copy of the
-   sources and synthesizes the copy.
-#. Compare the new netlist with the base netlist register by register, and
-   take the fan-in cone of each changed register. Map each cone onto the
-   spares of the nearest complete groups, a gate to a spare of its kind.
-#. Run the ECO script on the routed database, as a stage of its own: read
-   the database and the sign-off parasitics of each corner, take out the
-   fill cells, lift dont_touch from the spares and nets to be changed,
-   start an incremental global route, disconnect each chosen spare input
-   from its tie net and connect it to its new net, connect the spare
-   outputs to their loads, destroy the wires of every net whose pins
-   changed, end the incremental route, route in detail, fill again and set
-   dont_touch back. No cell is added, moved or resized, so only Metal1 to
-   Metal5 and their vias change. TopMetal1 and TopMetal2 hold the supply
-   and are left alone.
-#. A revision change moves the bit's connection from one cell of its pair
-   to the other, after taking the unused output off its single-pin net.
-   A net whose wires are destroyed is routed anew on every layer, so to
-   keep the change on Metal1 and Metal2, hold the net's other shapes
-   while the router joins the new pin (scratch run X1 routed the whole
-   net anew).
-#. Sign the fix off with a configuration of its own,
-   ``signoff/ondes_plx_eco_NAME.toml``, with the same limits, the patched
-   netlist as its synthesized netlist and a ``[frozen]`` table whose start
-   is the base's routed DEF. Keep ``ports``, ``pins``, ``pin_order``,
-   ``outline``, ``placement`` and ``base_layers``, list under ``layers``
-   the metal layers and vias that must stay unchanged (for a revision
-   change, Metal3 and above with their vias), and list the rewired spares
-   (``spare_*``) under ``except`` with that reason.
+#. Write the change as patches in ``eco/NAME/`` against ``rtl/``, and
+   against ``tb/``, ``model/``, ``tests/cases/`` and ``design.json`` where
+   the tests change with it. A new revision changes the locked bench's
+   ``ID`` check, so its patch carries that change. ``make eco-copy`` copies
+   the sources to ``build/eco/NAME/src/``, applies the patches and writes
+   ``build/eco/NAME/design.json``, whose paths point into the copy and
+   whose bench runs read their cases there. ``make eco-synth`` synthesizes
+   the copy, as the reference of the ECO's equivalence check.
+#. Write the netlist change by hand in ``eco/NAME/change.tcl``, at the
+   loads that the RTL change moves: a gate to a spare of its kind in the
+   nearest complete group. Copying the changed registers' cones from the
+   new synthesis would pull in about twenty registers' cones and cell kinds
+   that the groups do not hold. List each spare used, with its master and
+   reason, in ``eco/NAME/spares.tsv``. Prefer a fix without a flip-flop. A
+   spare flip-flop needs the clock and clock gate that the new netlist
+   gives its register, a leaf with room under the fanout of eight, the
+   same synchronized reset, and a place on a chain of its own clock.
+#. ``make eco-layout`` runs three steps on the routed database.
+   ``flow/eco.tcl`` applies the change (``eco_connect``, ``eco_disconnect``,
+   ``eco_revision``), lifting dont_touch from the cells and nets it touches,
+   checks the used spares against the list, and drops the wires of every
+   net whose pins changed. ``flow/eco_route.tcl`` holds every other net as
+   special wiring, routes the changed nets, and stops on a violation that
+   touches them. ``scripts/eco_splice.py`` writes their wiring into the
+   changed design, and for each revision bit cuts the old tie's Via1 and
+   the Metal2 over it and draws a Metal2 stub with a Via1 onto the other
+   tie of the pair, at the access that the router gave that pin in the
+   other pairs. It stops if a stub comes within Metal2 spacing of another
+   net. No cell is added, moved or resized, and fill stays in place.
+#. ``make eco-gds``, ``eco-views``, ``eco-layers`` and ``eco-spare-cells``
+   stream the layout, write its hand-off views, report the layers changed
+   net by net against the base, and check the spares with the list and the
+   new revision.
+#. Sign the fix off with ``signoff/ondes_plx_eco_NAME.toml``: the same
+   limits, the copy's design, the new synthesis as reference, and a
+   ``[frozen]`` table against the base's routed DEF that keeps ports, pins,
+   pin order, outline, placement, base layers, clock tree and netlist, with
+   the rewired cells under ``except`` and the unchanged metal and via layers
+   under ``layers``. ``make signoff`` runs it after the base's sign-off, and
+   ``make eco-own-checks`` runs the project's checks on the ECO's layout.
 
-A trial fix is not kept in the repository. It would be a demonstration, it
-would fail the locked bench (which checks ``ID`` = 0x504C5801), and it
-could not be rebuilt from committed files. One scratch run, X1, set the
-revision to 0x02 on R8 outside the repository to test the base: the spare
-cell report read 0x02, the router left no violation, and sign-off's frozen
-check found placement and base layers unchanged
-(``runs/eco_scratch_x1.rst``).
+The held nets are needed because the router, left alone, moves the
+neighbours of the nets it routes, clock trunks among them, even where their
+wires are fixed. A net routed anew takes any layer, so only a revision bit,
+whose stub is drawn, stays on Metal1, Via1 and Metal2. Scratch run X1,
+before this procedure existed, set the revision to 0x02 on R8 outside the
+repository and routed the two nets anew (``runs/eco_scratch_x1.rst``).
+
+ECO clear_gap, release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A soft clear that lands while the output is empty between a plot's two
+beats lost the second beat (review row F1). The RTL patch adds
+``keep_second = second_beat[0]``, which is 1 from the cycle a plot's first
+beat is loaded into the output register until its second beat is, and puts
+it in place of ``keep_first`` on the pointer, ``plots_held`` and
+``output_clear_busy`` loads. ``m_plot_tvalid`` keeps its term, so a first
+beat already taken is never offered again. ``plx_regs`` sets the revision to
+0x02.
+
+The netlist change takes two cells of spare group g034, which lies 34 um
+from the pointer logic, and no flip-flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output
+     - function
+   * - ``spare_g034_inv`` (``sg13g2_inv_2``)
+     - ``_03769_``, the inverse of ``second_beat[0]`` that synthesis builds
+       for the read pointer's bit 0
+     - ``_03772_``, the net that carried ``keep_first`` to the pointer
+       loads alone; its old driver ``_27682_`` is left open
+     - ``keep_second``
+   * - ``spare_g034_aoi21`` (``sg13g2_a21oi_1``)
+     - ``_01307_`` (``m_plot_tvalid & ~m_plot_tready``), ``net6223``
+       (``m_plot_tlast``), ``_03772_``
+     - ``eco_keep_n``, into ``rebuffer9631``, which drives the plot count's
+       and the clear busy's clear term; the old term's driver ``_48336_``
+       is left open
+     - ``~(keep_second | keep_last)``
+
+Revision bits 0 and 1 move to the other cell of their pairs, which sets the
+version field to 0x02.
