@@ -21,10 +21,10 @@ ECO_RTL = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".jo
 export ECO_DIR
 
 .PHONY: eco eco-copy eco-synth eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-own-checks eco-check-chains eco-unit \
-	eco-signoff-sources eco-views-compare eco-views-readback
+	eco-signoff-sources eco-views-compare eco-views-readback eco-picture
 
 # Layout, views and reports of the ECO
-eco: eco-layout eco-gds eco-views eco-layers eco-spare-cells
+eco: eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-picture
 
 # Copy the sources and apply the patches
 eco-copy: $(ECO_DESIGN)
@@ -129,3 +129,11 @@ eco-unit: $(ECO_DESIGN)
 eco-signoff-sources: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/ci_eco_$(ECO)
+
+# Pictures of the ECO: the block with the used spares and moved revision bits marked, and a close view
+eco-picture: $(ECO_PNR)/final.def
+	@mkdir -p $(ECO_REPORTS)
+	python3 scripts/eco_picture.py --def $(ECO_PNR)/final.def --spares eco/$(ECO)/spares.tsv \
+		--nets $(ECO_PNR)/routed_nets.txt --revision-moves $(ECO_PNR)/revision_moves.tsv \
+		--cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(VIEWS_MACRO_LEFS),--lef $(lef)) \
+		--block-png $(ECO_REPORTS)/eco_block.png --close-png $(ECO_REPORTS)/eco_close.png
