@@ -21,7 +21,7 @@ ECO_RTL = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".jo
 export ECO_DIR
 
 .PHONY: eco eco-copy eco-synth eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-own-checks eco-check-chains eco-unit \
-	eco-signoff-sources eco-views-compare eco-views-readback eco-picture
+	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-unit-release
 
 # Layout, views and reports of the ECO
 eco: eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-picture
@@ -137,3 +137,21 @@ eco-picture: $(ECO_PNR)/final.def
 		--nets $(ECO_PNR)/routed_nets.txt --revision-moves $(ECO_PNR)/revision_moves.tsv \
 		--cell-lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(foreach lef,$(VIEWS_MACRO_LEFS),--lef $(lef)) \
 		--block-png $(ECO_REPORTS)/eco_block.png --close-png $(ECO_REPORTS)/eco_close.png
+
+# The ECO's test patches alone on the release's RTL, where the new tests must fail
+ECO_RELEASE_COPY = $(ECO_DIR)/src_release
+ECO_TEST_PATCHES = $(filter-out eco/$(ECO)/rtl.patch,$(ECO_PATCHES))
+
+eco-unit-release: $(ECO_TEST_PATCHES)
+	rm -rf $(ECO_RELEASE_COPY)
+	mkdir -p $(ECO_RELEASE_COPY)/tests
+	cp -r design.json rtl tb model $(ECO_RELEASE_COPY)/
+	cp -r tests/cases $(ECO_RELEASE_COPY)/tests/
+	@for patch in $(ECO_TEST_PATCHES); do \
+		patch -p1 -s --no-backup-if-mismatch -d $(ECO_RELEASE_COPY) < $$patch || exit 1; \
+	done
+	@sh $(ECO_RELEASE_COPY)/tb/unit/run_back.sh $(CURDIR)/$(ECO_DIR)/unit_release/back > $(ECO_DIR)/unit_release.log 2>&1; \
+	grep -E 'clear sweep.*offsets|ERROR|BACK (PASS|FAIL)' $(ECO_DIR)/unit_release.log; \
+	if grep -q 'offsets failed' $(ECO_DIR)/unit_release.log && grep -q 'BACK FAIL' $(ECO_DIR)/unit_release.log; then \
+		echo "eco-unit-release: the sweeps fail on the release's RTL, as they must"; \
+	else echo "eco-unit-release: the sweeps did not fail on the release's RTL"; exit 1; fi
