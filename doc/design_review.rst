@@ -267,8 +267,8 @@ frozen RTL.
        or a gated leaf, or a leaf that already carries eight loads, and
        linked into the SSR chain it leaves a shift hold link unrepaired.
      - high
-     - The fix needs no flip-flop: two combinational spares (an inverter
-       and an AOI) of one group. No clock tree, chain or scan definition
+     - The fix needs no flip-flop: three combinational spares (an
+       inverter, an AOI and a buffer) of one group. No clock tree, chain or scan definition
        changes.
      - sign-off ``frozen`` (clock_tree and placement unchanged);
        ``check-chains`` and the scan shift simulation on the ECO layout

@@ -903,7 +903,7 @@ it in place of ``keep_first`` on the pointer, ``plots_held`` and
 beat already taken is never offered again. ``plx_regs`` sets the revision to
 0x02.
 
-The netlist change takes two cells of spare group g034, which lies 34 um
+The netlist change takes three cells of spare group g034, which lies 34 um
 from the pointer logic, and no flip-flop:
 
 .. list-table::
@@ -922,10 +922,15 @@ from the pointer logic, and no flip-flop:
    * - ``spare_g034_aoi21`` (``sg13g2_a21oi_1``)
      - ``_01307_`` (``m_plot_tvalid & ~m_plot_tready``), ``net6223``
        (``m_plot_tlast``), ``_03772_``
-     - ``eco_keep_n``, into ``rebuffer9631``, which drives the plot count's
-       and the clear busy's clear term; the old term's driver ``_48336_``
-       is left open
+     - ``eco_keep_n``
      - ``~(keep_second | keep_last)``
+   * - ``spare_g034_buf_strong`` (``sg13g2_buf_4``)
+     - ``eco_keep_n``
+     - ``eco_keep_n_buffered``, into ``rebuffer9631`` 400 um to the west,
+       which drives the plot count's and the clear busy's clear term; the
+       old term's driver ``_48336_`` is left open
+     - drives the long wire, which the AOI alone drove with a 1.18 ns
+       transition at the slow corner (limit 1.0 ns)
 
 Revision bits 0 and 1 move to the other cell of their pairs, which sets the
 version field to 0x02.

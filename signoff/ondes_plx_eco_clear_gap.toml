@@ -93,16 +93,16 @@ reason = "scan chains are stitched by placement after the first global placement
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
 layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["spare_g034_inv", "spare_g034_aoi21", "_27683_", "_27748_", "_27756_", "_27779_", "rebuffer9631",
-          "_26274_", "_26296_"]
+except = ["spare_g034_inv", "spare_g034_aoi21", "spare_g034_buf_strong", "_27683_", "_27748_", "_27756_",
+          "_27779_", "rebuffer9631", "_26274_", "_26296_"]
 reason = """The ECO rewires these cells and nothing else. spare_g034_inv drives second_beat[0] onto
 the net that carried keep_first to the pointer loads (_27683_, _27748_, _27756_, _27779_), whose old driver
 _27682_ is left open. spare_g034_aoi21 builds the inverse of keep_second | keep_last for the plot count and
-clear busy, and drives rebuffer9631 in place of _48336_, which is left open. _26274_ and _26296_ read
+clear busy, and spare_g034_buf_strong carries it to rebuffer9631 in place of _48336_, which is left open. _26274_ and _26296_ read
 revision bits 0 and 1 from the other cell of their tie pairs."""
 
 [power]
-workload = "test=workload"
+workload = "test=workload,cases=cases"
 
 # Release 1.2's clear terms on the changed loads must fail the bench
 [[fault]]
