@@ -63,7 +63,8 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
    * - ``random``
      - 132 dwells with random settings, targets and replies
 
-All eleven runs pass (sign-off S4, bench check), in about 3.3 s together as timed in S2. Unit testbenches for the
+All eleven runs pass (sign-off S4, bench check), in about 3.3 s together as timed in S2. The
+ECO of release 1.3 adds a twelfth, ``clear_gap``, in its patched copy (below). Unit testbenches for the
 detection unit, the lanes at ``LANES`` = 4 and 2, and the back end run with
 ``make unit``.
 
@@ -147,6 +148,42 @@ on it with the figures of release 1.1 (99.83% and 99.77%, 28 of 30 and
 mutant of their own. The spare cells are not in the RTL and carry no
 signal, so no simulation covers them; ``make spare-cells`` checks that they
 are tied and unconnected.
+
+Release 1.3: soft clear between a plot's beats
+----------------------------------------------
+
+Release 1.3 changes the plot output's clear terms by a metal-only ECO
+(``eco/clear_gap/``), and its tests come as a patch that ``make eco-copy``
+applies to a copy of the sources, because the bench and its cases are
+locked for release 1.2. The patch adds two tests and sets the bench's and
+the model's ``ID`` to 0x504C5802.
+
+* The back-end unit testbench sweeps a one-cycle ``clear_start`` over every
+  cycle from 16 to 80 while queued plots drain: plots are offered every five
+  cycles with ``m_plot_tready`` low until cycle 20, then high, and again
+  under random back-pressure (3 cycles in 4, fixed seed). Each step starts
+  from reset and checks that every first beat is followed by its own second
+  beat with ``m_plot_tlast``, that the plots received are exactly those
+  offered before the clear and those written after it, each once, and that
+  ``count_plot_sent`` counts every plot sent in full.
+* The bench run ``clear_gap`` (the twelfth) queues plots with
+  ``m_plot_tready`` low, raises it 80 or 81 cycles into a dwell that
+  writes a plot every four cycles, and moves the ``CTRL.SOFT_CLEAR`` write
+  one ``clk_reg`` cycle a step over twelve steps for each, 24 in all. The
+  ready cycle of 81 puts the reads out of step with the writes, which opens
+  a gap between two beats every four cycles. Each step checks the beat
+  pairing, ``m_plot_tlast``, every plot against the model and
+  ``PLOTS_SENT``. The patch also lets ``drain`` stop after 600 idle cycles
+  with a lone first beat left, which it reports, so that a failing step no
+  longer runs into the watchdog.
+
+On release 1.2's RTL (``make eco-tests-release``) the unit sweep after a
+backlog fails at clear offsets 28, 29, 38 and 39, and the one under random
+back-pressure at 28 and 29; every other offset passes. ``clear_gap`` fails
+there at steps 14, 16, 18, 20 and 22, each with a plot left after its first
+beat, and sign-off's fault ``keep_first_loads``, which puts release 1.2's
+term back on the changed loads, shows the bench failing. On the patched RTL
+both pass, and the whole bench, 12 runs, takes 8 s in Verilator.
 
 Not covered
 -----------

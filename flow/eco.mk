@@ -21,7 +21,7 @@ ECO_RTL = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".jo
 export ECO_DIR
 
 .PHONY: eco eco-copy eco-synth eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-own-checks eco-check-chains eco-unit \
-	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-unit-release
+	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-tests-release
 
 # Layout, views and reports of the ECO
 eco: eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-picture
@@ -141,8 +141,9 @@ eco-picture: $(ECO_PNR)/final.def
 # The ECO's test patches alone on the release's RTL, where the new tests must fail
 ECO_RELEASE_COPY = $(ECO_DIR)/src_release
 ECO_TEST_PATCHES = $(filter-out eco/$(ECO)/rtl.patch,$(ECO_PATCHES))
+ECO_RELEASE_RUN = clear_gap
 
-eco-unit-release: $(ECO_TEST_PATCHES)
+eco-tests-release: $(ECO_TEST_PATCHES)
 	rm -rf $(ECO_RELEASE_COPY)
 	mkdir -p $(ECO_RELEASE_COPY)/tests
 	cp -r design.json rtl tb model $(ECO_RELEASE_COPY)/
@@ -152,6 +153,11 @@ eco-unit-release: $(ECO_TEST_PATCHES)
 	done
 	@sh $(ECO_RELEASE_COPY)/tb/unit/run_back.sh $(CURDIR)/$(ECO_DIR)/unit_release/back > $(ECO_DIR)/unit_release.log 2>&1; \
 	grep -E 'clear sweep.*offsets|ERROR|BACK (PASS|FAIL)' $(ECO_DIR)/unit_release.log; \
-	if grep -q 'offsets failed' $(ECO_DIR)/unit_release.log && grep -q 'BACK FAIL' $(ECO_DIR)/unit_release.log; then \
-		echo "eco-unit-release: the sweeps fail on the release's RTL, as they must"; \
-	else echo "eco-unit-release: the sweeps did not fail on the release's RTL"; exit 1; fi
+	$(MAKE) --no-print-directory -C $(ECO_RELEASE_COPY) -f tb/bench.mk bench BENCH_RUNS=$(ECO_RELEASE_RUN) \
+		BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench_release > $(ECO_DIR)/bench_release.log 2>&1; \
+	grep -B1 'BENCH ERROR' $(ECO_DIR)/bench_release/$(ECO_RELEASE_RUN).log | grep -E 'drain|ERROR'; \
+	tail -n 2 $(ECO_DIR)/bench_release.log; \
+	if grep -q 'offsets failed' $(ECO_DIR)/unit_release.log && grep -q 'BACK FAIL' $(ECO_DIR)/unit_release.log \
+		&& grep -q 'BENCH FAIL' $(ECO_DIR)/bench_release/$(ECO_RELEASE_RUN).log; then \
+		echo "eco-tests-release: the unit sweeps and $(ECO_RELEASE_RUN) fail on the release's RTL, as they must"; \
+	else echo "eco-tests-release: a new test passed on the release's RTL"; exit 1; fi
