@@ -30,12 +30,6 @@ COLORS = {
 WIRE_HALF_UM = {"Metal1": 0.08, "Metal2": 0.1, "Metal3": 0.1, "Metal4": 0.1, "Metal5": 0.1}
 
 
-def cell_sizes(lef_path):
-    text = Path(lef_path).read_text()
-    return {name: (float(width), float(height))
-            for name, width, height in re.findall(r"^MACRO (\S+).*?SIZE ([\d.]+) BY ([\d.]+)", text, re.M | re.S)}
-
-
 def read_components(path):
     text = Path(path).read_text()
     scale = float(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
@@ -96,7 +90,7 @@ def main():
     try:
         die, macros, cells, spares = read_def(args.def_path)
         sizes = macro_sizes(args.lef)
-        masters = cell_sizes(args.cell_lef)
+        masters = macro_sizes([args.cell_lef])
         text, scale, placed = read_components(args.def_path)
         with open(args.spares) as handle:
             used = [row["name"] for row in csv.DictReader(handle, delimiter="\t")]
