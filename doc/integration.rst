@@ -53,7 +53,7 @@ to 0.02 ns better than the sign-off's (run V1), and is rounded inward to
 10 ps. Your own spread between the two ports, on-chip variation included,
 must fit inside it.
 
-The window is release 1.0's, and releases 1.1 and 1.2 keep it. In release 1.1 the
+The window is release 1.0's, and releases 1.1 to 1.3 keep it. In release 1.1 the
 ``video_in`` configuration words and the AXI4-Lite read data sit behind
 clock gates, whose later capture clocks cut into the hold of the paths
 between the two clocks, so the flow now asks hold of 0.40 ns from
@@ -62,7 +62,9 @@ the window. On R8, the layout of release 1.2, the views' timer reads hold
 at +0.331 ns from ``clk_reg`` to ``clk`` and +0.609 ns from ``clk`` to
 ``clk_reg``, both at the fast corner, which would allow 0.31 ns early and
 0.58 ns late (R7: 0.31 ns and 0.49 ns; R3: +0.299 ns and +0.480 ns of
-hold). The window moves with every layout, and ``make views-compare`` reports the
+hold). The ECO of release 1.3 left those paths alone, and its views read the
+same hold, +0.331 ns and +0.609 ns (E1, ``make eco-views-compare``). The
+window moves with every layout, and ``make views-compare`` reports the
 paths that set it (``build/views/work/crossing_*.rpt``).
 
 Each timing model gives the insertion delay of its clocks as clock tree
@@ -177,11 +179,26 @@ complete group within 200 um (199.2 um at most on S6). Their inputs are tied low
 so they carry no signal and no timing path, and they are on no scan chain.
 The netlist view lists them under names that start with ``spare_``.
 
-The version field of ``ID`` (bits [7:0]) reads 0x01 in release 1.2, and
-``ID`` reads 0x504C5801. Each bit comes from a tie-high and a tie-low cell
-side by side, so a later revision is a change of Metal1 and Metal2 at
-those cells, and software can tell the revisions apart by ``ID``. No
-metal-only change has been made on this base.
+The version field of ``ID`` (bits [7:0]) reads 0x02 in release 1.3
+(``ID`` = 0x504C5802) and 0x01 in releases 1.0 to 1.2 (0x504C5801). Each
+bit comes from a tie-high and a tie-low cell side by side, so a revision is
+a change of Metal1, Via1 and Metal2 at those cells, and software can tell
+the revisions apart by ``ID``.
+
+Release 1.3 is the first metal-only change on this base (ECO clear_gap,
+see Errata). It uses three spares of group g034 (an inverter, an AOI and a
+strong buffer) and moves revision bits 0 and 1. The abstract is unchanged:
+the LEF view of the ECO's layout has the same pins, shapes and obstructions
+as release 1.2's, and sign-off's frozen check holds ports, pins, pin order,
+outline, placement, base layers and the clock tree to release 1.2's routed
+layout (run S7). The chip takes release 1.3 in place of 1.2 with no change
+of floorplan or wiring. The timing models were rebuilt from the ECO's
+layout (E1), and only three arcs moved by more than 1 ps: at the slow corner
+the setup of ``m_plot_tready`` grew by up to 0.12 ns (2.09 ns at most) and
+its hold fell by up to 0.12 ns, and the clock-to-output of
+``m_plot_tlast`` grew by up to 0.05 ns. Time the chip again with the new
+models. Of the 104 spare groups, 103 are complete after the ECO, and every
+cell lies within 203.9 um of one (90% within 124.9 um).
 
 Errata
 ------
@@ -224,7 +241,9 @@ Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/views/``, and plain ``make`` builds them with the layout. Every file is generated from the layout, so a new layout
+``build/views/``, and plain ``make`` builds them with the layout. These are
+release 1.2's. The views of release 1.3 come from the ECO's database:
+``make eco`` writes the same files into ``build/eco/clear_gap/views/``. Every file is generated from the layout, so a new layout
 needs only a new ``make views``, which fails if the views disagree with
 each other or with the routed DEF.
 

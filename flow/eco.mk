@@ -21,7 +21,7 @@ ECO_RTL = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".jo
 export ECO_DIR
 
 .PHONY: eco eco-copy eco-synth eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-own-checks eco-check-chains eco-unit \
-	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-tests-release
+	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-tests-release eco-paths
 
 # Layout, views and reports of the ECO
 eco: eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-picture
@@ -161,3 +161,17 @@ eco-tests-release: $(ECO_TEST_PATCHES)
 		&& grep -q 'BENCH FAIL' $(ECO_DIR)/bench_release/$(ECO_RELEASE_RUN).log; then \
 		echo "eco-tests-release: the unit sweeps and $(ECO_RELEASE_RUN) fail on the release's RTL, as they must"; \
 	else echo "eco-tests-release: a new test passed on the release's RTL"; exit 1; fi
+
+# Worst setup and hold paths through the ECO's cells, with sign-off's parasitics
+ECO_PATHS_PINS = $(shell sed -n 's/^\(spare_[a-z0-9_]*\)\t.*/\1/p' eco/$(ECO)/spares.tsv | sed 's|$$|/*|')
+
+eco-paths: $(ECO_PNR)/final.def
+	@mkdir -p $(ECO_REPORTS)
+	@rm -f $(ECO_REPORTS)/eco_paths.rpt
+	@for run in "func slow" "func fast" "shift slow" "shift fast"; do \
+		ECO_PATHS_RUN="$$run" ECO_PATHS_DEF=$(ECO_PNR)/final.def ECO_PATHS_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
+		ECO_PATHS_PINS="$(ECO_PATHS_PINS)" $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl \
+			> $(ECO_DIR)/eco_paths.log 2>&1 || { tail -5 $(ECO_DIR)/eco_paths.log; exit 1; }; \
+		grep '^PATH' $(ECO_DIR)/eco_paths.log | tee -a $(ECO_REPORTS)/eco_paths.rpt; \
+	done
+	@test -s $(ECO_REPORTS)/eco_paths.rpt
