@@ -88,7 +88,8 @@ reason = "scan chains are stitched by placement after the first global placement
 
 
 # The ECO changes metal and vias only, on the nets it rewires. Everything else
-# stays as release 1.2 routed it.
+# stays as release 1.2 routed it. The netlist is kept too, so that the cells
+# whose pins the ECO moved, the used spares among them, are named here.
 [frozen]
 start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
@@ -101,6 +102,7 @@ _27682_ is left open. spare_g034_aoi21 builds the inverse of keep_second | keep_
 clear busy, and spare_g034_buf_strong carries it to rebuffer9631 in place of _48336_, which is left open. _26274_ and _26296_ read
 revision bits 0 and 1 from the other cell of their tie pairs."""
 
+# Each bench run of the copy is named after its plusargs, the cases folder among them
 [power]
 workload = "test=workload,cases=cases"
 
