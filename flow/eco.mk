@@ -21,7 +21,7 @@ ECO_RTL = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".jo
 export ECO_DIR
 
 .PHONY: eco eco-copy eco-synth eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-own-checks eco-check-chains eco-unit \
-	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-tests-release eco-paths
+	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-tests-release eco-paths eco-layout-picture
 
 # Layout, views and reports of the ECO
 eco: eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-picture
@@ -175,3 +175,8 @@ eco-paths: $(ECO_PNR)/final.def
 		grep '^PATH' $(ECO_DIR)/eco_paths.log | tee -a $(ECO_REPORTS)/eco_paths.rpt; \
 	done
 	@test -s $(ECO_REPORTS)/eco_paths.rpt
+
+# Small picture of the ECO's routed layout for the README, written into runs/
+eco-layout-picture: flow/route_image.tcl $(ECO_PNR)/final.def
+	PNR_DIR=$(ECO_PNR) PNR_IMAGE=runs/layout.png PNR_IMAGE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit -log $(ECO_PNR)/logs/layout_picture.log flow/route_image.tcl

@@ -117,6 +117,17 @@ cells and macros over the L-shaped core.
      - 0
      - 54.8%, spares included
 
+   * - E1
+     - 80b3f2e
+     - metal-only ECO on R8, GDS, whole sign-off S7
+     - +0.580
+     - 0.00
+     - +22.07
+     - +0.030
+     - R8's; 9 nets routed, 0 violations on them
+     - 0
+     - 54.8%
+
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
 ``signoff_s1.rst`` and ``signoff_s2.rst``, and ``signoff_s3.rst`` for
@@ -138,4 +149,8 @@ release 1.1's floorplan; ``route_r8.rst`` holds it and the floorplan
 attempts that led to it, ``signoff_s6.rst`` its sign-off from a clean
 checkout and ``views_v4.rst`` its views. ``eco_scratch_x1.rst`` records a
 scratch revision change on R8, made outside the repository and kept out of
-it.
+it. E1 is release 1.3, the ECO ``clear_gap`` on R8's routed database: no
+cell added, moved or resized, the nine nets whose pins changed routed with
+every other net held and two revision stubs drawn. ``signoff_s7.rst``
+records it, its sign-off and its views; its slack is the sign-off
+command's.

@@ -13,3 +13,17 @@ ondes_plx,setup_slack_ns,0.579764
 ondes_plx,synth_cells,32215
 ondes_plx,timed_endpoints,42898
 ondes_plx,wire_length_um,3.01729e+06
+ondes_plx_eco_clear_gap,bench_cycles_per_range_cell,2
+ondes_plx_eco_clear_gap,cell_area_um2,886995
+ondes_plx_eco_clear_gap,core_area_um2,4.18364e+06
+ondes_plx_eco_clear_gap,die_area_um2,4.24004e+06
+ondes_plx_eco_clear_gap,excepted_endpoints,11984
+ondes_plx_eco_clear_gap,exceptions,12
+ondes_plx_eco_clear_gap,hold_slack_ns,0.029906
+ondes_plx_eco_clear_gap,max_delays_ns,58.51
+ondes_plx_eco_clear_gap,period_ns,8.51
+ondes_plx_eco_clear_gap,power_mw,47.8092
+ondes_plx_eco_clear_gap,setup_slack_ns,0.579764
+ondes_plx_eco_clear_gap,synth_cells,32282
+ondes_plx_eco_clear_gap,timed_endpoints,42898
+ondes_plx_eco_clear_gap,wire_length_um,3.01752e+06
