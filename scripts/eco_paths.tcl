@@ -5,8 +5,7 @@ set spef_dir $::env(ECO_PATHS_SPEF_DIR)
 set pins $::env(ECO_PATHS_PINS)
 lassign $::env(ECO_PATHS_RUN) mode corner
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform_dir $::env(PLATFORM_DIR)
-set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+set macro_masters $::env(PNR_MACROS)
 set views {
     slow {slow_1p08V_125C slow_1p08V_125C max}
     fast {fast_1p32V_m40C fast_1p32V_m55C min}
@@ -14,15 +13,8 @@ set views {
 lassign [dict get $views $corner] cell_view macro_view side
 
 # Read the layout, one mode and corner a session as sign-off times them
-read_lef $platform_dir/lef/sg13g2_tech.lef
-read_lef $platform_dir/lef/sg13g2_stdcell.lef
-foreach master $macro_masters {
-    if {[file exists $platform_dir/lef/$master.lef]} {
-        read_lef $platform_dir/lef/$master.lef
-    } else {
-        read_lef $kit_dir/sg13g2_sram/lef/$master.lef
-    }
-}
+source flow/read_views.tcl
+read_views
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
 foreach master $macro_masters {
     read_liberty $kit_dir/sg13g2_sram/lib/${master}_$macro_view.lib
