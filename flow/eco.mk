@@ -24,7 +24,7 @@ export ECO_DIR
 	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-tests-release eco-paths eco-layout-picture
 
 # Layout, views and reports of the ECO
-eco: eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-picture
+eco: eco-copy eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-picture
 
 # Copy the sources and apply the patches
 eco-copy: $(ECO_DESIGN)
