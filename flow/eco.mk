@@ -26,18 +26,23 @@ export ECO_DIR
 # Layout, views and reports of the ECO
 eco: eco-copy eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-picture
 
+# Copy the sources into a folder and apply patches there: $(call eco_sources,FOLDER,PATCHES)
+define eco_sources
+	rm -rf $(1)
+	mkdir -p $(1)/tests
+	cp -r design.json rtl tb model $(1)/
+	cp -r tests/cases $(1)/tests/
+	@for patch in $(2); do \
+		echo "eco: applying $$patch to $(1)"; \
+		patch -p1 -s --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
+	done
+endef
+
 # Copy the sources and apply the patches
 eco-copy: $(ECO_DESIGN)
 
 $(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_SOURCES) 2> /dev/null)
-	rm -rf $(ECO_COPY)
-	mkdir -p $(ECO_COPY)/tests
-	cp -r design.json rtl tb model $(ECO_COPY)/
-	cp -r tests/cases $(ECO_COPY)/tests/
-	@for patch in $(ECO_PATCHES); do \
-		echo "eco: applying $$patch"; \
-		patch -p1 -s --no-backup-if-mismatch -d $(ECO_COPY) < $$patch || exit 1; \
-	done
+	$(call eco_sources,$(ECO_COPY),$(ECO_PATCHES))
 	python3 scripts/eco_design.py --copy $(ECO_COPY) --out $@
 
 # Synthesize the patched RTL, as the reference of the ECO's sign-off
@@ -144,13 +149,7 @@ ECO_TEST_PATCHES = $(filter-out eco/$(ECO)/rtl.patch,$(ECO_PATCHES))
 ECO_RELEASE_RUN = clear_gap
 
 eco-tests-release: $(ECO_TEST_PATCHES)
-	rm -rf $(ECO_RELEASE_COPY)
-	mkdir -p $(ECO_RELEASE_COPY)/tests
-	cp -r design.json rtl tb model $(ECO_RELEASE_COPY)/
-	cp -r tests/cases $(ECO_RELEASE_COPY)/tests/
-	@for patch in $(ECO_TEST_PATCHES); do \
-		patch -p1 -s --no-backup-if-mismatch -d $(ECO_RELEASE_COPY) < $$patch || exit 1; \
-	done
+	$(call eco_sources,$(ECO_RELEASE_COPY),$(ECO_TEST_PATCHES))
 	@sh $(ECO_RELEASE_COPY)/tb/unit/run_back.sh $(CURDIR)/$(ECO_DIR)/unit_release/back > $(ECO_DIR)/unit_release.log 2>&1; \
 	grep -E 'clear sweep.*offsets|ERROR|BACK (PASS|FAIL)' $(ECO_DIR)/unit_release.log; \
 	$(MAKE) --no-print-directory -C $(ECO_RELEASE_COPY) -f tb/bench.mk bench BENCH_RUNS=$(ECO_RELEASE_RUN) \
