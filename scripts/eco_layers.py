@@ -8,9 +8,8 @@ import sys
 from collections import Counter, defaultdict
 from pathlib import Path
 
-NET_START = re.compile(r"^\s*- (\S+)")
-POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
-ELEMENT = re.compile(r"(?:\+ ROUTED|\+ FIXED|\+ COVER|\+ SHIELD \S+|NEW)\s+")
+from eco_splice import element_points, net_parts, split_nets
+
 STUB_LAYERS = {"Metal1", "Via1", "Metal2"}
 LAYER_ORDER = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
                "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
@@ -30,17 +29,7 @@ def section(text, name, path):
 
 def read_nets(path):
     text = Path(path).read_text()
-    nets = {}
-    current = None
-    for line in section(text, "NETS", path).splitlines():
-        match = NET_START.match(line)
-        if match and current is None:
-            current = match.group(1).replace("\\", "")
-            nets[current] = []
-        if current is not None:
-            nets[current].append(line)
-            if line.rstrip().endswith(";"):
-                current = None
+    nets, _ = split_nets(section(text, "NETS", path))
     return nets, section(text, "SPECIALNETS", path), section(text, "COMPONENTS", path)
 
 
@@ -60,35 +49,20 @@ def via_layers(via):
 
 def net_shapes(lines):
     # Split a net into its pins and its shapes, each shape keyed by layer with absolute points
-    text = " ".join(line.strip() for line in lines)
-    routed = re.search(r"\+ (ROUTED|FIXED|COVER)", text)
-    pins = tuple(sorted(re.findall(r"\( (\S+ \S+) \)", text[:routed.start()] if routed else text)))
+    head, elements, _ = net_parts(lines)
+    pins = tuple(sorted(re.findall(r"\( (\S+ \S+) \)", " ".join(head.split()))))
     shapes = defaultdict(set)
-    if not routed:
-        return pins, shapes
-    wiring = re.split(r"\s\+ (?:USE|SOURCE|WEIGHT|NONDEFAULTRULE|PROPERTY)\b|;", text[routed.start():])[0]
-    for element in ELEMENT.split(wiring):
-        element = element.strip()
-        if not element:
-            continue
-        layer = element.split()[0]
-        body, _, rect = element.partition("RECT")
-        points = []
-        last = None
-        for x, y in POINT.findall(body):
-            x = last[0] if x == "*" else int(x)
-            y = last[1] if y == "*" else int(y)
-            points.append((x, y))
-            last = (x, y)
+    for element in elements:
+        layer, points, via = element_points(element)
         if not points:
             raise Unreadable(f"unread routing piece: {element}")
-        tail = body[body.rfind(")") + 1:].split()
+        rect = element.partition("RECT")[2]
         if rect:
             shapes[layer].add(("rect", points[0], rect.strip()))
-        elif tail:
-            cut, below, above = via_layers(tail[0])
+        elif via:
+            cut, below, above = via_layers(via)
             for name in (cut, below, above):
-                shapes[name].add(("via", points[0], tail[0]))
+                shapes[name].add(("via", points[0], via))
         else:
             shapes[layer].add(("wire", tuple(sorted(points))))
     return pins, shapes
