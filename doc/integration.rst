@@ -198,7 +198,7 @@ the setup of ``m_plot_tready`` grew by up to 0.12 ns (2.09 ns at most) and
 its hold fell by up to 0.12 ns, and the clock-to-output of
 ``m_plot_tlast`` grew by up to 0.05 ns. Time the chip again with the new
 models. Of the 104 spare groups, 103 are complete after the ECO, and every
-cell lies within 203.9 um of one (90% within 124.9 um).
+cell lies within 203.9 um of one (90% within 124.9 um, run S7).
 
 Errata
 ------

@@ -904,7 +904,7 @@ beat already taken is never offered again. ``plx_regs`` sets the revision to
 0x02.
 
 The netlist change takes three cells of spare group g034, which lies 34 um
-from the pointer logic, and no flip-flop:
+from the pointer logic on R8, and no flip-flop:
 
 .. list-table::
    :header-rows: 1
@@ -930,7 +930,7 @@ from the pointer logic, and no flip-flop:
        which drives the plot count's and the clear busy's clear term; the
        old term's driver ``_48336_`` is left open
      - drives the long wire, which the AOI alone drove with a 1.18 ns
-       transition at the slow corner (limit 1.0 ns)
+       transition at the slow corner (limit 1.0 ns, trial E0)
 
 Revision bits 0 and 1 move to the other cell of their pairs, which sets the
 version field to 0x02.

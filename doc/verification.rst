@@ -183,7 +183,8 @@ back-pressure at 28 and 29; every other offset passes. ``clear_gap`` fails
 there at steps 14, 16, 18, 20 and 22, each with a plot left after its first
 beat, and sign-off's fault ``keep_first_loads``, which puts release 1.2's
 term back on the changed loads, shows the bench failing. On the patched RTL
-both pass, and the whole bench, 12 runs, takes 8 s in Verilator. Sign-off
+both pass, and the whole bench, 12 runs, takes 8 s in Verilator (``make
+bench`` on the patched copy before S7). Sign-off
 S7 measured the patched RTL with the same bars: 99.83% of lines and 99.77%
 of branches, and 28 of 30 and 19 of 20 mutants caught, with release 1.2's
 three survivors (above), none in the new logic. In CI the ECO's source

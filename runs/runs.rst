@@ -117,6 +117,19 @@ cells and macros over the L-shaped core.
      - 0
      - 54.8%, spares included
 
+   * - E0
+     - 9e7f2f3
+     - metal-only ECO on R8 without the buffer, GDS, trial sign-off in the
+       working folder; electrical failed (1.18 ns transition), power and IR
+       did not run (workload named as release 1.2's)
+     - +0.458
+     - 0.00
+     - +22.07
+     - +0.030
+     - R8's; 7 nets routed, 0 violations on them
+     - 0
+     - 54.8%
+
    * - E1
      - 80b3f2e
      - metal-only ECO on R8, GDS, whole sign-off S7
@@ -153,4 +166,7 @@ it. E1 is release 1.3, the ECO ``clear_gap`` on R8's routed database: no
 cell added, moved or resized, the nine nets whose pins changed routed with
 every other net held and two revision stubs drawn. ``signoff_s7.rst``
 records it, its sign-off and its views; its slack is the sign-off
-command's.
+command's. E0 was the first trial of the same ECO without the strong
+buffer, signed off in the working folder and not kept; its AOI drove the
+400 um wire to ``rebuffer9631`` with a 1.18 ns transition, which also set
+its worst setup path.

@@ -101,7 +101,7 @@ builds it from three cells of spare group g034, with no flip-flop:
        ``_48336_``
 
 ``_27682_`` (the old ``keep_first``) and ``_48336_`` (the old count and busy
-term) stay in place with their outputs open. A first trial, with the AOI
+term) stay in place with their outputs open. A first trial, E0, with the AOI
 driving ``rebuffer9631`` itself, gave that wire a transition of 1.18 ns at
 the slow corner (limit 1.0 ns) and the worst setup slack, +0.458 ns from
 ``m_plot_tready``; the buffer mended both. Revision bits 0 and 1 moved to
