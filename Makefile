@@ -18,18 +18,15 @@ include flow/eco.mk
 # Whole build from the RTL to the routed layout, the GDS, the views, and the clock trunk, clock gating and spare cell reports
 all: longlife synth pnr pnr-route pnr-gds views clock-trunks clock-gating spare-cells
 
-# Sign-off: the sign-off command on release 1.2's routed layout and the project's
-# own checks on it, then the same for the ECO of release 1.3 (flow/eco.mk); every
-# step runs even when one before it fails, and any failure fails the target.
+# Sign-off: the sign-off command on the routed layout and the project's own checks
+# on it; every step runs even when one before it fails, and any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-signoff: all release-1.1-floorplan eco eco-synth
+signoff: all release-1.1-floorplan
 	@status=0; \
 	signoff run signoff/ondes_plx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
 	exit $$status
 
 # Floorplan of release 1.1, rebuilt from its commit in a worktree
@@ -45,7 +42,7 @@ $(RELEASE_1_1_DIR)/build/pnr/floorplan.def:
 	$(MAKE) -C $(RELEASE_1_1_DIR) pnr-floorplan
 
 # Functional tests and the self-tests of the project's own checks
-test: cases-check bench unit test-longlife eco-unit
-	@echo "test: cases, bench, unit benches, the ECO's unit benches and the long-life refusal passed"
+test: cases-check bench unit test-longlife
+	@echo "test: cases, bench, unit benches and the long-life refusal passed"
 
 .PHONY: default all test signoff release-1.1-floorplan

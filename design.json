@@ -65,6 +65,7 @@
       "+test=ssr",
       "+test=resets",
       "+test=clear",
+      "+test=clear_gap",
       "+test=config",
       "+test=protocol",
       "+test=review_runs",

@@ -1,12 +1,17 @@
 # Clocks
 
 # Set the periods of the mode
+# The functional period of clk is the grade's: 8.51 ns (117.5 MHz, the specification's) unless
+# PLX_CLK_PERIOD names another, 7.69 ns for the 130 MHz grade. clk_reg stays clk divided by two.
 if {$mode eq "shift"} {
     set clk_period 50.0
     set clk_reg_period 50.0
 } else {
     set clk_period 8.51
-    set clk_reg_period 17.02
+    if {[info exists ::env(PLX_CLK_PERIOD)] && $::env(PLX_CLK_PERIOD) ne ""} {
+        set clk_period $::env(PLX_CLK_PERIOD)
+    }
+    set clk_reg_period [expr {2 * $clk_period}]
 }
 set ssr_period 50.0
 

@@ -1,9 +1,12 @@
-# Metal-only ECOs on the release 1.2 database
+# Metal-only ECOs on a routed release
 # The release's RTL, tests and flow stay as they are. An ECO's RTL and test changes are patches in
 # eco/NAME/, applied here to a copy of the sources, and its netlist change is a script on the routed
 # database that uses the spare cells and adds, moves or resizes no cell.
+# No ECO has been made on the release 2.0 base yet. eco/clear_gap/ holds release 1.3's ECO on release
+# 1.2 as its record: its patches are in the sources now, so applying them again stops, and its change
+# script names release 1.2's nets. Name a new ECO with ECO=NAME.
 
-ECO ?= clear_gap
+ECO ?=
 ECO_DIR = build/eco/$(ECO)
 ECO_COPY = $(ECO_DIR)/src
 ECO_DESIGN = $(ECO_DIR)/design.json
@@ -40,6 +43,13 @@ endef
 
 # Copy the sources and apply the patches
 eco-copy: $(ECO_DESIGN)
+
+ifeq ($(strip $(ECO)),)
+$(ECO_DESIGN) $(ECO_PNR)/final.def: eco-none
+eco-none:
+	@echo "eco: no ECO is named; give ECO=NAME for a folder eco/NAME/ made on this release"; exit 1
+.PHONY: eco-none
+endif
 
 $(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_SOURCES) 2> /dev/null)
 	$(call eco_sources,$(ECO_COPY),$(ECO_PATCHES))

@@ -567,6 +567,50 @@ def case_clear():
     return case
 
 
+def case_clear_gap():
+    case = Case("clear_gap")
+    case.note("soft clear swept over the drain of a backlog while plots are still written")
+    case.configure(full=True, cells=64, window=0x0004_0001, thresh0=0xFFFF_FFFF,
+                   thresh1=0xFFFF_FFFF, mofn=0x0101)
+    runs = [(0, 63, 2, 3, 5000)]
+    step = 0
+
+    # The beats of a plot straddle a write of the plot FIFO only when its reads run out of
+    # phase with the writes, which the cycle that raises m_plot_tready decides, so the sweep
+    # runs from two such cycles.
+    for raise_at in (80, 81):
+        case.note(f"m_plot_tready raised {raise_at} cycles into the closing dwell")
+        for delay in range(12):
+            case.note(f"step {step}: clear {delay} clk_reg cycles later")
+            case.write(plx.ADDR_PLOTS_SENT, 0)
+
+            # Queue a backlog
+            case.ready(1)
+            case.dwell(200 * step, seed=400, mask=0x7F, targets=runs)
+            plots = case.dwell(200 * step + 100, seed=500, mask=0x7F, background=True,
+                               kind=DISCARDABLE)
+            assert len(plots) == 32, len(plots)
+            case.wait(raise_at)
+            case.ready(0)
+
+            # Clear during the drain
+            # rw writes CTRL with no random skew on the AXI4-Lite channels, so each step
+            # moves the clear by exactly one clk_reg cycle. CTRL reads 0.
+            case.wait(2 * delay)
+            case.emit("rw", plx.ADDR_CTRL, 2, 0)
+            case.model.soft_clear()
+            case.join()
+            case.idle()
+            case.poll(plx.ADDR_STATUS, 2, 0)
+
+            # Check pairs and PLOTS_SENT
+            case.drain()
+            case.emit("sent")
+            step += 1
+    case.finish()
+    return case
+
+
 def case_config():
     case = Case("config")
     A = plx
@@ -908,6 +952,7 @@ CASES = {
     "ssr": case_ssr,
     "resets": case_resets,
     "clear": case_clear,
+    "clear_gap": case_clear_gap,
     "config": case_config,
     "protocol": case_protocol,
     "review_runs": case_review_runs,

@@ -90,6 +90,12 @@ start = "build/release_1_1/build/pnr/floorplan.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip holds the block's abstract of release 1.1"
 
+# A soft clear between a plot's two beats must keep the second beat (design review F1):
+# with release 1.2's keep_first back on the changed loads, the bench's clear_gap run fails.
+[[fault]]
+patch = "tests/faults/keep_first_loads.patch"
+fails = "bench"
+
 [power]
 workload = "test=workload"
 

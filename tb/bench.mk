@@ -1,7 +1,7 @@
 # Testbench runs in Verilator
 
 BENCH_DIR ?= build/bench
-BENCH_RUNS ?= workload backpressure ssr resets clear config protocol review_runs review_cells stretches random
+BENCH_RUNS ?= workload backpressure ssr resets clear clear_gap config protocol review_runs review_cells stretches random
 BENCH_PERIOD_NS ?= 8.51
 BENCH_JOBS ?= 4
 BENCH_TOP = ondes_plx_tb

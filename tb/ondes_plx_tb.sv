@@ -14,7 +14,7 @@ module ondes_plx_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_PLOTS_SENT = 12'h040;
   localparam logic [11:0] ADDR_PLOTS_DROPPED = 12'h044;
-  localparam logic [31:0] ID_VALUE = 32'h504C_5801;
+  localparam logic [31:0] ID_VALUE = 32'h504C_5802;
 
   // Clocks and resets
 
@@ -1002,14 +1002,18 @@ module ondes_plx_tb;
       "drain": begin
         void'($sscanf(line, "%s %h", word, a[0]));
         limit = 400000;
-        while (!segment_done(a[0]) && !(plot_idle_cycles > 600 && !plot_second) && limit > 0) begin
+        while (!segment_done(a[0]) && plot_idle_cycles <= 600 && limit > 0) begin
           clk_edge();
           limit--;
         end
         if (limit == 0)
           fail("plot output did not drain");
-        if (plot_second)
+
+        // Drop a lone first beat, so that the next segment pairs its beats afresh
+        if (plot_second) begin
           fail("a plot was left after its first beat");
+          plot_second <= 1'b0;
+        end
         settle_plots(a[0]);
       end
       "count": begin

@@ -450,6 +450,7 @@ module plx_back_tb;
   logic         out_plot_valid = 1'b0;
   logic [127:0] out_plot_data  = '0;
   logic         out_clear      = 1'b0;
+  logic         out_rst_n      = 1'b1;
   logic         m_plot_tvalid;
   logic         m_plot_tready = 1'b0;
   logic [63:0]  m_plot_tdata;
@@ -460,7 +461,7 @@ module plx_back_tb;
 
   plx_plot_out plot_out (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (rst_n & out_rst_n),
     .test_enable        (1'b0),
     .scan_en            (1'b0),
     .clear_start        (out_clear),
@@ -480,8 +481,10 @@ module plx_back_tb;
   int          sent_strobes  = 0;
   int          drop_strobes  = 0;
   int          plot_number   = 0;
+  bit          out_sweep     = 1'b0;
 
   // Output checks: order, last flag and stability until taken
+  // The clear sweep keeps its own record of the beats, so the order check stands aside there.
   logic        held_valid = 1'b0;
   logic [64:0] held_beat;
 
@@ -492,7 +495,7 @@ module plx_back_tb;
     end
     held_valid <= m_plot_tvalid & ~m_plot_tready;
     held_beat  <= {m_plot_tlast, m_plot_tdata};
-    if (m_plot_tvalid && m_plot_tready) begin
+    if (m_plot_tvalid && m_plot_tready && !out_sweep) begin
       beats_taken++;
       if (beat_expected.size() == 0) begin
         check(0, $sformatf("plot out: beat %h with none expected", m_plot_tdata));
@@ -666,6 +669,193 @@ module plx_back_tb;
              beats_taken, sent_strobes, drop_strobes);
   endtask
 
+  // Plot output: soft clear swept over a drain
+
+  localparam int SWEEP_PLOTS      = 16;
+  localparam int SWEEP_SPACING    = 5;
+  localparam int SWEEP_READY      = 20;
+  localparam int SWEEP_RANDOM_END = 120;
+  localparam int SWEEP_CYCLES     = 200;
+  localparam int SWEEP_FIRST      = 16;
+  localparam int SWEEP_LAST       = 80;
+
+  logic [63:0] sweep_low  [SWEEP_PLOTS];
+  logic [63:0] sweep_high [SWEEP_PLOTS];
+  logic [64:0] sweep_beats [$];
+  int          sweep_after [$];
+  int          sweep_offered = -1;
+  int          sweep_strobes = 0;
+  bit          sweep_cleared = 1'b0;
+  bit          sweep_open    = 1'b0;
+  bit          sweep_kept    = 1'b0;
+  bit          sweep_gap     = 1'b0;
+
+  // Record the beats taken, the sent strobes, the last first beat offered up
+  // to the clear and the plots sent after it
+  always @(posedge clk) begin
+    if (out_sweep) begin
+      if (out_clear) begin
+        sweep_kept = m_plot_tvalid ? !(m_plot_tlast && m_plot_tready) : sweep_open;
+        sweep_gap  = !m_plot_tvalid && sweep_open;
+      end
+      if (m_plot_tvalid && m_plot_tready) begin
+        sweep_beats.push_back({m_plot_tlast, m_plot_tdata});
+        sweep_open = !m_plot_tlast;
+      end
+      if (count_plot_sent) sweep_strobes++;
+      if (!sweep_cleared && m_plot_tvalid && !m_plot_tlast) begin
+        sweep_offered = int'(m_plot_tdata[63:56]);
+      end
+      if (sweep_cleared && out_plot_valid) sweep_after.push_back(int'(out_plot_data[63:56]));
+      if (out_clear) sweep_cleared = 1'b1;
+    end
+  end
+
+  function automatic logic [31:0] xorshift32(input logic [31:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 17);
+    state = state ^ (state << 5);
+    return state;
+  endfunction
+
+  function automatic string plot_list(input int numbers [$]);
+    string text;
+    text = "";
+    foreach (numbers[i]) text = {text, (i == 0) ? "" : " ", $sformatf("%0d", numbers[i])};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // One step: reset the unit, queue plots while m_plot_tready is low, raise
+  // it and clear once at cycle offset, with the plots still coming every
+  // five cycles. The writes between the beats of a plot are what open the
+  // gaps in m_plot_tvalid.
+  task automatic sweep_step(input int offset, input bit random_ready, output string fault);
+    logic [31:0] state;
+    int          expected [$];
+    int          received [$];
+    int          last_beats;
+    int          number;
+
+    // Reset the unit with the output ready, so that no beat is held
+    m_plot_tready <= 1'b1;
+    out_rst_n     <= 1'b0;
+    cycles(2);
+    out_rst_n     <= 1'b1;
+    m_plot_tready <= 1'b0;
+    cycles(2);
+    sweep_beats.delete();
+    sweep_after.delete();
+    sweep_offered = -1;
+    sweep_strobes = 0;
+    sweep_cleared = 1'b0;
+    sweep_open    = 1'b0;
+    sweep_kept    = 1'b0;
+    sweep_gap     = 1'b0;
+
+    // Drive plots, ready and the clear
+    state = 32'h2545_F491;
+    for (int cycle = 0; cycle < SWEEP_CYCLES; cycle++) begin
+      number = cycle / SWEEP_SPACING;
+      out_plot_valid <= (cycle % SWEEP_SPACING == 0) && (number < SWEEP_PLOTS);
+      out_plot_data  <= {sweep_high[number % SWEEP_PLOTS], sweep_low[number % SWEEP_PLOTS]};
+      out_clear      <= (cycle == offset);
+      state = xorshift32(state);
+      if (cycle < SWEEP_READY) begin
+        m_plot_tready <= 1'b0;
+      end else if (random_ready && cycle < SWEEP_RANDOM_END) begin
+        m_plot_tready <= (state[1:0] != 2'd0);
+      end else begin
+        m_plot_tready <= 1'b1;
+      end
+      cycles(1);
+    end
+    out_plot_valid <= 1'b0;
+    out_clear      <= 1'b0;
+
+    // Pair the beats into plots
+    fault      = "";
+    last_beats = 0;
+    foreach (sweep_beats[i]) last_beats += sweep_beats[i][64];
+    for (int i = 0; i < sweep_beats.size() && fault == ""; i += 2) begin
+      number = int'(sweep_beats[i][63:56]);
+      if (sweep_beats[i][64]) begin
+        fault = $sformatf("beat %0d has tlast where a first beat was due", i);
+      end else if (number >= SWEEP_PLOTS || sweep_beats[i][63:0] != sweep_low[number]) begin
+        fault = $sformatf("first beat %h is no plot's", sweep_beats[i][63:0]);
+      end else if (i + 1 == sweep_beats.size()) begin
+        fault = $sformatf("first beat of plot %0d without its second beat", number);
+      end else if (!sweep_beats[i + 1][64]) begin
+        fault = $sformatf("first beat of plot %0d followed by the first beat of plot %0d",
+                          number, int'(sweep_beats[i + 1][63:56]));
+      end else if (sweep_beats[i + 1][63:0] != sweep_high[number]) begin
+        fault = $sformatf("first beat of plot %0d followed by the second beat %h", number,
+                          sweep_beats[i + 1][63:0]);
+      end else begin
+        received.push_back(number);
+      end
+    end
+
+    // Compare with the plots due
+    // These are the plots whose first beat was offered up to the clear, then every plot sent
+    // after it.
+    for (int n = 0; n <= sweep_offered; n++) expected.push_back(n);
+    foreach (sweep_after[i]) expected.push_back(sweep_after[i]);
+    if (fault == "" && received != expected) begin
+      fault = $sformatf("plots %s received, expected %s", plot_list(received),
+                        plot_list(expected));
+    end
+
+    // Check the sent strobes and the idle state
+    if (fault == "" && sweep_strobes != last_beats) begin
+      fault = $sformatf("%0d sent strobes for %0d plots sent in full", sweep_strobes, last_beats);
+    end
+    if (fault == "" && (m_plot_tvalid || output_clear_busy)) begin
+      fault = "output not empty after the drain";
+    end
+  endtask
+
+  task automatic test_plot_out_sweep(input bit random_ready);
+    string name;
+    string fault;
+    string failed;
+    int    failures;
+    int    kept;
+    int    gaps;
+
+    name = random_ready ? "random ready after a backlog" : "ready after a backlog";
+    $display("plot out: clear sweep, %s, clear at cycles %0d to %0d", name, SWEEP_FIRST,
+             SWEEP_LAST);
+    for (int n = 0; n < SWEEP_PLOTS; n++) begin
+      sweep_low[n]  = {8'(n), 24'($urandom), $urandom};
+      sweep_high[n] = {8'(n), 24'($urandom), $urandom};
+    end
+    failed    = "";
+    failures  = 0;
+    kept      = 0;
+    gaps      = 0;
+    out_sweep = 1'b1;
+    for (int offset = SWEEP_FIRST; offset <= SWEEP_LAST; offset++) begin
+      sweep_step(offset, random_ready, fault);
+      kept += sweep_kept;
+      gaps += sweep_gap;
+      if (fault != "") begin
+        check(0, $sformatf("plot out: clear at cycle %0d: %s", offset, fault));
+        failed = {failed, $sformatf(" %0d", offset)};
+        failures++;
+      end
+    end
+    out_sweep = 1'b0;
+    cycles(4);
+    $display("plot out: clear sweep, %s, %0d clears kept a plot, %0d of them between its beats",
+             name, kept, gaps);
+    if (failures == 0) begin
+      $display("plot out: clear sweep, %s, %0d offsets clean", name, SWEEP_LAST - SWEEP_FIRST + 1);
+    end else begin
+      $display("plot out: clear sweep, %s, %0d of %0d offsets failed:%s", name, failures,
+               SWEEP_LAST - SWEEP_FIRST + 1, failed);
+    end
+  endtask
+
   // Registers
 
   logic        awvalid = 1'b0;
@@ -819,7 +1009,7 @@ module plx_back_tb;
     logic [31:0] value;
 
     $display("regs: identifier and reset values");
-    expect_read(12'h000, 32'h504C_5801, "ID");
+    expect_read(12'h000, 32'h504C_5802, "ID");
     expect_read(12'h008, 32'h0000_0040, "STATUS");
     expect_read(12'h010, 32'd2048, "DWELL_CELLS");
     expect_read(12'h014, 32'h0008_0210, "CFAR_WINDOW");
@@ -1102,6 +1292,8 @@ module plx_back_tb;
     test_former();
     test_assoc_all();
     test_plot_out();
+    test_plot_out_sweep(1'b0);
+    test_plot_out_sweep(1'b1);
     test_regs();
     test_ssr_fifo();
 

@@ -1,123 +1,0 @@
-include = "signoff/ondes_plx.limits.toml"
-design = "build/eco/clear_gap/design.json"
-patience = 4
-# clk_reg is clk divided by two outside the block with rising edges aligned,
-# and the constraints time the two as one synchronous pair.
-related_clocks = [["clk", "clk_reg"]]
-
-# Release 1.3: release 1.2 with the metal-only ECO clear_gap (eco/clear_gap/). The
-# sources are release 1.2's with the ECO's patches, copied by make eco-copy; the
-# synthesized netlist is the patched RTL's, the reference of equivalence.
-[files]
-synth = "build/eco/clear_gap/synth/ondes_plx.v"
-def = "build/eco/clear_gap/pnr/final.def"
-gds = "build/eco/clear_gap/pnr/ondes_plx.gds"
-
-[[mode]]
-name = "func"
-sdc = ["constraints/ondes_plx_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/ondes_plx_shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-# Clocks and crossings
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["ssr_cdc.read_gray", "ssr_cdc.write_gray"]
-reason = "Gray-coded SSR FIFO pointers, one bit changes at a time"
-
-[[crossing]]
-scheme = "qualified"
-from = ["ssr_cdc.g_entry[*].word"]
-reason = "SSR FIFO words, read in clk only once the synchronized write pointer shows them written, and still for two clk cycles before"
-
-[[crossing]]
-scheme = "reset"
-from = ["ssr_cdc.read_alive", "sync_ssr_read_reset.stages[1]"]
-reason = "the read side's reset and alive flag clear the ssr_clk synchronizer that holds ssr_ready low until the read side runs; its input is 0 when the reset releases"
-
-[[crossing]]
-scheme = "reset"
-from = ["ssr_rst_n"]
-to = ["sync_ssr_read_reset.stages", "sync_ssr_write_reset.stages"]
-reason = "the SSR reset pin, released through a synchronizer in each domain it clears"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-to = ["sync_core_reset.stages", "sync_reg_reset.stages", "sync_ssr_read_reset.stages", "sync_ssr_write_reset.stages"]
-reason = "the block reset pin, released through a synchronizer in each domain"
-
-# Structure
-[[allow]]
-what = "constant_output"
-names = ["s_axil_bresp", "s_axil_rresp"]
-reason = "every access answers OKAY"
-
-[[allow]]
-what = "unread_input"
-names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
-reason = "registers are 32-bit words, so the byte offset is not decoded"
-
-[[allow]]
-what = "unread_input"
-names = ["ssr_data[52]", "ssr_data[53]", "ssr_data[54]", "ssr_data[55]", "ssr_data[56]", "ssr_data[57]", "ssr_data[58]", "ssr_data[59]", "ssr_data[60]", "ssr_data[61]", "ssr_data[62]", "ssr_data[63]"]
-reason = "reserved bits of the SSR reply"
-
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches between the clk_reg and clk parts of a scan chain"
-
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in", "scan_out"]
-stage = "layout"
-reason = "scan chains are stitched by placement after the first global placement"
-
-
-# The ECO changes metal and vias only, on the nets it rewires. Everything else
-# stays as release 1.2 routed it. The netlist is kept too, so that the cells
-# whose pins the ECO moved, the used spares among them, are named here.
-[frozen]
-start = "build/pnr/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree", "netlist"]
-layers = ["TopMetal1", "TopMetal2", "TopVia1", "TopVia2"]
-except = ["spare_g034_inv", "spare_g034_aoi21", "spare_g034_buf_strong", "_27683_", "_27748_", "_27756_",
-          "_27779_", "rebuffer9631", "_26274_", "_26296_"]
-reason = """The ECO rewires these cells and nothing else. spare_g034_inv drives second_beat[0] onto
-the net that carried keep_first to the pointer loads (_27683_, _27748_, _27756_, _27779_), whose old driver
-_27682_ is left open. spare_g034_aoi21 builds the inverse of keep_second | keep_last for the plot count and
-clear busy, and spare_g034_buf_strong carries it to rebuffer9631 in place of _48336_, which is left open. _26274_ and _26296_ read
-revision bits 0 and 1 from the other cell of their tie pairs."""
-
-# Each bench run of the copy is named after its plusargs, the cases folder among them
-[power]
-workload = "test=workload,cases=cases"
-
-# Release 1.2's clear terms on the changed loads must fail the bench
-[[fault]]
-patch = "eco/clear_gap/faults/keep_first_loads.patch"
-build = "make eco-copy"
-fails = "bench"
-
-# Scan port budgets in functional mode
-# The specification budgets the scan ports in shift only. They carry no
-# traffic in func but stay constrained there, where the last flop of each
-# chain drives scan_out, so they are held to a nominal 2 ns.
-[[timing.port]]
-name = ["scan_in", "scan_out"]
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
