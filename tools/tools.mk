@@ -120,10 +120,11 @@ build/eq:
 
 # Equivalence with the frozen RTL
 # The clock gates of release 1.1 are written into the RTL, so the synthesized netlist is also proved equal
-# to the RTL as frozen at FROZEN_COMMIT, cycle by cycle from both resets, with each library clock gate
-# standing for the enable of its flip-flops. Scan enable is held at 0, outside shift, and the
+# to the reference RTL at FROZEN_COMMIT, cycle by cycle from both resets, with each library clock gate
+# standing for the enable of its flip-flops. The reference is release 1.3's RTL as merged into the
+# sources (9fe198f); releases 1.1 and 1.2 used the RTL frozen at e93e0cc. Scan enable is held at 0, outside shift, and the
 # synthesis stages guide the search.
-FROZEN_COMMIT ?= e93e0cc
+FROZEN_COMMIT ?= 9fe198f
 FROZEN_DIR = $(realpath build/eq)/frozen
 
 eq-frozen: EQ_JOB_CANDIDATE = 'in/net.v'
