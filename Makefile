@@ -5,6 +5,11 @@ export PDK_ROOT ?= /opt/pdk
 
 default: all
 
+# Build the layout at the 130 MHz grade
+# Synthesis and every layout stage time clk at 7.69 ns; each sign-off configuration and each set of
+# views names its own period, 8.51 ns for the specification's grade.
+export PLX_CLK_PERIOD ?= 7.69
+
 include tools/tools.mk
 include scripts/longlife.mk
 include tb/bench.mk

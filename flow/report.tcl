@@ -5,8 +5,8 @@ set mode $::env(PNR_MODE)
 load_stage place $mode slow
 estimate_parasitics -placement
 
-# Hold both modes to 5 % of the functional core period, the tighter bound
-set core_period 8.51
+# Hold both modes to 5 % of the functional core period of the grade that the layout is built for
+set core_period $::env(PLX_CLK_PERIOD)
 set limit [expr {-0.05 * $core_period}]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set verdict [expr {$worst >= $limit ? "met" : "missed"}]
