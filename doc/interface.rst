@@ -190,7 +190,8 @@ and on every other cycle with ``LANES`` = 2. It is low:
 
 * while ``rst_n`` is asserted, and for the 512-cycle clear of the detection
   state after it,
-* during the soft clear and its 512-cycle clear of the detection state,
+* during a soft clear and its 512-cycle clear of the detection state,
+  except while the rest of an interrupted dwell is being dropped (below),
 * at the end of each dwell, from its last cell until the CFAR lanes have
   evaluated every cell, the detection unit has written back every record and
   the plot former has converted every closed stretch (at most
@@ -198,6 +199,24 @@ and on every other cycle with ``LANES`` = 2. It is low:
   stretch and the plot former's latency),
 * during a flush pass after a change of ``DWELL_CELLS`` (two cycles a cell of
   the old length).
+
+A soft clear does not close the port on a dwell in progress. From the cycle
+in which the request reaches the core, the beat accepted in that cycle and
+every later beat of the dwell, up to and including the one with
+``s_video_tlast``, are accepted and dropped without counting protocol
+errors. ``s_video_tready`` stays high for them at the dwell rate above. A
+dwell whose first beat is accepted in that same cycle is dropped whole in
+the same way. If the clear is still running after the ``s_video_tlast``
+beat, ``s_video_tready`` is low from the next cycle until the clear ends.
+With no dwell in progress it is low for the whole clear.
+
+The clear does not wait for the dropped beats. ``STATUS.CLEAR_BUSY`` falls
+once the detection state and the plot output are cleared, and the rest of
+a long dwell can still be arriving then (a dwell of 2,048 cells takes 4,096
+cycles at ``LANES`` = 4, eight times the 512-cycle pass). Every beat up to
+the interrupted dwell's ``s_video_tlast`` is dropped, also after
+``CLEAR_BUSY`` reads 0, so you must end that dwell with ``s_video_tlast``
+before the next one starts.
 
 Plot output
 -----------
