@@ -300,3 +300,76 @@ frozen RTL.
        ECO configuration's lock, design, bench, coverage and mutants into
        their own output folder.
      - ``.ci/run`` steps eco-copy and eco-signoff-sources
+
+130 MHz grade
+-------------
+
+Rows G1 to G5 come from the plan review of the 130 MHz grade (release 2.0).
+They take the same form as the rows above. A row whose last cell reads
+open has no test or run behind it yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The SRAM read budget left out the clock OCV on the clock paths that
+       an SRAM does not share with its capture flops, and took every SRAM to
+       sit on its capture flops' leaf. State bank 0 needs 7.93 ns (8.51 ns
+       less its +0.580 ns setup slack in S7), not 7.80 ns, so a clock
+       advance sized from the Liberty alone leaves it at -0.13 ns. The
+       history RAM reads, counted as lane logic, are SRAM reads on gated
+       clocks.
+     - high
+     - Each SRAM's read is budgeted from its routed paths in release 1.3
+       (run S7), with the clock term.
+     - open
+   * - G2
+     - Merging the ECO's patches into the sources as first written breaks
+       CI. The ECO copy applies them again to sources that already carry
+       them, the frozen equivalence still takes e93e0cc as its reference,
+       and the spare report expects revision 0x01. Without the
+       ``design.json`` hunk, the run clear_gap and the fault
+       ``keep_first_loads`` drop out of sign-off.
+     - high
+     - The patches, the fault and the ``design.json`` hunk are merged in one
+       commit. The equivalence reference moves to the merged RTL, the spare
+       report expects revision 0x02, and the ECO copy leaves CI.
+     - commit 9fe198f merges release 1.3's change into the sources, and
+       87cb05f moves the equivalence reference to it; ``signoff lock``
+       passes and ``make test`` passes its 12 bench runs
+   * - G3
+     - No way of building the clock advance in the clock tree stage passes
+       the clock trunk report, because the leaf nets get no rule and the
+       buffers added after the rule is assigned carry none. Delaying the
+       capture flops instead turns the fast-corner hold of their scan links
+       negative, and each delay stage costs about 0.44 mW of the 1.1 mW
+       power margin.
+     - medium
+     - The advance is built before the trunk rule is assigned, every net
+       that drives a buffer or a gate gets the rule, and the SRAM clocks
+       are advanced rather than the capture flops delayed.
+     - open
+   * - G4
+     - A 130 MHz configuration that changes only the SDC still runs the
+       workload at 8.51 ns. Its power check fails on the period, and the
+       54.0 mW bar, the IR drop and the grid current are never judged at
+       130 MHz.
+     - medium
+     - The grade has a design description of its own, with the 130 MHz
+       clocks.
+     - open
+   * - G5
+     - Calling the abstract unchanged is wrong for a new layout. The LEF
+       carries antenna figures for each pin, taken from the netlist and the
+       routing, so a chip that trusted the claim would skip its antenna
+       check at the block's pins.
+     - medium
+     - The LEF is compared with the previous release's pin by pin, and
+       every change is stated with the release.
+     - open
