@@ -13,10 +13,12 @@ gds = "build/pnr/ondes_plx.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/ondes_plx_func.sdc"]
+vars = { PLX_CLK_PERIOD = "8.51" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/ondes_plx_shift.sdc"]
+vars = { PLX_CLK_PERIOD = "8.51" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
