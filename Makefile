@@ -34,6 +34,16 @@ signoff: all release-1.1-floorplan
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# Design description of the 130 MHz grade
+# Sign-off runs the bench at the first clock's period of its design description, and
+# the power check takes the busiest clock at the SDC's period, so the grade has its own.
+GRADE_130_PERIOD = 7.69
+GRADE_130_DESIGN = build/grade_130/design.json
+grade-design: $(GRADE_130_DESIGN)
+
+$(GRADE_130_DESIGN): design.json scripts/grade_design.py
+	python3 scripts/grade_design.py --period $(GRADE_130_PERIOD) --out $@
+
 # Floorplan of release 1.1, rebuilt from its commit in a worktree
 # The chip holds the block's abstract, so sign-off's frozen check holds ports, pins and outline to it.
 RELEASE_1_1_COMMIT = 84f4c0a
@@ -50,4 +60,4 @@ $(RELEASE_1_1_DIR)/build/pnr/floorplan.def:
 test: cases-check bench unit test-longlife
 	@echo "test: cases, bench, unit benches and the long-life refusal passed"
 
-.PHONY: default all test signoff release-1.1-floorplan
+.PHONY: default all test signoff release-1.1-floorplan grade-design
