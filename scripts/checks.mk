@@ -56,6 +56,14 @@ l-utilization:
 	python3 scripts/l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) \
 		--report $(CHECK_REPORT_DIR)/l_utilization.rpt
 
+# Pins of the LEF view against release 1.3's
+# Antenna figures that moved are listed, and a pin added, removed or changed in shape, layer or direction fails.
+LEF_PINS_LEF ?= build/views/ondes_plx.lef
+LEF_PINS_REFERENCE = runs/lef_pins_1_3.tsv
+
+lef-pins-compare: scripts/lef_pins.py $(LEF_PINS_REFERENCE)
+	python3 scripts/lef_pins.py compare $(LEF_PINS_REFERENCE) $(LEF_PINS_LEF) --report $(CHECK_REPORT_DIR)/lef_pins_compare.rpt
+
 # Figures for the run records: worst sign-off paths, placed cells by kind, and the report excerpts
 signoff-paths:
 	python3 scripts/signoff_paths.py $(CHECK_SIGNOFF_DIR) --output $(CHECK_REPORT_DIR)/signoff_paths.rst
@@ -69,7 +77,8 @@ report-excerpts:
 		--grid-current build/reports/grid_current.rpt --run $(RUN) --out-dir runs
 
 # Run every check, and report each verdict even after a failure
-OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization clock-gating spare-cells
+OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization clock-gating spare-cells \
+	lef-pins-compare
 
 own-checks:
 	@failed=""; \
@@ -93,7 +102,8 @@ OWN_CHECK_TESTS = \
 	"python3 tests/test_cell_split.py --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/cell_split" \
 	"python3 tests/test_clock_gating.py --netlist $(PNR_DIR)/final.v --work $(CHECK_TEST_DIR)/clock_gating" \
 	"python3 tests/test_eco_layers.py --work $(CHECK_TEST_DIR)/eco_layers" \
-	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --work $(CHECK_TEST_DIR)/spare_cells"
+	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --work $(CHECK_TEST_DIR)/spare_cells" \
+	"python3 tests/test_lef_pins.py --lef $(LEF_PINS_LEF) --work $(CHECK_TEST_DIR)/lef_pins"
 
 test-own-checks:
 	@failed=0; total=0; \
@@ -105,5 +115,5 @@ test-own-checks:
 	echo "test-own-checks: $$failed of $$total tests failed"; \
 	test $$failed -eq 0
 
-.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization clock-gating spare-cells own-checks test-own-checks \
-	signoff-paths cell-split report-excerpts
+.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization clock-gating spare-cells lef-pins-compare \
+	own-checks test-own-checks signoff-paths cell-split report-excerpts
