@@ -3,12 +3,17 @@
 
 import argparse
 import bisect
+import math
 import os
 import re
 import sys
 
 # Output load of the port constraints, in pF
 LOAD = 0.020
+
+# Slack kept in hand on each side of the clk_reg window, in ns
+# The views' extraction reads hold up to 0.02 ns better than the sign-off's (run V1).
+WINDOW_MARGIN = 0.02
 
 
 def read_paths(path):
@@ -21,7 +26,7 @@ def read_paths(path):
                  "type": re.search(r"Path Type: (\w+)", block).group(1)}
         edges = re.findall(r"^\s*\S+\s+(\S+)\s+clock (\S+) \((?:rise|fall) edge\)", block, re.M)
         found["launch"], found["capture"] = float(edges[0][0]), float(edges[1][0])
-        found["clock"] = edges[1][1]
+        found["launch_clock"], found["clock"] = edges[0][1], edges[1][1]
         delay = re.search(r"^\s*\S+\s+(\S+) [v^] input external delay", block, re.M)
         found["input"] = float(delay.group(1)) if delay else None
         found["arrival"] = float(re.search(r"^\s+(\S+)\s+data arrival time", block, re.M).group(1))
@@ -122,6 +127,27 @@ def model_figure(templates, pins, port, clock, check):
     return min(results) if check == "early" else max(results)
 
 
+def crossing_window(paths):
+    # How far clk_reg may arrive before and after clk at their ports, each with the slack that bounds it
+    # A later clk_reg adds to the setup and takes from the hold of the paths from clk to clk_reg,
+    # and does the reverse on the paths from clk_reg to clk.
+    worst = {}
+    for path in paths:
+        key = (path["launch_clock"], path["clock"], "setup" if path["type"] == "max" else "hold")
+        if key not in worst or path["slack"] < worst[key]:
+            worst[key] = path["slack"]
+    bounds = {"early": [("clk_reg", "clk", "hold"), ("clk", "clk_reg", "setup")],
+              "late": [("clk", "clk_reg", "hold"), ("clk_reg", "clk", "setup")]}
+    window = {}
+    for side, keys in bounds.items():
+        missing = [key for key in keys if key not in worst]
+        if missing:
+            sys.exit(f"views_compare: no {missing[0][2]} path from {missing[0][0]} to {missing[0][1]} in the crossing report")
+        key = min(keys, key=lambda found: worst[found])
+        window[side] = (worst[key], key)
+    return window
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True)
@@ -151,6 +177,15 @@ def main():
             print(f"views_compare: {model} {port} {check} against {path['clock']}: model {shown}, "
                   f"block {block:.4f}, {'to' if inward else 'from'} {ends[(port, check, model)]}")
 
+    # Read the paths between clk and clk_reg, and the window that they leave
+    windows = {}
+    for model in options.model:
+        crossing = os.path.join(options.views, "work", f"crossing_{model}.rpt")
+        paths = [path for path in read_paths(crossing) if {path["launch_clock"], path["clock"]} == {"clk", "clk_reg"}]
+        windows[model] = crossing_window(paths)
+        for side, (slack, (launch, capture, check)) in windows[model].items():
+            print(f"views_compare: {model} clk_reg {side} by {slack:.4f} ns at most, {check} from {launch} to {capture}")
+
     # Tabulate model and block side by side, in ns
     lines = [".. list-table::", "   :header-rows: 1", "", "   * - port", "     - check"]
     lines += [f"     - {model.replace('_', ' ')}" for model in options.model]
@@ -171,6 +206,27 @@ def main():
                 else:
                     worst = max(worst, abs(value - block))
                     lines.append(f"     - {value:.3f} / {block:.3f}")
+
+    # Tabulate the clk_reg window of each mode over its corners
+    # Each limit keeps the margin and is rounded inward to 10 ps.
+    modes = []
+    for model in options.model:
+        mode = model.rsplit("_", 1)[0]
+        if mode not in modes:
+            modes.append(mode)
+    lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - mode", "     - clk_reg early, at most",
+              "     - set by", "     - clk_reg late, at most", "     - set by"]
+    for mode in modes:
+        lines.append(f"   * - {mode}")
+        for side in ("early", "late"):
+            model, (slack, (launch, capture, check)) = min(
+                ((model, windows[model][side]) for model in options.model if model.rsplit("_", 1)[0] == mode),
+                key=lambda found: found[1][0])
+            limit = math.floor(round((slack - WINDOW_MARGIN) * 100, 6)) / 100
+            corner = model.rsplit("_", 1)[1]
+            lines += [f"     - {limit:.2f} ns", f"     - {check} from {launch} to {capture}, {corner}, {slack:.3f} ns"]
+            print(f"views_compare: {mode} window, clk_reg {side} by at most {limit:.2f} ns, "
+                  f"set by {check} from {launch} to {capture} at {corner} ({slack:.4f} ns)")
     with open(options.output, "w") as target:
         target.write("\n".join(lines) + "\n")
     print(f"views_compare: {len(figures)} figures, model and block at most {worst * 1000:.1f} ps apart, {options.output}")
