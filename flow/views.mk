@@ -10,10 +10,11 @@ VIEWS_TECH_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 VIEWS_CELL_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 VIEWS_MACRO_LEFS = $(filter-out $(VIEWS_TECH_LEF) $(VIEWS_CELL_LEF),$(PNR_LEFS))
 VIEWS_CORNERS = slow fast typ
-VIEWS_MODES = func shift
-VIEWS_MODELS = func_slow func_fast func_typ shift_slow shift_fast
+VIEWS_MODES = func shift func130
+VIEWS_MODELS = func_slow func_fast func_typ shift_slow shift_fast func130_slow func130_fast func130_typ
 VIEWS_SDC_func = $(PNR_SDC_FUNC)
 VIEWS_SDC_shift = $(PNR_SDC_SHIFT)
+VIEWS_SDC_func130 = $(PNR_SDC_FUNC)
 VIEWS_WORK = $(VIEWS_DIR)/work
 
 # Scale the wire capacitance of each corner as sign-off does
@@ -22,13 +23,23 @@ VIEWS_CAP_SCALE_slow = 1.12
 VIEWS_CAP_SCALE_fast = 0.88
 VIEWS_CAP_SCALE_typ = 1.0
 
+# Set the clk period of each mode's grade
+# The flow exports PLX_CLK_PERIOD for the grade that it builds, so every session here and every
+# written SDC names its own: func and shift at 117.5 MHz, the specification's grade, func130 at 130 MHz.
+VIEWS_PERIOD_func = 8.51
+VIEWS_PERIOD_shift = 8.51
+VIEWS_PERIOD_func130 = 7.69
+views_period = $(or $(VIEWS_PERIOD_$(1)),$(error views: no clk period for the mode '$(1)'))
+
 # Leave scan_en and test_mode free in the shift model, so that it carries their arcs
 VIEWS_MODEL_OPTIONS_func = --drop-driving-cell
 VIEWS_MODEL_OPTIONS_shift = --drop-driving-cell --drop-case-analysis
+VIEWS_MODEL_OPTIONS_func130 = --drop-driving-cell
 
 export VIEWS_DIR VIEWS_ODB VIEWS_RULES VIEWS_TECH_LEF VIEWS_CELL_LEF VIEWS_WORK
 
-views_run = $(if $(PNR),$(PNR),$(error PNR is not set, include tools/tools.mk ahead of flow/views.mk)) \
+views_run = PLX_CLK_PERIOD=$(call views_period,$(3)) \
+	$(if $(PNR),$(PNR),$(error PNR is not set, include tools/tools.mk ahead of flow/views.mk)) \
 	-log $(VIEWS_WORK)/$(or $(2),$(1)).log flow/$(1).tcl > /dev/null \
 	|| { tail -20 $(VIEWS_WORK)/$(or $(2),$(1)).log; exit 1; }
 views_mode = $(word 1,$(subst _, ,$(1)))
@@ -61,41 +72,45 @@ $(VIEWS_WORK):
 	mkdir -p $@
 
 # Abstract, with the L outline set from the routed DEF and the antenna areas counted from the cells
+# The abstract, netlist and parasitics read no constraints. They are run at the functional
+# mode's period only so that no session takes the flow's.
 $(VIEWS_WORK)/ondes_plx_abstract.lef: flow/views_lef.tcl flow/views_common.tcl $(VIEWS_ODB) | $(VIEWS_WORK)
-	$(call views_run,views_lef)
+	$(call views_run,views_lef,,func)
 
 $(VIEWS_DIR)/ondes_plx.lef: flow/views_lef.py $(VIEWS_WORK)/ondes_plx_abstract.lef $(VIEWS_DEF) $(VIEWS_CELL_LEF)
 	python3 flow/views_lef.py --lef $(VIEWS_WORK)/ondes_plx_abstract.lef --def $(VIEWS_DEF) --cell-lef $(VIEWS_CELL_LEF) -o $@
 
 $(VIEWS_DIR)/ondes_plx.v: flow/views_netlist.tcl flow/views_common.tcl $(VIEWS_ODB) | $(VIEWS_WORK)
-	$(call views_run,views_netlist)
+	$(call views_run,views_netlist,,func)
 
 # Parasitics, extracted once and scaled for each corner
 $(VIEWS_WORK)/ondes_plx_nominal.spef: flow/views_extract.tcl flow/views_common.tcl flow/kit_rc.tcl $(VIEWS_ODB) $(VIEWS_TECH_LEF) | $(VIEWS_WORK)
-	$(call views_run,views_extract)
+	$(call views_run,views_extract,,func)
 
 $(VIEWS_DIR)/ondes_plx_%.spef: flow/views_spef.py $(VIEWS_WORK)/ondes_plx_nominal.spef
 	python3 flow/views_spef.py $(VIEWS_WORK)/ondes_plx_nominal.spef --corner $* --cap-scale $(VIEWS_CAP_SCALE_$*) -o $@
 
 # Timing models, one mode and corner a session
 # The model's SDC drops the input driving cell, which the model would otherwise count into every arc.
-$(VIEWS_WORK)/ondes_plx_%_model.sdc: flow/views_sdc.py $(PNR_SDC) | $(VIEWS_WORK)
-	python3 flow/views_sdc.py $(VIEWS_SDC_$*) $(VIEWS_MODEL_OPTIONS_$*) -o $@
+$(VIEWS_WORK)/ondes_plx_%_model.sdc: flow/views_sdc.py flow/views.mk $(PNR_SDC) | $(VIEWS_WORK)
+	python3 flow/views_sdc.py $(VIEWS_SDC_$*) $(VIEWS_MODEL_OPTIONS_$*) --env PLX_CLK_PERIOD=$(call views_period,$*) -o $@
 
 $(VIEWS_DIR)/ondes_plx_%.lib: flow/views_timing.tcl flow/views_derate.py flow/views_common.tcl $(VIEWS_ODB) \
 		$(VIEWS_SPEFS) $(VIEWS_MODEL_SDCS) | $(VIEWS_WORK)
 	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
-		VIEWS_SDC=$(VIEWS_WORK)/ondes_plx_$(call views_mode,$*)_model.sdc $(call views_run,views_timing,views_timing_$*)
+		VIEWS_SDC=$(VIEWS_WORK)/ondes_plx_$(call views_mode,$*)_model.sdc \
+		$(call views_run,views_timing,views_timing_$*,$(call views_mode,$*))
 	@grep -E '^(worst slack|tns|views:)' $(VIEWS_WORK)/views_timing_$*.log
 	python3 flow/views_derate.py $(VIEWS_WORK)/ondes_plx_$*_underated.lib -o $@
 
 # Constraints of each mode in one file, with the clock arrival calls resolved on this layout
-$(VIEWS_WORK)/arrival_%.txt: flow/views_arrival.tcl flow/views_common.tcl $(VIEWS_ODB) $(PNR_SDC) \
+$(VIEWS_WORK)/arrival_%.txt: flow/views_arrival.tcl flow/views_common.tcl flow/views.mk $(VIEWS_ODB) $(PNR_SDC) \
 		$(VIEWS_DIR)/ondes_plx_slow.spef $(VIEWS_DIR)/ondes_plx_fast.spef | $(VIEWS_WORK)
-	VIEWS_MODE=$* $(call views_run,views_arrival,views_arrival_$*)
+	VIEWS_MODE=$* VIEWS_SDC=$(VIEWS_SDC_$*) $(call views_run,views_arrival,views_arrival_$*,$*)
 
-$(VIEWS_DIR)/ondes_plx_%.sdc: flow/views_sdc.py $(PNR_SDC) $(VIEWS_WORK)/arrival_%.txt
-	python3 flow/views_sdc.py $(VIEWS_SDC_$*) --arrivals $(VIEWS_WORK)/arrival_$*.txt -o $@
+$(VIEWS_DIR)/ondes_plx_%.sdc: flow/views_sdc.py flow/views.mk $(PNR_SDC) $(VIEWS_WORK)/arrival_%.txt
+	python3 flow/views_sdc.py $(VIEWS_SDC_$*) --env PLX_CLK_PERIOD=$(call views_period,$*) \
+		--arrivals $(VIEWS_WORK)/arrival_$*.txt -o $@
 
 # Scan chains and layout, as the flow wrote them
 $(VIEWS_DIR)/ondes_plx.scan: $(VIEWS_SCAN) | $(VIEWS_WORK)
@@ -105,13 +120,15 @@ $(VIEWS_DIR)/ondes_plx.gds: $(VIEWS_GDS) | $(VIEWS_WORK)
 	cp $< $@
 
 # Model arcs beside the block's own paths, one port of each interface
-VIEWS_COMPARE_MODELS = func_slow func_fast shift_slow shift_fast
+# The paths between clk and clk_reg are reported at both grades, since they set the clk_reg window.
+VIEWS_COMPARE_MODELS = func_slow func_fast func130_slow func130_fast shift_slow shift_fast
 VIEWS_COMPARE_PORTS = s_video_tdata[0] m_plot_tvalid s_axil_rdata[0] ssr_data[0] scan_in[1] scan_out[1]
 export VIEWS_COMPARE_PORTS
 
 $(VIEWS_WORK)/compare_%.rpt: flow/views_compare.tcl flow/views_common.tcl $(VIEWS_ODB) $(VIEWS_SPEFS) $(VIEWS_MODEL_SDCS)
 	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
-		VIEWS_SDC=$(VIEWS_WORK)/ondes_plx_$(call views_mode,$*)_model.sdc $(call views_run,views_compare,views_compare_$*)
+		VIEWS_SDC=$(VIEWS_WORK)/ondes_plx_$(call views_mode,$*)_model.sdc \
+		$(call views_run,views_compare,views_compare_$*,$(call views_mode,$*))
 
 views-compare: flow/views_compare.py $(foreach model,$(VIEWS_COMPARE_MODELS),$(VIEWS_WORK)/compare_$(model).rpt $(VIEWS_DIR)/ondes_plx_$(model).lib)
 	python3 flow/views_compare.py --views $(VIEWS_DIR) --ports '$(VIEWS_COMPARE_PORTS)' \
@@ -123,7 +140,8 @@ $(VIEWS_WORK)/readback_top.v: flow/views_top.py $(VIEWS_DIR)/ondes_plx.v
 
 $(VIEWS_WORK)/readback_%.txt: flow/views_readback.tcl flow/views_common.tcl $(VIEWS_WORK)/readback_top.v \
 		$(VIEWS_DIR)/ondes_plx.lef $(VIEWS_DIR)/ondes_plx_%.lib $(foreach mode,$(VIEWS_MODES),$(VIEWS_DIR)/ondes_plx_$(mode).sdc)
-	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) $(call views_run,views_readback,readback_$*)
+	VIEWS_MODE=$(call views_mode,$*) VIEWS_CORNER=$(call views_corner,$*) \
+		$(call views_run,views_readback,readback_$*,$(call views_mode,$*))
 	{ grep -E '^(views:|wns|tns|Warning:)' $(VIEWS_WORK)/readback_$*.log; \
 	  grep -oE '(WARNING|ERROR) [A-Z]+-[0-9]+' $(VIEWS_WORK)/readback_$*.log | sort | uniq -c; } > $@
 

@@ -2,14 +2,15 @@
 
 source flow/views_common.tcl
 set corner $::env(VIEWS_CORNER)
-set mode $::env(VIEWS_MODE)
+# The constraints set a mode of their own, so this name must differ
+set views_mode $::env(VIEWS_MODE)
 
 # Time the routed block as its model was written
 load_timed_block $corner $::env(VIEWS_SDC)
 
 # Report each port's worst late and early path
-set report $::env(VIEWS_WORK)/compare_${mode}_$corner.rpt
-set crossing $::env(VIEWS_WORK)/crossing_${mode}_$corner.rpt
+set report $::env(VIEWS_WORK)/compare_${views_mode}_$corner.rpt
+set crossing $::env(VIEWS_WORK)/crossing_${views_mode}_$corner.rpt
 close [open $report w]
 close [open $crossing w]
 foreach port $::env(VIEWS_COMPARE_PORTS) {
@@ -32,4 +33,4 @@ foreach {from to} {clk clk_reg clk_reg clk} {
         report_checks -from $launch -to $capture -path_delay $check -format full -digits 4 >> $crossing
     }
 }
-puts "views: $mode $corner block paths in $report and $crossing in [expr {[clock seconds] - $start}] s"
+puts "views: $views_mode $corner block paths in $report and $crossing in [expr {[clock seconds] - $start}] s"

@@ -1,7 +1,8 @@
 # Views read back in an empty top
 
 source flow/views_common.tcl
-set mode $::env(VIEWS_MODE)
+# The constraints set a mode of their own, so this name must differ
+set views_mode $::env(VIEWS_MODE)
 set corner $::env(VIEWS_CORNER)
 
 # Read the technology and the cells, as the chip has them, then the block's abstract and model
@@ -9,7 +10,7 @@ read_lef $::env(VIEWS_TECH_LEF)
 read_lef $::env(VIEWS_CELL_LEF)
 read_lef $views_dir/ondes_plx.lef
 read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_[dict get $cell_views $corner].lib
-read_liberty $views_dir/ondes_plx_${mode}_$corner.lib
+read_liberty $views_dir/ondes_plx_${views_mode}_$corner.lib
 read_verilog $::env(VIEWS_WORK)/readback_top.v
 link_design plx_readback_top
 
@@ -37,7 +38,7 @@ puts "views: u_block of $width x $height um placed at $margin $margin, [$block g
 # Read the mode's constraints command by command
 # read_sdc stops at the first command that fails, and the port budgets name the
 # block's own registers as reference pins, which a top does not see.
-set sdc [open $views_dir/ondes_plx_$mode.sdc]
+set sdc [open $views_dir/ondes_plx_$views_mode.sdc]
 set command ""
 set line_number 0
 set failed 0
@@ -93,4 +94,4 @@ foreach port $::env(VIEWS_COMPARE_PORTS) {
 report_wns -digits 3
 report_tns -digits 3
 report_tns -min -digits 3
-puts "views: $mode $corner read back in [expr {[clock seconds] - $start}] s"
+puts "views: $views_mode $corner read back in [expr {[clock seconds] - $start}] s"

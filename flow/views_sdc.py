@@ -9,6 +9,7 @@ import sys
 SOURCE = re.compile(r"^\s*source\s+(\S+)\s*$")
 SCRIPT_DIR = re.compile(r"^\s*set\s+(\w+)\s+\[file dirname \[info script\]\]\s*$")
 ARRIVAL_CALL = re.compile(r"\[(at_mean_arrival|mean_clock_arrival)\s+(\w+)\]")
+ENVIRONMENT = re.compile(r"::env\((\w+)\)")
 
 
 def read_arrivals(path):
@@ -65,6 +66,7 @@ def expand(path, root, options, depth=0):
             print(f"views_sdc: drop '{line.strip()}'")
             continue
 
+        line = resolve_environment(line, options.environment)
         if options.arrivals is not None:
             line = resolve_arrivals(line, options.arrivals, path)
         for name in variables:
@@ -84,6 +86,13 @@ def resolve_arrivals(line, arrivals, path):
     return ARRIVAL_CALL.sub(replace, line)
 
 
+def resolve_environment(line, values):
+    for name, value in values.items():
+        line = line.replace(f"[info exists ::env({name})]", "1")
+        line = line.replace(f"${{::env({name})}}", value).replace(f"$::env({name})", value)
+    return line
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("sdc")
@@ -91,8 +100,17 @@ def main():
     parser.add_argument("--drop-driving-cell", action="store_true")
     parser.add_argument("--drop-case-analysis", action="store_true")
     parser.add_argument("--arrivals", help="file of clock, tab, resolved at_mean_arrival arguments")
+    parser.add_argument("--env", action="append", default=[], metavar="NAME=VALUE",
+                        help="environment variable of the constraints, written in as a constant")
     parser.add_argument("--root", default=".")
     options = parser.parse_args()
+    options.environment = {}
+    for entry in options.env:
+        name, separator, value = entry.partition("=")
+        if not separator or not re.fullmatch(r"[\w.+-]+", value):
+            sys.exit(f"views_sdc: --env {entry} is not NAME=VALUE with a plain value")
+        options.environment[name] = value
+        print(f"views_sdc: {name} = {value}")
     if options.arrivals is not None:
         options.arrivals = read_arrivals(options.arrivals)
     root = os.path.abspath(options.root)
@@ -102,6 +120,12 @@ def main():
     header = f"# Flattened from {os.path.relpath(os.path.abspath(options.sdc), root)}"
     text = "\n".join([header] + lines).rstrip() + "\n"
     text = re.sub(r"\n{3,}", "\n\n", text)
+
+    # Refuse a constraint that still reads the environment
+    # A view must time the same for every reader, whatever its shell exports.
+    left = sorted(set(ENVIRONMENT.findall(text)))
+    if left:
+        sys.exit(f"views_sdc: the constraints read {', '.join(left)} from the environment; give each with --env")
 
     # Refuse an arrival call whose procedure is no longer sourced
     if options.arrivals is not None and ARRIVAL_CALL.search(text):
