@@ -83,6 +83,37 @@ proc scan_master_of {master} {
     return $twin
 }
 
+# Read the planned SRAM clock terms as {instance pin term} entries, term "leaf" for none
+proc sram_clock_plan {} {
+    set plan {}
+    set file [open flow/sram_clocks.tsv]
+    foreach line [split [read $file] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        lassign [split $line \t] pattern pin term
+        foreach macro [insts_of_master RM_IHPSG13_*] {
+            if {[string match $pattern [$macro getName]] && [$macro findITerm $pin] ne "NULL"} {
+                lappend plan [list [$macro getName] $pin $term]
+            }
+        }
+    }
+    close $file
+    return $plan
+}
+
+# Model the planned SRAM clock terms on ideal clocks
+# Before the tree, each advanced SRAM clock pin gets a negative latency equal to its planned term, so that
+# placement and the placed timing see the read paths as the tree will build them.
+proc planned_sram_arrivals {} {
+    foreach entry [sram_clock_plan] {
+        lassign $entry inst pin term
+        if {$term ne "leaf"} {
+            set_clock_latency [expr {-$term}] [get_pins "$inst/$pin"]
+        }
+    }
+}
+
 # Ask 0.1 ns more hold into the SRAMs, on top of the clocks' own 0.05 ns, once the tree stands
 proc sram_hold_margin {} {
     foreach macro [insts_of_master RM_IHPSG13_*] {

@@ -41,7 +41,8 @@ foreach inst [$block getInsts] {
 }
 
 # List the clock nets
-# Each entry is {net clock gated leaf}. A leaf net reaches a register, latch or macro clock pin.
+# Each entry is {net clock gated leaf}. A leaf net reaches a register, latch or macro clock pin and drives
+# no buffer or gate; every other net is a trunk.
 proc clock_nets {} {
     global block clocks
     set found {}
@@ -56,6 +57,7 @@ proc clock_nets {} {
                 }
                 dict set seen $net 1
                 set leaf 0
+                set queued [llength $next]
                 foreach iterm [$net getITerms] {
                     if {[$iterm isOutputSignal]} {
                         continue
@@ -72,6 +74,9 @@ proc clock_nets {} {
                             lappend next [$out getNet] $behind
                         }
                     }
+                }
+                if {[llength $next] > $queued} {
+                    set leaf 0
                 }
                 lappend found [list $net $clock $gated $leaf]
             }
@@ -115,14 +120,28 @@ proc net_driver {net} {
     return ""
 }
 
-# Hang the SRAMs on nearby leaves
-# Each SRAM clock pin goes to the nearest ungated leaf of its clock with room for it. A leaf takes one SRAM
-# at most, and its driver is sized up to sg13g2_buf_8 for the macro's pin load, which would otherwise slow
-# the edges at the leaf's registers.
+# Hang the plot FIFO on a nearby leaf
+# An SRAM clock pin planned as "leaf" goes to the nearest ungated leaf of its clock with room for it. A leaf
+# takes one SRAM at most, and its driver is sized up to sg13g2_buf_8 for the macro's pin load, which would
+# otherwise slow the edges at the leaf's registers.
+set plan {}
+foreach entry [sram_clock_plan] {
+    lassign $entry inst pin term
+    dict set plan $inst/$pin $term
+}
 set tree [clock_nets]
 set taken {}
 set strong [[ord::get_db] findMaster sg13g2_buf_8]
+set advanced {}
 foreach {iterm clock} $macro_clock_pins {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $plan $name]} {
+        error "cts: $name has no entry in flow/sram_clocks.tsv"
+    }
+    if {[dict get $plan $name] ne "leaf"} {
+        lappend advanced $iterm $clock [dict get $plan $name]
+        continue
+    }
     lassign [$iterm getAvgXY] - x y
     set best ""
     set best_distance 0
@@ -141,7 +160,7 @@ foreach {iterm clock} $macro_clock_pins {
         }
     }
     if {$best eq ""} {
-        error "cts: no leaf of $clock has room for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        error "cts: no leaf of $clock has room for $name"
     }
     $iterm connect $best
     lappend taken $best
@@ -149,9 +168,201 @@ foreach {iterm clock} $macro_clock_pins {
     if {[[$driver getMaster] getWidth] < [$strong getWidth]} {
         $driver swapMaster $strong
     }
-    puts [format "cts: %s/%s on %s, %.0f um from its driver" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$best getName] [microns $best_distance]]
+    puts [format "cts: %s on leaf %s, %.0f um from its driver" $name [$best getName] [microns $best_distance]]
 }
+
+# Find the read registers of an SRAM port
+# They take the port's read data straight or through buffers that repair added.
+proc read_registers {macro port} {
+    set registers {}
+    foreach iterm [$macro getITerms] {
+        if {![string match ${port}_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} {
+                        continue
+                    }
+                    set inst [$load getInst]
+                    if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+                        lappend registers $inst
+                    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+                        lappend next [[$inst findITerm X] getNet]
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    return [lsort -unique $registers]
+}
+
+# Trace a clock net up to its port, as {net inverted gated} entries from the net itself upwards
+# inverted marks a net behind an odd count of inverters, gated a net behind a clock gate.
+proc clock_path_up {net} {
+    set chain {}
+    while {1} {
+        set driver [net_driver $net]
+        set chain [linsert $chain 0 [list $net $driver]]
+        if {$driver eq ""} {
+            break
+        }
+        set input ""
+        foreach iterm [[$driver getInst] getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                set input $iterm
+            }
+        }
+        if {$input eq ""} {
+            error "cts: no clock input on [[$driver getInst] getName]"
+        }
+        set net [$input getNet]
+    }
+    set path {}
+    set inverted 0
+    set gated 0
+    foreach link $chain {
+        lassign $link net driver
+        if {$driver ne ""} {
+            set master [[$driver getInst] getMaster]
+            if {[string match sg13g2_inv_* [$master getName]]} {
+                set inverted [expr {!$inverted}]
+            }
+            if {[$master findMTerm GCLK] ne "NULL"} {
+                set gated 1
+            }
+        }
+        set path [linsert $path 0 [list $net $inverted $gated]]
+    }
+    return $path
+}
+
+proc rise_arrival {pin} {
+    return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc driver_pin {net} {
+    set driver [net_driver $net]
+    return "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+}
+
+# Hang each advanced SRAM on a clock buffer of its own
+# The read data leaves an SRAM late in the cycle, so its clock pin is driven by a buffer of its own, fed
+# from the tree above its read registers' leaves, and its clock arrives before theirs. The clock term is
+# the capture flops' early arrival less the SRAM's late arrival, with the common path's credit. The
+# buffer hangs on the lowest net of the registers' common, ungated, uninverted path whose term reaches
+# the plan, judged at the slow corner with the derates of the constraints.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set early_over_late [expr {0.95 / 1.113}]
+set buffer_delay 0.25
+set sram_buffer_count 0
+set advance_report {}
+foreach {iterm clock term} $advanced {
+    set macro [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    set name "[$macro getName]/$pin"
+    set registers [read_registers $macro [string index $pin 0]]
+    if {![llength $registers]} {
+        error "cts: no read registers found for $name"
+    }
+
+    # Find the paths above the registers, and the latest register
+    set latest 0.0
+    set common ""
+    foreach register $registers {
+        set clock_pin "[$register getName]/CLK"
+        set latest [expr {max($latest, [rise_arrival $clock_pin])}]
+        set path [clock_path_up [[$register findITerm CLK] getNet]]
+        set nets [lmap entry $path {lindex $entry 0}]
+        if {$common eq ""} {
+            set common $path
+            continue
+        }
+        set shared {}
+        foreach entry $common {
+            if {[lindex $entry 0] in $nets} {
+                lappend shared $entry
+            }
+        }
+        set common $shared
+    }
+    set earliest $latest
+    foreach register $registers {
+        set earliest [expr {min($earliest, [rise_arrival "[$register getName]/CLK"])}]
+    }
+
+    # List the candidates from the registers upwards
+    set candidates {}
+    foreach entry $common {
+        lassign $entry net inverted gated
+        if {!$inverted && !$gated && [net_driver $net] ne "" && [llength [$net getITerms]] <= 8} {
+            lappend candidates $net
+        }
+    }
+    if {![llength $candidates]} {
+        error "cts: no ungated, uninverted net above the read registers of $name has room"
+    }
+
+    # Put the buffer at the clock pin
+    set buffer_name sram_clock_buffer_$sram_buffer_count
+    set net_name sram_clock_$sram_buffer_count
+    incr sram_buffer_count
+    set buffer [odb::dbInst_create $block $strong $buffer_name]
+    set output [odb::dbNet_create $block $net_name]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    $iterm connect $output
+    lassign [$iterm getAvgXY] - x y
+    set box [$macro getBBox]
+    set below [expr {$y < ([$box yMin] + [$box yMax]) / 2}]
+    set offset [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
+    $buffer setLocation $x [expr {$below ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    $buffer setPlacementStatus PLACED
+
+    # Feed it from the lowest candidate whose built term reaches the plan
+    # The first candidate tried is the lowest whose estimate, with 0.25 ns for the buffer and its wire,
+    # reaches the plan; each miss moves the feed one level up.
+    set first 0
+    foreach net $candidates {
+        set above [rise_arrival [driver_pin $net]]
+        if {$early_over_late * ($earliest - $above) - $buffer_delay >= $term} {
+            break
+        }
+        incr first
+    }
+    set first [expr {min($first, [llength $candidates] - 1)}]
+    foreach net [lrange $candidates $first end] {
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set above [rise_arrival [driver_pin $net]]
+        set built [expr {$early_over_late * ($earliest - $above) - ([rise_arrival $name] - $above)}]
+        if {$built >= $term} {
+            break
+        }
+        [$buffer findITerm A] disconnect
+    }
+    if {[[$buffer findITerm A] getNet] eq "NULL"} {
+        [$buffer findITerm A] connect [lindex $candidates end]
+    }
+    lappend advance_report [list $name $term [[$buffer findITerm A] getNet] $earliest [llength $registers] $net_name]
+}
+
+# Report the built clock terms
+estimate_parasitics -placement
+foreach entry $advance_report {
+    lassign $entry name term chosen earliest count net_name
+    set above [rise_arrival [driver_pin $chosen]]
+    set sram [rise_arrival $name]
+    set built [expr {$early_over_late * ($earliest - $above) - ($sram - $above)}]
+    puts [format "cts: %s on %s from %s, %d read registers, clock term planned %.2f built %.2f ns" \
+        $name $net_name [$chosen getName] $count $term $built]
+}
+unset_propagated_clock [all_clocks]
 
 # Rule the trunks
 # Every clock net but the leaves gets the double-width, double-spacing rule.

@@ -21,7 +21,7 @@ export PNR_DIR PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_CLOCK_NDR PNR_TOOL_SET
 pnr_run = $(if $(PNR),$(PNR),$(error PNR is not set, include tools/tools.mk ahead of flow/flow.mk)) \
 	-log $(PNR_DIR)/logs/$(or $(2),$(1)).log flow/$(1).tcl
 
-PNR_COMMON := flow/common.tcl flow/read_views.tcl flow/kit_rc.tcl
+PNR_COMMON := flow/common.tcl flow/read_views.tcl flow/kit_rc.tcl flow/sram_clocks.tsv
 PNR_SDC := $(wildcard constraints/*.sdc) $(PNR_LONGLIFE_SDC)
 
 .PHONY: pnr pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-report pnr-image \

@@ -166,21 +166,26 @@ proc place_read_registers {macro} {
 
 # Keep cells out of both ends of each history channel
 # Every wire between a history pair and the logic leaves the channel at its ends, between the SRAMs' halos,
-# and on the gated netlist the first routes there were one track short.
+# and on the gated netlist the first routes there were one track short. At 7.69 ns the west mouths still
+# overflowed by up to six edges with 40 um kept free (run G1), so the west end keeps 60 um.
 proc lower_first {a b} {
     expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
 }
-set channel_end [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+set west_end [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
+set east_end [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
 foreach {lower upper} [lsort -command lower_first [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]] {
     set low [$lower getBBox]
     set high [$upper getBBox]
-    odb::dbBlockage_create $block [$low xMin] [$low yMax] [expr {[$low xMin] + $channel_end}] [$high yMin]
-    odb::dbBlockage_create $block [expr {[$low xMax] - $channel_end}] [$low yMax] [$low xMax] [$high yMin]
+    odb::dbBlockage_create $block [$low xMin] [$low yMax] [expr {[$low xMin] + $west_end}] [$high yMin]
+    odb::dbBlockage_create $block [expr {[$low xMax] - $east_end}] [$low yMax] [$low xMax] [$high yMin]
 }
 
 foreach macro [insts_of_master RM_IHPSG13_*] {
     place_read_registers $macro
 }
+
+# Model the planned SRAM clock terms
+planned_sram_arrivals
 
 # Place for timing and routes
 # The placer judges congestion with the router's derated capacity, and spreads the cells where the routes
@@ -191,11 +196,18 @@ routing_capacity
 global_placement -timing_driven -routability_driven -density 0.55 \
     -routability_inflation_ratio_coef 3 -routability_max_inflation_ratio 5
 
+# Legalize
+# Legalizing moves some cells up to 200 um, out of the channel ends and pin halos, so the repairs come after it.
+detailed_placement
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
 
-# Legalize
+# Repair setup against the planned clock terms
+repair_timing -setup
+
+# Legalize the repairs
 detailed_placement
 check_placement -verbose
 

@@ -3,6 +3,7 @@
 source flow/common.tcl
 set mode $::env(PNR_MODE)
 load_stage place $mode slow
+planned_sram_arrivals
 estimate_parasitics -placement
 
 # Hold both modes to 5 % of the functional core period of the grade that the layout is built for
