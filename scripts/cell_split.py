@@ -27,6 +27,7 @@ RULES = [
     ("lockup", "scan lockup latches (scan_lockup_*)", r"scan_lockup_\d+_\d+", r"sg13g2_dl\w+"),
     ("clock", "clock tree buffers and inverters (clkbuf_*)", r"clkbuf_\w+", BUFFER),
     ("clock", "clock net splits (clock_split*)", r"clock_split\d+", BUFFER),
+    ("clock", "SRAM clock buffers (sram_clock_buffer_*)", r"sram_clock_buffer_\d+", BUFFER),
     ("clock", "clock gates (from synthesis)", SYNTHESIS_NAME, r"sg13g2_s?lgcp_\d+"),
     ("repair", "port buffers (input*, output*)", r"(input|output)\d+", BUFFER),
     ("repair", "scan and test port buffers (*_buffer*)", r"(scan_in_buffer_\d+|scan_en_buffer\d*|test_mode_buffer\d*)",
