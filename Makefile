@@ -23,15 +23,20 @@ include flow/eco.mk
 # Whole build from the RTL to the routed layout, the GDS, the views, and the clock trunk, clock gating and spare cell reports
 all: longlife synth pnr pnr-route pnr-gds views clock-trunks clock-gating spare-cells
 
-# Sign-off: the sign-off command on the routed layout and the project's own checks
-# on it; every step runs even when one before it fails, and any failure fails the target.
+# Sign-off: the sign-off command on the routed layout at both grades, 117.5 MHz and 130 MHz,
+# then the project's own checks on it, the grid current at the 130 MHz workload and the views
+# compared at both grades, which give the clk_reg window. Every step runs even when one before
+# it fails, and any failure fails the target.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
-signoff: all release-1.1-floorplan
+signoff: all release-1.1-floorplan $(GRADE_130_DESIGN)
 	@status=0; \
 	signoff run signoff/ondes_plx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/ondes_plx_130.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory grid-current-130 || status=1; \
+	$(MAKE) --no-print-directory views-compare || status=1; \
 	exit $$status
 
 # Design description of the 130 MHz grade

@@ -6,6 +6,7 @@ CHECK_GDS ?= build/pnr/ondes_plx.gds
 CHECK_SETTINGS ?= build/pnr/settings.tcl
 CHECK_SCAN ?= build/pnr/ondes_plx.scan
 CHECK_SIGNOFF_DIR ?= build/signoff/ondes_plx
+CHECK_SIGNOFF_130_DIR ?= build/signoff/ondes_plx_130
 CHECK_OPENROAD ?= openroad
 CHECK_KLAYOUT_PYTHON ?= python3
 CHECK_TEST_DIR ?= build/test_own_checks
@@ -20,13 +21,22 @@ clock-trunks:
 	python3 scripts/clock_trunks.py --def $(CHECK_DEF) --ndr build/longlife/clock_ndr.tcl \
 		--report $(CHECK_REPORT_DIR)/clock_trunks.rpt
 
+# Clock slew does not move with the period, but the constraints read it, so it is named
+# rather than taken from the flow's grade.
 clock-slew:
-	CLOCK_SLEW_DEF=$(CHECK_DEF) CLOCK_SLEW_SPEF_DIR=$(CHECK_SIGNOFF_DIR)/parasitics \
+	PLX_CLK_PERIOD=8.51 CLOCK_SLEW_DEF=$(CHECK_DEF) CLOCK_SLEW_SPEF_DIR=$(CHECK_SIGNOFF_DIR)/parasitics \
 		CLOCK_SLEW_REPORT=$(CHECK_REPORT_DIR)/clock_slew.rpt $(CHECK_OPENROAD) -no_init -no_splash -exit scripts/clock_slew.tcl
 
+# Grid current at each grade's workload power
+# Sign-off's static drop runs at the workload's power at its own period, so the 130 MHz
+# grade draws more current through the same straps.
 grid-current:
 	python3 scripts/grid_current.py --ir-dir $(CHECK_SIGNOFF_DIR)/ir --def $(CHECK_DEF) \
 		--limits build/longlife/current_limits.csv --report $(CHECK_REPORT_DIR)/grid_current.rpt
+
+grid-current-130:
+	python3 scripts/grid_current.py --ir-dir $(CHECK_SIGNOFF_130_DIR)/ir --def $(CHECK_DEF) \
+		--limits build/longlife/current_limits.csv --report $(CHECK_REPORT_DIR)/grid_current_130.rpt
 
 scan-shift: $(CHECK_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(CHECK_NETLIST) --scan $(CHECK_SCAN) --work $(SCAN_SHIFT_WORK) \
@@ -92,7 +102,7 @@ own-checks:
 # Each check must fail on a damaged copy of its input
 OWN_CHECK_TESTS = \
 	"python3 tests/test_clock_trunks.py --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/clock_trunks" \
-	"python3 tests/test_clock_slew.py --def $(CHECK_DEF) --openroad $(CHECK_OPENROAD) --work $(CHECK_TEST_DIR)/clock_slew" \
+	"env PLX_CLK_PERIOD=8.51 python3 tests/test_clock_slew.py --def $(CHECK_DEF) --openroad $(CHECK_OPENROAD) --work $(CHECK_TEST_DIR)/clock_slew" \
 	"python3 tests/test_grid_current.py --ir-dir $(CHECK_SIGNOFF_DIR)/ir --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/grid_current" \
 	"python3 tests/test_scan_shift.py --scan $(CHECK_SCAN) --work $(CHECK_TEST_DIR)/scan_shift" \
 	"bash tests/test_reset_x.sh $(CHECK_TEST_DIR)/reset_x" \
@@ -115,5 +125,5 @@ test-own-checks:
 	echo "test-own-checks: $$failed of $$total tests failed"; \
 	test $$failed -eq 0
 
-.PHONY: clock-trunks clock-slew grid-current scan-shift tm2-spacing l-utilization clock-gating spare-cells lef-pins-compare \
-	own-checks test-own-checks signoff-paths cell-split report-excerpts
+.PHONY: clock-trunks clock-slew grid-current grid-current-130 scan-shift tm2-spacing l-utilization clock-gating spare-cells \
+	lef-pins-compare own-checks test-own-checks signoff-paths cell-split report-excerpts
