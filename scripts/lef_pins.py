@@ -164,7 +164,7 @@ def main():
     if args.command == "table":
         try:
             name, pins = read_lef(args.lef)
-        except (Unreadable, OSError) as error:
+        except (Unreadable, OSError, ValueError) as error:
             print(f"lef_pins: ERROR: {error}")
             return 1
         write_table(pins, args.output, args.origin)
