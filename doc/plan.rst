@@ -682,33 +682,204 @@ and found them clean in S4.
 Timing budget
 -------------
 
-The period is 8.51 ns at the slow corner. The long-life derate of 1.06 on top
-of the 5% sign-off OCV makes every late delay 1.113 times its Liberty value,
-and the setup uncertainty is 0.26 ns.
+The block has two grades on one layout: 117.5 MHz (``clk`` at 8.51 ns), the
+specification's clock, and 130 MHz (``clk`` at 7.69 ns, ``clk_reg`` at
+15.38 ns). Synthesis and every layout stage time ``clk`` at 7.69 ns, so the
+layout meets the faster grade and the slower one follows. At the slow corner
+the long-life derate of 1.06 on top of the 5% sign-off OCV makes every late
+delay 1.113 times its Liberty value, early delays are 0.95 times it, and the
+setup uncertainty is 0.26 ns. The port budgets stay as the specification
+gives them, because the chip keeps its external delays at the faster clock,
+so the block's share of each period shrinks by 0.82 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - path
-     - budget
-   * - 512x64 SRAM read, 6.50 ns x 1.113 = 7.23 ns
-     - 0.71 ns left for skew, wire and the 0.31 ns setup of a scan flop, so
-       the capture flop sits at the pin edge
-   * - 256x32 two-port SRAM read, 5.25 ns x 1.113 = 5.84 ns
-     - 2.4 ns left
+     - budget at 7.69 ns
+   * - 512x64 SRAM read, 6.455 ns x 1.113 = 7.19 ns
+     - 7.19 + 0.31 ns scan-flop setup + 0.26 ns uncertainty = 7.76 ns before
+       the clock term, so the SRAM's clock must arrive ahead of its read
+       registers' (below)
+   * - 256x32 two-port SRAM read, about 5.35 ns x 1.113 = 5.95 ns
+     - 1.2 ns for the wire to the gated read registers and the clock term
    * - video input, 3.4 ns outside
-     - input registers near the west edge
+     - input registers near the west edge; the ports into clock-gate enables
+       shortened in the RTL (RTL freeze)
    * - plot output, 4.3 ns outside
-     - outputs straight from flip-flops
+     - outputs straight from flip-flops; ``m_plot_tready`` into the plot
+       count and the output clock gate shortened in the RTL
    * - range merge loop
      - one cycle, operands in local registers
    * - threshold multiply
      - two pipeline stages
    * - hold into the SRAMs at the fast corner
-     - delay cells in the pin channels
+     - delay cells in the pin channels; the SRAM clock advance only adds hold
+       slack there
 
-Placed timing at the slow corner, with scan flops, OCV, the derate and
-uncertainty, must come within 5% of the period (-0.43 ns) before routing.
+SRAM reads
+~~~~~~~~~~
+
+The read data leaves each SRAM late in the cycle, so its reads are budgeted
+from the routed paths of release 1.3 (layout E1) timed at 7.69 ns with
+sign-off's parasitics, run T1 (``scripts/grade_paths.tcl``), not from the
+Liberty alone. T1 reads 0.05 ns less slack than sign-off on the same paths
+(+0.532 ns against +0.580 ns for state bank 0 at 8.51 ns).
+
+The clock term of a read is the early arrival of its read register's clock
+less the late arrival of the SRAM's clock, plus the common path's credit.
+Counted in derated arrivals, it holds the OCV of the two unshared branches.
+On E1 every SRAM hung on a leaf of its own near its pin, and that leaf met
+the read registers' leaves only near the root (state bank 0 at
+``clkbuf_1_0_0_clk``, 0.33 ns from the port), so the term was negative. A
+read's slack moves one for one with its term, so the term needed is the E1
+term less the T1 slack plus 0.15 ns of margin, 0.05 ns of which covers T1's
+pessimism. The last two columns give what the term takes from: the setup
+slack of the paths into the SRAM's inputs, which falls by the term, and
+the hold slack of its read registers at the fast corner, which falls by the
+term at the fast corner's delays. The hold of the SRAM input paths only
+gains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM port
+     - read slack (T1)
+     - term on E1
+     - term needed
+     - term planned
+     - input setup (T1)
+     - read hold, fast (T1)
+   * - state bank 0
+     - -0.288
+     - -0.216
+     - +0.22
+     - 0.25
+     - +5.316
+     - +2.084
+   * - state bank 1
+     - -0.133
+     - -0.060
+     - +0.22
+     - 0.25
+     - +5.495
+     - +2.159
+   * - state bank 2
+     - -0.215
+     - -0.142
+     - +0.22
+     - 0.25
+     - +5.498
+     - +2.059
+   * - state bank 3
+     - -0.111
+     - -0.045
+     - +0.22
+     - 0.25
+     - +5.410
+     - +2.172
+   * - history 0, port A
+     - -0.084
+     - -0.498
+     - -0.26
+     - 0.10
+     - +4.942
+     - +1.958
+   * - history 0, port B
+     - -0.114
+     - -0.439
+     - -0.18
+     - 0.10
+     - +5.402
+     - +1.864
+   * - history 1, port A
+     - +0.026
+     - -0.310
+     - -0.19
+     - 0.10
+     - +4.686
+     - +1.692
+   * - history 1, port B
+     - +0.348
+     - -0.026
+     - -0.22
+     - 0.10
+     - +5.178
+     - +1.659
+   * - history 2, port A
+     - -0.015
+     - -0.319
+     - -0.15
+     - 0.10
+     - +3.091
+     - +1.869
+   * - history 2, port B
+     - -0.084
+     - -0.259
+     - -0.02
+     - 0.10
+     - +4.690
+     - +1.839
+   * - history 3, port A
+     - +1.016
+     - -0.155
+     - -1.02
+     - 0.10
+     - +4.515
+     - +1.719
+   * - history 3, port B
+     - +0.920
+     - -0.178
+     - -0.95
+     - 0.10
+     - +4.926
+     - +1.743
+   * - plot FIFO
+     - +1.172
+     - -0.157
+     - -1.18
+     - leaf
+     - +2.404
+     - +1.738
+
+Every state bank needs 0.22 ns, planned as 0.25 ns. The history reads go
+into read registers behind ``a_read_gate`` and ``b_read_gate``, so they
+belong to this class and not to the lane logic. They need -0.03 ns at most
+(lane 2, port B), since their shortfall on E1 came from a negative term,
+and they are planned at 0.10 ns because the gated registers move with each
+placement. The plot FIFO passes by more than 1 ns and keeps its leaf. All
+figures are in ns.
+
+Before the tree, placement and the placed timing report model the plan with
+a negative clock latency of the planned term on each advanced SRAM clock pin
+(``planned_sram_arrivals`` in ``flow/common.tcl``, the terms in
+``flow/sram_clocks.tsv``). Sign-off's constraints keep propagated clocks and
+set no latency.
+
+Clock tree
+~~~~~~~~~~
+
+Each advanced SRAM clock pin is driven by an ``sg13g2_buf_8`` of its own,
+placed at the pin, whose input hangs on a net of the tree above the SRAM's
+read registers. The stage finds the registers from the SRAM's read data
+pins, traces their clock nets up to the port, keeps the nets that all of
+them share and that no clock gate or odd count of inverters separates from
+the port, and feeds the buffer from the lowest of those whose built term
+reaches the plan. Feeding the SRAM from the registers' own path keeps the
+common-path credit, and advancing the SRAM instead of delaying the
+registers adds no tree stage, so it costs no clock power beyond the buffer
+and takes no hold from the scan links into the read registers. The step
+between tree levels is 0.2 to 0.35 ns, so the built term lies above the
+plan by up to that step.
+
+The buffers are added before the trunk rule is assigned, and every clock
+net that drives a buffer or a clock gate gets the rule, a net with register
+or SRAM loads too. A leaf is a net with only register, latch or SRAM clock
+loads. The stage reports the planned and built term of each SRAM.
+
+Placed timing at the slow corner, with scan flops, OCV, the derate,
+uncertainty and the planned SRAM clock terms, must come within 5% of the
+period (-0.38 ns at 7.69 ns) before routing.
 
 RTL freeze
 ----------
