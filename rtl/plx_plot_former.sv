@@ -272,8 +272,27 @@ module plx_plot_former (
     .gated_clk   (difference_clk)
   );
 
+  // Subtract the table read with a parallel-prefix borrow
+  // The table read arrives late in phase 5, so the borrows are formed in four prefix levels
+  // instead of a 16-bit ripple chain.
+  function automatic logic [15:0] subtract(input logic [15:0] minuend, input logic [15:0] subtrahend);
+    logic [15:0] half_sum;
+    logic [15:0] carry_generate;
+    logic [15:0] carry_propagate;
+    half_sum        = minuend ^ ~subtrahend;
+    carry_generate  = minuend & ~subtrahend;
+    carry_propagate = half_sum;
+    for (int span = 1; span < 16; span *= 2) begin
+      for (int i = 15; i >= span; i--) begin
+        carry_generate[i]  = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+    end
+    subtract = half_sum ^ {carry_generate[14:0] | carry_propagate[14:0], 1'b1};
+  endfunction
+
   always_ff @(posedge difference_clk) begin
-    difference <= age_over ? 16'd0 : accumulator[23:8] - table_azimuth;
+    difference <= age_over ? 16'd0 : subtract(accumulator[23:8], table_azimuth);
   end
 
   // First azimuth of the run, AZT[D]

@@ -72,23 +72,48 @@ module plx_plot_out (
   );
 
   // Output register moves
-  logic take;
+  // m_plot_tready arrives late in the cycle. Every move that depends on it is worked out from
+  // registered state for both of its values (index 0 and 1 below), and the port only picks one
+  // of the two results in the last gate in front of each register or clock gate.
+  logic       from_skid;
+  logic [1:0] out_load_by_ready;
+  logic [1:0] sent_by_ready;
+  logic [1:0] keep_last_by_ready;
+  logic [1:0] rdata_valid_by_ready;
+  logic [1:0] skid_count_by_ready [2];
+  logic [1:0] head_load_by_ready;
+  logic [1:0] tail_load_by_ready;
+
+  assign from_skid = skid_count != 2'd0;
+
+  for (genvar ready = 0; ready < 2; ready++) begin : g_ready
+    logic taken;
+    logic rdata_used;
+    logic skid_push;
+    logic skid_pop;
+
+    assign taken      = m_plot_tvalid & 1'(ready);
+    assign rdata_used = out_load_by_ready[ready] & ~from_skid;
+    assign skid_pop   = out_load_by_ready[ready] & from_skid;
+    assign skid_push  = rdata_valid & ~rdata_used & read_wait;
+
+    assign out_load_by_ready[ready]    = (~m_plot_tvalid | 1'(ready)) & (from_skid | rdata_valid);
+    assign sent_by_ready[ready]        = taken & m_plot_tlast;
+    assign keep_last_by_ready[ready]   = m_plot_tvalid & m_plot_tlast & ~1'(ready);
+    assign rdata_valid_by_ready[ready] = read_wait | (rdata_valid & ~rdata_used & ~skid_push);
+    assign skid_count_by_ready[ready]  = skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+    assign head_load_by_ready[ready]   = skid_push & ((skid_count == 2'd0) | ((skid_count == 2'd1) & skid_pop))
+                                         | (skid_pop & (skid_count == 2'd2));
+    assign tail_load_by_ready[ready]   = skid_push & (((skid_count == 2'd1) & ~skid_pop) | (skid_count == 2'd2));
+  end
+
   logic out_free;
   logic out_load;
-  logic from_skid;
-  logic rdata_used;
-  logic skid_push;
-  logic skid_pop;
   logic sent;
 
-  assign take       = m_plot_tvalid & m_plot_tready;
-  assign sent       = take & m_plot_tlast;
-  assign out_free   = ~m_plot_tvalid | m_plot_tready;
-  assign from_skid  = skid_count != 2'd0;
-  assign out_load   = out_free & (from_skid | rdata_valid);
-  assign rdata_used = out_load & ~from_skid;
-  assign skid_pop   = out_load & from_skid;
-  assign skid_push  = rdata_valid & ~rdata_used & read_wait;
+  assign out_free = ~m_plot_tvalid | m_plot_tready;
+  assign out_load = out_load_by_ready[m_plot_tready];
+  assign sent     = sent_by_ready[m_plot_tready];
 
   // Address of the second beat of the plot in the output register
   logic [8:0] second_beat;
@@ -106,7 +131,7 @@ module plx_plot_out (
 
   assign keep_first  = m_plot_tvalid & ~m_plot_tlast;
   assign keep_second = second_beat[0];
-  assign keep_last   = m_plot_tvalid & m_plot_tlast & ~m_plot_tready;
+  assign keep_last   = keep_last_by_ready[m_plot_tready];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -135,11 +160,11 @@ module plx_plot_out (
         if (sent) begin
           output_clear_busy <= 1'b0;
         end
-        rdata_valid <= read_wait | (rdata_valid & ~rdata_used & ~skid_push);
+        rdata_valid <= rdata_valid_by_ready[m_plot_tready];
         if (read_wait) begin
           rdata_last <= read_wait_last;
         end
-        skid_count <= skid_count + {1'b0, skid_push} - {1'b0, skid_pop};
+        skid_count <= skid_count_by_ready[m_plot_tready];
       end
     end
   end
@@ -185,7 +210,18 @@ module plx_plot_out (
   end
 
   // Plot count
-  logic held_clk;
+  // The count one up and one down are formed from registered state, and m_plot_tready only
+  // chooses among finished counts, so that it stays out of the carry chain.
+  logic [7:0] held_up;
+  logic [7:0] held_down;
+  logic [7:0] held_by_ready [2];
+  logic       held_clk;
+
+  assign held_up          = plots_held + 8'd1;
+  assign held_down        = plots_held - 8'd1;
+  assign held_by_ready[0] = accept ? held_up : plots_held;
+  assign held_by_ready[1] = accept ? (sent_by_ready[1] ? plots_held : held_up)
+                                   : (sent_by_ready[1] ? held_down : plots_held);
 
   plx_clock_gate gate_held (
     .clk         (clk),
@@ -200,7 +236,7 @@ module plx_plot_out (
     end else if (clear_start) begin
       plots_held <= {7'd0, keep_second | keep_last};
     end else begin
-      plots_held <= plots_held + {7'd0, accept} - {7'd0, sent};
+      plots_held <= held_by_ready[m_plot_tready];
     end
   end
 
@@ -210,9 +246,8 @@ module plx_plot_out (
   logic head_clk;
   logic tail_clk;
 
-  assign head_load = skid_push & ((skid_count == 2'd0) | ((skid_count == 2'd1) & skid_pop))
-                     | (skid_pop & (skid_count == 2'd2));
-  assign tail_load = skid_push & (((skid_count == 2'd1) & ~skid_pop) | (skid_count == 2'd2));
+  assign head_load = head_load_by_ready[m_plot_tready];
+  assign tail_load = tail_load_by_ready[m_plot_tready];
 
   plx_clock_gate gate_head (
     .clk         (clk),

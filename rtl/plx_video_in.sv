@@ -78,9 +78,7 @@ module plx_video_in #(
     } mode_t;
 
     mode_t                mode;
-    mode_t                mode_next;
     logic                 skip;
-    logic                 skip_next;
     logic [11:0]          expect_cell;
     logic                 expect_beat;
     logic [PACE_BITS-1:0] pace;
@@ -119,120 +117,144 @@ module plx_video_in #(
 
     assign waiting = (mode == MODE_CLEAR) || (mode == MODE_DRAIN) || (mode == MODE_FLUSH);
 
-    // Choose the next mode
+    // Requests and fills that no beat can change
     logic start_clear;
-    logic take_beat;
     logic send_fill;
     logic copy_config;
+    logic beat_allowed;
+    logic take_beat;
 
-    always_comb begin
-        mode_next   = mode;
-        skip_next   = skip;
-        start_clear = 1'b0;
-        take_beat   = 1'b0;
-        send_fill   = 1'b0;
-        copy_config = 1'b0;
+    assign start_clear  = clear_pending && (mode != MODE_CLEAR);
+    assign send_fill    = !start_clear && (mode == MODE_FILL) && (pace == '0);
+    assign beat_allowed = !start_clear && (((mode == MODE_IDLE) && !skip) || (mode == MODE_RECEIVE));
+    assign take_beat    = fire && beat_allowed;
 
-        // End a skipped dwell at its last beat
-        if (skip && fire && s_video_tlast) begin
-            skip_next = 1'b0;
-        end
+    // Copy a pending set at the dwell boundary
+    // Between dwells the copy waits for a cycle with ready low. No beat can then start a dwell in
+    // the same cycle, and the copy enables stay off the paths from the video ports.
+    assign copy_config = !start_clear && apply_pending &&
+                         (((mode == MODE_IDLE) && !s_video_tready) || (waiting && quiet_done));
 
-        if (clear_pending && (mode != MODE_CLEAR)) begin
-            start_clear = 1'b1;
-            mode_next   = MODE_CLEAR;
-            if ((mode == MODE_RECEIVE) || (mode == MODE_EXTRA) || ((mode == MODE_IDLE) && fire)) begin
-                skip_next = !(fire && s_video_tlast);
+    // Choose the next mode for each kind of cycle
+    // s_video_tvalid and s_video_tlast arrive late, so the next mode is worked out from registered
+    // state for a cycle without a beat, with a beat and with the last beat, and the ports pick one
+    // of the three results in the last gates in front of the registers and clock gates.
+    localparam int NO_BEAT   = 0;
+    localparam int BEAT      = 1;
+    localparam int LAST_BEAT = 2;
+
+    mode_t      mode_by_beat [3];
+    logic [2:0] skip_by_beat;
+    logic [2:0] ready_by_beat;
+    logic [2:0] moving_by_beat;
+    logic [2:0] idle_by_beat;
+    logic [2:0] clearing_by_beat;
+    logic [2:0] flushing_by_beat;
+
+    for (genvar kind = NO_BEAT; kind <= LAST_BEAT; kind++) begin : g_beat
+        localparam logic FIRE = kind != NO_BEAT;
+        localparam logic LAST = kind == LAST_BEAT;
+
+        mode_t mode_choice;
+        logic  skip_choice;
+        logic  taking;
+
+        always_comb begin
+            mode_choice = mode;
+            skip_choice = skip;
+
+            // End a skipped dwell at its last beat
+            if (skip && FIRE && LAST) begin
+                skip_choice = 1'b0;
             end
-        end else begin
-            case (mode)
-                MODE_CLEAR: begin
-                    if (quiet_done) begin
-                        mode_next = MODE_IDLE;
-                    end
-                end
 
-                MODE_IDLE: begin
-                    if (fire && !skip) begin
-                        take_beat = 1'b1;
-                    end
+            if (start_clear) begin
+                mode_choice = MODE_CLEAR;
+                if ((mode == MODE_RECEIVE) || (mode == MODE_EXTRA) || ((mode == MODE_IDLE) && FIRE)) begin
+                    skip_choice = !(FIRE && LAST);
                 end
-
-                MODE_RECEIVE: begin
-                    if (fire) begin
-                        take_beat = 1'b1;
-                    end
-                end
-
-                MODE_FILL: begin
-                    if (pace == '0) begin
-                        send_fill = 1'b1;
-                        if (cell_is_last) begin
-                            mode_next = MODE_DRAIN;
+            end else begin
+                case (mode)
+                    MODE_CLEAR, MODE_DRAIN, MODE_FLUSH: begin
+                        if (quiet_done) begin
+                            mode_choice = MODE_IDLE;
                         end
                     end
-                end
 
-                MODE_EXTRA: begin
-                    if (fire && s_video_tlast) begin
-                        mode_next = MODE_DRAIN;
+                    // Beats are followed below
+                    MODE_IDLE, MODE_RECEIVE: begin
+                    end
+
+                    MODE_FILL: begin
+                        if (send_fill && cell_is_last) begin
+                            mode_choice = MODE_DRAIN;
+                        end
+                    end
+
+                    MODE_EXTRA: begin
+                        if (FIRE && LAST) begin
+                            mode_choice = MODE_DRAIN;
+                        end
+                    end
+
+                    default: begin
+                        mode_choice = MODE_IDLE;
+                    end
+                endcase
+
+                // Follow a beat of the dwell
+                if (FIRE && beat_allowed) begin
+                    if (final_beat) begin
+                        mode_choice = LAST ? MODE_DRAIN : MODE_EXTRA;
+                    end else if (LAST) begin
+                        mode_choice = MODE_FILL;
+                    end else begin
+                        mode_choice = MODE_RECEIVE;
                     end
                 end
 
-                MODE_DRAIN: begin
-                    if (quiet_done) begin
-                        mode_next = MODE_IDLE;
-                    end
-                end
-
-                MODE_FLUSH: begin
-                    if (quiet_done) begin
-                        mode_next = MODE_IDLE;
-                    end
-                end
-
-                default: begin
-                    mode_next = MODE_IDLE;
-                end
-            endcase
-
-            // Follow a beat of the dwell
-            if (take_beat) begin
-                if (final_beat) begin
-                    mode_next = s_video_tlast ? MODE_DRAIN : MODE_EXTRA;
-                end else if (s_video_tlast) begin
-                    mode_next = MODE_FILL;
-                end else begin
-                    mode_next = MODE_RECEIVE;
-                end
-            end
-
-            // Copy a pending set at the dwell boundary
-            // Between dwells the copy waits for a cycle with ready low. No
-            // beat can then start a dwell in the same cycle, and the copy
-            // enables stay off the paths from the video ports.
-            if (apply_pending && (((mode == MODE_IDLE) && !s_video_tready) || (waiting && quiet_done))) begin
-                copy_config = 1'b1;
-                if (length_change) begin
-                    mode_next = MODE_FLUSH;
+                // Flush after a copy that changes the length
+                if (copy_config && length_change) begin
+                    mode_choice = MODE_FLUSH;
                 end
             end
         end
+
+        // Register ready for the next cycle
+        assign taking = ((mode_choice == MODE_IDLE) && !(apply_pending && !copy_config)) ||
+                        (mode_choice == MODE_RECEIVE) || (mode_choice == MODE_EXTRA) ||
+                        ((mode_choice == MODE_CLEAR) && skip_choice);
+
+        assign mode_by_beat[kind]     = mode_choice;
+        assign skip_by_beat[kind]     = skip_choice;
+        assign ready_by_beat[kind]    = (LANES == 4) ? taking : taking && !FIRE;
+        assign moving_by_beat[kind]   = mode_choice != mode;
+        assign idle_by_beat[kind]     = mode_choice == MODE_IDLE;
+        assign clearing_by_beat[kind] = mode_choice == MODE_CLEAR;
+        assign flushing_by_beat[kind] = mode_choice == MODE_FLUSH;
     end
 
-    // Register ready for the next cycle
-    logic taking_next;
-    logic ready_next;
+    // Pick the result of this cycle
+    function automatic logic pick(input logic [2:0] by_beat, input logic beat, input logic last);
+        return !beat ? by_beat[NO_BEAT] : last ? by_beat[LAST_BEAT] : by_beat[BEAT];
+    endfunction
 
-    assign taking_next = ((mode_next == MODE_IDLE) && !(apply_pending && !copy_config)) ||
-                         (mode_next == MODE_RECEIVE) || (mode_next == MODE_EXTRA) ||
-                         ((mode_next == MODE_CLEAR) && skip_next);
+    mode_t mode_next;
+    logic  skip_next;
+    logic  ready_next;
+    logic  mode_moving;
+    logic  idle_next;
+    logic  clearing_next;
+    logic  flushing_next;
 
-    if (LANES == 4) begin : g_full_rate
-        assign ready_next = taking_next;
-    end else begin : g_half_rate
-        assign ready_next = taking_next && !fire;
-    end
+    assign mode_next     = !fire ? mode_by_beat[NO_BEAT]
+                         : s_video_tlast ? mode_by_beat[LAST_BEAT] : mode_by_beat[BEAT];
+    assign skip_next     = pick(skip_by_beat, fire, s_video_tlast);
+    assign ready_next    = pick(ready_by_beat, fire, s_video_tlast);
+    assign mode_moving   = pick(moving_by_beat, fire, s_video_tlast);
+    assign idle_next     = pick(idle_by_beat, fire, s_video_tlast);
+    assign clearing_next = pick(clearing_by_beat, fire, s_video_tlast);
+    assign flushing_next = pick(flushing_by_beat, fire, s_video_tlast);
 
     // Update the sequencer
     always_ff @(posedge clk or negedge rst_n) begin
@@ -252,11 +274,11 @@ module plx_video_in #(
             mode           <= mode_next;
             skip           <= skip_next;
             s_video_tready <= ready_next;
-            clear_busy     <= mode_next == MODE_CLEAR;
-            flush_busy     <= mode_next == MODE_FLUSH;
+            clear_busy     <= clearing_next;
+            flush_busy     <= flushing_next;
 
             // Count quiet cycles while waiting
-            if ((mode_next != mode) || !quiet_now) begin
+            if (mode_moving || !quiet_now) begin
                 quiet_count <= '0;
             end else if (quiet_count != 3'(QUIET_CYCLES - 1)) begin
                 quiet_count <= quiet_count + 3'd1;
@@ -280,7 +302,7 @@ module plx_video_in #(
                 end else begin
                     expect_beat <= !expect_beat;
                 end
-            end else if (mode_next == MODE_IDLE) begin
+            end else if (idle_next) begin
                 expect_beat <= 1'b0;
             end
 
@@ -300,7 +322,7 @@ module plx_video_in #(
 
     plx_clock_gate expect_gate (
         .clk         (clk),
-        .enable      ((take_beat && expect_beat) || send_fill || (mode_next == MODE_IDLE)),
+        .enable      ((take_beat && expect_beat) || send_fill || idle_next),
         .test_enable (scan_en),
         .gated_clk   (expect_clk)
     );
