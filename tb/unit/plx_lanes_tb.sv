@@ -412,6 +412,27 @@ module plx_lanes_tb #(
         end
     end
 
+    // Check ready after the last beat of a dropped dwell
+    // Once the clear has finished, the block is between dwells when the dropped dwell ends, so
+    // with four lanes ready must stay high in the next cycle unless an apply is pending.
+    bit dropping = 1'b0;
+    bit dropped_last = 1'b0;
+    int dropped_ends = 0;
+
+    always @(negedge clk) begin
+        if (rst_n) begin
+            if ((LANES == 4) && dropped_last && !s_video_tready) begin
+                fail("s_video_tready low after the last beat of a dropped dwell");
+            end
+            dropped_last = dropping && s_video_tvalid && s_video_tready && s_video_tlast &&
+                           (clear_done_toggle == clear_toggle) && (apply_toggle == apply_done_toggle);
+            dropped_ends += int'(dropped_last);
+            if (s_video_tvalid && s_video_tready && s_video_tlast) begin
+                dropping = 1'b0;
+            end
+        end
+    end
+
     // Stimulus helpers
     task automatic tick();
         @(posedge clk);
@@ -612,6 +633,7 @@ module plx_lanes_tb #(
                 clear_toggle = ~clear_toggle;
                 cleared = 1'b1;
                 taking = 1'b0;
+                dropping = !last_beat;
             end
             if (b == apply_at) begin
                 next_cfg = random_config(($urandom % 6) == 0);
@@ -724,6 +746,7 @@ module plx_lanes_tb #(
         end
         $display("plx_lanes_tb: %0d results checked, %0d hits, %0d dwell starts, %0d flushes, %0d protocol errors",
                  checked, hits_seen, dwell_starts, flushes_seen, errors_seen);
+        $display("plx_lanes_tb: %0d dropped dwells ended after their clear", dropped_ends);
         if (failures != 0) begin
             $display("plx_lanes_tb: FAILED with %0d failures", failures);
             $fatal(1, "test failed");
