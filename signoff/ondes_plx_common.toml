@@ -90,6 +90,13 @@ fails = "bench"
 [power]
 workload = "test=workload"
 
+# Soft clear bench beside the locked one
+[[extra_bench]]
+top = "ondes_plx_extra_tb"
+files = ["tests/extra/ondes_plx_extra_tb.sv"]
+defines = ["FUNCTIONAL"]
+plusargs = ["+test=idle_clear", "+test=late_end +seed=1", "+test=late_end +seed=2", "+test=early_end"]
+
 # Scan port budgets in functional mode
 # The specification budgets the scan ports in shift only. They carry no
 # traffic in func but stay constrained there, where the last flop of each
