@@ -62,6 +62,16 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
        cell of a dwell, a cell whose leading window just completes
    * - ``random``
      - 132 dwells with random settings, targets and replies
+   * - ``idle_clear``, ``late_end`` (seeds 1 and 2), ``early_end``
+     - the extra testbench ``tests/extra/ondes_plx_extra_tb.sv``, which
+       sign-off counts for coverage and mutants but not at a release. It
+       writes a soft clear with no dwell in progress, early in a dwell whose
+       dropped rest ends after ``CLEAR_BUSY`` has fallen, and late in a dwell
+       that ends while the clear runs. It checks ``s_video_tready`` in every
+       cycle of the dwell and in the cycle after its ``s_video_tlast``, and
+       ``PROTOCOL_ERRORS``. It catches the mutant that holds the video
+       input's last-beat ready term low, so sign-off run h5 catches 19 of 20
+       control mutants (18 by the block bench alone) and 28 of 30 in all
 
 All eleven runs pass (sign-off S4, bench check), in about 3.3 s together as timed in S2. The
 ECO of release 1.3 adds a twelfth, ``clear_gap``, in its patched copy (below). Unit testbenches for the
