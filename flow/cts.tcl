@@ -252,115 +252,128 @@ proc driver_pin {net} {
 
 # Hang each advanced SRAM on a clock buffer of its own
 # The read data leaves an SRAM late in the cycle, so its clock pin is driven by a buffer of its own, fed
-# from the tree above its read registers' leaves, and its clock arrives before theirs. The clock term is
-# the capture flops' early arrival less the SRAM's late arrival, with the common path's credit. The
-# buffer hangs on the lowest net of the registers' common, ungated, uninverted path whose term reaches
-# the plan, judged at the slow corner with the derates of the constraints.
+# from a net of the tree that its clock reaches before the read registers' leaves. The clock term of a
+# read register is its early arrival less the SRAM's late arrival, with the credit of the path that the
+# two share, and the SRAM's term is the least over its registers. The feed is the net nearest the pin,
+# ungated and uninverted and with room for one more load, whose term reaches the plan, those within
+# 0.3 ns of it first, judged at the slow corner with the derates of the constraints.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set early_over_late [expr {0.95 / 1.113}]
 set buffer_delay 0.25
+set term_spread 0.3
+
+# Time the tree's nets once
+set net_arrival {}
+set net_path {}
+foreach entry [clock_nets] {
+    lassign $entry net net_clock gated leaf
+    if {[net_driver $net] eq ""} {
+        continue
+    }
+    dict set net_arrival $net [rise_arrival [driver_pin $net]]
+    dict set net_path $net [clock_path_up $net]
+}
+
+# Term of a feed against the registers, for an SRAM clock arriving at sram_arrival
+proc feed_term {net sram_arrival registers} {
+    global net_arrival net_path early_over_late
+    set up [lmap entry [dict get $net_path $net] {lindex $entry 0}]
+    set term ""
+    foreach {register_arrival register_path} $registers {
+        set shared 0.0
+        foreach above $up {
+            if {$above in $register_path && [dict exists $net_arrival $above]} {
+                set shared [dict get $net_arrival $above]
+                break
+            }
+        }
+        set this [expr {$early_over_late * ($register_arrival - $shared) - ($sram_arrival - $shared)}]
+        if {$term eq "" || $this < $term} {
+            set term $this
+        }
+    }
+    return $term
+}
+
 set sram_buffer_count 0
 set advance_report {}
 foreach {iterm clock term} $advanced {
     set macro [$iterm getInst]
     set pin [[$iterm getMTerm] getName]
     set name "[$macro getName]/$pin"
-    set registers [read_registers $macro [string index $pin 0]]
+    set registers {}
+    foreach register [read_registers $macro [string index $pin 0]] {
+        set clock_net [[$register findITerm CLK] getNet]
+        lappend registers [rise_arrival "[$register getName]/CLK"] \
+            [lmap entry [clock_path_up $clock_net] {lindex $entry 0}]
+    }
     if {![llength $registers]} {
         error "cts: no read registers found for $name"
     }
 
-    # Find the paths above the registers, and the latest register
-    set latest 0.0
-    set common ""
-    foreach register $registers {
-        set clock_pin "[$register getName]/CLK"
-        set latest [expr {max($latest, [rise_arrival $clock_pin])}]
-        set path [clock_path_up [[$register findITerm CLK] getNet]]
-        set nets [lmap entry $path {lindex $entry 0}]
-        if {$common eq ""} {
-            set common $path
+    # List the feeds whose estimated term falls in the window, nearest first
+    lassign [$iterm getAvgXY] - x y
+    set candidates {}
+    foreach entry [clock_nets] {
+        lassign $entry net net_clock gated leaf
+        if {$net_clock ne $clock || $gated || ![dict exists $net_path $net]
+                || [lindex [dict get $net_path $net] 0 1] || [llength [$net getITerms]] > 8} {
             continue
         }
-        set shared {}
-        foreach entry $common {
-            if {[lindex $entry 0] in $nets} {
-                lappend shared $entry
-            }
+        set estimate [feed_term $net [expr {[dict get $net_arrival $net] + $buffer_delay}] $registers]
+        if {$estimate < $term} {
+            continue
         }
-        set common $shared
-    }
-    set earliest $latest
-    foreach register $registers {
-        set earliest [expr {min($earliest, [rise_arrival "[$register getName]/CLK"])}]
-    }
-
-    # List the candidates from the registers upwards
-    set candidates {}
-    foreach entry $common {
-        lassign $entry net inverted gated
-        if {!$inverted && !$gated && [net_driver $net] ne "" && [llength [$net getITerms]] <= 8} {
-            lappend candidates $net
-        }
+        lassign [[net_driver $net] getAvgXY] - driver_x driver_y
+        set wide [expr {$estimate > $term + $term_spread}]
+        lappend candidates [list $wide [expr {abs($driver_x - $x) + abs($driver_y - $y)}] $net]
     }
     if {![llength $candidates]} {
-        error "cts: no ungated, uninverted net above the read registers of $name has room"
+        error "cts: no ungated, uninverted clock net with room gives $name a term of $term ns"
     }
+    set candidates [lsort -integer -index 0 [lsort -integer -index 1 $candidates]]
 
-    # Put the buffer at the clock pin
-    set buffer_name sram_clock_buffer_$sram_buffer_count
-    set net_name sram_clock_$sram_buffer_count
+    # Add the buffer
+    set buffer [odb::dbInst_create $block $strong sram_clock_buffer_$sram_buffer_count]
+    set output [odb::dbNet_create $block sram_clock_$sram_buffer_count]
     incr sram_buffer_count
-    set buffer [odb::dbInst_create $block $strong $buffer_name]
-    set output [odb::dbNet_create $block $net_name]
     $output setSigType CLOCK
     [$buffer findITerm X] connect $output
     $iterm connect $output
-    lassign [$iterm getAvgXY] - x y
-    set box [$macro getBBox]
-    set below [expr {$y < ([$box yMin] + [$box yMax]) / 2}]
-    set offset [expr {round(12.0 * [$block getDbUnitsPerMicron])}]
-    $buffer setLocation $x [expr {$below ? [$box yMin] - $offset : [$box yMax] + $offset}]
-    $buffer setPlacementStatus PLACED
 
-    # Feed it from the lowest candidate whose built term reaches the plan
-    # The first candidate tried is the lowest whose estimate, with 0.25 ns for the buffer and its wire,
-    # reaches the plan; each miss moves the feed one level up.
-    set first 0
-    foreach net $candidates {
-        set above [rise_arrival [driver_pin $net]]
-        if {$early_over_late * ($earliest - $above) - $buffer_delay >= $term} {
-            break
-        }
-        incr first
-    }
-    set first [expr {min($first, [llength $candidates] - 1)}]
-    foreach net [lrange $candidates $first end] {
+    # Feed it from the nearest candidate whose built term reaches the plan
+    # The buffer stands beside the feed's driver, so that the ruled trunk stays short and the run to the
+    # SRAM, through the history channels too, is a leaf wire of default width.
+    set built ""
+    foreach candidate [lrange $candidates 0 39] {
+        lassign $candidate - distance net
+        lassign [[net_driver $net] getAvgXY] - driver_x driver_y
+        $buffer setLocation $driver_x $driver_y
+        $buffer setPlacementStatus PLACED
         [$buffer findITerm A] connect $net
         estimate_parasitics -placement
-        set above [rise_arrival [driver_pin $net]]
-        set built [expr {$early_over_late * ($earliest - $above) - ([rise_arrival $name] - $above)}]
+        set built [feed_term $net [rise_arrival $name] $registers]
+        puts [format "cts: %s fed from %s, %.0f um away: clock term %.2f ns" $name [$net getName] \
+            [microns $distance] $built]
         if {$built >= $term} {
             break
         }
         [$buffer findITerm A] disconnect
     }
     if {[[$buffer findITerm A] getNet] eq "NULL"} {
-        [$buffer findITerm A] connect [lindex $candidates end]
+        error "cts: none of the 40 feeds tried gives $name its planned term of $term ns"
     }
-    lappend advance_report [list $name $term [[$buffer findITerm A] getNet] $earliest [llength $registers] $net_name]
+    lappend advance_report [list $name $term [[$buffer findITerm A] getNet] $registers [$output getName]]
 }
 
 # Report the built clock terms
 estimate_parasitics -placement
 foreach entry $advance_report {
-    lassign $entry name term chosen earliest count net_name
-    set above [rise_arrival [driver_pin $chosen]]
-    set sram [rise_arrival $name]
-    set built [expr {$early_over_late * ($earliest - $above) - ($sram - $above)}]
+    lassign $entry name term feed registers net_name
     puts [format "cts: %s on %s from %s, %d read registers, clock term planned %.2f built %.2f ns" \
-        $name $net_name [$chosen getName] $count $term $built]
+        $name $net_name [$feed getName] [expr {[llength $registers] / 2}] $term \
+        [feed_term $feed [rise_arrival $name] $registers]]
 }
 unset_propagated_clock [all_clocks]
 

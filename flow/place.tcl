@@ -167,11 +167,11 @@ proc place_read_registers {macro} {
 # Keep cells out of both ends of each history channel
 # Every wire between a history pair and the logic leaves the channel at its ends, between the SRAMs' halos,
 # and on the gated netlist the first routes there were one track short. At 7.69 ns the west mouths still
-# overflowed by up to six edges with 40 um kept free (run G1), so the west end keeps 60 um.
+# overflowed with 40 um kept free, and the west end keeps 80 um (runs G1 to Y80 in the record of R9).
 proc lower_first {a b} {
     expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}
 }
-set west_end [expr {round(60.0 * [$block getDbUnitsPerMicron])}]
+set west_end [expr {round(80.0 * [$block getDbUnitsPerMicron])}]
 set east_end [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
 foreach {lower upper} [lsort -command lower_first [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]] {
     set low [$lower getBBox]
@@ -199,6 +199,56 @@ global_placement -timing_driven -routability_driven -density 0.55 \
 # Legalize
 # Legalizing moves some cells up to 200 um, out of the channel ends and pin halos, so the repairs come after it.
 detailed_placement
+
+# Move clock gates out of the history channels
+# A gate that the placer leaves in a history channel while its registers lie outside it would carry its
+# whole gated tree, on the ruled trunk layers, through the channel's ends, where Metal5 keeps only 15% of
+# its tracks. Each such gate goes to the centre of its registers, and the repairs below mend its enable.
+set channels {}
+foreach {lower upper} [lsort -command lower_first [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]] {
+    lappend channels [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] [[$lower getBBox] xMax] [[$upper getBBox] yMin]]
+}
+proc in_channel {x y} {
+    foreach box $::channels {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+set moved_gates 0
+foreach gate [insts_of_master sg13g2_slgcp_*] {
+    lassign [$gate getLocation] gate_x gate_y
+    if {![in_channel $gate_x $gate_y]} {
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        continue
+    }
+    set centre_x [expr {$sum_x / $count}]
+    set centre_y [expr {$sum_y / $count}]
+    if {![in_channel $centre_x $centre_y]} {
+        $gate setLocation $centre_x $centre_y
+        incr moved_gates
+        puts [format "place: %s moved out of a history channel to its %d registers, %.0f um" [$gate getName] \
+            $count [microns [expr {abs($centre_x - $gate_x) + abs($centre_y - $gate_y)}]]]
+    }
+}
+if {$moved_gates} {
+    detailed_placement
+}
 
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
