@@ -573,7 +573,9 @@ SRAM positions inside it, so the SRAMs and channels could move, and
 sign-off's frozen table now holds the outline and pins. Twelve attempts
 to move the history column or to change its channels (run R8's record)
 routed no better than release 1.1's floorplan, which routes with no
-overflow once the spares and revision pairs are in.
+overflow once the spares and revision pairs are in. Release 2.0 keeps the
+positions too: no run gave a reason to move an SRAM, and 130 um history
+channels (attempt H130 in the record of R9) routed no better.
 
 The floorplan log of R3 gives these figures, which R2 gave too:
 
@@ -640,7 +642,11 @@ with no overflow (runs/route_r3.rst).
 
 Each SRAM keeps a 40 um halo on its three closed edges and 10 um on its pin
 edge, so that the channel between a facing pair keeps rows for the interface
-registers. The read capture flops are fixed in the three rows next to each
+registers. Placement keeps cells out of the first 80 um of each history
+channel's west end and 40 um of its east end, and moves a clock gate that it
+left in a channel to the centre of its registers when they lie outside it,
+so that the gated tree does not cross the channel's ends on the ruled
+layers (record of R9). The read capture flops are fixed in the three rows next to each
 pin edge before placement, at most 50 um from their pins, because the read
 data leaves the SRAM late in the cycle.
 
@@ -860,22 +866,31 @@ Clock tree
 ~~~~~~~~~~
 
 Each advanced SRAM clock pin is driven by an ``sg13g2_buf_8`` of its own,
-placed at the pin, whose input hangs on a net of the tree above the SRAM's
-read registers. The stage finds the registers from the SRAM's read data
-pins, traces their clock nets up to the port, keeps the nets that all of
-them share and that no clock gate or odd count of inverters separates from
-the port, and feeds the buffer from the lowest of those whose built term
-reaches the plan. Feeding the SRAM from the registers' own path keeps the
-common-path credit, and advancing the SRAM instead of delaying the
-registers adds no tree stage, so it costs no clock power beyond the buffer
-and takes no hold from the scan links into the read registers. The step
-between tree levels is 0.2 to 0.35 ns, so the built term lies above the
-plan by up to that step.
+whose input hangs on a net of the ``clk`` tree that the clock reaches
+before the SRAM's read registers. The stage finds the registers from the
+SRAM's read data pins and counts a feed's term against each of them, with
+the credit of the path that the feed and the register share, and the SRAM
+takes the least. A feed must be free of clock gates, behind an even count
+of inverters, and have room for one more load under the fanout limit of 8.
+The stage tries the feeds whose estimated term reaches the plan, those
+within 0.3 ns of it first and the nearest to the pin first within each
+group, and keeps the first whose built term reaches the plan. The buffer
+stands beside the feed's driver, so that the ruled trunk stays short and
+the long run to the SRAM, into a history channel too, is a leaf wire of
+default width.
+
+The registers of a state bank spread along its 784 um pin edge over leaves
+that share only the root, so a feed from their common path would run ruled
+trunks from the root across the block (20 overflowing gcell edges, attempt
+N60 in the record of R9). Advancing the SRAM instead of delaying the read
+registers adds no tree stage, so it costs no clock power beyond the twelve
+buffers and takes no hold from the scan links into the read registers.
 
 The buffers are added before the trunk rule is assigned, and every clock
 net that drives a buffer or a clock gate gets the rule, a net with register
 or SRAM loads too. A leaf is a net with only register, latch or SRAM clock
-loads. The stage reports the planned and built term of each SRAM.
+loads. The stage reports the planned and built term of each SRAM in its
+log.
 
 Placed timing at the slow corner, with scan flops, OCV, the derate,
 uncertainty and the planned SRAM clock terms, must come within 5% of the
@@ -907,6 +922,22 @@ Release 1.2 changes the RTL a second time, because the review of release
 (bits [7:0]) now comes from ``plx_revision``, and ``ID`` still reads
 0x504C5801. ``make eq-frozen`` proves the synthesized netlist equal to the
 RTL frozen at e93e0cc, as for release 1.1.
+
+Release 2.0 changes the RTL twice. First, release 1.3's metal-only fix
+(ECO clear_gap, review row F1) is merged into the sources at commit
+9fe198f, with its tests, and ``REVISION`` reads 0x02. That commit is the
+new reference of ``make eq-frozen``. Second, for the 130 MHz grade, the
+paths from a late input through several gates are shortened at commit
+b1fda3b, because release 1.3's layout timed at 7.69 ns (run T1) missed on
+them: ``m_plot_tready`` into the plot output's clock gate (-0.286 ns) and
+plot count (-0.194 ns), ``s_video_tlast`` into ``video_in`` (-0.028 ns) and
+the plot former's azimuth difference (-0.130 ns). Every move that
+``m_plot_tready`` decides is formed for both of its values, and the port
+picks one in the last gate. ``video_in`` forms its next mode, skip and
+ready for a cycle with no beat, a beat and a last beat. The azimuth
+difference uses a parallel-prefix subtract. No register changes, and
+``make eq-frozen`` proves the netlist equal to the RTL of 9fe198f, so the
+ports behave as in release 1.3 cycle for cycle.
 
 ECO readiness
 -------------

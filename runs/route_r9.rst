@@ -1,0 +1,154 @@
+Route R9
+========
+
+R9 is the layout of release 2.0: ``make all`` on commit 4bba747, eight
+threads, with synthesis and every layout stage at ``clk`` 7.69 ns. It keeps
+release 1.1's outline, pins and SRAM positions, and the spare groups and
+revision pairs of release 1.2. Three things are new against R8: the SRAM
+clocks are advanced against their read registers (the plan's Clock tree
+section), the place stage legalizes before it repairs, and clock gates that
+the placer leaves in a history channel move to the centre of their
+registers. Sign-off S8 (``signoff_s8.rst``) judges it at both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R8 (release 1.2, 8.51 ns)
+     - R9
+   * - synthesized cells
+     - 32,224
+     - 32,428
+   * - placed slack, flow's estimate at the place stage
+     - -0.480 ns, limit -0.43 ns
+     - +0.182 ns at 7.69 ns, limit -0.385 ns
+   * - global route overflow, before and after repair
+     - 0 and 0
+     - 1 and 1, one track over at lane 0's north-west corner
+   * - wire violations after detailed routing
+     - 0
+     - 0
+   * - flow's slack after routing, extracted, func slow / fast
+     - not recorded
+     - +0.282 ns / 0.000 ns, the fast one with the flow's extra 0.1 ns
+       into the SRAMs
+   * - placed cell area
+     - 886,995 um2
+     - 883,439 um2 (summary of the flow)
+
+Attempts
+--------
+
+Each attempt ran from placement to the routed DEF in a folder of its own,
+and is judged by the overflow at the first global route and after repair,
+and by the placed slack. G1 to L60 ran on release 1.3's RTL as merged into
+the sources (9fe198f), the rest on the RTL with the shortened ready, video
+and azimuth-difference paths (b1fda3b). The history channels keep 40 um
+free at their east ends in every attempt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - change, and the cause that it answers
+     - overflow
+     - placed slack
+   * - G1
+     - SRAM clocks advanced from the read registers' common path, channel
+       ends 40 and 40 um
+     - 6, 4
+     - +0.157 ns
+   * - C60, C80
+     - channel ends of 60 and 80 um at both ends, for the overflow at the
+       west mouths
+     - 2, 2; 0, 0
+     - C80: -0.747 ns
+   * - W60, W80
+     - 60 and 80 um at the west end only, where the overflow was
+     - 0, 0; 4, 4
+     - -1.862 ns; +0.182 ns
+   * - R60, R80
+     - W60 and W80 with setup repair at the place stage, for the placed
+       slack
+     - 1, 1; 2, 2
+     - -2.209 ns; +0.044 ns
+   * - H130
+     - R60 with 130 um history channels, for more tracks at the mouths (140
+       um does not fit the west arm)
+     - 3, 2
+     - +0.182 ns
+   * - L60
+     - W60 with the place stage legalizing before it repairs, since
+       legalizing had moved lane cells up to 193 um after the repair (R60)
+     - 0, 0
+     - +0.182 ns
+   * - N60
+     - L60's flow on the new RTL
+     - 20, 24
+     - +0.182 ns
+   * - N60b
+     - feed of each SRAM clock buffer chosen nearest the pin, buffer at the
+       pin, since N60 fed three state banks from the root
+     - 41, 34
+     -
+   * - X40, X60, X80
+     - buffer beside its feed's driver, so that the long run is a leaf wire;
+       west ends of 40, 60 and 80 um
+     - 2, 2; 33, 35; 4, 4
+     - +0.182 ns
+   * - XD60
+     - X60 with a partial blockage of 60% over the channels
+     - 2,016, 2,979
+     -
+   * - Y40, Y60, Y80
+     - X40 to X80 with the clock gates moved out of the channels
+     - 0, 2; 34, 36; 1, 1
+     - +0.182 ns
+   * - P80
+     - Y80 with the SRAM grid's Metal5 straps kept inside the macros, in
+       case their ends took the corner's tracks
+     - 1, 1
+     -
+   * - R9
+     - Y80, as committed
+     - 1, 1
+     - +0.182 ns
+
+The placed slack of +0.182 ns in most rows is state bank 0's read path with
+its planned clock term, which the read registers fixed at the pin make the
+same in every placement. The flow's summary reads -0.068 ns at the place
+stage because it times the stage without the planned terms.
+
+Where the overflow comes from
+-----------------------------
+
+The overflow sits in the lane 0/1 channel's west end or at the north-west
+corner of lane 0's SRAM, as in R7. The wires between the channel and the
+lane logic in the south-west of the long arm leave through the west end and
+turn round the SRAM's corner. Counted on the routed DEFs, 273 nets crossed
+the west end in L60 and X40, 311 in X60 and Y60, and 265 to 268 once the
+clock gates were moved (Y40, Y80). Of these, 14 to 16 are clock trunks
+under the double-width rule, which must run on Metal5 there, where the
+derating leaves 15% of the tracks. The 13 gates that the placer had left in
+the channels (lane step, sum, held and result gates, and lane 1's B read
+gate) each drove between 17 and 186 registers outside them, so their gated
+trees crossed the ends. Moving them took 45 nets off the crossing. The
+corner gcell has a capacity of 17 where its neighbours have 19 to 22.
+P80 shows that the SRAM grid's straps are not the cause.
+
+Y40 routed with no overflow at the first global route, but the route
+stage's repair added two edges and left setup at -0.338 ns and hold at
+-0.108 ns after routing. Y80 keeps one edge, one track over, before and
+after repair, and reads +0.282 ns and 0.000 ns. R9 is Y80. The edge stays
+open (``signoff/pending``, ``routing_overflow``). The detailed router
+finishes with no violation, and sign-off's routing check passed it.
+
+What was not tried
+------------------
+
+The history read registers behind their gates are still placed freely, so
+lane 1's B read registers sit 355 um from its SRAM. Fixing them at the pin
+edge gave 22 edges of overflow on R8's flow (attempt K of R8's record), and
+was not tried again. Moving the history column or turning lane 0's SRAM was
+not tried, since R8's twelve floorplan attempts routed worse than release
+1.1's floorplan.
