@@ -23,6 +23,16 @@ include flow/eco.mk
 # Whole build from the RTL to the routed layout, the GDS, the views, and the clock trunk, clock gating and spare cell reports
 all: longlife synth pnr pnr-route pnr-gds views clock-trunks clock-gating spare-cells
 
+# Design description of the 130 MHz grade
+# Sign-off runs the bench at the first clock's period of its design description, and
+# the power check takes the busiest clock at the SDC's period, so the grade has its own.
+GRADE_130_PERIOD = 7.69
+GRADE_130_DESIGN = build/grade_130/design.json
+grade-design: $(GRADE_130_DESIGN)
+
+$(GRADE_130_DESIGN): design.json scripts/grade_design.py
+	python3 scripts/grade_design.py --period $(GRADE_130_PERIOD) --out $@
+
 # Sign-off: the sign-off command on the routed layout at both grades, 117.5 MHz and 130 MHz,
 # then the project's own checks on it, the grid current at the 130 MHz workload and the views
 # compared at both grades, which give the clk_reg window. Every step runs even when one before
@@ -38,16 +48,6 @@ signoff: all release-1.1-floorplan $(GRADE_130_DESIGN)
 	$(MAKE) --no-print-directory grid-current-130 || status=1; \
 	$(MAKE) --no-print-directory views-compare || status=1; \
 	exit $$status
-
-# Design description of the 130 MHz grade
-# Sign-off runs the bench at the first clock's period of its design description, and
-# the power check takes the busiest clock at the SDC's period, so the grade has its own.
-GRADE_130_PERIOD = 7.69
-GRADE_130_DESIGN = build/grade_130/design.json
-grade-design: $(GRADE_130_DESIGN)
-
-$(GRADE_130_DESIGN): design.json scripts/grade_design.py
-	python3 scripts/grade_design.py --period $(GRADE_130_PERIOD) --out $@
 
 # Floorplan of release 1.1, rebuilt from its commit in a worktree
 # The chip holds the block's abstract, so sign-off's frozen check holds ports, pins and outline to it.
