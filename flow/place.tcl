@@ -255,7 +255,7 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup against the planned clock terms
-repair_timing -setup
+repair_timing -setup -skip_pin_swap
 
 # Legalize the repairs
 detailed_placement
