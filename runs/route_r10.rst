@@ -1,21 +1,24 @@
-Route R9
-========
+Route R9 and R10
+================
 
-R9 is the layout of release 2.0: ``make all`` on commit 4bba747, eight
-threads, with synthesis and every layout stage at ``clk`` 7.69 ns. It keeps
+R10 is the layout of release 2.0: ``make all`` on commit fc3e2b8, eight
+threads, with synthesis and every layout stage at ``clk`` 7.69 ns. R9, on
+commit 4bba747, is the same flow with the setup repair at placement free
+to rebuild logic; R10 keeps the logic's form there (below). It keeps
 release 1.1's outline, pins and SRAM positions, and the spare groups and
 revision pairs of release 1.2. Three things are new against R8: the SRAM
 clocks are advanced against their read registers (the plan's Clock tree
 section), the place stage legalizes before it repairs, and clock gates that
 the placer leaves in a history channel move to the centre of their
-registers. Sign-off S8 (``signoff_s8.rst``) judges it at both grades.
+registers. Sign-off S10 (``signoff_s10.rst``) judges R10 at both grades, and
+S9 judged R9.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - R8 (release 1.2, 8.51 ns)
-     - R9
+     - R10
    * - synthesized cells
      - 32,224
      - 32,428
@@ -24,17 +27,18 @@ registers. Sign-off S8 (``signoff_s8.rst``) judges it at both grades.
      - +0.182 ns at 7.69 ns, limit -0.385 ns
    * - global route overflow, before and after repair
      - 0 and 0
-     - 1 and 1, one track over at lane 0's north-west corner
+     - 2 and 3, one track over (two on one edge at first) at lane 2's
+       north-east corner
    * - wire violations after detailed routing
      - 0
      - 0
    * - flow's slack after routing, extracted, func slow / fast
      - not recorded
-     - +0.282 ns / 0.000 ns, the fast one with the flow's extra 0.1 ns
-       into the SRAMs
+     - +0.298 ns / -0.061 ns, the fast one on a scan link from the
+       lockup latch, with the flow's 0.40 ns of ``clk_reg`` window on it
    * - placed cell area
      - 886,995 um2
-     - 883,439 um2 (summary of the flow)
+     - 882,615 um2 (summary of the flow)
 
 Attempts
 --------
@@ -110,8 +114,15 @@ free at their east ends in every attempt.
      - 1, 1
      -
    * - R9
-     - Y80, as committed
+     - Y80, as committed at 4bba747; signed off at both grades (S9)
      - 1, 1
+     - +0.182 ns
+   * - R10
+     - R9 with the setup repair at placement keeping the logic's form
+       (``-skip_pin_swap``), since the 49 cones that it rebuilt kept CI's
+       proof of the stitched netlist running past 20 minutes (9 s before,
+       10 s after)
+     - 2, 3
      - +0.182 ns
 
 The placed slack of +0.182 ns in most rows is state bank 0's read path with
@@ -139,9 +150,14 @@ P80 shows that the SRAM grid's straps are not the cause.
 Y40 routed with no overflow at the first global route, but the route
 stage's repair added two edges and left setup at -0.338 ns and hold at
 -0.108 ns after routing. Y80 keeps one edge, one track over, before and
-after repair, and reads +0.282 ns and 0.000 ns. R9 is Y80. The edge stays
-open (``signoff/pending``, ``routing_overflow``). The detailed router
-finishes with no violation, and sign-off's routing check passed it.
+after repair, and reads +0.282 ns and 0.000 ns. R9 is Y80. R10 changes the
+placement repair so that the stitched netlist stays easy to prove, and its
+placement differs in detail: the corner that overflows moves to the
+north-east corner of lane 2's SRAM, at the east end of the lane 2/3
+channel, two edges at the first global route and three after repair, each
+one track over at the end. The overflow stays open (``signoff/pending``,
+``routing_overflow``). The detailed router finishes with no violation, and
+sign-off's routing check passed both layouts.
 
 What was not tried
 ------------------
