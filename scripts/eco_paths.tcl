@@ -1,35 +1,11 @@
 # Timing through the ECO's cells
 
-set def_file $::env(ECO_PATHS_DEF)
-set spef_dir $::env(ECO_PATHS_SPEF_DIR)
 set pins $::env(ECO_PATHS_PINS)
 lassign $::env(ECO_PATHS_RUN) mode corner
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro_masters $::env(PNR_MACROS)
-set views {
-    slow {slow_1p08V_125C slow_1p08V_125C max}
-    fast {fast_1p32V_m40C fast_1p32V_m55C min}
-}
-lassign [dict get $views $corner] cell_view macro_view side
 
-# Read the layout, one mode and corner a session as sign-off times them
+# Read the layout, one mode and corner a session as sign-off times it
 source flow/read_views.tcl
-read_views
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
-foreach master $macro_masters {
-    read_liberty $kit_dir/sg13g2_sram/lib/${master}_$macro_view.lib
-}
-read_def $def_file
-read_sdc constraints/ondes_plx_$mode.sdc
-set_propagated_clock [all_clocks]
-
-# Take sign-off's parasitics of the corner
-set spef $spef_dir/$cell_view.spef
-if {![file readable $spef]} {
-    puts "ERROR: $spef not found"
-    exit 1
-}
-read_spef $spef
+set side [read_routed_timing $::env(ECO_PATHS_DEF) $::env(ECO_PATHS_SPEF_DIR) $mode $corner]
 
 # Report the worst path from a register through each pin
 # Sign-off times the paths from input ports against budgets that it moves along the clock tree, which

@@ -3,36 +3,13 @@
 # (PLX_CLK_PERIOD of the constraints). Writes the worst endpoints, each SRAM's read paths
 # with their clock paths, the SRAM input paths, and the worst paths of named classes.
 
-set def_file $::env(GRADE_DEF)
-set spef_dir $::env(GRADE_SPEF_DIR)
 set report $::env(GRADE_REPORT)
 lassign $::env(GRADE_RUN) mode corner
 set ::env(PLX_CLK_PERIOD) $::env(GRADE_PERIOD)
-set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set macro_masters $::env(PNR_MACROS)
-set views {
-    slow {slow_1p08V_125C slow_1p08V_125C max}
-    fast {fast_1p32V_m40C fast_1p32V_m55C min}
-}
-lassign [dict get $views $corner] cell_view macro_view side
 
+# Read the layout, one mode and corner a session as sign-off times it
 source flow/read_views.tcl
-read_views
-read_liberty $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
-foreach master $macro_masters {
-    read_liberty $kit_dir/sg13g2_sram/lib/${master}_$macro_view.lib
-}
-read_def $def_file
-# Port budgets count from the clock tree's mean arrival, as sign-off times them
-set ::clock_tree_built 1
-read_sdc constraints/ondes_plx_$mode.sdc
-set_propagated_clock [all_clocks]
-set spef $spef_dir/$cell_view.spef
-if {![file readable $spef]} {
-    puts "ERROR: $spef not found"
-    exit 1
-}
-read_spef $spef
+set side [read_routed_timing $::env(GRADE_DEF) $::env(GRADE_SPEF_DIR) $mode $corner 1]
 
 set out [open $report w]
 proc say {text} {
@@ -48,7 +25,7 @@ proc path_line {label path} {
         [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 
-say "grade: clk $::env(GRADE_PERIOD) ns, mode $mode, corner $corner ($side), layout $def_file"
+say "grade: clk $::env(GRADE_PERIOD) ns, mode $mode, corner $corner ($side), layout $::env(GRADE_DEF)"
 say "worst slack [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd $side]]] ns"
 
 # Each SRAM's read paths (by output pin group) and input paths
