@@ -127,10 +127,11 @@ proc sram_hold_margin {} {
 
 # Hold the paths between clk and clk_reg to the window that the integration notes promise the chip
 # The chip may deliver clk_reg up to 0.27 ns before clk and up to 0.45 ns after it. Each way, the window comes
-# on top of the clocks' own 0.05 ns of hold, with 0.03 ns (0.08 ns into clk, behind whose gates the flow's
-# estimate read hold 0.04 ns better than extraction on R6) for the estimate against extraction.
+# on top of the clocks' own 0.05 ns of hold, with 0.03 ns (0.15 ns into clk) for the estimate against
+# extraction. Into clk, behind whose gates the flow's estimate read hold 0.04 ns better than extraction on R6,
+# a scan link from a lockup latch read 0.06 ns less than the route stage's estimate on R10.
 proc clock_pair_hold_margin {} {
-    set_clock_uncertainty -hold 0.40 -from [get_clocks clk_reg] -to [get_clocks clk]
+    set_clock_uncertainty -hold 0.47 -from [get_clocks clk_reg] -to [get_clocks clk]
     set_clock_uncertainty -hold 0.55 -from [get_clocks clk] -to [get_clocks clk_reg]
 }
 
