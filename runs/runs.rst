@@ -141,6 +141,39 @@ cells and macros over the L-shaped core.
      - 0
      - 54.8%
 
+   * - T1
+     - 87cb05f
+     - E1 timed again at ``clk`` 7.69 ns with S7's parasitics
+       (``scripts/grade_paths.tcl``), no new layout
+     - -0.288 at 7.69 ns
+     - not run
+     - not run
+     - -0.003 (this timer)
+     - E1's
+     - not run
+     - 54.8%
+   * - L60
+     - 2887922 and flow changes of a6413b5
+     - routed, GDS, trial sign-off of the 130 MHz configuration without
+       the sources' checks; release 1.3's RTL
+     - +0.420 at 7.69 ns
+     - 0.00
+     - not run
+     - +0.031
+     - 0, 0 after repair
+     - 0
+     - 46.9%, spares included
+   * - R11
+     - 30d64ff
+     - routed, GDS, views at both grades; whole sign-off S11 (both grades)
+     - +1.153 at 8.51 ns, +0.333 at 7.69 ns
+     - 0.00
+     - +21.66
+     - +0.024
+     - 3, 3 after repair
+     - 0
+     - 46.9%, spares included
+
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
 ``signoff_s1.rst`` and ``signoff_s2.rst``, and ``signoff_s3.rst`` for
@@ -170,3 +203,18 @@ command's. E0 was the first trial of the same ECO without the strong
 buffer, signed off in the working folder and not kept; its AOI drove the
 400 um wire to ``rebuffer9631`` with a 1.18 ns transition, which also set
 its worst setup path.
+
+T1 budgets the 130 MHz grade from release 1.3's routed paths: the same
+layout and parasitics as S7, timed at 7.69 ns by the project's own script,
+which reads 0.05 ns less setup slack than sign-off on the same paths. L60
+is a trial layout of the 130 MHz flow on release 1.3's RTL, kept out of the
+repository; ``route_r11.rst`` lists it with the other attempts that led to
+R9. R11 is release 2.0, built at ``clk`` 7.69 ns, and S11 its sign-off at both
+grades from a clean checkout of 30d64ff (``signoff_s11.rst``), whose slack
+it gives. R9, the same flow with the placement repair free to rebuild logic,
+was signed off by S8 (117.5 MHz only: a make ordering fault, mended in
+a2f8ea5, stopped the 130 MHz configuration) and S9 (both grades, SIGNOFF
+PASS), and was not taken, because CI could not prove its stitched netlist
+in 20 minutes. R10, with 0.40 ns of hold asked from ``clk_reg`` into
+``clk``, passed sign-off S10 at both grades but narrowed the ``clk_reg``
+window to 0.21 ns early; ``signoff_s11.rst`` gives both runs' figures.

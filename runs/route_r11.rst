@@ -1,24 +1,25 @@
-Route R9 and R10
-================
+Route R9 to R11
+===============
 
-R10 is the layout of release 2.0: ``make all`` on commit fc3e2b8, eight
+R11 is the layout of release 2.0: ``make all`` on commit 30d64ff, eight
 threads, with synthesis and every layout stage at ``clk`` 7.69 ns. R9, on
 commit 4bba747, is the same flow with the setup repair at placement free
-to rebuild logic; R10 keeps the logic's form there (below). It keeps
+to rebuild logic; R10 keeps the logic's form there, and R11 asks 0.07 ns
+more hold from ``clk_reg`` into ``clk`` than R10 (below). It keeps
 release 1.1's outline, pins and SRAM positions, and the spare groups and
 revision pairs of release 1.2. Three things are new against R8: the SRAM
 clocks are advanced against their read registers (the plan's Clock tree
 section), the place stage legalizes before it repairs, and clock gates that
 the placer leaves in a history channel move to the centre of their
-registers. Sign-off S10 (``signoff_s10.rst``) judges R10 at both grades, and
-S9 judged R9.
+registers. Sign-off S11 (``signoff_s11.rst``) judges R11 at both grades;
+S9 judged R9 and S10 R10.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - R8 (release 1.2, 8.51 ns)
-     - R10
+     - R11
    * - synthesized cells
      - 32,224
      - 32,428
@@ -27,18 +28,18 @@ S9 judged R9.
      - +0.182 ns at 7.69 ns, limit -0.385 ns
    * - global route overflow, before and after repair
      - 0 and 0
-     - 2 and 3, one track over (two on one edge at first) at lane 2's
-       north-east corner
+     - 3 and 3, at lane 2's north-east corner (one edge two tracks over)
+       and at lane 0's north-west or south-west corner
    * - wire violations after detailed routing
      - 0
      - 0
    * - flow's slack after routing, extracted, func slow / fast
      - not recorded
-     - +0.298 ns / -0.061 ns, the fast one on a scan link from the
-       lockup latch, with the flow's 0.40 ns of ``clk_reg`` window on it
+     - +0.237 ns / -0.029 ns, the fast one with the flow's extra hold
+       margins into the SRAMs and from ``clk_reg`` into ``clk`` on it
    * - placed cell area
      - 886,995 um2
-     - 882,615 um2 (summary of the flow)
+     - see ``signoff_s11.rst`` (cell split)
 
 Attempts
 --------
@@ -124,6 +125,12 @@ free at their east ends in every attempt.
        10 s after)
      - 2, 3
      - +0.182 ns
+   * - R11
+     - R10 with 0.47 ns of hold asked from ``clk_reg`` into ``clk`` (0.40
+       before), since R10's views read +0.232 ns there, a ``clk_reg``
+       window of 0.21 ns early against the promised 0.27 ns
+     - 3, 3
+     - +0.182 ns
 
 The placed slack of +0.182 ns in most rows is state bank 0's read path with
 its planned clock term, which the read registers fixed at the pin make the
@@ -155,8 +162,19 @@ placement repair so that the stitched netlist stays easy to prove, and its
 placement differs in detail: the corner that overflows moves to the
 north-east corner of lane 2's SRAM, at the east end of the lane 2/3
 channel, two edges at the first global route and three after repair, each
-one track over at the end. The overflow stays open (``signoff/pending``,
-``routing_overflow``). The detailed router finishes with no violation, and
+one track over at the end. R11 keeps R10's placement and builds a new tree
+and routes from the clock tree stage on, and overflows three edges before
+and after repair: two at lane 2's north-east corner, one of them by two
+tracks, and one at lane 0's west side. The overflow stays open
+(``signoff/pending``, ``routing_overflow``).
+
+On R10, S10 gave SIGNOFF PASS at both grades, but the views read hold of
++0.232 ns from ``clk_reg`` into ``clk`` at the fast corner, on the scan
+link from the lockup latch ``scan_lockup_0_1`` into
+``g_lane[0].cfar.part_low[23]``. The route stage's estimate had met the
+flow's 0.40 ns there, and extraction read 0.061 ns less, so the window that
+the chip is promised, 0.27 ns early, was not kept. R11 asks 0.47 ns and
+reads +0.407 ns (0.38 ns early, 0.59 ns late). The detailed router finishes with no violation, and
 sign-off's routing check passed both layouts.
 
 What was not tried
