@@ -12,7 +12,7 @@ releases 1.0 to 1.2 found by reading the plot output against the interface
 after release 1.2, and rows C1 to C5 come from the review of its ECO
 (release 1.3). A test written as *run: case* is a testbench run
 (``+test=run``) and the directed case inside it. Every run passes on the
-frozen RTL.
+RTL of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -160,7 +160,8 @@ frozen RTL.
      - high
      - The gates are written in the RTL, because synthesis gated none of
        the registers behind the clk_reg-to-clk toggle synchronizers. The
-       synthesized netlist is proved equal to the RTL frozen at e93e0cc,
+       synthesized netlist is proved equal to the RTL frozen at e93e0cc
+       (from release 2.0, to release 1.3's merged RTL at 9fe198f),
        from reset, with each gate standing for its enable.
      - ``make eq-frozen`` (equal; not equal, naming the gate, with the
        soft-clear term taken out)
@@ -328,7 +329,10 @@ open has no test or run behind it yet.
      - high
      - Each SRAM's read is budgeted from its routed paths in release 1.3
        (run S7), with the clock term.
-     - open
+     - ``doc/plan.rst``, Timing budget: each SRAM port budgeted from run T1
+       (release 1.3's layout at 7.69 ns with S7's parasitics), the history
+       reads in the same class. On R11 every read meets 7.69 ns, state bank
+       0's at +0.314 ns the least (run T4, ``runs/signoff_s11.rst``)
    * - G2
      - Merging the ECO's patches into the sources as first written breaks
        CI. The ECO copy applies them again to sources that already carry
@@ -354,7 +358,10 @@ open has no test or run behind it yet.
      - The advance is built before the trunk rule is assigned, every net
        that drives a buffer or a gate gets the rule, and the SRAM clocks
        are advanced rather than the capture flops delayed.
-     - open
+     - ``flow/cts.tcl``: twelve SRAM clock buffers added before the rule,
+       every net that drives a buffer or gate ruled; clock trunk report on
+       R11: 597 of 597 nets on rule (S11); no stage added on the read
+       registers; the block's worst hold is +0.024 ns at the fast corner, at an input
    * - G4
      - A 130 MHz configuration that changes only the SDC still runs the
        workload at 8.51 ns. Its power check fails on the period, and the
@@ -363,7 +370,11 @@ open has no test or run behind it yet.
      - medium
      - The grade has a design description of its own, with the 130 MHz
        clocks.
-     - open
+     - ``signoff/ondes_plx_130.toml`` with ``build/grade_130/design.json``
+       (``make grade-design``); in S11 the bench and workload ran ``clk`` at
+       7.69 ns and ``clk_reg`` at 15.38 ns, power 53.07 mW, IR drop
+       0.07%, grid current 23.7% of the limit (``make
+       grid-current-130``)
    * - G5
      - Calling the abstract unchanged is wrong for a new layout. The LEF
        carries antenna figures for each pin, taken from the netlist and the
@@ -372,4 +383,7 @@ open has no test or run behind it yet.
      - medium
      - The LEF is compared with the previous release's pin by pin, and
        every change is stated with the release.
-     - open
+     - ``make lef-pins-compare`` against release 1.3's pin table
+       (``runs/lef_pins_1_3.tsv``), in the own checks: pins, layers and
+       shapes the same, antenna figures changed on 326 of 359 pins;
+       ``doc/integration.rst``, Release 2.0, says which (S11)

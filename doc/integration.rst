@@ -11,17 +11,27 @@ Clocks
    :header-rows: 1
 
    * - port
-     - frequency
+     - 117.5 MHz grade
+     - 130 MHz grade
      - source
    * - ``clk``
-     - 117.5 MHz
+     - 117.5 MHz (8.51 ns)
+     - 130 MHz (7.69 ns)
      - core clock of the signal processor
    * - ``clk_reg``
      - 58.75 MHz
+     - 65 MHz
      - ``clk`` divided by two outside the block, rising edges aligned
    * - ``ssr_clk``
      - 20 MHz
+     - 20 MHz
      - SSR decoder clock, asynchronous
+
+From release 2.0 one layout serves both grades. The 117.5 MHz grade is the
+specification's. At 130 MHz the port budgets stay as they are (video 3.4
+ns, plots 4.3 ns, AXI4-Lite 7.7 ns, SSR 20 ns outside the block), so your
+side keeps the same external delays and the block takes 0.82 ns less of
+each ``clk`` period.
 
 ``clk`` and ``clk_reg`` are timed inside the block as one synchronous pair,
 so you must deliver them to the two ports with matched insertion delay. The
@@ -65,13 +75,19 @@ at +0.331 ns from ``clk_reg`` to ``clk`` and +0.609 ns from ``clk`` to
 hold). The ECO of release 1.3 left those paths alone, and its views read the
 same hold, +0.331 ns and +0.609 ns (E1, ``make eco-views-compare``). The
 window moves with every layout, and ``make views-compare`` reports the
-paths that set it (``build/views/work/crossing_*.rpt``).
+paths that set it (``build/views/work/crossing_*.rpt``). On R11, the layout
+of release 2.0, the views read hold at +0.407 ns from ``clk_reg`` to
+``clk`` and +0.619 ns from ``clk`` to ``clk_reg``, both at the fast corner,
+which would allow 0.38 ns early and 0.59 ns late, and the 130 MHz models
+read the same, since hold does not depend on the period (S11).
 
 Each timing model gives the insertion delay of its clocks as clock tree
-path arcs (at the slow corner 1.26 to 2.32 ns for ``clk`` and 0.45 to
-1.13 ns for ``clk_reg`` over the tables' input slews, on R8; 1.67 to 2.74
-and 1.09 to 1.83 ns on R7, 1.23 to 2.08 and 0.87 to 1.52 ns on R3), which
-your clock tree builder can balance against. The trees of each release
+path arcs (at the slow corner 0.93 to 2.48 ns for ``clk`` and 0.54 to
+1.16 ns for ``clk_reg`` over the tables' input slews, on R11; 1.26 to 2.32
+and 0.45 to 1.13 ns on R8, 1.67 to 2.74 and 1.09 to 1.83 ns on R7, 1.23 to
+2.08 and 0.87 to 1.52 ns on R3), which your clock tree builder can balance
+against. From release 2.0 the SRAM clocks are advanced against their read
+registers inside the block, so the shortest ``clk`` arcs are the SRAMs'. The trees of each release
 differ, so balance against the models of the release that you use.
 ``ssr_clk`` needs no relation to the others.
 
@@ -147,8 +163,9 @@ polygon, and the LEF abstract gives the L as two OVERLAP rectangles.
 Signals use Metal1 to Metal5. The block's ``VDD`` and ``VSS`` pins are
 vertical TopMetal1 straps, and the chip's grid joins them from TopMetal2,
 which the block leaves free. The static drop inside the block is held
-within 2.5% of the supply at the sustained workload, and sign-off S6
-measured 0.11% (1.31 mV) from the TopMetal1 pins at 47.8 mW (S5, release
+within 2.5% of the supply at the sustained workload, and sign-off S11
+measured 0.07% (0.80 mV) from the TopMetal1 pins at 48.0 mW at 117.5 MHz and
+0.07% (0.89 mV) at 53.1 mW at 130 MHz (S6, release 1.2: 0.11% at 47.8 mW; S5, release
 1.1: 0.08% at 48.0 mW; S4, release 1.0: 0.06% at 60.0 mW). The chip's
 own grid adds its drop to this, measured to the block's pins.
 
@@ -200,6 +217,232 @@ its hold fell by up to 0.12 ns, and the clock-to-output of
 models. Of the 104 spare groups, 103 are complete after the ECO, and every
 cell lies within 203.9 um of one (90% within 124.9 um, run S7).
 
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is a new all-layer base with release 1.3's function, ``ID``
+0x504C5802 and the same pins and outline: sign-off's frozen check holds
+ports, pins, pin order and outline to release 1.1's floorplan at both
+grades (run S11). Everything inside the outline is new: the netlist, the
+placement, the clock trees and the routing. Release 2.0 reads the same
+``ID`` as release 1.3, because the function is the same. Its 104 spare
+groups are all complete, every cell lies within 200.0 um of one (90%
+within 122.6 um), and the revision pairs read 0x02 (S11).
+
+The abstract is not release 1.3's. Its pins, their layers, shapes and
+order, the obstructions and the supply pins are the same, but the antenna
+figures of a pin come from the cells on its net and from its routing, and
+both are new. ``make lef-pins-compare`` compares the LEF view pin by pin
+with release 1.3's (run S7, layout E1) and lists every figure that moved.
+On release 2.0's LEF, 326 of the 359 pins carry other antenna figures
+(S11). Most changes are in the partial metal and cut areas of the
+routing, and 102 pins have another gate area or diffusion area. Run your
+antenna check at the block's pins again with this LEF, and do not reuse
+release 1.3's results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - any antenna figure
+     - gate area
+     - diffusion area
+   * - ``clk``
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ``clk_reg``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``m_plot_tdata``
+     - 64
+     - 61
+     - 0
+     - 0
+   * - ``m_plot_tlast``
+     - 1
+     - 1
+     - 0
+     - 1
+   * - ``m_plot_tready``
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ``m_plot_tvalid``
+     - 1
+     - 1
+     - 0
+     - 1
+   * - ``rst_n``
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ``s_axil_araddr``
+     - 12
+     - 10
+     - 6
+     - 6
+   * - ``s_axil_arready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_arvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_awaddr``
+     - 12
+     - 10
+     - 0
+     - 5
+   * - ``s_axil_awready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_awvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_bready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_bresp``
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``s_axil_bvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_rdata``
+     - 32
+     - 32
+     - 0
+     - 13
+   * - ``s_axil_rready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_rresp``
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``s_axil_rvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_wdata``
+     - 32
+     - 32
+     - 0
+     - 8
+   * - ``s_axil_wready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_wstrb``
+     - 4
+     - 4
+     - 0
+     - 0
+   * - ``s_axil_wvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_video_tdata``
+     - 64
+     - 64
+     - 40
+     - 14
+   * - ``s_video_tlast``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_video_tready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_video_tuser``
+     - 28
+     - 28
+     - 7
+     - 5
+   * - ``s_video_tvalid``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+     - 0
+   * - ``scan_in``
+     - 8
+     - 3
+     - 0
+     - 0
+   * - ``scan_out``
+     - 8
+     - 6
+     - 0
+     - 0
+   * - ``ssr_clk``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``ssr_data``
+     - 64
+     - 49
+     - 1
+     - 0
+   * - ``ssr_ready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``ssr_rst_n``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``ssr_valid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``test_mode``
+     - 1
+     - 0
+     - 0
+     - 0
+
+The timing models, insertion delays and hold requirements are new too
+(Timing models, below), so time the chip again with the models of the
+grade that you build.
+
 Errata
 ------
 
@@ -213,7 +456,7 @@ Errata
      - 1.0, 1.1, 1.2
      - 0x504C5801
    * - none known
-     - 1.3
+     - 1.3, 2.0
      - 0x504C5802
 
 The plot FIFO writes a plot while it reads out the plots before it, and a
@@ -242,10 +485,12 @@ Views
 
 ``make views`` writes the hand-off views from the routed database into
 ``build/views/``, and plain ``make`` builds them with the layout. These are
-release 1.2's. The views of release 1.3 come from the ECO's database:
-``make eco`` writes the same files into ``build/eco/clear_gap/views/``. Every file is generated from the layout, so a new layout
+release 2.0's. Every file is generated from the layout, so a new layout
 needs only a new ``make views``, which fails if the views disagree with
-each other or with the routed DEF.
+each other or with the routed DEF. The functional models and SDC come once
+for each grade: ``func`` at 117.5 MHz and ``func130`` at 130 MHz. The
+abstract, netlist, parasitics, scan definitions and the shift models serve
+both grades, since scan shift runs at 20 MHz in either.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +505,18 @@ each other or with the routed DEF.
      - routed netlist without fill and decap cells
    * - ``ondes_plx_func_slow.lib``, ``ondes_plx_func_fast.lib``,
        ``ondes_plx_func_typ.lib``
-     - timing models of the functional mode
+     - timing models of the functional mode at 117.5 MHz
+   * - ``ondes_plx_func130_slow.lib``, ``ondes_plx_func130_fast.lib``,
+       ``ondes_plx_func130_typ.lib``
+     - timing models of the functional mode at 130 MHz
    * - ``ondes_plx_shift_slow.lib``, ``ondes_plx_shift_fast.lib``
      - timing models of scan shift
    * - ``ondes_plx_slow.spef``, ``ondes_plx_fast.spef``,
        ``ondes_plx_typ.spef``
      - parasitics of each corner, for flat timing with the netlist
-   * - ``ondes_plx_func.sdc``, ``ondes_plx_shift.sdc``
-     - the block's own constraints of each mode, one file each
+   * - ``ondes_plx_func.sdc``, ``ondes_plx_func130.sdc``,
+       ``ondes_plx_shift.sdc``
+     - the block's own constraints of each mode and grade, one file each
    * - ``ondes_plx.scan``
      - scan-chain definitions
 
@@ -311,11 +560,11 @@ model's insertion delay.
 
 The block's constraints count its port budgets from the mean clock arrival
 at its registers, not from its clock pins. Seen from the block's pins, an
-input must therefore stay stable for up to 1.49 ns after the clock edge at
-the slow corner and 0.68 ns at the fast corner (the largest hold entries of
-the R8 models, at ``s_video_tdata``, over the tables' input slews; 1.95 and
-0.82 ns on R7, 1.32 and 0.63 ns on R3), so the paths that feed the block
-need hold timing against the models.
+input must therefore stay stable for up to 1.93 ns after the clock edge at
+the slow corner and 0.84 ns at the fast corner (the largest hold entries of
+the R11 models, at ``s_video_tuser[19]``, over the tables' input slews;
+1.49 and 0.68 ns on R8, 1.95 and 0.82 ns on R7, 1.32 and 0.63 ns on R3), so
+the paths that feed the block need hold timing against the models.
 
 Parasitics
 ~~~~~~~~~~

@@ -575,7 +575,7 @@ to move the history column or to change its channels (run R8's record)
 routed no better than release 1.1's floorplan, which routes with no
 overflow once the spares and revision pairs are in. Release 2.0 keeps the
 positions too: no run gave a reason to move an SRAM, and 130 um history
-channels (attempt H130 in the record of R10) routed no better.
+channels (attempt H130 in the record of R11) routed no better.
 
 The floorplan log of R3 gives these figures, which R2 gave too:
 
@@ -646,7 +646,7 @@ registers. Placement keeps cells out of the first 80 um of each history
 channel's west end and 40 um of its east end, and moves a clock gate that it
 left in a channel to the centre of its registers when they lie outside it,
 so that the gated tree does not cross the channel's ends on the ruled
-layers (record of R10). The read capture flops are fixed in the three rows next to each
+layers (record of R11). The read capture flops are fixed in the three rows next to each
 pin edge before placement, at most 50 um from their pins, because the read
 data leaves the SRAM late in the cycle.
 
@@ -882,7 +882,7 @@ default width.
 The registers of a state bank spread along its 784 um pin edge over leaves
 that share only the root, so a feed from their common path would run ruled
 trunks from the root across the block (20 overflowing gcell edges, attempt
-N60 in the record of R10). Advancing the SRAM instead of delaying the read
+N60 in the record of R11). Advancing the SRAM instead of delaying the read
 registers adds no tree stage, so it costs no clock power beyond the twelve
 buffers and takes no hold from the scan links into the read registers.
 

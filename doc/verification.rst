@@ -74,7 +74,8 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
        control mutants (18 by the block bench alone) and 28 of 30 in all
 
 All eleven runs pass (sign-off S4, bench check), in about 3.3 s together as timed in S2. The
-ECO of release 1.3 adds a twelfth, ``clear_gap``, in its patched copy (below). Unit testbenches for the
+ECO of release 1.3 adds a twelfth, ``clear_gap``, in its patched copy (below), and from release 2.0
+the sources carry it, so every sign-off runs twelve. Unit testbenches for the
 detection unit, the lanes at ``LANES`` = 4 and 2, and the back end run with
 ``make unit``.
 
@@ -201,6 +202,22 @@ three survivors (above), none in the new logic. In CI the ECO's source
 sign-off (lock, design, bench, coverage, mutants) took 142 s, its mutants
 141 s of it, beside 122 s and 121 s for release 1.2's (8 jobs, CI on commit
 9171ae1, 633 s in all).
+
+Release 2.0
+-----------
+
+Release 2.0 carries release 1.3's RTL and tests in its sources, and its
+RTL change for the 130 MHz grade (commit b1fda3b) keeps every register.
+``make eq-frozen`` proves the netlist equal to release 1.3's RTL (9fe198f),
+and the twelve bench runs and the unit testbenches pass. Sign-off S11
+measured 99.83% of lines and 99.77% of branches, and 28 of 30 and 19 of 20
+mutants caught at 117.5 MHz, and the same at 130 MHz. The change
+first left a new control survivor, the video input's last-beat ready term
+held low, which shows only as one cycle of ``s_video_tready`` low after a
+dropped dwell's ``s_video_tlast`` once its clear has ended. A check in the
+lanes unit testbench (commit c1a5632) and the extra testbench (above)
+catch it, and only the extra testbench counts in sign-off. By the locked
+bench alone, 18 of 20 control mutants are caught.
 
 Not covered
 -----------
