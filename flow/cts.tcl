@@ -264,9 +264,10 @@ set buffer_delay 0.25
 set term_spread 0.3
 
 # Time the tree's nets once
+set tree [clock_nets]
 set net_arrival {}
 set net_path {}
-foreach entry [clock_nets] {
+foreach entry $tree {
     lassign $entry net net_clock gated leaf
     if {[net_driver $net] eq ""} {
         continue
@@ -315,7 +316,7 @@ foreach {iterm clock term} $advanced {
     # List the feeds whose estimated term falls in the window, nearest first
     lassign [$iterm getAvgXY] - x y
     set candidates {}
-    foreach entry [clock_nets] {
+    foreach entry $tree {
         lassign $entry net net_clock gated leaf
         if {$net_clock ne $clock || $gated || ![dict exists $net_path $net]
                 || [lindex [dict get $net_path $net] 0 1] || [llength [$net getITerms]] > 8} {

@@ -173,9 +173,11 @@ proc lower_first {a b} {
 }
 set west_end [expr {round(80.0 * [$block getDbUnitsPerMicron])}]
 set east_end [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+set channels {}
 foreach {lower upper} [lsort -command lower_first [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]] {
     set low [$lower getBBox]
     set high [$upper getBBox]
+    lappend channels [list [$low xMin] [$low yMax] [$low xMax] [$high yMin]]
     odb::dbBlockage_create $block [$low xMin] [$low yMax] [expr {[$low xMin] + $west_end}] [$high yMin]
     odb::dbBlockage_create $block [expr {[$low xMax] - $east_end}] [$low yMax] [$low xMax] [$high yMin]
 }
@@ -204,10 +206,6 @@ detailed_placement
 # A gate that the placer leaves in a history channel while its registers lie outside it would carry its
 # whole gated tree, on the ruled trunk layers, through the channel's ends, where Metal5 keeps only 15% of
 # its tracks. Each such gate goes to the centre of its registers, and the repairs below mend its enable.
-set channels {}
-foreach {lower upper} [lsort -command lower_first [insts_of_master RM_IHPSG13_2P_256x32_c2_bm_bist]] {
-    lappend channels [list [[$lower getBBox] xMin] [[$lower getBBox] yMax] [[$lower getBBox] xMax] [[$upper getBBox] yMin]]
-}
 proc in_channel {x y} {
     foreach box $::channels {
         lassign $box x0 y0 x1 y1
