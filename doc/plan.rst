@@ -728,7 +728,8 @@ SRAM reads
 
 The read data leaves each SRAM late in the cycle, so its reads are budgeted
 from the routed paths of release 1.3 (layout E1) timed at 7.69 ns with
-sign-off's parasitics, run T1 (``scripts/grade_paths.tcl``), not from the
+sign-off's parasitics, run T1 (``scripts/grade_paths.tcl``, with the clock
+terms read from its path report by ``scripts/sram_terms.py``), not from the
 Liberty alone. T1 reads 0.05 ns less slack than sign-off on the same paths
 (+0.532 ns against +0.580 ns for state bank 0 at 8.51 ns).
 

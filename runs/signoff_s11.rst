@@ -69,7 +69,7 @@ The plan (``doc/plan.rst``, Timing budget) budgets each SRAM's read from
 release 1.3's routed paths at 7.69 ns (run T1) and plans a clock term for
 it. The clock tree stage built the terms below (its log, at placement
 parasitics). Run T4 timed R11 again with sign-off's parasitics at both clocks
-(``scripts/grade_paths.tcl``, the project's timer, which reads about 0.05
+(``scripts/grade_paths.tcl`` and ``scripts/sram_terms.py``, the project's timer, which reads about 0.05
 ns less slack than sign-off): the term there is the read register's early
 clock less the SRAM's late clock plus the common path's credit, on the
 worst read of each port. The last two columns give what the term takes
