@@ -130,9 +130,14 @@ $(VIEWS_WORK)/compare_%.rpt: flow/views_compare.tcl flow/views_common.tcl $(VIEW
 		VIEWS_SDC=$(VIEWS_WORK)/ondes_plx_$(call views_mode,$*)_model.sdc \
 		$(call views_run,views_compare,views_compare_$*,$(call views_mode,$*))
 
+# clk_reg window promised to the chip at both grades, in ns before and after clk
+VIEWS_PROMISE_EARLY = 0.27
+VIEWS_PROMISE_LATE = 0.45
+
 views-compare: flow/views_compare.py $(foreach model,$(VIEWS_COMPARE_MODELS),$(VIEWS_WORK)/compare_$(model).rpt $(VIEWS_DIR)/ondes_plx_$(model).lib)
 	python3 flow/views_compare.py --views $(VIEWS_DIR) --ports '$(VIEWS_COMPARE_PORTS)' \
-		$(foreach model,$(VIEWS_COMPARE_MODELS),--model $(model)) -o $(VIEWS_WORK)/compare.rst
+		$(foreach model,$(VIEWS_COMPARE_MODELS),--model $(model)) -o $(VIEWS_WORK)/compare.rst \
+		--promise-early $(VIEWS_PROMISE_EARLY) --promise-late $(VIEWS_PROMISE_LATE)
 
 # Views read back in an empty top, as the chip reads them, one model a session
 $(VIEWS_WORK)/readback_top.v: flow/views_top.py $(VIEWS_DIR)/ondes_plx.v

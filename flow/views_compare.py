@@ -15,23 +15,48 @@ LOAD = 0.020
 # The views' extraction reads hold up to 0.02 ns better than the sign-off's (run V1).
 WINDOW_MARGIN = 0.02
 
+# Modes whose window is held to the promise
+# The promise covers functional operation at both grades. Scan shift is a test mode, so its
+# window is printed and tabulated but never fails the run.
+PROMISED_MODES = ("func", "func130")
+
+
+def report_field(block, pattern, name, where, number=True):
+    # Stop on a path that lacks a line, rather than on a traceback
+    found = re.search(pattern, block, re.M)
+    if not found:
+        sys.exit(f"views_compare: {where} has no {name} line, so the report cannot be read")
+    if not number:
+        return found.group(1)
+    try:
+        return float(found.group(1))
+    except ValueError:
+        sys.exit(f"views_compare: {where} gives {found.group(1)} as its {name}, so the report cannot be read")
+
 
 def read_paths(path):
     # Each path of a report: its ends, type, clock edges, input delay, arrival, uncertainty and slack
+    if not os.path.isfile(path):
+        sys.exit(f"views_compare: no report at {path}")
     with open(path) as source:
         text = source.read()
     paths = []
-    for block in text.split("Startpoint: ")[1:]:
-        found = {"start": block.split()[0], "end": re.search(r"Endpoint: (\S+)", block).group(1),
-                 "type": re.search(r"Path Type: (\w+)", block).group(1)}
+    for number, block in enumerate(text.split("Startpoint: ")[1:], 1):
+        where = f"path {number} of {path}"
+        found = {"start": report_field(block, r"\A(\S+)", "startpoint", where, number=False),
+                 "end": report_field(block, r"Endpoint: (\S+)", "endpoint", where, number=False),
+                 "type": report_field(block, r"Path Type: (\w+)", "path type", where, number=False)}
         edges = re.findall(r"^\s*\S+\s+(\S+)\s+clock (\S+) \((?:rise|fall) edge\)", block, re.M)
+        if len(edges) < 2:
+            sys.exit(f"views_compare: {where} has no launch and capture clock edges, so the report cannot be read")
         found["launch"], found["capture"] = float(edges[0][0]), float(edges[1][0])
         found["launch_clock"], found["clock"] = edges[0][1], edges[1][1]
         delay = re.search(r"^\s*\S+\s+(\S+) [v^] input external delay", block, re.M)
         found["input"] = float(delay.group(1)) if delay else None
-        found["arrival"] = float(re.search(r"^\s+(\S+)\s+data arrival time", block, re.M).group(1))
-        found["uncertainty"] = abs(float(re.search(r"^\s*(\S+)\s+\S+\s+clock uncertainty", block, re.M).group(1)))
-        found["slack"] = float(re.search(r"^\s+(\S+)\s+slack", block, re.M).group(1))
+        found["arrival"] = report_field(block, r"^\s+(\S+)\s+data arrival time", "data arrival time", where)
+        found["uncertainty"] = abs(report_field(block, r"^\s*(\S+)\s+\S+\s+clock uncertainty",
+                                                "clock uncertainty", where))
+        found["slack"] = report_field(block, r"^\s+(\S+)\s+slack", "slack", where)
         paths.append(found)
     return paths
 
@@ -46,6 +71,8 @@ def block_figure(path, port):
 
 
 def read_liberty(path):
+    if not os.path.isfile(path):
+        sys.exit(f"views_compare: no timing model at {path}")
     with open(path) as source:
         text = re.sub(r"/\*.*?\*/", "", source.read(), flags=re.S)
     templates = {}
@@ -154,6 +181,8 @@ def main():
     parser.add_argument("--ports", required=True)
     parser.add_argument("--model", action="append", required=True, help="MODE_CORNER")
     parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--promise-early", type=float, required=True, help="ns")
+    parser.add_argument("--promise-late", type=float, required=True, help="ns")
     options = parser.parse_args()
     ports = options.ports.split()
 
@@ -216,6 +245,9 @@ def main():
             modes.append(mode)
     lines += ["", ".. list-table::", "   :header-rows: 1", "", "   * - mode", "     - clk_reg early, at most",
               "     - set by", "     - clk_reg late, at most", "     - set by"]
+    promise = {"early": options.promise_early, "late": options.promise_late}
+    failures = [f"views_compare: FAIL, no model of mode {mode}, so its clk_reg window is unchecked"
+                for mode in PROMISED_MODES if mode not in modes]
     for mode in modes:
         lines.append(f"   * - {mode}")
         for side in ("early", "late"):
@@ -227,9 +259,21 @@ def main():
             lines += [f"     - {limit:.2f} ns", f"     - {check} from {launch} to {capture}, {corner}, {slack:.3f} ns"]
             print(f"views_compare: {mode} window, clk_reg {side} by at most {limit:.2f} ns, "
                   f"set by {check} from {launch} to {capture} at {corner} ({slack:.4f} ns)")
+            if limit < promise[side] - 1e-6:
+                message = f"{mode} window, clk_reg {side} by at most {limit:.2f} ns, under the promised {promise[side]:.2f} ns"
+                if mode in PROMISED_MODES:
+                    failures.append(f"views_compare: FAIL, {message}")
+                else:
+                    print(f"views_compare: {message}, not held since scan shift is a test mode")
     with open(options.output, "w") as target:
         target.write("\n".join(lines) + "\n")
     print(f"views_compare: {len(figures)} figures, model and block at most {worst * 1000:.1f} ps apart, {options.output}")
+
+    # Fail only once the report is written, so that it can be read
+    if failures:
+        sys.exit("\n".join(failures))
+    print(f"views_compare: {' and '.join(PROMISED_MODES)} windows keep the promise of "
+          f"{options.promise_early:.2f} ns early and {options.promise_late:.2f} ns late")
 
 
 if __name__ == "__main__":

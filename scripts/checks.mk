@@ -86,9 +86,24 @@ report-excerpts:
 	python3 scripts/report_excerpt.py --clock-trunks build/reports/clock_trunks.rpt \
 		--grid-current build/reports/grid_current.rpt --run $(RUN) --out-dir runs
 
+# Nets and clock trunks through the SRAM channel mouths and round the SRAM corners
+# Each word of CROSSING_LAYOUTS is LABEL=DEF, counted from the routed wiring, or LABEL=DEF,GUIDES, counted from
+# the global router's guides.
+CROSSING_LAYOUTS ?= final=$(PNR_DIR)/final.def
+
+crossing-counts:
+	@mkdir -p $(CHECK_REPORT_DIR)
+	python3 scripts/crossing_counts.py $(foreach layout,$(CROSSING_LAYOUTS),--layout $(layout)) \
+		$(foreach lef,$(filter-out %/sg13g2_stdcell.lef,$(PNR_LEFS)),--lef $(lef)) --rst $(CHECK_REPORT_DIR)/crossing_counts.rst
+
+# Overflow of every global route, and violations of the detailed route after it
+route-overflow:
+	@mkdir -p $(CHECK_REPORT_DIR)
+	python3 scripts/route_overflow.py --reports $(PNR_DIR)/reports --rst $(CHECK_REPORT_DIR)/route_overflow.rst
+
 # Run every check, and report each verdict even after a failure
 OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization clock-gating spare-cells \
-	lef-pins-compare
+	lef-pins-compare route-overflow
 
 own-checks:
 	@failed=""; \
@@ -112,8 +127,11 @@ OWN_CHECK_TESTS = \
 	"python3 tests/test_cell_split.py --def $(CHECK_DEF) --work $(CHECK_TEST_DIR)/cell_split" \
 	"python3 tests/test_clock_gating.py --netlist $(PNR_DIR)/final.v --work $(CHECK_TEST_DIR)/clock_gating" \
 	"python3 tests/test_eco_layers.py --work $(CHECK_TEST_DIR)/eco_layers" \
+	"python3 tests/test_crossing_counts.py --work $(CHECK_TEST_DIR)/crossing_counts" \
+	"python3 tests/test_route_overflow.py --work $(CHECK_TEST_DIR)/route_overflow" \
 	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --work $(CHECK_TEST_DIR)/spare_cells" \
-	"python3 tests/test_lef_pins.py --lef $(LEF_PINS_LEF) --work $(CHECK_TEST_DIR)/lef_pins"
+	"python3 tests/test_lef_pins.py --lef $(LEF_PINS_LEF) --work $(CHECK_TEST_DIR)/lef_pins" \
+	"python3 tests/test_views_compare.py --views $(VIEWS_DIR) --work $(CHECK_TEST_DIR)/views_compare"
 
 test-own-checks:
 	@failed=0; total=0; \
@@ -126,4 +144,4 @@ test-own-checks:
 	test $$failed -eq 0
 
 .PHONY: clock-trunks clock-slew grid-current grid-current-130 scan-shift tm2-spacing l-utilization clock-gating spare-cells \
-	lef-pins-compare own-checks test-own-checks signoff-paths cell-split report-excerpts
+	lef-pins-compare own-checks test-own-checks signoff-paths cell-split report-excerpts crossing-counts route-overflow
