@@ -204,7 +204,8 @@ A soft clear does not close the port on a dwell in progress. From the cycle
 in which the request reaches the core, the beat accepted in that cycle and
 every later beat of the dwell, up to and including the one with
 ``s_video_tlast``, are accepted and dropped without counting protocol
-errors. ``s_video_tready`` stays high for them at the dwell rate above. A
+errors. ``s_video_tready`` stays high for them at the dwell rate above,
+except where a pending apply is copied during the drop (see Registers). A
 dwell whose first beat is accepted in that same cycle is dropped whole in
 the same way. If the clear is still running after the ``s_video_tlast``
 beat, ``s_video_tready`` is low from the next cycle until the clear ends.
@@ -413,9 +414,10 @@ The counters are 32 bits wide, wrap, and live in the ``clk`` domain.
 Configuration is applied as one set. Writing ``CTRL.APPLY`` sets
 ``STATUS.APPLY_PENDING``. The core copies every staging register at the next
 dwell boundary, which is the first cycle in which no dwell is in progress
-(the previous dwell has finished its end-of-dwell drain, or no dwell has
-started since reset). ``APPLY_PENDING`` then clears. A dwell whose first beat
-is accepted after ``APPLY_PENDING`` reads 0 is processed with the new set.
+(the previous dwell has finished its end-of-dwell drain, a soft clear has
+ended, or no dwell has started since reset). ``APPLY_PENDING`` then clears.
+A dwell whose first beat is accepted after ``APPLY_PENDING`` reads 0 is
+processed with the new set.
 If the new ``DWELL_CELLS`` differs from the old one, the copy is followed by
 a flush pass over the old length (``STATUS.FLUSH_BUSY``), which closes every
 open run. The plots of the flush are tagged with the new SSR windows. When an
@@ -436,6 +438,28 @@ counting errors. ``STATUS.CLEAR_BUSY`` is high from the write until the
 clear has finished. The reply store, the active configuration and a pending
 apply are kept.
 
+The rest of a dwell that a soft clear interrupted is not a dwell in
+progress, so a pending apply does not wait for its ``s_video_tlast``. If
+the rest is still arriving, the set is copied during the drop:
+
+* An apply that is pending when the clear ends (written together with
+  ``SOFT_CLEAR`` or while ``CLEAR_BUSY`` reads 1) is copied in the cycle in
+  which the clear ends. The read that first shows ``CLEAR_BUSY`` low also
+  shows ``APPLY_PENDING`` low. Without a change of ``DWELL_CELLS`` this copy
+  costs no cycle of ``s_video_tready``.
+* An apply written after ``CLEAR_BUSY`` has fallen is copied in the cycle
+  after the request reaches the core (the ``clk`` cycle after the one in
+  which ``s_axil_bvalid`` rises), and ``s_video_tready`` is low in that
+  cycle. ``APPLY_PENDING`` reads 0 from then on.
+
+The new set is active from the copy, and the first dwell after the
+interrupted dwell's ``s_video_tlast`` is processed with it. If the copy
+changes ``DWELL_CELLS``, its flush pass also runs during the drop, with
+``FLUSH_BUSY`` high and ``s_video_tready`` low for the whole pass. The
+remaining beats are then accepted and dropped at the dwell rate. If you
+need the rest to be taken without a pause, write ``APPLY`` only after the
+interrupted dwell has ended.
+
 Concurrent events
 -----------------
 
@@ -450,7 +474,8 @@ Concurrent events
      - the counter reads 1 afterwards: the increment is counted after the
        clear
    * - ``CTRL.APPLY`` written during a dwell
-     - the set is copied at the end of that dwell
+     - the set is copied at the end of that dwell, or when a soft clear ends
+       while the dwell's rest is dropped (see Registers)
    * - ``CTRL.APPLY`` written again while pending
      - one copy, of the registers as they are at the dwell boundary
    * - a reply stored while a plot is tagged

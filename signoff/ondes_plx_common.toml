@@ -95,7 +95,7 @@ workload = "test=workload"
 top = "ondes_plx_extra_tb"
 files = ["tests/extra/ondes_plx_extra_tb.sv"]
 defines = ["FUNCTIONAL"]
-plusargs = ["+test=idle_clear", "+test=late_end +seed=1", "+test=late_end +seed=2", "+test=early_end"]
+plusargs = ["+test=idle_clear", "+test=late_end +seed=1", "+test=late_end +seed=2", "+test=early_end", "+test=apply_drop"]
 
 # Scan port budgets in functional mode
 # The specification budgets the scan ports in shift only. They carry no

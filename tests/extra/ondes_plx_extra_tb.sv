@@ -13,6 +13,8 @@ module ondes_plx_extra_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_DWELL_CELLS = 12'h010;
+  localparam logic [11:0] ADDR_THRESH_0 = 12'h018;
   localparam logic [11:0] ADDR_PROTOCOL_ERRORS = 12'h048;
   localparam logic [31:0] ID_VALUE = 32'h504C_5802;
 
@@ -252,20 +254,25 @@ module ondes_plx_extra_tb;
   endtask
 
   // Soft clear and its end
-  // clear_end_cycle is the clk cycle in which STATUS first read CLEAR_BUSY low.
+  // clear_end_cycle is the clk cycle in which STATUS first read CLEAR_BUSY low. clear_first_status
+  // holds the first STATUS read after the write and clear_status the one that read CLEAR_BUSY low.
 
   bit clear_running = 1'b0;
   bit clear_written = 1'b0;
   longint clear_end_cycle = 0;
+  logic [31:0] clear_ctrl = 32'h2;
+  logic [31:0] clear_first_status = '0;
+  logic [31:0] clear_status = '0;
 
   task automatic soft_clear();
     logic [31:0] status;
     int reads = 0;
     clear_running = 1'b1;
     clear_written = 1'b0;
-    reg_write(ADDR_CTRL, 32'h2);
+    reg_write(ADDR_CTRL, clear_ctrl);
     clear_written = 1'b1;
     reg_read(ADDR_STATUS, status);
+    clear_first_status = status;
     if (!status[1])
       fail("STATUS.CLEAR_BUSY low right after the soft clear was written");
     while (status[1] && reads < 2000) begin
@@ -274,6 +281,7 @@ module ondes_plx_extra_tb;
     end
     if (status[1])
       fail("STATUS.CLEAR_BUSY did not fall");
+    clear_status = status;
     clear_end_cycle = cycle;
     clear_running = 1'b0;
     $display("[%0t] soft clear done, CLEAR_BUSY read low in cycle %0d", $time, cycle);
@@ -347,9 +355,9 @@ module ondes_plx_extra_tb;
   endtask
 
   // Send a whole dwell and check the drain after it
-  task automatic full_dwell(int azimuth, int gap_permille);
+  task automatic full_dwell(int azimuth, int gap_permille, int beats = DWELL_BEATS);
     int waited;
-    send_dwell(DWELL_BEATS, azimuth, gap_permille, -1);
+    send_dwell(beats, azimuth, gap_permille, -1);
     expect_after_last(1'b0, $sformatf("after the last beat of dwell %0d", dwells_sent));
     wait_ready(DRAIN_LIMIT, "after a dwell", waited);
     $display("[%0t] dwell %0d received, ready again %0d cycles after its last beat", $time,
@@ -512,6 +520,153 @@ module ondes_plx_extra_tb;
     expect_errors(1);
   endtask
 
+  // Apply during a dropped rest
+  // apply_cycle is the clk cycle in which the write to CTRL was answered, the cycle in which the
+  // request reaches the core. The watch counts the cycles with ready low while drop_watch is set.
+  // Both are sampled at the falling edge, clear of the driver's changes 1 ns after the rising one.
+
+  // A flush pass takes two cycles a cell and about ten more to start and settle
+  localparam int FLUSH_MARGIN = 16;
+
+  bit apply_armed = 1'b0;
+  longint apply_cycle = 0;
+  bit drop_watch = 1'b0;
+  int drop_low_cycles = 0;
+  longint drop_low_first = 0;
+  longint drop_low_last = 0;
+
+  always @(negedge clk) begin
+    if (apply_armed && s_axil_bvalid) begin
+      apply_cycle = cycle;
+      apply_armed = 1'b0;
+    end
+    if (drop_watch && !s_video_tready) begin
+      if (drop_low_cycles == 0)
+        drop_low_first = cycle;
+      drop_low_last = cycle;
+      drop_low_cycles++;
+    end
+  end
+
+  // Interrupt a dwell near its start and apply a staged set while its rest is dropped
+  // The apply is written after CLEAR_BUSY has fallen, or with the soft clear in one write. Where the
+  // length changes, a dwell taken with the old set would count a protocol error.
+  // With expected set, the checks are those of a copy held until the dropped dwell has ended.
+
+  task automatic apply_round(int round, int beats, logic [11:0] cells, bit with_clear, bit expected);
+    int azimuth = 16'h6000 + 16'h1000 * round;
+    int old_cells = beats / 2;
+    bit flush = cells != 12'(old_cells);
+    longint status_cycle = 0;
+    logic [31:0] status = '0;
+    int waited;
+    string name = $sformatf("apply round %0d", round);
+    string moment = "after the soft clear";
+
+    if (with_clear)
+      moment = "with the soft clear";
+    $display("[%0t] %s: %0d cells to %0d, apply written %s", $time, name, old_cells, cells, moment);
+
+    // Stage the set
+    reg_write(ADDR_DWELL_CELLS, 32'(cells));
+    reg_write(ADDR_THRESH_0, 32'h3838_3838 + round);
+    clear_ctrl = with_clear ? 32'h3 : 32'h2;
+    apply_armed = with_clear;
+    drop_low_cycles = 0;
+    drop_low_first = 0;
+    drop_low_last = 0;
+
+    // Drop the rest and apply
+    fork
+      send_dwell(beats, azimuth, 0, 8);
+      begin
+        while (!clear_running)
+          clk_edge();
+        while (!clear_written)
+          clk_edge();
+        ready_high = 1'b0;
+        drop_watch = 1'b1;
+        while (clear_running)
+          clk_edge();
+        if (!with_clear) begin
+          apply_armed = 1'b1;
+          reg_write(ADDR_CTRL, 32'h1);
+        end
+        reg_read(ADDR_STATUS, status);
+        status_cycle = cycle;
+      end
+    join
+    drop_watch = 1'b0;
+    clear_ctrl = 32'h2;
+    $display("[%0t] %s: apply in cycle %0d, clear done in cycle %0d, last dropped beat in cycle %0d",
+             $time, name, apply_cycle, clear_end_cycle, last_beat_cycle - 1);
+    $display("[%0t] %s: STATUS %h in cycle %0d, ready low for %0d cycles from cycle %0d", $time, name,
+             status, status_cycle, drop_low_cycles, drop_low_first);
+    if (status_cycle >= last_beat_cycle)
+      fail($sformatf("%s: STATUS read after the last dropped beat", name));
+
+    if (!expected) begin
+      // Expect the copy at once, during the drop
+      if (status[0])
+        fail($sformatf("%s: STATUS.APPLY_PENDING set during the drop", name));
+      if (status[2] != flush)
+        fail($sformatf("%s: STATUS.FLUSH_BUSY is %0d during the drop", name, status[2]));
+      if (with_clear && !clear_first_status[0])
+        fail($sformatf("%s: STATUS.APPLY_PENDING low while the clear ran", name));
+      if (with_clear && (clear_status[0] || clear_status[2] != flush))
+        fail($sformatf("%s: STATUS %h when CLEAR_BUSY fell", name, clear_status));
+
+      // Expect ready low for the copy or the flush pass, then high for the rest
+      // A copy at the end of the clear that keeps the length takes no cycle.
+      if (with_clear && !flush) begin
+        if (drop_low_cycles != 0)
+          fail($sformatf("%s: ready low for %0d cycles from cycle %0d", name, drop_low_cycles,
+                         drop_low_first));
+      end else if (drop_low_cycles == 0) begin
+        fail($sformatf("%s: ready stayed high through the drop", name));
+      end else begin
+        if (with_clear && (drop_low_first <= apply_cycle + CLEAR_CYCLES || drop_low_first > clear_end_cycle))
+          fail($sformatf("%s: ready fell in cycle %0d, not at the end of the clear", name, drop_low_first));
+        if (!with_clear && drop_low_first != apply_cycle + 1)
+          fail($sformatf("%s: ready fell in cycle %0d, not in the cycle after the apply", name,
+                         drop_low_first));
+        if (drop_low_last - drop_low_first + 1 != drop_low_cycles)
+          fail($sformatf("%s: ready low in more than one stretch", name));
+        if (!flush && drop_low_cycles != 1)
+          fail($sformatf("%s: ready low for %0d cycles for a copy", name, drop_low_cycles));
+        if (flush && (drop_low_cycles < 2 * old_cells || drop_low_cycles > 2 * old_cells + FLUSH_MARGIN))
+          fail($sformatf("%s: ready low for %0d cycles for a flush of %0d cells", name, drop_low_cycles,
+                         old_cells));
+      end
+      expect_after_last(1'b1, $sformatf("after the last dropped beat, %s", name));
+    end else begin
+      // Expect the copy held until the dropped dwell has ended
+      if (drop_low_cycles != 0)
+        fail($sformatf("%s: ready low for %0d cycles during the drop, from cycle %0d", name,
+                       drop_low_cycles, drop_low_first));
+      if (!status[0] || status[2])
+        fail($sformatf("%s: STATUS %h during the drop, not pending", name, status));
+      if (with_clear && (!clear_status[0] || clear_status[2]))
+        fail($sformatf("%s: STATUS %h when CLEAR_BUSY fell, not pending", name, clear_status));
+      expect_after_last(1'b0, $sformatf("after the last dropped beat, %s copied", name));
+      wait_ready(2 * old_cells + DRAIN_LIMIT, "after the copy", waited);
+      reg_read(ADDR_STATUS, status);
+      if (status[0])
+        fail($sformatf("%s: STATUS.APPLY_PENDING set after the dropped dwell", name));
+    end
+
+    // Take the next dwell with the new set
+    full_dwell(azimuth + 16'h0800, 0, 2 * cells);
+    expect_errors(0);
+  endtask
+
+  task automatic run_apply_drop(bit expected);
+    apply_round(0, DWELL_BEATS, 12'd2048, 1'b0, expected);
+    apply_round(1, DWELL_BEATS, 12'd1024, 1'b0, expected);
+    apply_round(2, DWELL_BEATS / 2, 12'd2048, 1'b1, expected);
+    apply_round(3, DWELL_BEATS, 12'd2048, 1'b1, expected);
+  endtask
+
   // Main sequence
 
   initial begin
@@ -555,6 +710,8 @@ module ondes_plx_extra_tb;
       "idle_clear": run_idle_clear();
       "late_end": run_late_end();
       "early_end": run_early_end();
+      "apply_drop": run_apply_drop(1'b0);
+      "apply_drop_expected": run_apply_drop(1'b1);
       default: fail($sformatf("unknown test %s", test));
     endcase
 
