@@ -45,3 +45,52 @@ sim-reset-x:
 			echo "sim-reset-x: PASS"; else echo "sim-reset-x: FAIL (exit $$status)"; tail -5 $(RESET_X_DIR)/reset_x.log; exit 1; fi
 
 .PHONY: sim-reset-x
+
+# Soft clear bench beside the locked one
+# The runs are read from the sign-off configuration's [[extra_bench]] table, so that both run the same list.
+EXTRA_BENCH_DIR ?= build/extra_bench
+EXTRA_BENCH_TOP = ondes_plx_extra_tb
+EXTRA_BENCH_CONFIG = signoff/ondes_plx_common.toml
+EXTRA_BENCH_RTL ?= $(BENCH_RTL)
+EXTRA_BENCH_OPTS = --top $(EXTRA_BENCH_TOP) -DFUNCTIONAL --threads 1 --seed 1 --cache $(EXTRA_BENCH_DIR)/cache
+EXTRA_BENCH_RUNS = python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+	print("\n".join(args for bench in config["extra_bench"] if bench["top"] == sys.argv[2] \
+	for args in bench["plusargs"]))' $(EXTRA_BENCH_CONFIG) $(EXTRA_BENCH_TOP)
+
+extra_bench_files = mkdir -p $(EXTRA_BENCH_DIR) && \
+	printf '%s\n' tests/extra/$(EXTRA_BENCH_TOP).sv $(EXTRA_BENCH_RTL) $(BENCH_MODELS) $(BENCH_LIBRARIES) \
+	> $(EXTRA_BENCH_DIR)/files.f
+
+extra-bench:
+	@$(extra_bench_files)
+	@$(EXTRA_BENCH_RUNS) > $(EXTRA_BENCH_DIR)/runs.txt && test -s $(EXTRA_BENCH_DIR)/runs.txt \
+		|| { echo "extra-bench: no runs of $(EXTRA_BENCH_TOP) in $(EXTRA_BENCH_CONFIG)"; exit 1; }
+	@failed=0; \
+	while read -r args; do \
+		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); log=$(EXTRA_BENCH_DIR)/$$name.log; start=$$(date +%s.%N); \
+		$(SIM) sim -f $(EXTRA_BENCH_DIR)/files.f $(EXTRA_BENCH_OPTS) $$args +period_ns=$(BENCH_PERIOD_NS) \
+			< /dev/null > $$log 2>&1; status=$$?; \
+		seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+		if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] \
+			&& ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
+		else verdict=FAIL; failed=$$((failed + 1)); fi; \
+		printf 'extra-bench: %-22s %s  %6.2f s  %s\n' $$name $$verdict $$seconds $$log; \
+	done < $(EXTRA_BENCH_DIR)/runs.txt; \
+	printf 'extra-bench: %d failed\n' $$failed; \
+	test $$failed -eq 0
+
+# Expected behaviour of an apply during a dropped rest
+# The run holds the copy until the interrupted dwell has ended. The RTL copies the set during the drop,
+# so the run must fail on its own checks, and the target fails if it passes or stops before them.
+sim-apply-drop-expected:
+	@$(extra_bench_files)
+	@log=$(EXTRA_BENCH_DIR)/test=apply_drop_expected.log; \
+	$(SIM) sim -f $(EXTRA_BENCH_DIR)/files.f $(EXTRA_BENCH_OPTS) +test=apply_drop_expected \
+		+period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; status=$$?; \
+	grep -E 'BENCH (ERROR|FAIL)' $$log | head -12; \
+	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q 'BENCH ERROR: apply round' $$log; then \
+		echo "sim-apply-drop-expected: apply_drop_expected fails on this RTL, as it must"; \
+	else echo "sim-apply-drop-expected: apply_drop_expected passed or did not reach its checks (exit $$status)"; \
+		exit 1; fi
+
+.PHONY: extra-bench sim-apply-drop-expected
