@@ -48,11 +48,15 @@ set pin_halo 10.0
 # Channels and gaps
 # The SRAMs block Metal1 to Metal4, so wiring north and south can pass only beside them, and the history
 # column and the bank block are kept out of each other's way. The history column stands in the west arm,
-# with rows to its west, and the bank block keeps the whole width of the long arm. Each history pair's
-# channel holds that pair's interface registers. The bank channel also holds the bank multiplexer and the
-# write-back registers and carries their traffic between the two bank columns, and the gap between the
-# columns carries the channel's wiring to the logic north of the banks.
-set history_channel 120.0
+# with rows to its west, and the bank block keeps the whole width of the long arm. Lane 0's SRAM faces
+# south, toward the rows where the placer puts lanes 0 and 1, and the others face across two channels,
+# lane 1's below it and lanes 2 and 3's shared. Channels of 120 um ran their whole length near full while
+# the 86 um between lanes 1 and 2 carried little, so the SRAMs keep 20 um on their back edges and the
+# channels take 140 um (runs U1 and F2 in the record of R12). The bank channel also holds the bank
+# multiplexer and the write-back registers and carries their traffic between the two bank columns, and the
+# gap between the columns carries the channel's wiring to the logic north of the banks.
+set history_channel 140.0
+set history_back_halo 20.0
 set history_west 240.0
 set bank_channel 160.0
 set bank_gap 240.0
@@ -132,8 +136,11 @@ proc pin_edge {master} {
 # Place one macro with its pins facing north or south, on the site and row grid
 # Only R0 and MX are used: the supply pins run north-south on Metal4 and must meet horizontal Metal5 straps.
 # The position rounds away from the edge that it is measured from, so halos never shrink.
-proc place_sram {inst x y facing {from_east 0}} {
+proc place_sram {inst x y facing {from_east 0} {back_halo {}}} {
     global core_left core_bottom site_width row_height halo pin_halo
+    if {$back_halo eq ""} {
+        set back_halo $halo
+    }
     set edge [pin_edge [$inst getMaster]]
     set orient [expr {($edge eq "bottom") == ($facing eq "south") ? "R0" : "MX"}]
     set sites [expr {($x - $core_left) / $site_width}]
@@ -146,10 +153,11 @@ proc place_sram {inst x y facing {from_east 0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set far [expr {round($halo * $dbu)}]
     set near [expr {round($pin_halo * $dbu)}]
+    set back [expr {round($back_halo * $dbu)}]
     if {$edge eq "bottom"} {
-        $inst setHalo $far $near $far $far 0
+        $inst setHalo $far $near $far $back 0
     } else {
-        $inst setHalo $far $far $far $near 0
+        $inst setHalo $far $back $far $near 0
     }
     list $x $y
 }
@@ -165,13 +173,15 @@ place_sram $bank_upper_west $west_x $upper_y south 1
 lassign [place_sram $bank_upper_east $east_x $upper_y south 1] _ upper_y
 
 # Place the history RAMs in one column above the bank rows, with rows to its west
-# Each pair faces its pin edges across a channel that holds the pair's RAM interface registers.
+# The upper SRAM of each pair faces south into the channel above the lower one, and the lower one of the
+# second pair faces north into it.
 set x [expr {$core_left + $history_west}]
 set y [expr {$upper_y + $bank_height + 2 * $halo}]
 foreach {lower upper} $history {
-    lassign [place_sram $lower $x $y north] _ y_lower
-    lassign [place_sram $upper $x [expr {$y_lower + $history_height + $history_channel}] south] _ y_upper
-    set y [expr {$y_upper + $history_height + 2 * $halo}]
+    set facing [expr {$lower eq [lindex $history 0] ? "south" : "north"}]
+    lassign [place_sram $lower $x $y $facing 0 $history_back_halo] _ y_lower
+    lassign [place_sram $upper $x [expr {$y_lower + $history_height + $history_channel}] south 0 $history_back_halo] _ y_upper
+    set y [expr {$y_upper + $history_height + 2 * $history_back_halo}]
 }
 if {$y - $halo > $core_top} {
     error "floorplan: the history column reaches past the core"
@@ -184,16 +194,17 @@ if {$fifo_top + $pin_halo > $core_notch_y} {
     error "floorplan: the plot FIFO reaches into the notch"
 }
 
-# Hold the macro positions of release 1.0
+# Hold the macro positions of release 2.1
+# The bank block and the plot FIFO stand where release 1.0 put them.
 set release_macros {
     detect.bank[0].ram.memory {747.84 49.14 MX}
     detect.bank[1].ram.memory {1772.64 49.14 MX}
     detect.bank[2].ram.memory {747.84 400.68 R0}
     detect.bank[3].ram.memory {1772.64 400.68 R0}
-    g_lane[0].cfar.g_ram[0].u_history.u_macro {245.28 672.84 MX}
-    g_lane[1].cfar.g_ram[0].u_history.u_macro {245.28 929.88 R0}
-    g_lane[2].cfar.g_ram[0].u_history.u_macro {245.28 1149.12 MX}
-    g_lane[3].cfar.g_ram[0].u_history.u_macro {245.28 1406.16 R0}
+    g_lane[0].cfar.g_ram[0].u_history.u_macro {245.28 672.84 R0}
+    g_lane[1].cfar.g_ram[0].u_history.u_macro {245.28 952.56 R0}
+    g_lane[2].cfar.g_ram[0].u_history.u_macro {245.28 1130.22 MX}
+    g_lane[3].cfar.g_ram[0].u_history.u_macro {245.28 1409.94 R0}
     plot_out.memory.memory {1772.64 672.84 MX}
 }
 foreach {name position} $release_macros {
@@ -204,7 +215,7 @@ foreach {name position} $release_macros {
     lassign [$inst getLocation] x y
     set placed [list [format %.2f [microns $x]] [format %.2f [microns $y]] [$inst getOrient]]
     if {$placed ne [list {*}[lrange $position 0 1] [lindex $position 2]]} {
-        error "floorplan: $name stands at $placed, not at its release 1.0 position $position"
+        error "floorplan: $name stands at $placed, not at its release 2.1 position $position"
     }
 }
 

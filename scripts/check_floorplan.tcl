@@ -16,7 +16,8 @@ set notch_height_share 0.40
 set shape_tolerance 0.01
 set target_halo 40.0
 set target_pin_halo 10.0
-set target_history_channel 120.0
+set target_history_channel 140.0
+set target_back_halo 20.0
 set target_history_rows 200.0
 set target_bank_channel 160.0
 set target_bank_gap 240.0
@@ -244,8 +245,13 @@ foreach inst $macros {
     }
     lassign $halo_um left bottom right top
     set pin_side [expr {$orient eq "MX" ? "top" : "bottom"}]
+    set back_side [expr {$orient eq "MX" ? "bottom" : "top"}]
+    set history_ram [expr {[[$inst getMaster] getName] eq "RM_IHPSG13_2P_256x32_c2_bm_bist"}]
     foreach side {left bottom right top} {
         set need [expr {$side eq $pin_side ? $target_pin_halo : $target_halo}]
+        if {$history_ram && $side eq $back_side} {
+            set need $target_back_halo
+        }
         if {[set $side] < $need - 0.001} {
             lappend bad_halo "[$inst getName] $side [set $side]"
         }
@@ -256,7 +262,7 @@ foreach inst $macros {
 report macro_orientation [expr {[llength $bad_orient] == 0}] \
     "[llength $macros] macros, R0 or MX only; not so: [lrange $bad_orient 0 4]"
 report macro_halo [expr {[llength $bad_halo] == 0}] \
-    "halo at least $target_halo um, $target_pin_halo um on the pin edge; short: [lrange $bad_halo 0 4]"
+    "halo at least $target_halo um, $target_pin_halo um on the pin edge, $target_back_halo um on a history RAM's back edge; short: [lrange $bad_halo 0 4]"
 report halo_setting [expr {$halo >= $target_halo && $pin_halo >= $target_pin_halo}] \
     "the flow sets $halo um, $pin_halo um on the pin edge"
 
@@ -287,7 +293,7 @@ set banks [by_master RM_IHPSG13_1P_512x64_c2_bm_bist]
 set fifo [by_master RM_IHPSG13_1P_256x64_c2_bm_bist]
 
 set ok [expr {[llength $history] == 4}]
-set detail "4 history RAMs in one column in the west arm above the bank rows, $target_history_rows um of rows to its west, facing in pairs"
+set detail "4 history RAMs in one column in the west arm above the bank rows, $target_history_rows um of rows to its west, the lowest facing south and the others facing $target_history_channel um channels"
 set bank_top [tcl::mathfunc::max {*}[lmap entry $banks {lindex $entry 4}]]
 foreach entry $history {
     lassign $entry inst x0 y0 x1 y1
@@ -297,12 +303,20 @@ foreach entry $history {
         append detail "; [$inst getName] out of its region"
     }
 }
-foreach {lower upper} $history {
-    lassign $lower lower_inst - - - lower_top
-    lassign $upper upper_inst - upper_bottom
-    if {[$lower_inst getOrient] ne "MX" || [$upper_inst getOrient] ne "R0" || $upper_bottom - $lower_top < $target_history_channel - 0.001} {
+if {[llength $history] == 4} {
+    lassign $history first second third fourth
+    if {[[lindex $first 0] getOrient] ne "R0"} {
         set ok 0
-        append detail "; [$lower_inst getName] and [$upper_inst getName] do not face across $target_history_channel um"
+        append detail "; [[lindex $first 0] getName] does not face south"
+    }
+    foreach {lower upper orients} [list $first $second {R0 R0} $third $fourth {MX R0}] {
+        lassign $lower lower_inst - - - lower_top
+        lassign $upper upper_inst - upper_bottom
+        if {[list [$lower_inst getOrient] [$upper_inst getOrient]] ne $orients
+                || $upper_bottom - $lower_top < $target_history_channel - 0.001} {
+            set ok 0
+            append detail "; the channel under [$upper_inst getName] is not $target_history_channel um with its pins facing it"
+        }
     }
 }
 report history_rams $ok $detail
