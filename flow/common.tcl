@@ -4,6 +4,7 @@ set kit_dir $::env(KIT_DIR)
 set pnr_dir $::env(PNR_DIR)
 set macro_masters $::env(PNR_MACROS)
 set stage_start [clock seconds]
+set route_metrics {}
 source flow/read_views.tcl
 source flow/kit_rc.tcl
 
@@ -114,25 +115,34 @@ proc planned_sram_arrivals {} {
     }
 }
 
-# Ask 0.1 ns more hold into the SRAMs, on top of the clocks' own 0.05 ns, once the tree stands
+# Hold kept in hand for what the repair stage's and the trunk ECO's routes still move, in ns
+# The repair stage times extracted parasitics, so this covers only the last reroutes (run A1).
+set route_hold_margin 0.03
+
+# Ask the clocks' 0.05 ns of hold into the SRAMs, and the route margin on top, once the tree stands
 proc sram_hold_margin {} {
     foreach macro [insts_of_master RM_IHPSG13_*] {
         foreach pin {A_CLK B_CLK} {
             if {[$macro findITerm $pin] ne "NULL"} {
-                set_clock_uncertainty -hold 0.15 [get_pins "[$macro getName]/$pin"]
+                set_clock_uncertainty -hold [expr {0.05 + $::route_hold_margin}] [get_pins "[$macro getName]/$pin"]
             }
         }
     }
 }
 
 # Hold the paths between clk and clk_reg to the window that the integration notes promise the chip
-# The chip may deliver clk_reg up to 0.27 ns before clk and up to 0.45 ns after it. Each way, the window comes
-# on top of the clocks' own 0.05 ns of hold, with 0.03 ns (0.15 ns into clk) for the estimate against
-# extraction. Into clk, behind whose gates the flow's estimate read hold 0.04 ns better than extraction on R6,
-# a scan link from a lockup latch read 0.06 ns less than the route stage's estimate on R10.
-proc clock_pair_hold_margin {} {
-    set_clock_uncertainty -hold 0.47 -from [get_clocks clk_reg] -to [get_clocks clk]
-    set_clock_uncertainty -hold 0.55 -from [get_clocks clk] -to [get_clocks clk_reg]
+# Each way, the window comes on top of the clocks' own 0.05 ns of hold and the integration notes' 0.02 ns,
+# and the route margin on top of that. PNR_WINDOW_EARLY and PNR_WINDOW_LATE give the promise.
+proc clock_pair_hold_floor {side} {
+    expr {$::env(PNR_WINDOW_[string toupper $side]) + 0.05 + 0.02}
+}
+
+proc clock_pair_hold_margin {{margin {}}} {
+    if {$margin eq ""} {
+        set margin $::route_hold_margin
+    }
+    set_clock_uncertainty -hold [expr {[clock_pair_hold_floor early] + $margin}] -from [get_clocks clk_reg] -to [get_clocks clk]
+    set_clock_uncertainty -hold [expr {[clock_pair_hold_floor late] + $margin}] -from [get_clocks clk] -to [get_clocks clk_reg]
 }
 
 # Open a stage behind the clock tree, with propagated clocks and port budgets against the tree
@@ -164,11 +174,13 @@ proc route_settings {} {
 
 # Hold a band of Metal4 along each SRAM long edge, and return the obstructions
 # The SRAMs' Metal4 obstructions run up to their long edges, and a clock trunk that drops from Metal5 to
-# Metal4 within about a micron of such an edge must narrow there to keep its spacing. The band moves those
-# drops away from the edges while the router runs; the caller removes it afterwards.
+# Metal4 within about a micron of such an edge must narrow there to keep its spacing. The band, 1.5 um wide,
+# moves those drops away from the edges while the router runs; the caller removes it afterwards. A band of
+# 0.6 um left drops 1.0 to 1.2 um from bank 0's pin edge on R12's trial layout, which the trunk ECO could
+# not move in five rounds.
 proc sram_edge_bands {} {
     set block [ord::get_db_block]
-    set width [expr {round(0.6 * [$block getDbUnitsPerMicron])}]
+    set width [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
     set metal4 [[ord::get_db_tech] findLayer Metal4]
     set bands {}
     foreach macro [insts_of_master RM_IHPSG13_*] {
@@ -181,13 +193,89 @@ proc sram_edge_bands {} {
 
 # Count the markers in a router report
 proc markers {path} {
-    if {![file exists $path]} {
-        return 0
+    if {![file readable $path]} {
+        error "no router report at $path"
     }
     set file [open $path]
     set count [llength [regexp -all -inline -line {^violation type} [read $file]]]
     close $file
     return $count
+}
+
+# Route globally at the derated capacity, and count the gcells whose routes exceed it
+# The router writes its congestion report only when some gcell is over, and a later session's report can
+# repeat the markers that the database keeps from an earlier route, so every marker is removed first. A
+# route without a report counts as clear only where the gcell grid's own capacity and usage, summed over
+# the layers of each direction, show no gcell over either. The grid's list goes to reports/overflow_NAME.rpt
+# and the larger count to the stage's metrics.
+proc measured_global_route {name args} {
+    route_settings
+    set congestion $::pnr_dir/reports/congestion_$name.rpt
+    file delete $congestion
+    foreach category [[ord::get_db_block] getMarkerCategories] {
+        odb::dbMarkerCategory_destroy $category
+    }
+    global_route {*}$args -congestion_report_file $congestion
+    set grid [[ord::get_db_block] getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "$name: the global route left no gcell grid"
+    }
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set layers {HORIZONTAL {} VERTICAL {}}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] eq "ROUTING" && [$layer getName] in {Metal2 Metal3 Metal4 Metal5}} {
+            dict lappend layers [$layer getDirection] $layer
+        }
+    }
+    set over {}
+    for {set i 0} {$i < [llength $xs]} {incr i} {
+        for {set j 0} {$j < [llength $ys]} {incr j} {
+            dict for {direction members} $layers {
+                set capacity 0
+                set usage 0
+                foreach layer $members {
+                    set capacity [expr {$capacity + [$grid getCapacity $layer $i $j]}]
+                    set usage [expr {$usage + [$grid getUsage $layer $i $j]}]
+                }
+                if {$usage > $capacity} {
+                    set x1 [expr {$i + 1 < [llength $xs] ? [lindex $xs $i+1] : [[[ord::get_db_block] getDieArea] xMax]}]
+                    set y1 [expr {$j + 1 < [llength $ys] ? [lindex $ys $j+1] : [[[ord::get_db_block] getDieArea] yMax]}]
+                    lappend over [format "%s %.1f %.1f %.1f %.1f %g %g" [string tolower $direction] \
+                        [microns [lindex $xs $i]] [microns [lindex $ys $j]] [microns $x1] [microns $y1] $capacity $usage]
+                }
+            }
+        }
+    }
+    if {[file exists $congestion]} {
+        set count [markers $congestion]
+        if {$count == 0 || ![llength $over]} {
+            error "$name: the router's report lists $count gcells over capacity, the gcell grid [llength $over]"
+        }
+        set count [expr {max($count, [llength $over])}]
+    } elseif {[llength $over]} {
+        error "$name: the gcell grid has [llength $over] gcells over capacity, but the router wrote no report"
+    } else {
+        set count 0
+    }
+    set report [open $::pnr_dir/reports/overflow_$name.rpt w]
+    puts $report "# direction, gcell corners x0 y0 x1 y1 (um), capacity and usage in tracks over the routing layers"
+    foreach line $over {
+        puts $report $line
+    }
+    close $report
+    puts "$name: $count gcells over the derated capacity"
+    dict set ::route_metrics overflow_$name $count
+    return $count
+}
+
+# Write a stage's metrics, one key and value a line
+proc write_stage_metrics {stage} {
+    set metrics [open $::pnr_dir/reports/$stage.metrics w]
+    dict for {key value} $::route_metrics {
+        puts $metrics "$key $value"
+    }
+    close $metrics
 }
 
 # Count the router's markers where a port's own shape meets the notch
@@ -231,15 +319,12 @@ proc notch_port_markers {path} {
     return $count
 }
 
-# Write the global route's overflow and the detailed route's violations
-proc write_route_metrics {overflow drc_report {overflow_after_repair 0}} {
+# Count the detailed route's violations, apart from the port shapes at the notch
+proc count_violations {name drc_report} {
     set notch_ports [notch_port_markers $drc_report]
     set violations [expr {[markers $drc_report] - $notch_ports}]
-    puts "route: $violations routing violations, $notch_ports port shapes at the notch"
-    set metrics [open $::pnr_dir/reports/route.metrics w]
-    puts $metrics "overflow $overflow"
-    puts $metrics "overflow_after_repair $overflow_after_repair"
-    puts $metrics "violations $violations"
-    puts $metrics "notch_port_markers $notch_ports"
-    close $metrics
+    puts "$name: $violations routing violations, $notch_ports port shapes at the notch"
+    dict set ::route_metrics violations_$name $violations
+    dict set ::route_metrics notch_port_markers_$name $notch_ports
+    return $violations
 }

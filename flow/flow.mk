@@ -15,7 +15,11 @@ KIT_DIR ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
 OPENROAD ?= openroad
 
-export PNR_DIR PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_CLOCK_NDR PNR_TOOL_SETTINGS PNR_ROUTE_HOOK PNR_MACROS KIT_DIR PLATFORM_DIR
+# The clk_reg window promised to the chip, which the hold margins between clk and clk_reg carry
+PNR_WINDOW_EARLY = $(VIEWS_PROMISE_EARLY)
+PNR_WINDOW_LATE = $(VIEWS_PROMISE_LATE)
+
+export PNR_DIR PNR_WINDOW_EARLY PNR_WINDOW_LATE PNR_NETLIST PNR_SDC_FUNC PNR_SDC_SHIFT PNR_CLOCK_NDR PNR_TOOL_SETTINGS PNR_ROUTE_HOOK PNR_MACROS KIT_DIR PLATFORM_DIR
 
 # The P&R tool and its options come from tools/tools.mk, which the top Makefile includes first.
 pnr_run = $(if $(PNR),$(PNR),$(error PNR is not set, include tools/tools.mk ahead of flow/flow.mk)) \
@@ -25,10 +29,10 @@ PNR_COMMON := flow/common.tcl flow/read_views.tcl flow/kit_rc.tcl flow/sram_cloc
 PNR_SDC := $(wildcard constraints/*.sdc) $(PNR_LONGLIFE_SDC)
 
 .PHONY: pnr pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-report pnr-image \
-	pnr-stitch pnr-spares pnr-cts pnr-shift-hold pnr-route pnr-trunk-eco pnr-congestion-map pnr-gds pnr-final-image pnr-summary \
+	pnr-stitch pnr-spares pnr-cts pnr-shift-hold pnr-route pnr-repair pnr-trunk-eco pnr-crossing-hold pnr-congestion-map pnr-gds pnr-final-image pnr-summary \
 	check-chains check-floorplan test-check-floorplan clean-pnr
 
-pnr: pnr-report pnr-image check-floorplan pnr-summary pnr-gds pnr-final-image pnr-congestion-map
+pnr: pnr-report pnr-image check-floorplan pnr-summary pnr-crossing-hold pnr-gds pnr-final-image pnr-congestion-map
 pnr-setup: $(PNR_DIR)/setup.odb
 pnr-floorplan: $(PNR_DIR)/floorplan.odb
 pnr-scan: $(PNR_DIR)/scan.odb
@@ -39,6 +43,7 @@ pnr-spares: $(PNR_DIR)/spares.odb
 pnr-cts: $(PNR_DIR)/cts.odb
 pnr-shift-hold: $(PNR_DIR)/shift_hold.odb
 pnr-route: $(PNR_DIR)/final.odb
+pnr-repair: $(PNR_DIR)/repair.odb
 pnr-trunk-eco: $(PNR_DIR)/trunk_eco.odb
 pnr-summary: $(PNR_DIR)/reports/summary.txt
 pnr-report: $(PNR_DIR)/reports/timing_func.rpt $(PNR_DIR)/reports/timing_shift.rpt
@@ -84,11 +89,35 @@ $(PNR_DIR)/shift_hold.odb: flow/shift_hold.tcl $(PNR_COMMON) $(PNR_DIR)/cts.odb
 $(PNR_DIR)/route.odb: flow/route.tcl $(PNR_COMMON) $(PNR_ROUTE_HOOK) $(PNR_DIR)/shift_hold.odb
 	$(call pnr_run,route)
 
+# Repair on extracted parasitics, a few rounds while they gain
+# Each round's parasitics come from the views' extraction recipe, with each corner's capacitance scaled as the views scale it.
+PNR_REPAIR_ROUNDS ?= 3
+
+$(PNR_DIR)/repair.odb: flow/repair_rounds.tcl flow/repair.tcl flow/views_extract.tcl flow/views_common.tcl flow/views_spef.py \
+		$(PNR_COMMON) $(PNR_ROUTE_HOOK) $(PNR_DIR)/route.odb
+	rm -rf $(PNR_DIR)/repair $(PNR_DIR)/reports/repair* $(PNR_DIR)/reports/*_repair_*
+	PNR_COMMAND='$(PNR)' PNR_REPAIR_ROUNDS=$(PNR_REPAIR_ROUNDS) \
+		PNR_REPAIR_CAP_SCALES='slow $(VIEWS_CAP_SCALE_slow) fast $(VIEWS_CAP_SCALE_fast)' tclsh flow/repair_rounds.tcl
+
 $(PNR_DIR)/trunk_eco.odb: flow/trunk_eco.tcl $(PNR_COMMON) $(PNR_ROUTE_HOOK) scripts/clock_trunks.py $(PNR_CLOCK_NDR) \
-		$(PNR_DIR)/route.odb
+		$(PNR_DIR)/repair.odb
+	rm -f $(PNR_DIR)/reports/trunk_eco* $(PNR_DIR)/reports/*_trunk_eco_*
 	$(call pnr_run,trunk_eco)
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def: $(PNR_DIR)/trunk_eco.odb
+
+# Hold between clk and clk_reg on the final layout, extracted as the views extract it, at the fast corner
+pnr-crossing-hold: $(PNR_DIR)/reports/crossing_hold.rpt
+
+$(PNR_DIR)/reports/crossing_hold.rpt: flow/crossing_hold.tcl flow/views_extract.tcl flow/views_spef.py $(PNR_COMMON) \
+		$(PNR_DIR)/final.odb | $(PNR_DIR)/reports
+	rm -rf $(PNR_DIR)/final_spef
+	mkdir -p $(PNR_DIR)/final_spef
+	VIEWS_ODB=$(PNR_DIR)/final.odb VIEWS_WORK=$(PNR_DIR)/final_spef VIEWS_DIR=$(PNR_DIR)/final_spef \
+		$(call pnr_run,views_extract,final_extract)
+	python3 flow/views_spef.py $(PNR_DIR)/final_spef/ondes_plx_nominal.spef --corner fast \
+		--cap-scale $(VIEWS_CAP_SCALE_fast) -o $(PNR_DIR)/final_spef/ondes_plx_fast.spef
+	PNR_CROSSING_SPEF=$(PNR_DIR)/final_spef/ondes_plx_fast.spef $(call pnr_run,crossing_hold)
 
 # Stream of the routed layout, merged by KLayout with the kit's cell and SRAM layouts
 KLAYOUT ?= klayout
@@ -104,7 +133,7 @@ pnr-final-image: $(PNR_DIR)/reports/final.png
 pnr-congestion-map: $(PNR_DIR)/reports/congestion.png
 
 $(PNR_DIR)/reports/congestion.png: scripts/congestion_map.py $(PNR_DIR)/route.odb
-	python3 scripts/congestion_map.py --def $(PNR_DIR)/shift_hold.def --congestion $(PNR_DIR)/reports/congestion.rpt \
+	python3 scripts/congestion_map.py --def $(PNR_DIR)/shift_hold.def --overflow $(PNR_DIR)/reports/overflow_route_first.rpt \
 		$(foreach macro,$(PNR_MACROS),--lef $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)) \
 		--png $@
 
@@ -171,7 +200,7 @@ check-constraints-%: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb $(PNR_SDC) | $(PNR_DIR)/l
 .PHONY: check-constraints
 
 # Worst slack of a stage, one mode and check a run: setup at the slow corner, hold at the fast one
-PNR_SUMMARY_STAGES = place stitch cts shift_hold route trunk_eco
+PNR_SUMMARY_STAGES = place stitch cts shift_hold route repair trunk_eco
 PNR_SLACKS = $(foreach stage,$(PNR_SUMMARY_STAGES),$(foreach mode,func shift,$(foreach check,setup hold,\
 	$(PNR_DIR)/reports/slack/$(stage)_$(mode)_$(check).txt)))
 export PNR_SUMMARY_STAGES

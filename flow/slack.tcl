@@ -13,7 +13,7 @@ if {$stage in {place stitch}} {
 } else {
     load_clocked_stage $stage $mode $corner
 }
-if {$stage in {route trunk_eco}} {
+if {$stage in {route repair trunk_eco}} {
     # Timing sees the extracted wires only once they are read back from a SPEF file.
     set spef $pnr_dir/spef/${stage}_${mode}_$corner.spef
     file mkdir [file dirname $spef]

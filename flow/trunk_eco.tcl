@@ -1,13 +1,12 @@
 # Clock trunk ECO
 
 source flow/common.tcl
-load_clocked_stage route func
+load_clocked_stage repair func
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set rounds 5
-set keep_out 1.0
 
 # List the trunk pieces that leave the rule, from the trunk report on a DEF of the design
 proc trunk_spots {round} {
@@ -30,21 +29,22 @@ proc trunk_spots {round} {
 }
 
 # Route the failing nets again around their failing pieces
-# Each failing piece is held as an obstruction on its layer, 1 um around, so that the router takes the
-# trunk another way there. Such a piece is mostly a short default-width stretch where a trunk drops to
+# Each failing piece is held as an obstruction on its layer, 1 um around in the first round and a micron
+# more in each later one, so that the router takes the trunk another way there even where it came back
+# to the same spot. Such a piece is mostly a short default-width stretch where a trunk drops to
 # Metal4 right beside an SRAM's Metal4 obstruction. The obstructions go again once the nets are routed.
 route_settings
 
 # Keep trunk vias off the SRAMs' long edges while the ECO routes
 set obstructions [sram_edge_bands]
 
-set rerouted 0
 for {set round 1} {$round <= $rounds} {incr round} {
     set spots [trunk_spots $round]
     if {![llength $spots]} {
         break
     }
     set nets {}
+    set keep_out [expr {1.0 * $round}]
     global_route -start_incremental
     foreach spot $spots {
         lassign $spot name layer x0 y0 x1 y1
@@ -57,21 +57,17 @@ for {set round 1} {$round <= $rounds} {incr round} {
         }
     }
     puts "trunk_eco: round $round, [llength $spots] pieces on [llength $nets] nets: $nets"
-    global_route -end_incremental
-    detailed_route -output_drc $pnr_dir/reports/trunk_eco_drc.rpt -verbose 1
-    set rerouted 1
+    measured_global_route trunk_eco_$round -end_incremental
+    set drc_report $pnr_dir/reports/trunk_eco_drc_$round.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -verbose 1
+    count_violations trunk_eco_$round $drc_report
 }
 foreach obstruction $obstructions {
     odb::dbObstruction_destroy $obstruction
 }
-if {$rerouted} {
-    set metrics [open $pnr_dir/reports/route.metrics]
-    set text [read $metrics]
-    close $metrics
-    regexp {overflow (\d+)} $text - overflow
-    regexp {overflow_after_repair (\d+)} $text - overflow_after_repair
-    write_route_metrics $overflow $pnr_dir/reports/trunk_eco_drc.rpt $overflow_after_repair
-}
+dict set route_metrics rounds [expr {$round - 1}]
+write_stage_metrics trunk_eco
 if {[llength [trunk_spots final]]} {
     puts "trunk_eco: pieces left after $rounds rounds"
 }

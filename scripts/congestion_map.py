@@ -68,14 +68,18 @@ def macro_sizes(lef_paths):
     return sizes
 
 
-def read_congestion(path):
-    text = Path(path).read_text()
-    entries = re.findall(r"violation type: (\w+) congestion\n.*?comment: capacity:(\d+) usage:(\d+) congestion:(\d+)\n"
-                         r"\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)", text, re.S)
-    if text.count("violation type") != len(entries):
-        raise Unreadable(f"{path}: {text.count('violation type')} entries, {len(entries)} parsed")
-    return [(kind, int(capacity), int(usage), float(x0), float(y0), float(x1), float(y1))
-            for kind, capacity, usage, _, x0, y0, x1, y1 in entries]
+def read_overflow(path):
+    # Gcells over the derated capacity, as the route stage lists them
+    overflow = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 7 or fields[0] not in ("horizontal", "vertical"):
+            raise Unreadable(f"{path}: line {number} unreadable: {line}")
+        x0, y0, x1, y1, capacity, usage = (float(value) for value in fields[1:])
+        overflow.append((fields[0].capitalize(), int(capacity), int(usage), x0, y0, x1, y1))
+    return overflow
 
 
 def write_png(path, image):
@@ -93,7 +97,7 @@ def write_png(path, image):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--congestion", required=True, help="global router congestion report")
+    parser.add_argument("--overflow", required=True, help="gcells over capacity, as the route stage lists them")
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--png", required=True)
     args = parser.parse_args()
@@ -101,7 +105,7 @@ def main():
     try:
         die, macros, cells, spares = read_def(args.def_path)
         sizes = macro_sizes(args.lef)
-        overflow = read_congestion(args.congestion)
+        overflow = read_overflow(args.overflow)
     except (Unreadable, OSError) as error:
         print(f"congestion_map: {error}", file=sys.stderr)
         return 1

@@ -1,0 +1,61 @@
+# Repair on extracted parasitics
+
+source flow/common.tcl
+set round $::env(PNR_REPAIR_ROUND)
+set input $::env(PNR_REPAIR_INPUT)
+set spef_dir $::env(PNR_REPAIR_SPEF)
+load_clocked_stage $input func
+
+# Read the extracted parasitics of each corner
+# They come from a session that wrote no database, so that the router's patches stay in this one.
+foreach corner {slow fast} {
+    read_spef -corner $corner $spef_dir/ondes_plx_$corner.spef
+}
+
+# Measure setup and hold over both corners, and the slew and load limits
+proc repair_figures {} {
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set slew [sta::max_slew_violation_count]
+    set load [sta::max_capacitance_violation_count]
+    list setup [format %.3f $setup] hold [format %.3f $hold] slew $slew load $load
+}
+set before [repair_figures]
+puts "repair: round $round on $input, before: $before"
+set figures [open $pnr_dir/reports/repair_$round.figures w]
+puts $figures $before
+close $figures
+set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0 \
+    && [dict get $before load] == 0}]
+if {$clean || [info exists ::env(PNR_REPAIR_MEASURE_ONLY)]} {
+    exit
+}
+
+# Repair slew and load first, then setup, then hold with setup kept in hand
+# Sizing and buffering only: a later setup or slew repair could undo hold, so hold comes last.
+remove_fillers
+route_settings
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -setup_margin 0.05 -hold_margin -0.001 -skip_pin_swap -skip_gate_cloning
+detailed_placement
+check_placement -verbose
+measured_global_route repair_$round -end_incremental
+
+# Repair antennas, fill and route in detail
+repair_antennas sg13g2_antennanp -ratio_margin 30
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set bands [sram_edge_bands]
+set drc_report $pnr_dir/reports/repair_drc_$round.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -verbose 1
+foreach obstruction $bands {
+    odb::dbObstruction_destroy $obstruction
+}
+check_antennas
+count_violations repair_$round $drc_report
+write_stage_metrics repair_$round
+
+save_stage repair_$round
