@@ -330,8 +330,8 @@ the history reads and the port paths follow with more slack: in T4,
 ``m_plot_tready`` into the output clock gate ``gate_head`` +0.810 ns,
 ``s_video_tlast`` and ``s_video_tvalid`` into ``video_in``'s clock gates
 +1.166 and +0.721 ns (on release 1.3's layout at 7.69 ns: -0.286 ns into
-``gate_tail``, -0.028 and +0.069 ns, run T1). Hold is the same at both clocks, led by a
-scan link into lane 2's history read register.
+``gate_tail``, -0.028 and +0.069 ns, run T1). Hold is the same at both clocks, led by
+``s_video_tuser`` into ``video_in.dwell_az`` (+0.024 ns, table above).
 
 RTL changes and their proofs
 ----------------------------
@@ -431,8 +431,8 @@ lane 2's north-east corner (``make pnr-congestion-map``).
 What was not run or failed
 --------------------------
 
-* The global route overflows three gcell edges by one track each after
-  repair (``signoff/pending``, ``routing_overflow``).
+* The global route overflows three gcell edges after repair, one of them by
+  two tracks and the others by one (``signoff/pending``, ``routing_overflow``).
 * The density rules were not run, since no metal fill was added.
 * No ECO was made on the new base, so the spare cells and revision pairs
   were checked by the spare report alone.
