@@ -154,6 +154,30 @@ proc load_clocked_stage {stage {mode func} {corners {slow fast}}} {
     clock_pair_hold_margin
 }
 
+# Write the worst slack of each path class, for the estimate against extraction
+# A class is its check and its ends: SRAM reads, SRAM inputs, the clk and clk_reg crossings, and all paths.
+proc timing_classes {path} {
+    set srams [get_cells [lmap inst [insts_of_master RM_IHPSG13_*] {$inst getName}]]
+    set classes [list \
+        setup_all max {} \
+        setup_sram_read max [list -from $srams] \
+        setup_sram_input max [list -to $srams] \
+        hold_all min {} \
+        hold_sram_input min [list -to $srams] \
+        hold_clk_reg_to_clk min [list -from [get_clocks clk_reg] -to [get_clocks clk]] \
+        hold_clk_to_clk_reg min [list -from [get_clocks clk] -to [get_clocks clk_reg]]]
+    set file [open $path w]
+    foreach {name side options} $classes {
+        set found [find_timing_paths -path_delay $side {*}$options]
+        if {![llength $found]} {
+            error "timing classes: no path in class $name"
+        }
+        set worst [lindex $found 0]
+        puts $file [format "%s %.3f %s" $name [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
+    }
+    close $file
+}
+
 # Set the routing layers and derate their capacity, for the placer's and the router's congestion estimates
 # These are the shares that suit a block of this size on this kit. They leave tracks free for the detailed
 # router and for later ECOs.

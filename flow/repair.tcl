@@ -12,15 +12,23 @@ foreach corner {slow fast} {
     read_spef -corner $corner $spef_dir/ondes_plx_$corner.spef
 }
 
-# Measure setup and hold over both corners, and the slew and load limits
+# Measure setup and hold at each corner, and the slew and load limits
 proc repair_figures {} {
-    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-    set slew [sta::max_slew_violation_count]
-    set load [sta::max_capacitance_violation_count]
-    list setup [format %.3f $setup] hold [format %.3f $hold] slew $slew load $load
+    set figures {}
+    foreach corner {slow fast} {
+        foreach {check side} {setup max hold min} {
+            set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
+            dict set figures ${check}_$corner [format %.3f $slack]
+        }
+    }
+    dict set figures setup [expr {min([dict get $figures setup_slow], [dict get $figures setup_fast])}]
+    dict set figures hold [expr {min([dict get $figures hold_slow], [dict get $figures hold_fast])}]
+    dict set figures slew [sta::max_slew_violation_count]
+    dict set figures load [sta::max_capacitance_violation_count]
+    return $figures
 }
 set before [repair_figures]
+timing_classes $pnr_dir/reports/repair_$round.classes
 puts "repair: round $round on $input, before: $before"
 set figures [open $pnr_dir/reports/repair_$round.figures w]
 puts $figures $before

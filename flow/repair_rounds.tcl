@@ -86,11 +86,13 @@ foreach suffix {odb def} {
     file copy -force $pnr_dir/$stage.$suffix $pnr_dir/repair.$suffix
 }
 set report [open $pnr_dir/reports/repair.rpt w]
-puts $report "# round, database timed, setup and hold (ns, worst over both corners), slew and load violations"
+puts $report "# round, database timed, setup and hold (ns, worst over both corners), slew and load violations,"
+puts $report "# then setup and hold at the slow corner and at the fast one"
 foreach entry $history {
     lassign $entry round timed figures
-    puts $report [format "%d %s %s %s %d %d" $round $timed [dict get $figures setup] [dict get $figures hold] \
-        [dict get $figures slew] [dict get $figures load]]
+    puts $report [format "%d %s %s %s %d %d %s %s %s %s" $round $timed [dict get $figures setup] [dict get $figures hold] \
+        [dict get $figures slew] [dict get $figures load] [dict get $figures setup_slow] [dict get $figures hold_slow] \
+        [dict get $figures setup_fast] [dict get $figures hold_fast]]
 }
 puts $report "# taken: $stage, in [expr {[clock seconds] - $start}] s"
 close $report

@@ -18,6 +18,8 @@ repair_timing -setup
 repair_timing -hold -hold_margin -0.001
 detailed_placement
 measured_global_route route_repaired -end_incremental
+estimate_parasitics -global_routing
+timing_classes $pnr_dir/reports/route_estimate.classes
 
 # Repair antennas
 repair_antennas sg13g2_antennanp -ratio_margin 30

@@ -31,7 +31,8 @@ proc trunk_spots {round} {
 # Route the failing nets again around their failing pieces
 # Each failing piece is held as an obstruction on its layer, 1 um around in the first round and a micron
 # more in each later one, so that the router takes the trunk another way there even where it came back
-# to the same spot. Such a piece is mostly a short default-width stretch where a trunk drops to
+# to the same spot. From the second round a Metal4 piece holds Metal5 above it too, since the router
+# otherwise brings the trunk along the same Metal5 run and drops it beside the last obstruction. Such a piece is mostly a short default-width stretch where a trunk drops to
 # Metal4 right beside an SRAM's Metal4 obstruction. The obstructions go again once the nets are routed.
 route_settings
 
@@ -51,6 +52,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
         set box [lmap value [list [expr {min($x0, $x1) - $keep_out}] [expr {min($y0, $y1) - $keep_out}] \
             [expr {max($x0, $x1) + $keep_out}] [expr {max($y0, $y1) + $keep_out}]] {expr {round($value * $dbu)}}]
         lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+        if {$round > 1 && $layer eq "Metal4"} {
+            lappend obstructions [odb::dbObstruction_create $block [$tech findLayer Metal5] {*}$box]
+        }
         if {$name ni $nets} {
             lappend nets $name
             odb::dbWire_destroy [[$block findNet $name] getWire]

@@ -65,15 +65,17 @@ def read_rounds(path, problems):
             continue
         fields = line.split()
         try:
-            if len(fields) != 6:
+            if len(fields) not in (6, 10):
                 raise ValueError
             float(fields[2])
             float(fields[3])
             int(fields[4])
             int(fields[5])
+            for value in fields[6:]:
+                float(value)
             rounds.append(int(fields[0]))
         except ValueError:
-            problems.append(f"{path.name} line {number} is not 'round database setup hold slew load': '{line}'")
+            problems.append(f"{path.name} line {number} is not 'round database setup hold slew load' with four corner slacks or none: '{line}'")
             unparsed += 1
     if not rounds and not unparsed:
         problems.append(f"{path.name} lists no repair round")
