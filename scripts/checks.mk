@@ -69,7 +69,7 @@ l-utilization:
 # Pins of the LEF view against release 1.3's
 # Antenna figures that moved are listed, and a pin added, removed or changed in shape, layer or direction fails.
 LEF_PINS_LEF ?= build/views/ondes_plx.lef
-LEF_PINS_REFERENCE = runs/lef_pins_1_3.tsv
+LEF_PINS_REFERENCE = runs/lef_pins_2_0.tsv
 
 lef-pins-compare: scripts/lef_pins.py $(LEF_PINS_REFERENCE)
 	python3 scripts/lef_pins.py compare $(LEF_PINS_REFERENCE) $(LEF_PINS_LEF) --report $(CHECK_REPORT_DIR)/lef_pins_compare.rpt
