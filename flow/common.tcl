@@ -116,8 +116,14 @@ proc planned_sram_arrivals {} {
 }
 
 # Hold kept in hand for what the repair stage's and the trunk ECO's routes still move, in ns
-# The repair stage times extracted parasitics, so this covers only the last reroutes (run A1).
+# The repair stage times extracted parasitics, so this covers only the last reroutes.
 set route_hold_margin 0.03
+
+# Hold that the flow's constraints give the paths from clk_reg into clk beyond the views' reading, in ns
+# The constraints drive the clock ports through a buffer, which the views leave out as the chip drives
+# them. The buffer delays clk_reg's tree 0.065 ns and clk's 0.016 ns on R12's first trial, so the flow
+# reads 0.049 ns more hold from clk_reg into clk than the views, and as much less the other way.
+set clock_port_offset 0.05
 
 # Ask the clocks' 0.05 ns of hold into the SRAMs, and the route margin on top, once the tree stands
 proc sram_hold_margin {} {
@@ -132,17 +138,17 @@ proc sram_hold_margin {} {
 
 # Hold the paths between clk and clk_reg to the window that the integration notes promise the chip
 # Each way, the window comes on top of the clocks' own 0.05 ns of hold and the integration notes' 0.02 ns,
-# and the route margin on top of that. PNR_WINDOW_EARLY and PNR_WINDOW_LATE give the promise.
+# and the route margin on top of that, with the clock port offset into clk. PNR_WINDOW_EARLY and
+# PNR_WINDOW_LATE give the promise.
 proc clock_pair_hold_floor {side} {
     expr {$::env(PNR_WINDOW_[string toupper $side]) + 0.05 + 0.02}
 }
 
-proc clock_pair_hold_margin {{margin {}}} {
-    if {$margin eq ""} {
-        set margin $::route_hold_margin
-    }
-    set_clock_uncertainty -hold [expr {[clock_pair_hold_floor early] + $margin}] -from [get_clocks clk_reg] -to [get_clocks clk]
-    set_clock_uncertainty -hold [expr {[clock_pair_hold_floor late] + $margin}] -from [get_clocks clk] -to [get_clocks clk_reg]
+proc clock_pair_hold_margin {} {
+    set early [expr {[clock_pair_hold_floor early] + $::route_hold_margin + $::clock_port_offset}]
+    set late [expr {[clock_pair_hold_floor late] + $::route_hold_margin}]
+    set_clock_uncertainty -hold $early -from [get_clocks clk_reg] -to [get_clocks clk]
+    set_clock_uncertainty -hold $late -from [get_clocks clk] -to [get_clocks clk_reg]
 }
 
 # Open a stage behind the clock tree, with propagated clocks and port budgets against the tree
@@ -173,6 +179,11 @@ proc timing_classes {path} {
             error "timing classes: no path in class $name"
         }
         set worst [lindex $found 0]
+        foreach found_path $found {
+            if {[get_property $found_path slack] < [get_property $worst slack]} {
+                set worst $found_path
+            }
+        }
         puts $file [format "%s %.3f %s" $name [get_property $worst slack] [get_full_name [get_property $worst endpoint]]]
     }
     close $file

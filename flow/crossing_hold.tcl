@@ -2,12 +2,15 @@
 
 source flow/common.tcl
 set ::clock_tree_built 1
-load_stage final func fast
+load_stage final none fast
+read_sdc $::env(PNR_CROSSING_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(PNR_CROSSING_SPEF)
 
-# Ask each crossing for the floor of the promised window, without the route margin
-clock_pair_hold_margin 0.0
+# Ask each crossing for the floor of the promised window, timed as the views time it
+# The views' constraints leave the port drivers out, so neither margin of the flow applies here.
+set_clock_uncertainty -hold [clock_pair_hold_floor early] -from [get_clocks clk_reg] -to [get_clocks clk]
+set_clock_uncertainty -hold [clock_pair_hold_floor late] -from [get_clocks clk] -to [get_clocks clk_reg]
 
 # Report each crossing, and stop if either misses
 set report [open $pnr_dir/reports/crossing_hold.rpt w]

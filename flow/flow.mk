@@ -106,19 +106,6 @@ $(PNR_DIR)/trunk_eco.odb: flow/trunk_eco.tcl $(PNR_COMMON) $(PNR_ROUTE_HOOK) scr
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def: $(PNR_DIR)/trunk_eco.odb
 
-# Hold between clk and clk_reg on the final layout, extracted as the views extract it, at the fast corner
-pnr-crossing-hold: $(PNR_DIR)/reports/crossing_hold.rpt
-
-$(PNR_DIR)/reports/crossing_hold.rpt: flow/crossing_hold.tcl flow/views_extract.tcl flow/views_spef.py $(PNR_COMMON) \
-		$(PNR_DIR)/final.odb | $(PNR_DIR)/reports
-	rm -rf $(PNR_DIR)/final_spef
-	mkdir -p $(PNR_DIR)/final_spef
-	VIEWS_ODB=$(PNR_DIR)/final.odb VIEWS_WORK=$(PNR_DIR)/final_spef VIEWS_DIR=$(PNR_DIR)/final_spef \
-		$(call pnr_run,views_extract,final_extract)
-	python3 flow/views_spef.py $(PNR_DIR)/final_spef/ondes_plx_nominal.spef --corner fast \
-		--cap-scale $(VIEWS_CAP_SCALE_fast) -o $(PNR_DIR)/final_spef/ondes_plx_fast.spef
-	PNR_CROSSING_SPEF=$(PNR_DIR)/final_spef/ondes_plx_fast.spef $(call pnr_run,crossing_hold)
-
 # Stream of the routed layout, merged by KLayout with the kit's cell and SRAM layouts
 KLAYOUT ?= klayout
 KLAYOUT_TECH ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyt
@@ -128,6 +115,7 @@ PNR_CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,
 
 pnr-gds: $(PNR_DIR)/ondes_plx.gds
 pnr-final-image: $(PNR_DIR)/reports/final.png
+pnr-crossing-hold: $(PNR_DIR)/reports/crossing_hold.rpt
 
 # Picture of the global route's overflow over the placed cells and SRAMs
 pnr-congestion-map: $(PNR_DIR)/reports/congestion.png
