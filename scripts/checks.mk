@@ -72,7 +72,8 @@ LEF_PINS_LEF ?= build/views/ondes_plx.lef
 LEF_PINS_REFERENCE = runs/lef_pins_2_0.tsv
 
 lef-pins-compare: scripts/lef_pins.py $(LEF_PINS_REFERENCE)
-	python3 scripts/lef_pins.py compare $(LEF_PINS_REFERENCE) $(LEF_PINS_LEF) --report $(CHECK_REPORT_DIR)/lef_pins_compare.rpt
+	python3 scripts/lef_pins.py compare $(LEF_PINS_REFERENCE) $(LEF_PINS_LEF) --report $(CHECK_REPORT_DIR)/lef_pins_compare.rpt \
+		--rst $(CHECK_REPORT_DIR)/lef_pins_compare.rst
 
 # Figures for the run records: worst sign-off paths, placed cells by kind, and the report excerpts
 signoff-paths:

@@ -147,6 +147,25 @@ def compare(old, new):
     return faults, notes
 
 
+def group_table(old, new):
+    # Pins by bus, with how many changed any antenna figure, the gate area and the diffusion area
+    groups = {}
+    for pin in sorted(set(old) & set(new)):
+        before, after = antenna_map(old[pin]["antenna"]), antenna_map(new[pin]["antenna"])
+        moved = {key for key in set(before) | set(after) if before.get(key) != after.get(key)}
+        counts = groups.setdefault(pin.split("[")[0], [0, 0, 0, 0])
+        counts[0] += 1
+        counts[1] += bool(moved)
+        counts[2] += any(key.startswith("ANTENNAGATEAREA") for key in moved)
+        counts[3] += any(key.startswith("ANTENNADIFFAREA") for key in moved)
+    lines = [".. list-table::", "   :header-rows: 1", "", "   * - pins", "     - count", "     - any antenna figure",
+             "     - gate area", "     - diffusion area"]
+    for name, counts in sorted(groups.items()):
+        if counts[1]:
+            lines += [f"   * - ``{name}``"] + [f"     - {count}" for count in counts]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -158,6 +177,7 @@ def main():
     check.add_argument("old")
     check.add_argument("new")
     check.add_argument("--report", required=True)
+    check.add_argument("--rst", help="the pins whose antenna figures changed, by bus, as a table")
     args = parser.parse_args()
 
     # Write the table of one LEF
@@ -187,6 +207,9 @@ def main():
     lines += ["", f"{len(notes)} pins with other antenna figures", verdict]
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(lines) + "\n")
+    if args.rst:
+        Path(args.rst).write_text("\n".join(group_table(old, new)) + "\n")
+        print(f"lef_pins: table by bus in {args.rst}")
     for line in lines[3:]:
         if line:
             print(f"lef_pins: {line}")
