@@ -387,3 +387,70 @@ open has no test or run behind it yet.
        (``runs/lef_pins_1_3.tsv``), in the own checks: pins, layers and
        shapes the same, antenna figures changed on 326 of 359 pins;
        ``doc/integration.rst``, Release 2.0, says which (S11)
+
+Rows J1 to J5 come from the plan review of release 2.1, which closes release
+2.0's routing overflow and adds a repair stage on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - A failing run in the extra testbench fails sign-off's mutant check in
+       both configurations, so a test of the pending apply during a dropped
+       dwell rest that fails on the RTL would block CI and ``make signoff``.
+     - high
+     - The interface's Registers section states what the RTL does, the
+       extra testbench checks that, and a run of the behaviour a user would
+       expect stays out of sign-off as a target that must fail.
+     - ``tests/extra/``: run ``apply_drop`` in ``[[extra_bench]]`` passes;
+       ``make sim-apply-drop-expected`` passes only while
+       ``apply_drop_expected`` fails, and both are in ``make test``
+   * - J2
+     - An incremental route after the trunk ECO can move clock trunks with
+       nothing checking them again, a stage placed before it is undone by
+       its reroutes, and the rows are full of fill.
+     - high
+     - The repair stage sits between the route stage and the trunk ECO,
+       removes the fill and fills again, routes with the route stage's
+       settings and edge bands, and the flow times the final database at
+       the fast corner.
+     - ``flow/repair.tcl``, ``flow/repair_rounds.tcl`` and
+       ``flow/crossing_hold.tcl``; the trunk report runs after the last
+       route (``make clock-trunks``, S12)
+   * - J3
+     - Sign-off's parasitics do not exist while ``make signoff`` builds the
+       layout, so reading them stops a clean build or reads the previous
+       layout's, and extracting inside a session that then writes the
+       database drops the router's patches.
+     - medium
+     - Each repair round extracts with the views' recipe in a session that
+       writes nothing, and reads that extraction per corner.
+     - ``flow/repair_rounds.tcl`` runs ``flow/views_extract.tcl`` on the
+       round's database and scales each corner with ``flow/views_spef.py``;
+       S12 builds from a clean clone
+   * - J4
+     - Nothing fails on the ``clk_reg`` window, and the margins of 0.35 and
+       0.53 ns sit 0.01 ns above its floor.
+     - medium
+     - ``make views-compare`` fails under the promise, and the flow's
+       margins carry the floor plus a margin that a run sizes.
+     - ``tests/test_views_compare.py`` (8 cases, damaged crossing reports
+       fail); margins of 0.42 and 0.55 ns from ``flow/common.tcl``, sized in
+       ``runs/route_r12.rst``; ``make pnr-crossing-hold`` after the trunk ECO
+   * - J5
+     - Overflow can be reported as zero without being measured: the trunk
+       ECO's routes have no report, a missing report reads 0, and a fresh
+       session may route at full capacity.
+     - medium
+     - Every global route sets the derated capacity, counts the overflow
+       from the gcell grid against the router's report and writes its own
+       key, and a missing report fails.
+     - ``measured_global_route`` in ``flow/common.tcl``; ``make
+       route-overflow`` in the own checks, with
+       ``tests/test_route_overflow.py`` (13 cases)

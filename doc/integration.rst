@@ -79,11 +79,17 @@ paths that set it (``build/views/work/crossing_*.rpt``). On R11, the layout
 of release 2.0, the views read hold at +0.407 ns from ``clk_reg`` to
 ``clk`` and +0.619 ns from ``clk`` to ``clk_reg``, both at the fast corner,
 which would allow 0.38 ns early and 0.59 ns late, and the 130 MHz models
-read the same, since hold does not depend on the period (S11).
+read the same, since hold does not depend on the period (S11). On R12, the
+layout of release 2.1, they read +0.388 ns and +0.640 ns, which allow
+0.36 ns early and 0.61 ns late at both clocks (S12). From release 2.1 the
+flow stops if the final layout keeps less than the window's floor, timed
+as the views time it, and ``make views-compare`` fails if either window
+reads under 0.27 ns early or 0.45 ns late.
 
 Each timing model gives the insertion delay of its clocks as clock tree
-path arcs (at the slow corner 0.93 to 2.48 ns for ``clk`` and 0.54 to
-1.16 ns for ``clk_reg`` over the tables' input slews, on R11; 1.26 to 2.32
+path arcs (at the slow corner 1.02 to 2.55 ns for ``clk`` and 0.53 to
+1.12 ns for ``clk_reg`` over the tables' input slews, on R12; 0.93 to 2.48
+and 0.54 to 1.16 ns on R11; 1.26 to 2.32
 and 0.45 to 1.13 ns on R8, 1.67 to 2.74 and 1.09 to 1.83 ns on R7, 1.23 to
 2.08 and 0.87 to 1.52 ns on R3), which your clock tree builder can balance
 against. From release 2.0 the SRAM clocks are advanced against their read
@@ -216,6 +222,208 @@ its hold fell by up to 0.12 ns, and the clock-to-output of
 ``m_plot_tlast`` grew by up to 0.05 ns. Time the chip again with the new
 models. Of the 104 spare groups, 103 are complete after the ECO, and every
 cell lies within 203.9 um of one (90% within 124.9 um, run S7).
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is a new all-layer base with release 2.0's function, ``ID``
+0x504C5802, pins, outline and grades. Inside the outline, the history
+SRAMs have moved: lane 0's SRAM faces south and the history channels are
+140 um wide, which closes release 2.0's routing overflow. The synthesized
+netlist is release 2.0's; the placement, the clock trees and the routing
+are new, and a repair stage on extracted parasitics follows the routing. Sign-off's frozen check
+holds ports, pins, pin order and outline to release 1.1's floorplan at both
+grades (run S12).
+
+The abstract is not release 2.0's. Its pins, their layers, shapes and
+order are the same, but ``make lef-pins-compare`` against release 2.0's pin
+table (``runs/lef_pins_2_0.tsv``, run S11) finds other antenna figures on
+321 of the 359 pins, 74 of them with another gate or diffusion area. Run
+your antenna check at the block's pins again with this LEF. The pins whose
+figures changed, by bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - any antenna figure
+     - gate area
+     - diffusion area
+   * - ``clk``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``clk_reg``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``m_plot_tdata``
+     - 64
+     - 62
+     - 0
+     - 0
+   * - ``m_plot_tlast``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``m_plot_tready``
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ``m_plot_tvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_araddr``
+     - 12
+     - 10
+     - 5
+     - 3
+   * - ``s_axil_arready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_arvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_awaddr``
+     - 12
+     - 10
+     - 0
+     - 5
+   * - ``s_axil_awready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_awvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_bready``
+     - 1
+     - 1
+     - 0
+     - 1
+   * - ``s_axil_bresp``
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``s_axil_bvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_rdata``
+     - 32
+     - 32
+     - 0
+     - 5
+   * - ``s_axil_rready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_rresp``
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``s_axil_rvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_wdata``
+     - 32
+     - 32
+     - 0
+     - 6
+   * - ``s_axil_wready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_wstrb``
+     - 4
+     - 4
+     - 4
+     - 0
+   * - ``s_axil_wvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_video_tdata``
+     - 64
+     - 64
+     - 24
+     - 11
+   * - ``s_video_tlast``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_video_tready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_video_tuser``
+     - 28
+     - 28
+     - 10
+     - 6
+   * - ``s_video_tvalid``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``scan_in``
+     - 8
+     - 2
+     - 0
+     - 0
+   * - ``scan_out``
+     - 8
+     - 7
+     - 0
+     - 0
+   * - ``ssr_clk``
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ``ssr_data``
+     - 64
+     - 45
+     - 0
+     - 0
+   * - ``ssr_ready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``ssr_valid``
+     - 1
+     - 1
+     - 0
+     - 0
+
+The timing models change with the layout. Balance your tree against
+release 2.1's insertion delays (above), and take the ``clk_reg`` window of
+0.27 ns early and 0.45 ns late as before.
 
 Release 2.0
 ~~~~~~~~~~~

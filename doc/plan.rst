@@ -573,9 +573,15 @@ SRAM positions inside it, so the SRAMs and channels could move, and
 sign-off's frozen table now holds the outline and pins. Twelve attempts
 to move the history column or to change its channels (run R8's record)
 routed no better than release 1.1's floorplan, which routes with no
-overflow once the spares and revision pairs are in. Release 2.0 keeps the
-positions too: no run gave a reason to move an SRAM, and 130 um history
-channels (attempt H130 in the record of R11) routed no better.
+overflow once the spares and revision pairs are in. Release 2.0 kept the
+positions too, and overflowed three gcell edges at the history channels'
+mouths. Release 2.1 moves the history column's SRAMs for a reason that its
+runs give (``runs/route_r12.rst``): lane 0's SRAM now faces south, toward
+the rows where the placer puts lanes 0 and 1, and the history channels are
+140 um wide, taken from the gap between lanes 1 and 2, which ran at a third
+of its capacity while the channels ran near full along their length. The
+bank block, the plot FIFO, the outline and the pins stand where release 1.0
+put them.
 
 The floorplan log of R3 gives these figures, which R2 gave too:
 
@@ -624,9 +630,11 @@ macros are therefore placed so that each channel opens onto wide gaps:
      - on the east bank column below the notch, pins facing north
      - output logic between the FIFO and the notch
    * - four history RAMs
-     - one column in the west arm, just above the bank rows, in two facing
-       pairs (MX below R0)
-     - 120 um channels with the lane interface registers, 200 um of rows west
+     - one column in the west arm, just above the bank rows: lane 0 R0,
+       facing south, lane 1 R0 above it, then lanes 2 (MX) and 3 (R0) facing
+       each other
+     - 140 um channels under lane 1 and between lanes 2 and 3 with the lane
+       interface registers, 44 um between lanes 1 and 2, 200 um of rows west
        of the column
 
 The plan's first floorplan put the history column at the west end of the
@@ -640,9 +648,10 @@ history channels' wiring crowded the strip along the west edge. Run R3 moved
 the history column into the west arm and widened the channels, and routes
 with no overflow (runs/route_r3.rst).
 
-Each SRAM keeps a 40 um halo on its three closed edges and 10 um on its pin
-edge, so that the channel between a facing pair keeps rows for the interface
-registers. Placement keeps cells out of the first 80 um of each history
+Each SRAM keeps a 40 um halo on its closed edges and 10 um on its pin edge,
+so that the channel in front of its pins keeps rows for the interface
+registers. A history SRAM keeps 20 um on its back edge, the long edge
+opposite its pins. Placement keeps cells out of the first 80 um of each history
 channel's west end and 40 um of its east end, and moves a clock gate that it
 left in a channel to the centre of its registers when they lie outside it,
 so that the gated tree does not cross the channel's ends on the ruled
@@ -663,8 +672,19 @@ Placement and global routing derate the routing capacity by 0.65 on Metal2,
 0.5 on Metal3 and 0.15 on Metal4 and Metal5, the shares that suit a block of
 this size in this kit. This keeps tracks free for the detailed router and
 for later ECOs. Placement is routability-driven with the same capacities.
-The route stage writes the overflow before and after timing repair to its
-metrics, and any overflow is a missed target.
+Every global route of the flow sets these capacities itself, counts the
+gcells over them from the gcell grid, checks the count against the router's
+congestion report, and writes it to its stage's metrics: the route stage's
+first route and its route after repair, each round of the repair stage and
+each round of the trunk ECO. ``make route-overflow`` fails on any overflow,
+on any violation that the detailed router leaves, and on a missing figure.
+
+After detailed routing, a repair stage times the routed database on
+extracted parasitics. Each round extracts it as the views do, in a session
+that writes nothing, repairs slew and load, then setup, then hold with
+0.05 ns of setup kept, by sizing and buffering only, and legalizes, routes
+incrementally and in detail, repairs antennas and fills again. It runs at
+most three rounds, and a round that gains nothing on its input is undone.
 
 Clock trunks, every clock net from a root to the leaf buffers' inputs, are
 routed on Metal4 and Metal5 under the ``clock_trunk`` rule (0.4 um wide and
@@ -675,9 +695,14 @@ default-width stub that lies wholly inside the same net's rule-width wire on
 its layer is drawn at rule width, so it does not count as a default-width
 piece. After routing, an ECO stage reads the trunk report, and reroutes each
 trunk net that still leaves the rule with its failing pieces held as
-obstructions, for up to three rounds. A band of Metal4 along each SRAM's
-long edges is held too, because a trunk that drops to Metal4 right beside an
-SRAM's Metal4 obstruction must narrow there.
+obstructions, for up to five rounds, each a micron wider than the last and,
+from the second round, on Metal5 over a Metal4 piece too. A 1.5 um band of
+Metal4 along each SRAM's long edges is held in every detailed route, because
+a trunk that drops to Metal4 right beside an SRAM's Metal4 obstruction must
+narrow there. After the trunk ECO, the flow extracts the final database and
+stops if either crossing between ``clk`` and ``clk_reg`` keeps less hold than
+the floor of the promised window at the fast corner, timed with the views'
+constraints.
 
 The router marks each pin on the notch's two inner edges where its shape
 touches the outline, because it takes the notch for an obstruction. These 66

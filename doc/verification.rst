@@ -72,12 +72,31 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
        ``PROTOCOL_ERRORS``. It catches the mutant that holds the video
        input's last-beat ready term low, so sign-off run h5 catches 19 of 20
        control mutants (18 by the block bench alone) and 28 of 30 in all
+   * - ``apply_drop``
+     - the extra testbench's run of an apply that is pending while the rest
+       of a dwell interrupted by a soft clear is dropped, in four rounds: an
+       apply written after ``CLEAR_BUSY`` has fallen with the same and with
+       a shorter ``DWELL_CELLS``, and an apply written with the clear with a
+       longer and with the same length. It checks the behaviour that the
+       interface's Registers section gives: where ``s_video_tready`` drops
+       and for how long, ``APPLY_PENDING`` and ``FLUSH_BUSY`` during the drop
+       and when ``CLEAR_BUSY`` falls, and that the next dwell runs with the
+       new set and no protocol error
 
 All eleven runs pass (sign-off S4, bench check), in about 3.3 s together as timed in S2. The
 ECO of release 1.3 adds a twelfth, ``clear_gap``, in its patched copy (below), and from release 2.0
 the sources carry it, so every sign-off runs twelve. Unit testbenches for the
 detection unit, the lanes at ``LANES`` = 4 and 2, and the back end run with
-``make unit``.
+``make unit``. ``make extra-bench`` runs the extra testbench's runs, which it
+reads from the sign-off configuration, in the simulator.
+
+The run ``apply_drop_expected`` of the extra testbench checks what a user
+would expect instead: an apply written during the interrupted dwell is held
+until that dwell's ``s_video_tlast``, and ``s_video_tready`` does not drop
+during the rest. The RTL copies the set when the clear ends, so this run
+fails on it. It stays out of sign-off, and ``make sim-apply-drop-expected``
+passes only while it fails on its own checks (README, Open). ``make test``
+runs both targets.
 
 Coverage and mutants
 --------------------
