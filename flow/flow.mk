@@ -97,7 +97,9 @@ $(PNR_DIR)/repair.odb: flow/repair_rounds.tcl flow/repair.tcl flow/views_extract
 		$(PNR_COMMON) $(PNR_ROUTE_HOOK) $(PNR_DIR)/route.odb
 	rm -rf $(PNR_DIR)/repair $(PNR_DIR)/reports/repair* $(PNR_DIR)/reports/*_repair_*
 	PNR_COMMAND='$(PNR)' PNR_REPAIR_ROUNDS=$(PNR_REPAIR_ROUNDS) \
-		PNR_REPAIR_CAP_SCALES='slow $(VIEWS_CAP_SCALE_slow) fast $(VIEWS_CAP_SCALE_fast)' tclsh flow/repair_rounds.tcl
+		PNR_REPAIR_CAP_SCALES='slow $(VIEWS_CAP_SCALE_slow) fast $(VIEWS_CAP_SCALE_fast)' \
+		tclsh flow/repair_rounds.tcl > $(PNR_DIR)/logs/repair.log 2>&1 || { tail -20 $(PNR_DIR)/logs/repair.log; exit 1; }
+	@grep '^repair:' $(PNR_DIR)/logs/repair.log
 
 $(PNR_DIR)/trunk_eco.odb: flow/trunk_eco.tcl $(PNR_COMMON) $(PNR_ROUTE_HOOK) scripts/clock_trunks.py $(PNR_CLOCK_NDR) \
 		$(PNR_DIR)/repair.odb

@@ -96,4 +96,5 @@ foreach entry $history {
 }
 puts $report "# taken: $stage, in [expr {[clock seconds] - $start}] s"
 close $report
-puts "repair: $stage taken as the repaired layout, in [expr {[clock seconds] - $start}] s"
+puts "repair: $stage taken as the repaired layout"
+puts "repair: done in [expr {[clock seconds] - $start}] s"

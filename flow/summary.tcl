@@ -30,6 +30,7 @@ proc stage_time {stage} {
 }
 
 # Write one line a stage
+# Overflow and violations add up over every global and detailed route of the stage.
 set file [open $reports/summary.txt w]
 set format "%-7s %12s %12s %12s %12s %9s %6s %13s %8s"
 puts $file [format $format stage setup_func hold_func setup_shift hold_shift overflow drc cell_area_um2 time]
@@ -45,9 +46,19 @@ foreach stage $::env(PNR_SUMMARY_STAGES) {
             }
         }
     }
-    set metrics [figures $reports/$stage.metrics]
-    set overflow [expr {[dict exists $metrics overflow] ? [dict get $metrics overflow] : "-"}]
-    set drc [expr {[dict exists $metrics violations] ? [dict get $metrics violations] : "-"}]
+    set metrics {}
+    foreach path [lsort [glob -nocomplain $reports/$stage.metrics $reports/${stage}_\[0-9\]*.metrics]] {
+        set metrics [dict merge $metrics [figures $path]]
+    }
+    set overflow -
+    set drc -
+    dict for {key value} $metrics {
+        if {[string match overflow_* $key]} {
+            set overflow [expr {$overflow eq "-" ? $value : $overflow + $value}]
+        } elseif {[string match violations_* $key]} {
+            set drc [expr {$drc eq "-" ? $value : $drc + $value}]
+        }
+    }
     puts $file [format $format $stage {*}$slacks $overflow $drc $area [stage_time $stage]]
 }
 close $file
