@@ -14,15 +14,21 @@ def say(message):
     print(f"route_overflow: {message}", flush=True)
 
 
-def read_metrics(path, problems):
-    """Keys and integer values of one metrics file, or None when the file is missing"""
+def read_text(path, problems):
+    """A file's text, or None with the problem noted when it is missing or unreadable"""
     try:
-        text = path.read_text()
+        return path.read_text()
     except FileNotFoundError:
         problems.append(f"{path.name} is missing")
-        return None
     except (OSError, UnicodeDecodeError) as error:
         problems.append(f"cannot read {path.name}: {error}")
+    return None
+
+
+def read_metrics(path, problems):
+    """Keys and integer values of one metrics file, or None when the file is missing"""
+    text = read_text(path, problems)
+    if text is None:
         return None
     metrics = {}
     for number, line in enumerate(text.splitlines(), 1):
@@ -50,13 +56,8 @@ def read_metrics(path, problems):
 
 def read_rounds(path, problems):
     """Round numbers listed in the repair record, in order"""
-    try:
-        text = path.read_text()
-    except FileNotFoundError:
-        problems.append(f"{path.name} is missing")
-        return None
-    except (OSError, UnicodeDecodeError) as error:
-        problems.append(f"cannot read {path.name}: {error}")
+    text = read_text(path, problems)
+    if text is None:
         return None
     rounds = []
     unparsed = 0
