@@ -82,9 +82,11 @@ which would allow 0.38 ns early and 0.59 ns late, and the 130 MHz models
 read the same, since hold does not depend on the period (S11). On R12, the
 layout of release 2.1, they read +0.388 ns and +0.640 ns, which allow
 0.36 ns early and 0.61 ns late at both clocks (S12). From release 2.1 the
-flow stops if the final layout keeps less than the window's floor, timed
-as the views time it, and ``make views-compare`` fails if either window
-reads under 0.27 ns early or 0.45 ns late.
+flow asks hold of 0.42 ns from ``clk_reg`` into ``clk`` and 0.55 ns from
+``clk`` into ``clk_reg``, repairs it on extracted parasitics, and stops if
+the final layout keeps less than the window's floor, timed as the views
+time it. ``make views-compare`` fails if either window reads under 0.27 ns
+early or 0.45 ns late.
 
 Each timing model gives the insertion delay of its clocks as clock tree
 path arcs (at the slow corner 1.02 to 2.55 ns for ``clk`` and 0.53 to
