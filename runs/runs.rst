@@ -173,6 +173,36 @@ cells and macros over the L-shaped core.
      - 3, 3 after repair
      - 0
      - 46.9%, spares included
+   * - U1
+     - 14f7117 (working folder)
+     - routed, trunk ECO; R11's floorplan and placement under the new flow
+     - flow's estimate
+     - not recorded
+     - not recorded
+     - not recorded
+     - 6, 4 after repair
+     - 0
+     - not recorded
+   * - F2
+     - ebd1771 (working folder)
+     - routed, repair stage, trunk ECO; the floorplan of R12
+     - flow's estimate
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0, 0 after repair; 0 in the repair and trunk ECO rounds
+     - 0
+     - not recorded
+   * - R12
+     - d9315a0
+     - routed, repaired on extracted parasitics, GDS, views at both grades; whole sign-off S12 (both grades)
+     - +1.140 at 8.51 ns, +0.320 at 7.69 ns
+     - 0.00
+     - +21.95
+     - +0.030
+     - 0, 0 after repair; 0 in the repair round and the trunk ECO round
+     - 0
+     - 46.9%, spares included
 
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
@@ -218,3 +248,12 @@ PASS), and was not taken, because CI could not prove its stitched netlist
 in 20 minutes. R10, with 0.40 ns of hold asked from ``clk_reg`` into
 ``clk``, passed sign-off S10 at both grades but narrowed the ``clk_reg``
 window to 0.21 ns early; ``signoff_s11.rst`` gives both runs' figures.
+
+R12 is release 2.1: release 2.0's netlist in a floorplan whose history SRAMs
+moved (lane 0's SRAM faces south, 140 um channels), routed with no overflow
+in any global route, and repaired on extracted parasitics after routing. S12
+is its sign-off at both grades from a clean checkout of d9315a0
+(``signoff_s12.rst``). U1, F2 and the other attempts that led to it (K1,
+T0, F1, F3) are in ``route_r12.rst``, with their overflow at the first
+global route and after repair; they ran in the working folder and their
+layouts are not kept.
