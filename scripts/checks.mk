@@ -130,7 +130,7 @@ OWN_CHECK_TESTS = \
 	"python3 tests/test_eco_layers.py --work $(CHECK_TEST_DIR)/eco_layers" \
 	"python3 tests/test_crossing_counts.py --work $(CHECK_TEST_DIR)/crossing_counts" \
 	"python3 tests/test_route_overflow.py --work $(CHECK_TEST_DIR)/route_overflow" \
-	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --work $(CHECK_TEST_DIR)/spare_cells" \
+	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --revision $(SPARE_REVISION) --work $(CHECK_TEST_DIR)/spare_cells" \
 	"python3 tests/test_lef_pins.py --lef $(LEF_PINS_LEF) --work $(CHECK_TEST_DIR)/lef_pins" \
 	"python3 tests/test_views_compare.py --views $(VIEWS_DIR) --work $(CHECK_TEST_DIR)/views_compare"
 
