@@ -327,6 +327,13 @@ branches, and 28 of 30 mutants and 19 of 20 control mutants are caught
 with the extra testbench, at both grades; the locked bench alone was not
 measured again.
 
+``make test-own-checks``, which damages each own check's input and expects
+it to fail, ran after S12 in the same clone: 16 of 16 tests passed once the
+spare report's test was given the layout's revision, 0x02. Before that it
+failed 3 of its 28 cases on R12, because it took 0x01 unless told, a fault
+since release 2.0 moved the revision, whose records give no run of these
+tests.
+
 Pictures
 --------
 
