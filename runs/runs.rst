@@ -174,7 +174,7 @@ cells and macros over the L-shaped core.
      - 0
      - 46.9%, spares included
    * - U1
-     - 14f7117 (working folder)
+     - flow of 14f7117, working folder
      - routed, trunk ECO; R11's floorplan and placement under the new flow
      - flow's estimate
      - not recorded
@@ -184,7 +184,7 @@ cells and macros over the L-shaped core.
      - 0
      - not recorded
    * - F2
-     - ebd1771 (working folder)
+     - floorplan of ebd1771, working folder
      - routed, repair stage, trunk ECO; the floorplan of R12
      - flow's estimate
      - not recorded
