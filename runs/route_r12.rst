@@ -54,8 +54,9 @@ Three readings of U1 and R11 gave the cause:
   route the horizontal usage was 73% of the derated capacity in the lanes
   0/1 channel and 83% in the lanes 2/3 channel, against 38% in the 86 um
   between lanes 1 and 2, which only the SRAMs' back edges face.
-* The clock trunks take three tracks each under the double-width rule, and
-  12 to 15 of them crossed each channel mouth.
+* The clock trunks take about two tracks each under the double-width and
+  double-spacing rule, and 12 to 15 of them crossed each of the three
+  busiest channel mouths on R11 (5 the fourth).
 
 The fix turns lane 0's SRAM to face south, toward its read registers and
 its logic, and gives each history SRAM 20 um on its back edge instead of
