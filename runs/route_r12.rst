@@ -158,7 +158,7 @@ of release 2.0.
      - 60 / 4
 
 F2, the attempt that became R12, has R12's floorplan, and its counts are
-within a few nets of R12's. ``make crossing-counts`` writes the table for
+within ten nets of R12's at every place counted. ``make crossing-counts`` writes the table for
 the whole die on ``final.def``.
 
 Attempts
@@ -167,8 +167,8 @@ Attempts
 Each attempt ran from placement (or from the floorplan where that changed)
 to the routed DEF in a folder of its own, with eight threads, and is judged
 by the overflow of the route stage's first global route and of its route
-after repair. U1 to F3 ran with the trial margins of U1 and a 0.6 um SRAM
-edge band, R12 with the final ones.
+after repair. U1, T0, F1, F2 and F3 ran with the trial margins of U1 (K1
+with release 2.0's) and a 0.6 um SRAM edge band, R12 with the final ones.
 
 .. list-table::
    :header-rows: 1
