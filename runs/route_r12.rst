@@ -245,9 +245,10 @@ nothing, and repairs on those parasitics (``reports/repair.rpt``):
 
 Round 2 found the database clean and repaired nothing. The stage took 41 s
 of the 3.5 minutes that the flow took from the floorplan to the final
-database; CI's time is in ``signoff_s12.rst``. The worst path of each class on the route stage's
-estimate after its repair, against extraction (``reports/route_estimate.classes``
-and ``reports/repair_1.classes``, ns, slack with the flow's margins):
+database; CI's time is in ``signoff_s12.rst``. The worst path of each
+class on the route stage's estimate after its repair, against extraction
+(``reports/route_estimate.classes`` and ``reports/repair_1.classes``, ns,
+slack with the flow's margins):
 
 .. list-table::
    :header-rows: 1
@@ -287,9 +288,9 @@ and ``reports/repair_1.classes``, ns, slack with the flow's margins):
 
 The estimate reads setup within 0.11 ns of extraction, and hold 0.04 ns
 better into the SRAMs and 0.11 ns better into ``clk_reg`` (the scan link into
-``regs.az_win[15]``), which the old 0.10 ns SRAM margin and the wider margins
-into ``clk`` had stood for. The worst paths of a class need not be the same
-path in both columns.
+``regs.az_win[15]``). The old 0.10 ns SRAM margin had stood for the first;
+the repair stage now mends both on extraction. The worst paths of a class
+need not be the same path in both columns.
 
 Hold margins between ``clk`` and ``clk_reg``
 --------------------------------------------
@@ -318,6 +319,6 @@ What was not tried or not checked
 
 The history read registers are still placed freely; K1 showed that a region
 packs them at the channel ends. Turning lane 3's SRAM, or the other lanes',
-was not tried, since F2 closed the overflow. The counts are taken on
-routed DEFs; attempts judged at the global route have no routed DEF of
-their own before the repair stage, and K1 has none.
+was not tried, since F2 closed the overflow. The counts are taken on the
+route stage's routed DEF for T0, F1 and F3 and on the final DEF for R11, U1
+and R12; K1 stopped before detailed routing and has none.
