@@ -121,7 +121,7 @@ set route_hold_margin 0.03
 
 # Hold that the flow's constraints give the paths from clk_reg into clk beyond the views' reading, in ns
 # The constraints drive the clock ports through a buffer, which the views leave out as the chip drives
-# them. The buffer delays clk_reg's tree 0.065 ns and clk's 0.016 ns on R12's first trial, so the flow
+# them. The buffer delays clk_reg's tree 0.065 ns and clk's 0.016 ns on run R12a, so the flow
 # reads 0.049 ns more hold from clk_reg into clk than the views, and as much less the other way.
 set clock_port_offset 0.05
 
@@ -211,8 +211,8 @@ proc route_settings {} {
 # The SRAMs' Metal4 obstructions run up to their long edges, and a clock trunk that drops from Metal5 to
 # Metal4 within about a micron of such an edge must narrow there to keep its spacing. The band, 1.5 um wide,
 # moves those drops away from the edges while the router runs; the caller removes it afterwards. A band of
-# 0.6 um left drops 1.0 to 1.2 um from bank 0's pin edge on R12's trial layout, which the trunk ECO could
-# not move in five rounds.
+# 0.6 um left drops 1.0 to 1.2 um from bank 0's pin edge on run F2, which the trunk ECO could not move in
+# five rounds.
 proc sram_edge_bands {} {
     set block [ord::get_db_block]
     set width [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
@@ -224,6 +224,25 @@ proc sram_edge_bands {} {
         lappend bands [odb::dbObstruction_create $block $metal4 [$box xMin] [expr {[$box yMin] - $width}] [$box xMax] [$box yMin]]
     }
     return $bands
+}
+
+# Repair antennas, fill the rows and route in detail, then count the violations
+# Decap cells would break rule M1.b, so only plain fill cells go in, ahead of detailed routing. The edge
+# bands keep trunk vias off the SRAMs' long edges while the router runs.
+proc fill_and_route {name} {
+    repair_antennas sg13g2_antennanp -ratio_margin 30
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement -verbose
+    set bands [sram_edge_bands]
+    set drc_report $::pnr_dir/reports/${name}_drc.rpt
+    file delete $drc_report
+    detailed_route -output_drc $drc_report -verbose 1
+    foreach obstruction $bands {
+        odb::dbObstruction_destroy $obstruction
+    }
+    check_antennas
+    count_violations $name $drc_report
 }
 
 # Count the markers in a router report

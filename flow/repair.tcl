@@ -28,14 +28,14 @@ proc repair_figures {} {
     return $figures
 }
 set before [repair_figures]
+dict set before clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 \
+    && [dict get $before slew] == 0 && [dict get $before load] == 0}]
 timing_classes $pnr_dir/reports/repair_$round.classes
 puts "repair: round $round on $input, before: $before"
 set figures [open $pnr_dir/reports/repair_$round.figures w]
 puts $figures $before
 close $figures
-set clean [expr {[dict get $before setup] >= 0 && [dict get $before hold] >= 0 && [dict get $before slew] == 0 \
-    && [dict get $before load] == 0}]
-if {$clean || [info exists ::env(PNR_REPAIR_MEASURE_ONLY)]} {
+if {[dict get $before clean] || [info exists ::env(PNR_REPAIR_MEASURE_ONLY)]} {
     exit
 }
 
@@ -52,18 +52,7 @@ check_placement -verbose
 measured_global_route repair_$round -end_incremental
 
 # Repair antennas, fill and route in detail
-repair_antennas sg13g2_antennanp -ratio_margin 30
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-set bands [sram_edge_bands]
-set drc_report $pnr_dir/reports/repair_drc_$round.rpt
-file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1
-foreach obstruction $bands {
-    odb::dbObstruction_destroy $obstruction
-}
-check_antennas
-count_violations repair_$round $drc_report
+fill_and_route repair_$round
 write_stage_metrics repair_$round
 
 save_stage repair_$round

@@ -38,7 +38,7 @@ proc repair_round {round stage folder {measure_only 0}} {
     set file [open $::pnr_dir/reports/repair_$round.figures]
     set figures [string trim [read $file]]
     close $file
-    if {![dict exists $figures setup] || ![dict exists $figures hold]} {
+    if {![dict exists $figures setup] || ![dict exists $figures hold] || ![dict exists $figures clean]} {
         error "repair: round $round wrote no figures"
     }
     return $figures
@@ -56,10 +56,6 @@ proc better {new old} {
     expr {$new_limits < $old_limits || ($new_limits == $old_limits && $new_slack < $old_slack - 0.001)}
 }
 
-proc clean {figures} {
-    expr {[misses $figures] eq {0 0.0}}
-}
-
 # Repeat while a round gains
 # Each round times its input; a round whose repair did not gain on its own input is undone.
 set stage route
@@ -75,7 +71,7 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
         puts "repair: round [expr {$round - 1}] gained nothing, so $stage stands"
         break
     }
-    if {[clean $figures] || $round > $rounds} {
+    if {[dict get $figures clean] || $round > $rounds} {
         break
     }
     set stage repair_$round

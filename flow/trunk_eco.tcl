@@ -32,8 +32,9 @@ proc trunk_spots {round} {
 # Each failing piece is held as an obstruction on its layer, 1 um around in the first round and a micron
 # more in each later one, so that the router takes the trunk another way there even where it came back
 # to the same spot. From the second round a Metal4 piece holds Metal5 above it too, since the router
-# otherwise brings the trunk along the same Metal5 run and drops it beside the last obstruction. Such a piece is mostly a short default-width stretch where a trunk drops to
-# Metal4 right beside an SRAM's Metal4 obstruction. The obstructions go again once the nets are routed.
+# otherwise brings the trunk along the same Metal5 run and drops it beside the last obstruction. Such a
+# piece is mostly a short default-width stretch where a trunk drops to Metal4 right beside an SRAM's Metal4
+# obstruction. The obstructions go again once the nets are routed.
 route_settings
 
 # Keep trunk vias off the SRAMs' long edges while the ECO routes
@@ -62,7 +63,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     puts "trunk_eco: round $round, [llength $spots] pieces on [llength $nets] nets: $nets"
     measured_global_route trunk_eco_$round -end_incremental
-    set drc_report $pnr_dir/reports/trunk_eco_drc_$round.rpt
+    set drc_report $pnr_dir/reports/trunk_eco_${round}_drc.rpt
     file delete $drc_report
     detailed_route -output_drc $drc_report -verbose 1
     count_violations trunk_eco_$round $drc_report

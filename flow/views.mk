@@ -103,18 +103,14 @@ $(VIEWS_DIR)/ondes_plx_%.lib: flow/views_timing.tcl flow/views_derate.py flow/vi
 	@grep -E '^(worst slack|tns|views:)' $(VIEWS_WORK)/views_timing_$*.log
 	python3 flow/views_derate.py $(VIEWS_WORK)/ondes_plx_$*_underated.lib -o $@
 
-# Hold between clk and clk_reg on the flow's final layout, extracted and constrained as the views do it, at the
-# fast corner (make pnr-crossing-hold, part of make pnr)
-
-$(PNR_DIR)/reports/crossing_hold.rpt: flow/crossing_hold.tcl flow/views_extract.tcl flow/views_spef.py $(PNR_COMMON) \
-		$(PNR_DIR)/final.odb $(VIEWS_WORK)/ondes_plx_func_model.sdc | $(PNR_DIR)/reports
-	rm -rf $(PNR_DIR)/final_spef
-	mkdir -p $(PNR_DIR)/final_spef
-	VIEWS_ODB=$(PNR_DIR)/final.odb VIEWS_WORK=$(PNR_DIR)/final_spef VIEWS_DIR=$(PNR_DIR)/final_spef \
-		$(call pnr_run,views_extract,final_extract)
-	python3 flow/views_spef.py $(PNR_DIR)/final_spef/ondes_plx_nominal.spef --corner fast \
-		--cap-scale $(VIEWS_CAP_SCALE_fast) -o $(PNR_DIR)/final_spef/ondes_plx_fast.spef
-	PNR_CROSSING_SPEF=$(PNR_DIR)/final_spef/ondes_plx_fast.spef PNR_CROSSING_SDC=$(VIEWS_WORK)/ondes_plx_func_model.sdc \
+# Hold between clk and clk_reg on the flow's final layout, with the views' fast parasitics and constraints
+# (make pnr-crossing-hold, part of make pnr)
+# The views' parasitics must be the final database's, so the rule stops if the views are set to another one.
+$(PNR_DIR)/reports/crossing_hold.rpt: flow/crossing_hold.tcl $(PNR_COMMON) $(PNR_DIR)/final.odb \
+		$(VIEWS_DIR)/ondes_plx_fast.spef $(VIEWS_WORK)/ondes_plx_func_model.sdc | $(PNR_DIR)/reports
+	@test "$(VIEWS_ODB)" = "$(PNR_DIR)/final.odb" \
+		|| { echo "crossing hold: the views are set to $(VIEWS_ODB), not $(PNR_DIR)/final.odb"; exit 1; }
+	PNR_CROSSING_SPEF=$(VIEWS_DIR)/ondes_plx_fast.spef PNR_CROSSING_SDC=$(VIEWS_WORK)/ondes_plx_func_model.sdc \
 		$(call pnr_run,crossing_hold)
 
 # Constraints of each mode in one file, with the clock arrival calls resolved on this layout

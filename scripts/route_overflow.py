@@ -66,7 +66,7 @@ def read_rounds(path, problems):
             continue
         fields = line.split()
         try:
-            if len(fields) not in (6, 10):
+            if len(fields) != 10:
                 raise ValueError
             float(fields[2])
             float(fields[3])
@@ -76,7 +76,7 @@ def read_rounds(path, problems):
                 float(value)
             rounds.append(int(fields[0]))
         except ValueError:
-            problems.append(f"{path.name} line {number} is not 'round database setup hold slew load' with four corner slacks or none: '{line}'")
+            problems.append(f"{path.name} line {number} is not 'round database setup hold slew load' and four corner slacks: '{line}'")
             unparsed += 1
     if not rounds and not unparsed:
         problems.append(f"{path.name} lists no repair round")

@@ -11,8 +11,10 @@ from pathlib import Path
 INTACT = {
     "route.metrics": "overflow_route_first 0\noverflow_route_repaired 0\nviolations_route 0\n"
                      "notch_port_markers_route 66\n",
-    "repair.rpt": "# round, database timed, setup and hold (ns, worst over both corners), slew and load violations\n"
-                  "1 route -0.042 0.003 0 0\n2 repair_1 0.011 0.004 0 0\n# taken: repair_1, in 812 s\n",
+    "repair.rpt": "# round, database timed, setup and hold (ns, worst over both corners), slew and load violations,\n"
+                  "# then setup and hold at the slow corner and at the fast one\n"
+                  "1 route -0.042 0.003 0 0 -0.042 0.070 2.271 0.003\n"
+                  "2 repair_1 0.011 0.004 0 0 0.011 0.070 2.271 0.004\n# taken: repair_1, in 812 s\n",
     "repair_1.metrics": "overflow_repair_1 0\nviolations_repair_1 0\nnotch_port_markers_repair_1 66\n",
     "trunk_eco.metrics": "overflow_trunk_eco_1 0\nviolations_trunk_eco_1 0\nnotch_port_markers_trunk_eco_1 66\n"
                          "overflow_trunk_eco_2 0\nviolations_trunk_eco_2 0\nnotch_port_markers_trunk_eco_2 66\n"
@@ -77,6 +79,11 @@ def unparsable_line(files):
     return "route.metrics line 1 is not a key and a value"
 
 
+def short_repair_line(files):
+    replace(files, "repair.rpt", "1 route -0.042 0.003 0 0 -0.042 0.070 2.271 0.003", "1 route -0.042 0.003 0 0")
+    return "repair.rpt line 3 is not"
+
+
 def non_integer(files):
     replace(files, "trunk_eco.metrics", "overflow_trunk_eco_1 0", "overflow_trunk_eco_1 0.0")
     return "overflow_trunk_eco_1 is '0.0', not an integer"
@@ -126,7 +133,7 @@ def main():
     # Check each damaged copy, which must fail for its damage
     for damage in (overflow_route_repaired, overflow_trunk_eco_2, violation_repair_1, overflow_last_round,
                    missing_trunk_eco, missing_repair_record, missing_trunk_key, missing_route_key,
-                   missing_repair_round, unparsable_line, non_integer):
+                   missing_repair_round, unparsable_line, short_repair_line, non_integer):
         print(f"damage: {damage.__name__.replace('_', ' ')}")
         files = dict(INTACT)
         reason = damage(files)
