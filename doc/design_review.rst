@@ -453,4 +453,4 @@ Rows J1 to J5 come from the plan review of release 2.1, which closes release
        key, and a missing report fails.
      - ``measured_global_route`` in ``flow/common.tcl``; ``make
        route-overflow`` in the own checks, with
-       ``tests/test_route_overflow.py`` (13 cases)
+       ``tests/test_route_overflow.py`` (14 cases)

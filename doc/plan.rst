@@ -579,7 +579,8 @@ mouths. Release 2.1 moves the history column's SRAMs for a reason that its
 runs give (``runs/route_r12.rst``): lane 0's SRAM now faces south, toward
 the rows where the placer puts lanes 0 and 1, and the history channels are
 140 um wide, taken from the gap between lanes 1 and 2, which ran at a third
-of its capacity while the channels ran near full along their length. The
+of its capacity while the channels ran near full along their length (run
+U1). The
 bank block, the plot FIFO, the outline and the pins stand where release 1.0
 put them.
 

@@ -168,7 +168,8 @@ Each attempt ran from placement (or from the floorplan where that changed)
 to the routed DEF in a folder of its own, with eight threads, and is judged
 by the overflow of the route stage's first global route and of its route
 after repair. U1, T0, F1, F2 and F3 ran with the trial margins of U1 (K1
-with release 2.0's) and a 0.6 um SRAM edge band, R12 with the final ones.
+with release 2.0's) and a 0.6 um SRAM edge band, R12a with U1's margins
+and the 1.5 um band, R12 with the final ones.
 
 .. list-table::
    :header-rows: 1
@@ -200,9 +201,13 @@ with release 2.0's) and a 0.6 um SRAM edge band, R12 with the final ones.
    * - F3
      - F2 with the column 40 um east, for more room in the west arm
      - 2, 1
+   * - R12a
+     - F2 with the 1.5 um edge band and the trunk ECO's Metal5 hold (below),
+       U1's margins; ``make all`` on 125ff74 in the working folder
+     - 0, 0; repair round 0, trunk ECO rounds 0; views read 0.28 ns early,
+       which sized the final margin into ``clk`` (below)
    * - R12
-     - F2 with the final margins, the 1.5 um edge band and the trunk ECO's
-       Metal5 hold (below)
+     - R12a with the final margins
      - 0, 0; repair round 0, trunk ECO round 0
 
 On F2 one clock trunk piece on Metal4, 1.0 to 1.2 um above bank 0's pin
@@ -210,9 +215,10 @@ edge, came back in all five trunk ECO rounds. The 0.6 um edge band let the
 trunk drop to Metal4 right beyond it, where the rule's spacing to the band
 made the router narrow the wire. A 1.5 um band moved the drop, and the piece
 moved with it. From the second round the ECO now holds Metal5 above such a
-piece too, since the trunk kept its Metal5 run along the edge. On the first
-build of R12's floorplan (U1's margins) the ECO needed four rounds without
-the Metal5 hold and two with it, and R12 needs one.
+piece too, since the trunk kept its Metal5 run along the edge. On the build
+of R12's floorplan just before R12a (U1's margins, the 1.5 um band) the ECO
+needed four rounds without the Metal5 hold and two with it, R12a two, and
+R12 one.
 
 The repair stage
 ----------------
@@ -298,7 +304,7 @@ Hold margins between ``clk`` and ``clk_reg``
 The flow asks the promised window on top of the clocks' 0.05 ns of hold and
 the integration notes' 0.02 ns, which gives floors of 0.34 ns into ``clk``
 and 0.52 ns into ``clk_reg``, plus 0.03 ns for what the last routes move.
-On the first trial of this floorplan with those margins, the views read
+On run R12a, this floorplan with those margins, the views read
 +0.3069 ns from ``clk_reg`` into ``clk`` (0.28 ns early after the 0.02 ns in
 hand) while the flow's final check read +0.066 ns over the floor: the flow's
 constraints drive the clock ports through a buffer, which delays
