@@ -42,8 +42,13 @@ foreach net [$block getNets] {
 puts "eco_route: [llength $held] nets held with $shapes shapes, [llength $routed_nets] to route"
 
 # Route the changed nets
-routing_capacity
-global_route -verbose
+# The global route counts overflow over the whole gcell grid, with the held nets as blockages, into
+# the ECO's own reports folder. The route stage's hook sets rules on nets that are held here, so it
+# stays out.
+file mkdir $eco_dir/reports
+set pnr_dir $eco_dir
+set env(PNR_ROUTE_HOOK) ""
+set overflow [measured_global_route eco -verbose]
 detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
 
 # Stop on a violation that touches a routed net
@@ -70,6 +75,11 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 puts "eco_route: $own violations on the routed nets, $others on held nets and pins"
+set file [open $eco_dir/reports/eco.metrics w]
+puts $file "overflow_eco $overflow"
+puts $file "violations_eco $own"
+puts $file "held_markers_eco $others"
+close $file
 if {$own} {
     error "eco_route: the routed nets are not clean, see $eco_dir/route_drc.rpt"
 }

@@ -12,6 +12,9 @@ NET_START = re.compile(r"^\s*- (\S+)")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 ELEMENT = re.compile(r"(?:\+ ROUTED|\+ FIXED|\+ COVER|NEW)\s+")
 VIA1 = re.compile(r"^Via1_\w+$")
+VIA2 = re.compile(r"^Via2_\w+$")
+VIA1_OR_VIA2 = re.compile(r"^Via[12]_\w+$")
+VIA2_OR_VIA3 = re.compile(r"^Via[23]_\w+$")
 SPACING_M2 = 210
 HALF_WIDTH_M2 = 100
 VIA_PAD = 145
@@ -126,6 +129,97 @@ def inside(point, rect):
     return rect[0] <= point[0] <= rect[2] and rect[1] <= point[1] <= rect[3]
 
 
+def stub_turns(old_point, new_point, dbu):
+    # Heights of the stub's horizontal run, nearest first: the old access's and the new pin's, then
+    # steps of a Metal2 pitch up to 4 um above and below both
+    pitch = round(0.42 * dbu)
+    heights = [old_point[1], new_point[1]]
+    for step in range(1, 11):
+        for base in (max(old_point[1], new_point[1]) + step * pitch, min(old_point[1], new_point[1]) - step * pitch):
+            heights.append(base)
+    seen = []
+    for height in heights:
+        if height not in seen:
+            seen.append(height)
+    return seen
+
+
+def stub_shapes(old_point, new_point, height):
+    # Up or down from the old access, across, then to the new pin, dropping empty pieces
+    points = [old_point, (old_point[0], height), (new_point[0], height), new_point]
+    return [(start, end) for start, end in zip(points, points[1:]) if start != end]
+
+
+def element_box(element, pad):
+    layer, points, via = element_points(element)
+    rect = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", element)
+    if rect:
+        x, y = points[0]
+        return (x + int(rect.group(1)), y + int(rect.group(2)), x + int(rect.group(3)), y + int(rect.group(4)))
+    xs = [point[0] for point in points]
+    ys = [point[1] for point in points]
+    return (min(xs) - pad, min(ys) - pad, max(xs) + pad, max(ys) + pad)
+
+
+def wire_boxes(shapes):
+    return [(min(start[0], end[0]) - HALF_WIDTH_M2, min(start[1], end[1]) - HALF_WIDTH_M2,
+             max(start[0], end[0]) + HALF_WIDTH_M2, max(start[1], end[1]) + HALF_WIDTH_M2) for start, end in shapes]
+
+
+def via_box(point):
+    return (point[0] - VIA_PAD, point[1] - VIA_PAD, point[0] + VIA_PAD, point[1] + VIA_PAD)
+
+
+def clash(nets, net, boxes, layer_name, via_pattern):
+    # First wire, patch or via of another net on the layer within its spacing of the boxes
+    # Metal2 and Metal3 share the width and spacing, and a via's pad stands in for its enclosure.
+    for other, lines in nets.items():
+        if other == net:
+            continue
+        for element in net_parts(lines)[1]:
+            layer, points, via = element_points(element)
+            if not points:
+                continue
+            if via and via_pattern.match(via) or layer == layer_name and not via:
+                other_box = element_box(element, VIA_PAD if via else HALF_WIDTH_M2)
+                for box in boxes:
+                    if (other_box[0] < box[2] + SPACING_M2 and box[0] < other_box[2] + SPACING_M2
+                            and other_box[1] < box[3] + SPACING_M2 and box[1] < other_box[3] + SPACING_M2):
+                        return other, element
+    return None
+
+
+def first_clash(nets, net, shapes, via_point, extra_vias=()):
+    # First Metal2 wire, patch or Via1 or Via2 of another net within Metal2 spacing of the stub
+    boxes = wire_boxes(shapes) + [via_box(via_point)] + [via_box(point) for point in extra_vias]
+    return clash(nets, net, boxes, "Metal2", VIA1_OR_VIA2)
+
+
+def metal3_bridge(nets, net, elements, old_point, new_point, old_rects):
+    # The net's Metal3 over the old access, carried on to the new pin's column, with a Via2 and a
+    # Metal2 run down to the pin. The old access's Via2 and Metal2 patch go with its Via1.
+    removed = []
+    via2 = None
+    for index, element in enumerate(elements):
+        layer, points, via = element_points(element)
+        if points and points[0] == old_point and layer == "Metal2":
+            removed.append(index)
+            if via and VIA2.match(via):
+                via2 = via
+    runs = [element_points(element)[1] for element in elements
+            if element_points(element)[0] == "Metal3" and not element_points(element)[2]]
+    if via2 is None or not any(old_point in points and points[0][1] == points[-1][1] for points in runs):
+        return None
+    over = (new_point[0], old_point[1])
+    metal3 = wire_boxes([(over, old_point)]) + [via_box(over)]
+    if clash(nets, net, metal3, "Metal3", VIA2_OR_VIA3) is not None:
+        return None
+    path = [(over, new_point)] if over != new_point else []
+    if first_clash(nets, net, path, new_point, extra_vias=[over]) is not None:
+        return None
+    return removed, path, via2
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist-def", required=True, help="changed design with the changed nets unrouted")
@@ -209,55 +303,49 @@ def main():
         access = max(sorted(set(accesses)), key=accesses.count)
         new_point = (new_origin[0] + access[0], new_origin[1] + access[1])
 
-        # Cut the old via and the Metal2 running over the old pin, and draw the new stub
-        del elements[old_vias[0]]
-        trimmed = False
-        for index, element in enumerate(elements):
-            layer, points, via = element_points(element)
-            if layer != "Metal2" or via or len(points) != 2 or "RECT" in element:
-                continue
-            (x0, y0), (x1, y1) = points
-            if x0 == x1 == old_point[0] and old_point in points and min(y0, y1) <= new_point[1] <= max(y0, y1):
-                far = points[1] if points[0] == old_point else points[0]
-                elements[index] = f"Metal2 ( {far[0]} {far[1]} ) ( * {new_point[1]} )"
-                trimmed = True
-        if trimmed:
-            corner = (old_point[0], new_point[1])
-            pieces = [f"Metal2 ( {corner[0]} {corner[1]} ) ( {new_point[0]} * )"]
-            shapes = [(corner, new_point)]
-        else:
-            corner = (new_point[0], old_point[1])
-            pieces = [f"Metal2 ( {old_point[0]} {old_point[1]} ) ( {corner[0]} * )",
-                      f"Metal2 ( {corner[0]} {corner[1]} ) ( * {new_point[1]} )"]
-            shapes = [(old_point, corner), (corner, new_point)]
-        elements += pieces + [f"Metal1 ( {new_point[0]} {new_point[1]} ) {access[2]}"]
-        nets[net] = [join_net(head_text, elements, tail)]
-        stubs.append((net, shapes, new_point))
-        print(f"eco_splice: {net}: Via1 at {old_point} cut, stub to {move['new_cell']}/{move['new_pin']} at {new_point}")
+        # Cut the old pin's Via1 and every Metal1 shape inside the old pin's box
+        cut = [index for index, element in enumerate(elements)
+               if element_points(element)[0] == "Metal1" and element_points(element)[1]
+               and any(inside(element_points(element)[1][0], rect) for rect in old_rects)]
+        for index in sorted(cut, reverse=True):
+            del elements[index]
 
-    # Check the stubs against other nets' Metal2 and Via1
+        # Route the stub on Metal2 from the old access to the new pin, around other nets
+        path = None
+        for turn in stub_turns(old_point, new_point, dbu):
+            shapes = stub_shapes(old_point, new_point, turn)
+            if first_clash(nets, net, shapes, new_point) is None:
+                path = shapes
+                break
+        bridge = None
+        if path is None:
+            bridge = metal3_bridge(nets, net, elements, old_point, new_point, old_rects)
+        if path is None and bridge is None:
+            raise SpliceError(f"{net}: no stub to {move['new_cell']}/{move['new_pin']} keeps its spacing")
+        if path is not None:
+            elements += [f"Metal2 ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )" for start, end in path]
+        else:
+            # No Metal2 path leaves the old access, so the net's own Metal3 carries the bit over
+            removed, path, via2 = bridge
+            for index in sorted(removed, reverse=True):
+                del elements[index]
+            cut += removed
+            elements.append(f"Metal3 ( {new_point[0]} {old_point[1]} ) ( {old_point[0]} * )")
+            elements.append(f"Metal2 ( {new_point[0]} {old_point[1]} ) {via2}")
+            elements += [f"Metal2 ( {start[0]} {start[1]} ) ( {end[0]} {end[1]} )" for start, end in path]
+            print(f"eco_splice: {net}: no Metal2 stub keeps its spacing; Metal3 and Via2 carry the bit to "
+                  f"x {new_point[0]}, and the old access's Metal2 and Via2 go")
+        elements.append(f"Metal1 ( {new_point[0]} {new_point[1]} ) {access[2]}")
+        nets[net] = [join_net(head_text, elements, tail)]
+        stubs.append((net, path, new_point))
+        print(f"eco_splice: {net}: {len(cut)} shapes cut at {old_point}, stub of {len(path)} pieces to "
+              f"{move['new_cell']}/{move['new_pin']} at {new_point}")
+
+    # Check every stub once more against the spliced design
     for net, shapes, via_point in stubs:
-        boxes = []
-        for start, end in shapes:
-            boxes.append((min(start[0], end[0]) - HALF_WIDTH_M2, min(start[1], end[1]) - HALF_WIDTH_M2,
-                          max(start[0], end[0]) + HALF_WIDTH_M2, max(start[1], end[1]) + HALF_WIDTH_M2))
-        boxes.append((via_point[0] - VIA_PAD, via_point[1] - VIA_PAD, via_point[0] + VIA_PAD, via_point[1] + VIA_PAD))
-        for other, lines in nets.items():
-            if other == net:
-                continue
-            for element in net_parts(lines)[1]:
-                layer, points, via = element_points(element)
-                if not points:
-                    continue
-                if via and VIA1.match(via) or layer == "Metal2" and not via:
-                    xs = [point[0] for point in points]
-                    ys = [point[1] for point in points]
-                    pad = VIA_PAD if via else HALF_WIDTH_M2
-                    other_box = (min(xs) - pad, min(ys) - pad, max(xs) + pad, max(ys) + pad)
-                    for box in boxes:
-                        if (other_box[0] < box[2] + SPACING_M2 and box[0] < other_box[2] + SPACING_M2
-                                and other_box[1] < box[3] + SPACING_M2 and box[1] < other_box[3] + SPACING_M2):
-                            raise SpliceError(f"stub of {net} comes within Metal2 spacing of {other}: {element}")
+        clash = first_clash(nets, net, shapes, via_point)
+        if clash is not None:
+            raise SpliceError(f"stub of {net} comes within Metal2 spacing of {clash[0]}: {clash[1]}")
 
     # Write the ECO design
     Path(args.out).write_text(head + "".join("".join(nets[name]) for name in order) + foot)
