@@ -98,6 +98,7 @@ def require(metrics, keys, name, problems):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, help="reports folder of the layout flow")
+    parser.add_argument("--eco-reports", help="reports folder of a metal-only ECO on the layout")
     parser.add_argument("--rst", help="write the table as an RST list-table")
     args = parser.parse_args()
     reports = Path(args.reports)
@@ -171,6 +172,14 @@ def main():
                 routes.append((name, trunk, f"overflow_{name}", f"violations_{name}",
                                f"notch_port_markers_{name}"))
 
+    # Read the ECO's route of its changed nets, which holds every other net as routed above
+    if args.eco_reports:
+        eco = read_metrics(Path(args.eco_reports) / "eco.metrics", problems)
+        if eco is not None:
+            sources.append(("eco.metrics", eco))
+            require(eco, ["overflow_eco", "violations_eco", "held_markers_eco"], "eco.metrics", problems)
+            routes.append(("eco", eco, "overflow_eco", "violations_eco", "held_markers_eco"))
+
     # Report each global route and the detailed route after it
     rows = []
     for name, metrics, overflow_key, violations_key, notch_key in routes:
@@ -180,7 +189,7 @@ def main():
         line = f"{name} {shown(overflow)} gcells over"
         if violations_key:
             line += f", {shown(violations)} violations after the detailed route"
-            line += f" ({shown(notch)} port shapes at the notch)"
+            line += f" ({shown(notch)} " + ("markers on held nets and pins)" if name == "eco" else "port shapes at the notch)")
         else:
             line += ", no detailed route follows"
         say(line)

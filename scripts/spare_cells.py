@@ -233,6 +233,18 @@ def box_of(location, size):
     return (x, y, x + width, y + height)
 
 
+def centre_distance(placed, masters, first, second):
+    # Manhattan distance between two placed cells' centres, in um
+    centres = []
+    for name in (first, second):
+        component = placed.get(name)
+        if not component or component["location"] is None or component["master"] not in masters:
+            return None
+        box = box_of(component["location"], masters[component["master"]]["size"])
+        centres.append(((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    return abs(centres[0][0] - centres[1][0]) + abs(centres[0][1] - centres[1][1])
+
+
 def overlaps(first, second):
     return first[0] < second[2] - 1e-6 and second[0] < first[2] - 1e-6 \
         and first[1] < second[3] - 1e-6 and second[1] < first[3] - 1e-6
@@ -507,6 +519,14 @@ def main():
             nets = ", ".join(f"{pin} {net or 'open'}" for pin, net in cells.get(name, ("", {}))[1].items())
             report.say(f"  {name} {row['master']}, group g{spares[name][0]} {place}: {nets or 'no pin connected'}")
             report.say(f"    {row['reason']}")
+            for pin in liberty.get(cells.get(name, ("", {}))[0], {}).get("outputs", ()):
+                net = cells[name][1].get(pin)
+                for other, other_pin in net_pins.get(net, ()) if net else ():
+                    if (other, other_pin) == (name, pin):
+                        continue
+                    distance = centre_distance(placed, masters, name, other)
+                    report.say(f"    drives {other}/{other_pin} on {net}"
+                               + (f", {distance:.1f} um away" if distance is not None else ", not placed"))
         if not used:
             report.say("  none")
         report.say(f"groups no longer complete: {', '.join(f'g{group}' for group in spent) or 'none'}")

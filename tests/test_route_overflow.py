@@ -21,6 +21,7 @@ INTACT = {
                          "rounds 2\n",
 }
 INTACT_ROUTES = ["route_first", "route_repaired", "repair_1", "trunk_eco_1", "trunk_eco_2"]
+ECO_METRICS = "overflow_eco 0\nviolations_eco 0\nheld_markers_eco 68\n"
 
 
 def replace(files, name, old, new):
@@ -89,9 +90,11 @@ def non_integer(files):
     return "overflow_trunk_eco_1 is '0.0', not an integer"
 
 
-def run_check(folder, rst):
-    run = subprocess.run([sys.executable, "scripts/route_overflow.py", "--reports", str(folder), "--rst", str(rst)],
-                         capture_output=True, text=True)
+def run_check(folder, rst, eco=False):
+    command = [sys.executable, "scripts/route_overflow.py", "--reports", str(folder), "--rst", str(rst)]
+    if eco:
+        command += ["--eco-reports", str(folder)]
+    run = subprocess.run(command, capture_output=True, text=True)
     output = (run.stdout + run.stderr).strip()
     print(f"  exit {run.returncode}: {output.splitlines()[-1] if output else '(no output)'}")
     return run.returncode, output
@@ -141,6 +144,28 @@ def main():
         status, output = run_check(work / damage.__name__, work / f"{damage.__name__}.rst")
         verdict(status == 1 and reason in output, f"{damage.__name__} gave exit {status} "
                 f"('{reason}' and exit 1 expected)")
+
+    # Check the ECO's route beside the base's, intact and damaged
+    print("test: intact reports with an ECO")
+    files = dict(INTACT, **{"eco.metrics": ECO_METRICS})
+    write_reports(work / "intact_eco", files)
+    status, output = run_check(work / "intact_eco", work / "intact_eco.rst", eco=True)
+    verdict(status == 0 and f"PASS, {len(INTACT_ROUTES) + 1} global routes without overflow" in output,
+            f"the intact reports with an ECO gave exit {status}")
+    for name, text, reason in (
+            ("eco overflow", ECO_METRICS.replace("overflow_eco 0", "overflow_eco 3"), "eco has 3 gcells over"),
+            ("eco violation", ECO_METRICS.replace("violations_eco 0", "violations_eco 1"),
+             "after eco has 1 violations"),
+            ("eco key missing", ECO_METRICS.replace("violations_eco 0\n", ""), "eco.metrics lacks violations_eco"),
+            ("eco metrics missing", None, "eco.metrics is missing")):
+        print(f"damage: {name}")
+        files = dict(INTACT)
+        if text is not None:
+            files["eco.metrics"] = text
+        folder = work / name.replace(" ", "_")
+        write_reports(folder, files)
+        status, output = run_check(folder, work / f"{folder.name}.rst", eco=True)
+        verdict(status == 1 and reason in output, f"{name} gave exit {status} ('{reason}' and exit 1 expected)")
 
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 else 1
