@@ -119,11 +119,16 @@ pnr-gds: $(PNR_DIR)/ondes_plx.gds
 pnr-final-image: $(PNR_DIR)/reports/final.png
 pnr-crossing-hold: $(PNR_DIR)/reports/crossing_hold.rpt
 
-# Picture of the global route's overflow over the placed cells and SRAMs
+# Picture of the first global route's usage bands and overflow over the placed cells and SRAMs
 pnr-congestion-map: $(PNR_DIR)/reports/congestion.png
 
-$(PNR_DIR)/reports/congestion.png: scripts/congestion_map.py $(PNR_DIR)/route.odb
+# Usage of every gcell at the first global route, routed again on the route stage's input
+$(PNR_DIR)/reports/usage_route_first.rpt: scripts/gcell_usage.tcl $(PNR_COMMON) $(PNR_ROUTE_HOOK) $(PNR_DIR)/route.odb
+	GCELL_USAGE=$@ $(PNR) -log $(PNR_DIR)/logs/gcell_usage.log scripts/gcell_usage.tcl
+
+$(PNR_DIR)/reports/congestion.png: scripts/congestion_map.py $(PNR_DIR)/route.odb $(PNR_DIR)/reports/usage_route_first.rpt
 	python3 scripts/congestion_map.py --def $(PNR_DIR)/shift_hold.def --overflow $(PNR_DIR)/reports/overflow_route_first.rpt \
+		--usage $(PNR_DIR)/reports/usage_route_first.rpt \
 		$(foreach macro,$(PNR_MACROS),--lef $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(macro).lef) $(KIT_DIR)/sg13g2_sram/lef/$(macro).lef)) \
 		--png $@
 

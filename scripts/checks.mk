@@ -69,7 +69,7 @@ l-utilization:
 # Pins of the LEF view against release 1.3's
 # Antenna figures that moved are listed, and a pin added, removed or changed in shape, layer or direction fails.
 LEF_PINS_LEF ?= build/views/ondes_plx.lef
-LEF_PINS_REFERENCE = runs/lef_pins_2_0.tsv
+LEF_PINS_REFERENCE ?= runs/lef_pins_2_0.tsv
 
 lef-pins-compare: scripts/lef_pins.py $(LEF_PINS_REFERENCE)
 	python3 scripts/lef_pins.py compare $(LEF_PINS_REFERENCE) $(LEF_PINS_LEF) --report $(CHECK_REPORT_DIR)/lef_pins_compare.rpt \
@@ -98,9 +98,13 @@ crossing-counts:
 		$(foreach lef,$(filter-out %/sg13g2_stdcell.lef,$(PNR_LEFS)),--lef $(lef)) --rst $(CHECK_REPORT_DIR)/crossing_counts.rst
 
 # Overflow of every global route, and violations of the detailed route after it
+# An ECO's layout adds the route of its changed nets (ROUTE_OVERFLOW_ECO_REPORTS).
+ROUTE_OVERFLOW_ECO_REPORTS ?=
+
 route-overflow:
 	@mkdir -p $(CHECK_REPORT_DIR)
-	python3 scripts/route_overflow.py --reports $(PNR_DIR)/reports --rst $(CHECK_REPORT_DIR)/route_overflow.rst
+	python3 scripts/route_overflow.py --reports $(PNR_DIR)/reports --rst $(CHECK_REPORT_DIR)/route_overflow.rst \
+		$(if $(ROUTE_OVERFLOW_ECO_REPORTS),--eco-reports $(ROUTE_OVERFLOW_ECO_REPORTS))
 
 # Run every check, and report each verdict even after a failure
 OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization clock-gating spare-cells \
@@ -130,6 +134,7 @@ OWN_CHECK_TESTS = \
 	"python3 tests/test_eco_layers.py --work $(CHECK_TEST_DIR)/eco_layers" \
 	"python3 tests/test_crossing_counts.py --work $(CHECK_TEST_DIR)/crossing_counts" \
 	"python3 tests/test_route_overflow.py --work $(CHECK_TEST_DIR)/route_overflow" \
+	"python3 tests/test_congestion_map.py --work $(CHECK_TEST_DIR)/congestion_map" \
 	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --revision $(SPARE_REVISION) --work $(CHECK_TEST_DIR)/spare_cells" \
 	"python3 tests/test_lef_pins.py --lef $(LEF_PINS_LEF) --work $(CHECK_TEST_DIR)/lef_pins" \
 	"python3 tests/test_views_compare.py --views $(VIEWS_DIR) --work $(CHECK_TEST_DIR)/views_compare"
