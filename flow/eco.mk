@@ -2,14 +2,15 @@
 # The release's RTL, tests and flow stay as they are. An ECO's RTL and test changes are patches in
 # eco/NAME/, applied here to a copy of the sources, and its netlist change is a script on the routed
 # database that uses the spare cells and adds, moves or resizes no cell.
-# No ECO has been made on the release 2.0 base yet. eco/clear_gap/ holds release 1.3's ECO on release
-# 1.2 as its record: its patches are in the sources now, so applying them again stops, and its change
-# script names release 1.2's nets. Name a new ECO with ECO=NAME.
+# eco/apply_drop/ is release 2.2's ECO on release 2.1, which make signoff runs (RELEASE_ECO in the
+# Makefile). eco/clear_gap/ holds release 1.3's ECO on release 1.2 as its record: its patches are in
+# the sources now, so applying them again stops, and its change script names release 1.2's nets.
 
 ECO ?=
 ECO_DIR = build/eco/$(ECO)
 ECO_COPY = $(ECO_DIR)/src
 ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_GRADE_130_DESIGN = $(ECO_DIR)/grade_130/design.json
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO)/*.patch))
 ECO_PNR = $(ECO_DIR)/pnr
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
@@ -18,23 +19,24 @@ ECO_REPORTS = $(ECO_DIR)/reports
 ECO_SIGNOFF_DIR = build/signoff/ondes_plx_eco_$(ECO)
 ECO_CONFIG = signoff/ondes_plx_eco_$(ECO).toml
 ECO_REVISION = $(shell sed -n 's/^eco_revision //p' eco/$(ECO)/change.tcl)
-ECO_SOURCES = design.json rtl tb model tests/cases
+ECO_SOURCES = design.json rtl tb model tests/cases tests/extra
 ECO_RTL = $(shell test -f $(ECO_DESIGN) && python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 export ECO_DIR
 
 .PHONY: eco eco-copy eco-synth eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-own-checks eco-check-chains eco-unit \
-	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-tests-release eco-paths eco-layout-picture
+	eco-signoff-sources eco-views-compare eco-views-readback eco-picture eco-tests-release eco-paths eco-paths-views eco-layout-picture eco-tests-release-runs
 
 # Layout, views and reports of the ECO
-eco: eco-copy eco-layout eco-gds eco-views eco-layers eco-spare-cells eco-picture
+# The layers report is one of the ECO's own checks, so a miss there leaves the sign-off runs to go on.
+eco: eco-copy eco-synth eco-layout eco-gds eco-views eco-paths-views eco-spare-cells eco-picture
 
 # Copy the sources into a folder and apply patches there: $(call eco_sources,FOLDER,PATCHES)
 define eco_sources
 	rm -rf $(1)
 	mkdir -p $(1)/tests
 	cp -r design.json rtl tb model $(1)/
-	cp -r tests/cases $(1)/tests/
+	cp -r tests/cases tests/extra $(1)/tests/
 	@for patch in $(2); do \
 		echo "eco: applying $$patch to $(1)"; \
 		patch -p1 -s --no-backup-if-mismatch -d $(1) < $$patch || exit 1; \
@@ -42,7 +44,7 @@ define eco_sources
 endef
 
 # Copy the sources and apply the patches
-eco-copy: $(ECO_DESIGN)
+eco-copy: $(ECO_DESIGN) $(ECO_GRADE_130_DESIGN)
 
 ifeq ($(strip $(ECO)),)
 $(ECO_DESIGN) $(ECO_PNR)/final.def: eco-none
@@ -54,6 +56,11 @@ endif
 $(ECO_DESIGN): $(ECO_PATCHES) scripts/eco_design.py $(shell git ls-files $(ECO_SOURCES) 2> /dev/null)
 	$(call eco_sources,$(ECO_COPY),$(ECO_PATCHES))
 	python3 scripts/eco_design.py --copy $(ECO_COPY) --out $@
+
+# Design description of the copy at the 130 MHz grade
+# It is made from the copy's own description, so that its bench and cases run the patched sources.
+$(ECO_GRADE_130_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+	python3 scripts/grade_design.py --design $(ECO_DESIGN) --period $(GRADE_130_PERIOD) --out $@
 
 # Synthesize the patched RTL, as the reference of the ECO's sign-off
 eco-synth: $(ECO_DESIGN)
@@ -72,7 +79,7 @@ $(ECO_PNR)/final.def: flow/eco.tcl flow/eco_route.tcl flow/eco_final.tcl scripts
 	ECO_DIR=$(ECO_PNR) ECO_CHANGE=eco/$(ECO)/change.tcl ECO_SPARES=eco/$(ECO)/spares.tsv $(call eco_run,eco)
 	@grep '^eco:' $(ECO_PNR)/logs/eco.log
 	ECO_DIR=$(ECO_PNR) $(call eco_run,eco_route)
-	@grep -E '^eco_route:|Violations left|DRT-9950|DRT-9828' $(ECO_PNR)/logs/eco_route.log
+	@grep '^eco_route:' $(ECO_PNR)/logs/eco_route.log
 	python3 scripts/eco_splice.py --netlist-def $(ECO_PNR)/netlist.def --routed-def $(ECO_PNR)/routed.def \
 		--routed-nets $(ECO_PNR)/routed_nets.txt --revision-moves $(ECO_PNR)/revision_moves.tsv \
 		--lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef --out $(ECO_PNR)/final.def.tmp
@@ -112,7 +119,11 @@ ECO_CHECK_VARS = CHECK_DEF=$(ECO_PNR)/final.def CHECK_NETLIST=$(ECO_PNR)/final.v
 	CHECK_SCAN=$(ECO_PNR)/ondes_plx.scan CHECK_SPARE_MANIFEST=$(ECO_PNR)/spare_cells.tsv \
 	CHECK_SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) CHECK_REPORT_DIR=$(ECO_REPORTS) SCAN_SHIFT_WORK=$(ECO_DIR)/scan_shift \
 	RESET_X_DIR=$(ECO_DIR)/sim_reset_x RESET_X_RTL="$(ECO_RTL)" SPARE_REVISION=$(ECO_REVISION) \
-	SPARE_USED=eco/$(ECO)/spares.tsv
+	SPARE_USED=eco/$(ECO)/spares.tsv LEF_PINS_LEF=$(ECO_VIEWS_DIR)/ondes_plx.lef \
+	LEF_PINS_REFERENCE=$(ECO_LEF_PINS_REFERENCE) ROUTE_OVERFLOW_ECO_REPORTS=$(ECO_PNR)/reports
+
+# The ECO's abstract is compared pin by pin with its base release's
+ECO_LEF_PINS_REFERENCE = runs/lef_pins_2_1.tsv
 
 eco-spare-cells: $(ECO_PNR)/final.v $(ECO_PNR)/final.def
 	@mkdir -p $(ECO_REPORTS)
@@ -140,10 +151,31 @@ eco-check-chains: $(ECO_PNR)/final.def $(ECO_PNR)/ondes_plx.scan
 eco-unit: $(ECO_DESIGN)
 	$(MAKE) --no-print-directory -C $(ECO_COPY) -f $(CURDIR)/tb/unit/unit.mk unit UNIT_DIR=$(CURDIR)/$(ECO_DIR)/unit
 
-# Sign-off of the ECO's sources alone, as CI runs it
+# Sign-off of the ECO's sources alone at both grades, as CI runs it
+ECO_CONFIG_130 = signoff/ondes_plx_eco_$(ECO)_130.toml
+
 eco-signoff-sources: $(ECO_DESIGN)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/ci_eco_$(ECO)
+
+eco-signoff-sources-130: $(ECO_GRADE_130_DESIGN)
+	signoff run $(ECO_CONFIG_130) --only lock,design,bench -j $(SIGNOFF_JOBS) \
+		--out build/signoff/ci_eco_$(ECO)_130
+
+# Soft clear bench of the copy, with the runs of the ECO's configuration
+eco-extra-bench: $(ECO_DESIGN)
+	$(MAKE) --no-print-directory extra-bench EXTRA_BENCH_CONFIG=$(ECO_CONFIG) EXTRA_BENCH_RTL="$(ECO_RTL)" \
+		EXTRA_BENCH_DIR=$(ECO_DIR)/extra_bench
+
+# Grid current of the ECO's layout at the 130 MHz workload, from its sign-off run at that grade
+ECO_SIGNOFF_130_DIR = build/signoff/ondes_plx_eco_$(ECO)_130
+
+eco-grid-current-130:
+	@mkdir -p $(ECO_REPORTS)
+	$(MAKE) --no-print-directory grid-current-130 CHECK_DEF=$(ECO_PNR)/final.def \
+		CHECK_SIGNOFF_130_DIR=$(ECO_SIGNOFF_130_DIR) CHECK_REPORT_DIR=$(ECO_REPORTS)
+
+.PHONY: eco-signoff-sources-130 eco-extra-bench eco-grid-current-130
 
 # Pictures of the ECO: the block with the used spares and moved revision bits marked, and a close view
 eco-picture: $(ECO_PNR)/final.def
@@ -154,36 +186,69 @@ eco-picture: $(ECO_PNR)/final.def
 		--block-png $(ECO_REPORTS)/eco_block.png --close-png $(ECO_REPORTS)/eco_close.png
 
 # The ECO's test patches alone on the release's RTL, where the new tests must fail
+# The extra testbench's apply_drop run and the lanes unit bench at both LANES must report the apply
+# copied during the dropped rest; the ID checks fail there too, since the release reads 0x02.
 ECO_RELEASE_COPY = $(ECO_DIR)/src_release
 ECO_TEST_PATCHES = $(filter-out eco/$(ECO)/rtl.patch,$(ECO_PATCHES))
-ECO_RELEASE_RUN = clear_gap
+ECO_RELEASE_WORK = $(ECO_DIR)/tests_release
+ECO_RELEASE_RTL = $(shell test -f $(ECO_RELEASE_COPY)/design.json && python3 -c 'import json; \
+	print(" ".join("$(ECO_RELEASE_COPY)/" + path for path in json.load(open("$(ECO_RELEASE_COPY)/design.json"))["files"]))')
 
 eco-tests-release: $(ECO_TEST_PATCHES)
 	$(call eco_sources,$(ECO_RELEASE_COPY),$(ECO_TEST_PATCHES))
-	@sh $(ECO_RELEASE_COPY)/tb/unit/run_back.sh $(CURDIR)/$(ECO_DIR)/unit_release/back > $(ECO_DIR)/unit_release.log 2>&1; \
-	grep -E 'clear sweep.*offsets|ERROR|BACK (PASS|FAIL)' $(ECO_DIR)/unit_release.log; \
-	$(MAKE) --no-print-directory -C $(ECO_RELEASE_COPY) -f tb/bench.mk bench BENCH_RUNS=$(ECO_RELEASE_RUN) \
-		BENCH_DIR=$(CURDIR)/$(ECO_DIR)/bench_release > $(ECO_DIR)/bench_release.log 2>&1; \
-	grep -B1 'BENCH ERROR' $(ECO_DIR)/bench_release/$(ECO_RELEASE_RUN).log | grep -E 'drain|ERROR'; \
-	tail -n 2 $(ECO_DIR)/bench_release.log; \
-	if grep -q 'offsets failed' $(ECO_DIR)/unit_release.log && grep -q 'BACK FAIL' $(ECO_DIR)/unit_release.log \
-		&& grep -q 'BENCH FAIL' $(ECO_DIR)/bench_release/$(ECO_RELEASE_RUN).log; then \
-		echo "eco-tests-release: the unit sweeps and $(ECO_RELEASE_RUN) fail on the release's RTL, as they must"; \
-	else echo "eco-tests-release: a new test passed on the release's RTL"; exit 1; fi
+	@mkdir -p $(ECO_RELEASE_WORK)
+	@$(MAKE) --no-print-directory eco-tests-release-runs
 
-# Worst setup and hold paths through the ECO's cells, with sign-off's parasitics
-ECO_PATHS_PINS = $(shell sed -n 's/^\(spare_[a-z0-9_]*\)\t.*/\1/p' eco/$(ECO)/spares.tsv | sed 's|$$|/*|')
+eco-tests-release-runs:
+	@status=0; \
+	for lanes in 2 4; do \
+		log=$(ECO_RELEASE_WORK)/lanes_$$lanes.log; \
+		LANES=$$lanes sh $(ECO_RELEASE_COPY)/tb/unit/run_lanes.sh $(CURDIR)/$(ECO_RELEASE_WORK)/lanes_$$lanes > $$log 2>&1; \
+		grep -m 3 -i 'apply copied during the dropped rest\|copy seen in cycle' $$log; \
+		if grep -q 'apply copied during the dropped rest' $$log; then \
+			echo "eco-tests-release: lanes_$$lanes fails on the release's RTL, as it must"; \
+		else echo "eco-tests-release: lanes_$$lanes did not report the early copy, see $$log"; status=1; fi; \
+	done; \
+	printf '%s\n' $(ECO_RELEASE_COPY)/tests/extra/ondes_plx_extra_tb.sv $(ECO_RELEASE_RTL) $(BENCH_MODELS) \
+		$(BENCH_LIBRARIES) > $(ECO_RELEASE_WORK)/files.f; \
+	log=$(ECO_RELEASE_WORK)/apply_drop.log; \
+	$(SIM) sim -f $(ECO_RELEASE_WORK)/files.f --top ondes_plx_extra_tb -DFUNCTIONAL --threads 1 --seed 1 \
+		--cache $(ECO_RELEASE_WORK)/cache +test=apply_drop +period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; \
+	grep -E 'BENCH ERROR: .*(round|ID)' $$log | cut -c1-160 | head -30; \
+	if grep -q '^BENCH FAIL' $$log && grep -q 'BENCH ERROR: .*apply round' $$log; then \
+		echo "eco-tests-release: apply_drop fails on the release's RTL in rounds" \
+			$$(grep 'BENCH ERROR' $$log | grep -o 'apply round [0-9]*' | sort -u -k3n | awk '{print $$3}' | tr '\n' ' '); \
+	else echo "eco-tests-release: apply_drop did not fail its rounds, see $$log"; status=1; fi; \
+	exit $$status
 
-eco-paths: $(ECO_PNR)/final.def
-	@mkdir -p $(ECO_REPORTS)
-	@rm -f $(ECO_REPORTS)/eco_paths.rpt
-	@for run in "func slow" "func fast" "shift slow" "shift fast"; do \
-		ECO_PATHS_RUN="$$run" ECO_PATHS_DEF=$(ECO_PNR)/final.def ECO_PATHS_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics \
+# Worst setup and hold paths through the ECO's cells and the loads they drive
+# eco-paths reads sign-off's parasitics; eco-paths-views reads the views' extraction of the ECO's
+# database, so the new nets can be timed at both corners and both clocks ahead of sign-off.
+ECO_PATHS_PINS = $(shell sed -n 's/^\(spare_[a-z0-9_]*\)\t.*/\1/p' eco/$(ECO)/spares.tsv | sed 's|$$|/*|') \
+	$(shell sed -n 's/^eco_connect \([^s][^ ]*\) \([A-Z0-9_]*\) eco_.*/\1\/\2/p' eco/$(ECO)/change.tcl)
+ECO_PATHS_RUNS = "func slow 8.51" "func fast 8.51" "func slow 7.69" "func fast 7.69" "shift slow 8.51" "shift fast 8.51"
+ECO_VIEWS_PARASITICS = $(ECO_DIR)/views_parasitics
+
+eco_paths = @mkdir -p $(ECO_REPORTS); rm -f $(2); \
+	for run in $(ECO_PATHS_RUNS); do \
+		set -- $$run; \
+		PLX_CLK_PERIOD=$$3 ECO_PATHS_RUN="$$1 $$2" ECO_PATHS_DEF=$(ECO_PNR)/final.def ECO_PATHS_SPEF_DIR=$(1) \
 		ECO_PATHS_PINS="$(ECO_PATHS_PINS)" $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl \
 			> $(ECO_DIR)/eco_paths.log 2>&1 || { tail -5 $(ECO_DIR)/eco_paths.log; exit 1; }; \
-		grep '^PATH' $(ECO_DIR)/eco_paths.log | tee -a $(ECO_REPORTS)/eco_paths.rpt; \
-	done
-	@test -s $(ECO_REPORTS)/eco_paths.rpt
+		grep '^PATH' $(ECO_DIR)/eco_paths.log | sed "s/^PATH /PATH $$3 /" | tee -a $(2); \
+	done; \
+	test -s $(2); \
+	awk '$$6 != "all" && $$7 < 0 { bad = 1; print "eco-paths: negative slack through " $$6 " in " $$3 " at the " $$4 " corner and " $$2 " ns" } \
+		END { exit bad }' $(2)
+
+eco-paths: $(ECO_PNR)/final.def
+	$(call eco_paths,$(ECO_SIGNOFF_DIR)/parasitics,$(ECO_REPORTS)/eco_paths.rpt)
+
+eco-paths-views: $(ECO_PNR)/final.def eco-views
+	@mkdir -p $(ECO_VIEWS_PARASITICS)
+	ln -sfn $(abspath $(ECO_VIEWS_DIR))/ondes_plx_slow.spef $(ECO_VIEWS_PARASITICS)/slow_1p08V_125C.spef
+	ln -sfn $(abspath $(ECO_VIEWS_DIR))/ondes_plx_fast.spef $(ECO_VIEWS_PARASITICS)/fast_1p32V_m40C.spef
+	$(call eco_paths,$(ECO_VIEWS_PARASITICS),$(ECO_REPORTS)/eco_paths_views.rpt)
 
 # Small picture of the ECO's routed layout for the README, written into runs/
 eco-layout-picture: flow/route_image.tcl $(ECO_PNR)/final.def

@@ -8,7 +8,7 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--design", required=True, help="design description to start from, such as design.json")
     parser.add_argument("--period", type=float, required=True, help="clk period of the grade, in ns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

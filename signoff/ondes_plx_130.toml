@@ -4,6 +4,12 @@ include = ["signoff/ondes_plx.limits.toml", "signoff/ondes_plx_common.toml"]
 # Design description with clk at 7.69 ns and clk_reg at 15.38 ns (make grade-design)
 design = "build/grade_130/design.json"
 
+# Release 2.1's layout
+[files]
+synth = "build/synth/ondes_plx.v"
+def = "build/pnr/final.def"
+gds = "build/pnr/ondes_plx.gds"
+
 # Modes
 # The flow exports PLX_CLK_PERIOD for its own grade, so each mode names the period it is signed off at.
 [[mode]]
@@ -24,3 +30,26 @@ max = 7.69
 [[goal]]
 figure = "power_mw"
 max = 54.0
+
+# The chip holds the abstract of release 1.1 (commit 84f4c0a), so its ports, pins
+# and outline stay; the SRAMs and channels inside the L may move.
+[frozen]
+start = "build/release_1_1/build/pnr/floorplan.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the chip holds the block's abstract of release 1.1"
+
+# A soft clear between a plot's two beats must keep the second beat (design review F1):
+# with release 1.2's keep_first back on the changed loads, the bench's clear_gap run fails.
+[[fault]]
+patch = "tests/faults/keep_first_loads.patch"
+fails = "bench"
+
+[power]
+workload = "test=workload"
+
+# Soft clear bench beside the locked one
+[[extra_bench]]
+top = "ondes_plx_extra_tb"
+files = ["tests/extra/ondes_plx_extra_tb.sv"]
+defines = ["FUNCTIONAL"]
+plusargs = ["+test=idle_clear", "+test=late_end +seed=1", "+test=late_end +seed=2", "+test=early_end", "+test=apply_drop"]

@@ -1,13 +1,8 @@
-# Ondes-PLX sign-off settings of both grades
+# Ondes-PLX sign-off settings shared by every configuration
 patience = 4
 # clk_reg is clk divided by two outside the block with rising edges aligned,
 # and the constraints time the two as one synchronous pair.
 related_clocks = [["clk", "clk_reg"]]
-
-[files]
-synth = "build/synth/ondes_plx.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/ondes_plx.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -73,29 +68,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
 reason = "scan chains are stitched by placement after the first global placement"
-
-# The chip holds the abstract of release 1.1 (commit 84f4c0a), so its ports, pins
-# and outline stay; the SRAMs and channels inside the L may move.
-[frozen]
-start = "build/release_1_1/build/pnr/floorplan.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the chip holds the block's abstract of release 1.1"
-
-# A soft clear between a plot's two beats must keep the second beat (design review F1):
-# with release 1.2's keep_first back on the changed loads, the bench's clear_gap run fails.
-[[fault]]
-patch = "tests/faults/keep_first_loads.patch"
-fails = "bench"
-
-[power]
-workload = "test=workload"
-
-# Soft clear bench beside the locked one
-[[extra_bench]]
-top = "ondes_plx_extra_tb"
-files = ["tests/extra/ondes_plx_extra_tb.sv"]
-defines = ["FUNCTIONAL"]
-plusargs = ["+test=idle_clear", "+test=late_end +seed=1", "+test=late_end +seed=2", "+test=early_end", "+test=apply_drop"]
 
 # Scan port budgets in functional mode
 # The specification budgets the scan ports in shift only. They carry no
