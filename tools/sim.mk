@@ -47,18 +47,22 @@ sim-reset-x:
 .PHONY: sim-reset-x
 
 # Soft clear bench beside the locked one
-# The runs are read from the sign-off configuration's [[extra_bench]] table, so that both run the same list.
+# The bench file and the runs are read from the [[extra_bench]] table of the configuration under test,
+# so that both run the same bench and list.
 EXTRA_BENCH_DIR ?= build/extra_bench
 EXTRA_BENCH_TOP = ondes_plx_extra_tb
-EXTRA_BENCH_CONFIG = signoff/ondes_plx_common.toml
+EXTRA_BENCH_CONFIG ?= signoff/ondes_plx.toml
 EXTRA_BENCH_RTL ?= $(BENCH_RTL)
 EXTRA_BENCH_OPTS = --top $(EXTRA_BENCH_TOP) -DFUNCTIONAL --threads 1 --seed 1 --cache $(EXTRA_BENCH_DIR)/cache
-EXTRA_BENCH_RUNS = python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
-	print("\n".join(args for bench in config["extra_bench"] if bench["top"] == sys.argv[2] \
-	for args in bench["plusargs"]))' $(EXTRA_BENCH_CONFIG) $(EXTRA_BENCH_TOP)
+EXTRA_BENCH_READ = python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
+	print("\n".join(item for bench in config["extra_bench"] if bench["top"] == sys.argv[2] \
+	for item in bench[sys.argv[3]]))' $(EXTRA_BENCH_CONFIG) $(EXTRA_BENCH_TOP)
+EXTRA_BENCH_RUNS = $(EXTRA_BENCH_READ) plusargs
 
 extra_bench_files = mkdir -p $(EXTRA_BENCH_DIR) && \
-	printf '%s\n' tests/extra/$(EXTRA_BENCH_TOP).sv $(EXTRA_BENCH_RTL) $(BENCH_MODELS) $(BENCH_LIBRARIES) \
+	$(EXTRA_BENCH_READ) files > $(EXTRA_BENCH_DIR)/bench_files.txt && test -s $(EXTRA_BENCH_DIR)/bench_files.txt \
+	|| { echo "extra-bench: no files of $(EXTRA_BENCH_TOP) in $(EXTRA_BENCH_CONFIG)"; exit 1; }; \
+	{ cat $(EXTRA_BENCH_DIR)/bench_files.txt; printf '%s\n' $(EXTRA_BENCH_RTL) $(BENCH_MODELS) $(BENCH_LIBRARIES); } \
 	> $(EXTRA_BENCH_DIR)/files.f
 
 extra-bench:
