@@ -665,9 +665,13 @@ Errata
    * - A soft clear between a plot's two beats loses the second beat.
      - 1.0, 1.1, 1.2
      - 0x504C5801
+   * - A pending apply is copied while the rest of a dwell that a soft
+       clear interrupted is still being dropped.
+     - 1.0 to 2.1
+     - 0x504C5801, 0x504C5802
    * - none known
-     - 1.3, 2.0
-     - 0x504C5802
+     - 2.2
+     - 0x504C5803
 
 The plot FIFO writes a plot while it reads out the plots before it, and a
 write takes the RAM for its cycle. When the sink takes a plot's first beat
@@ -689,6 +693,28 @@ releases 1.0 to 1.2, 0x504C5802 in release 1.3). With an older revision,
 discard a packet that does not end in ``m_plot_tlast`` on its second beat,
 or keep ``m_plot_tready`` high whenever a soft clear may be written, so that
 no backlog of plots builds up.
+
+A soft clear that interrupts a dwell leaves the block accepting and
+dropping the rest of that dwell up to its ``s_video_tlast``. Releases 1.0 to
+2.1 take the end of the clear for a dwell boundary all the same, so a
+pending apply is copied during the drop: when the clear ends if the apply
+was written with the clear or while ``CLEAR_BUSY`` read 1, or in the cycle
+after the request reaches the core if it was written later. Your Doppler
+processor then sees ``s_video_tready`` fall inside what it sends as one
+dwell, for one cycle without a change of ``DWELL_CELLS`` and for the whole
+flush pass of the old length with one (two cycles a cell, up to 4,096
+cycles, during which it must hold its beat). Software sees
+``STATUS.APPLY_PENDING`` read 0 while the dwell is still arriving. No beat
+is lost and the next dwell is processed with the new set.
+
+Release 2.2 fixes it by a metal-only change of release 2.1: the copy waits
+for the interrupted dwell's ``s_video_tlast``, ``APPLY_PENDING`` stays 1
+until then, and ``s_video_tready`` stays high at the dwell rate for every
+dropped beat. The block's abstract, pins and timing budgets are unchanged.
+Software tells the revisions apart by ``ID`` (0x504C5801 in releases 1.0 to
+1.2, 0x504C5802 in releases 1.3 to 2.1, 0x504C5803 in release 2.2). With an
+older revision, write ``CTRL.APPLY`` only after the interrupted dwell has
+ended, or write it with no soft clear pending and no dwell cut short.
 
 Views
 -----

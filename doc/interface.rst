@@ -204,8 +204,8 @@ A soft clear does not close the port on a dwell in progress. From the cycle
 in which the request reaches the core, the beat accepted in that cycle and
 every later beat of the dwell, up to and including the one with
 ``s_video_tlast``, are accepted and dropped without counting protocol
-errors. ``s_video_tready`` stays high for them at the dwell rate above,
-except where a pending apply is copied during the drop (see Registers). A
+errors. ``s_video_tready`` stays high for them at the dwell rate above, also
+while an apply is pending (see Registers). A
 dwell whose first beat is accepted in that same cycle is dropped whole in
 the same way. If the clear is still running after the ``s_video_tlast``
 beat, ``s_video_tready`` is low from the next cycle until the clear ends.
@@ -415,7 +415,8 @@ Configuration is applied as one set. Writing ``CTRL.APPLY`` sets
 ``STATUS.APPLY_PENDING``. The core copies every staging register at the next
 dwell boundary, which is the first cycle in which no dwell is in progress
 (the previous dwell has finished its end-of-dwell drain, a soft clear has
-ended, or no dwell has started since reset). ``APPLY_PENDING`` then clears.
+ended and the rest of any dwell it interrupted has arrived, or no dwell has
+started since reset). ``APPLY_PENDING`` then clears.
 A dwell whose first beat is accepted after ``APPLY_PENDING`` reads 0 is
 processed with the new set.
 If the new ``DWELL_CELLS`` differs from the old one, the copy is followed by
@@ -438,26 +439,28 @@ counting errors. ``STATUS.CLEAR_BUSY`` is high from the write until the
 clear has finished. The reply store, the active configuration and a pending
 apply are kept.
 
-The rest of a dwell that a soft clear interrupted is not a dwell in
-progress, so a pending apply does not wait for its ``s_video_tlast``. If
-the rest is still arriving, the set is copied during the drop:
+The rest of a dwell that a soft clear interrupted still counts as a dwell
+in progress for a pending apply, also after ``CLEAR_BUSY`` has fallen. The
+copy waits for that dwell's ``s_video_tlast``, ``APPLY_PENDING`` reads 1
+until then, and ``s_video_tready`` stays high at the dwell rate for every
+dropped beat. The cycle that takes the rest's ``s_video_tlast`` ends the
+dwell as any last beat does: ``s_video_tready`` is low in the next cycle,
+the set is copied in that cycle and is active from the one after, and
+``APPLY_PENDING`` reads 0 from then on. A change of ``DWELL_CELLS`` then runs
+its flush pass before the port opens again. If the rest ends while the
+clear is still running, the copy happens in the later of the clear's last
+cycle and the cycle after the rest's last beat. The first dwell after the
+interrupted dwell's ``s_video_tlast`` is processed with the new set in every
+case.
 
-* An apply that is pending when the clear ends (written together with
-  ``SOFT_CLEAR`` or while ``CLEAR_BUSY`` reads 1) is copied in the cycle in
-  which the clear ends. The read that first shows ``CLEAR_BUSY`` low also
-  shows ``APPLY_PENDING`` low. Without a change of ``DWELL_CELLS`` this copy
-  costs no cycle of ``s_video_tready``.
-* An apply written after ``CLEAR_BUSY`` has fallen is copied in the cycle
-  after the request reaches the core (the ``clk`` cycle after the one in
-  which ``s_axil_bvalid`` rises), and ``s_video_tready`` is low in that
-  cycle. ``APPLY_PENDING`` reads 0 from then on.
-
-The new set is active from the copy, and the first dwell after the
-interrupted dwell's ``s_video_tlast`` is processed with it. If the copy
-changes ``DWELL_CELLS``, its flush pass also runs during the drop, with
-``FLUSH_BUSY`` high and ``s_video_tready`` low for the whole pass. The
-remaining beats are then accepted and dropped at the dwell rate. If you
-need the rest to be taken without a pause, write ``APPLY`` only after the
+Releases 1.0 to 2.1 take the end of the soft clear for a dwell boundary
+instead (see the integration notes, Errata). There, an apply that is pending
+when the clear ends is copied in the cycle the clear ends, and one written
+after ``CLEAR_BUSY`` has fallen is copied in the cycle after the request
+reaches the core, with ``s_video_tready`` low in that cycle. ``APPLY_PENDING``
+then reads 0 while the rest is still arriving, and a copy that changes
+``DWELL_CELLS`` runs its flush pass during the drop, with ``s_video_tready``
+low for the whole pass. With those releases, write ``APPLY`` only after the
 interrupted dwell has ended.
 
 Concurrent events
@@ -474,8 +477,8 @@ Concurrent events
      - the counter reads 1 afterwards: the increment is counted after the
        clear
    * - ``CTRL.APPLY`` written during a dwell
-     - the set is copied at the end of that dwell, or when a soft clear ends
-       while the dwell's rest is dropped (see Registers)
+     - the set is copied at the end of that dwell, also when a soft clear
+       interrupts it and its rest is dropped (see Registers)
    * - ``CTRL.APPLY`` written again while pending
      - one copy, of the registers as they are at the dwell boundary
    * - a reply stored while a plot is tagged

@@ -1094,24 +1094,34 @@ listed in ``build/pnr/spare_cells.tsv``).
    ``eco_revision``), lifting dont_touch from the cells and nets it touches,
    checks the used spares against the list, and drops the wires of every
    net whose pins changed. ``flow/eco_route.tcl`` holds every other net as
-   special wiring, routes the changed nets, and stops on a violation that
-   touches them. ``scripts/eco_splice.py`` writes their wiring into the
-   changed design, and for each revision bit cuts the old tie's Via1 and
-   the Metal2 over it and draws a Metal2 stub with a Via1 onto the other
-   tie of the pair, at the access that the router gave that pin in the
-   other pairs. It stops if a stub comes within Metal2 spacing of another
-   net. No cell is added, moved or resized, and fill stays in place.
+   special wiring, routes the changed nets, counts the global route's
+   overflow over the whole grid into the ECO's route metrics, and stops on
+   a violation that touches them. ``scripts/eco_splice.py`` writes their
+   wiring into the changed design. For each revision bit it removes every
+   Metal1 shape and Via1 inside the old tie pin's box, and routes a Metal2
+   stub with a Via1 onto the other tie of the pair, at the access that the
+   router gave that pin in the other pairs, trying runs up to 4 um above
+   and below the pins against other nets' Metal2 wires, patches and vias.
+   Where no such stub keeps its spacing, it carries the bit's own Metal3 on
+   to the new pin's column and drops a Via2 there, and the layers report
+   then fails. No cell is added, moved or resized, and fill stays in place.
 #. ``make eco-gds``, ``eco-views``, ``eco-layers`` and ``eco-spare-cells``
    stream the layout, write its hand-off views, report the layers changed
    net by net against the base, and check the spares with the list and the
-   new revision.
+   new revision. The spare report names each load of a used spare with its
+   distance. ``make eco-paths-views`` times the paths through the used
+   spares and their loads on the views' extraction, at both corners and
+   both clocks, and fails on a negative slack there, so that a hold miss
+   on the new nets is found before sign-off. ``make eco-tests-release``
+   runs the new tests on the base's RTL, where they must fail.
 #. Sign the fix off with ``signoff/ondes_plx_eco_NAME.toml``: the same
    limits, the copy's design, the new synthesis as reference, and a
    ``[frozen]`` table against the base's routed DEF that keeps ports, pins,
    pin order, outline, placement, base layers, clock tree and netlist, with
    the rewired cells under ``except`` and the unchanged metal and via layers
-   under ``layers``. ``make signoff`` runs it after the base's sign-off, and
-   ``make eco-own-checks`` runs the project's checks on the ECO's layout.
+   under ``layers``, at each grade. ``make signoff`` runs them after the
+   base's sign-off, and ``make eco-own-checks`` runs the project's checks
+   on the ECO's layout.
 
 The held nets are needed because the router, left alone, moves the
 neighbours of the nets it routes, clock trunks among them, even where their
@@ -1163,3 +1173,70 @@ from the pointer logic on R8, and no flip-flop:
 
 Revision bits 0 and 1 move to the other cell of their pairs, which sets the
 version field to 0x02.
+
+Metal-only ECO on release 2.1 (release 2.2)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 treats the end of a soft clear as a dwell boundary even while
+the rest of the interrupted dwell is still being dropped. A pending apply
+is then copied during the drop, ``APPLY_PENDING`` clears before the
+dwell's ``s_video_tlast``, and an apply that changes ``DWELL_CELLS`` runs
+its flush pass with ``s_video_tready`` low in the middle of what the
+Doppler processor sends as one dwell (review row K6).
+
+The intended behaviour follows the rule for every other dwell. While
+``skip`` is set, the copy waits and ``s_video_tready`` stays high at the
+dwell rate for every dropped beat, also with an apply pending. The cycle
+that takes the rest's ``s_video_tlast`` (cycle T) ends the dwell as any
+last beat does: ``s_video_tready`` is low in cycle T + 1, the copy is
+enabled in T + 1, the new set is active from T + 2 and ``APPLY_PENDING``
+reads 0 from then on. Without a change of ``DWELL_CELLS``,
+``s_video_tready`` is high again in T + 2; with one, the flush pass of the
+old length runs first. A rest that ends while the clear runs leaves a true
+dwell boundary at the end of the clear, and the copy happens there as in
+release 2.1, or in T + 1 when the last beat arrives in the clear's last
+cycle.
+
+The RTL patch (``eco/apply_drop/rtl.patch``) adds ``!skip`` to the copy
+term and ORs ``skip`` into the ready results of the cycles without a beat
+and with a beat that is not the last. Both read only ``skip``, a ``clk``
+register, so the late ``s_video_tvalid`` and ``s_video_tlast`` paths keep
+their last gates and no new path starts in ``clk_reg``. ``plx_regs`` sets
+the revision to 0x03.
+
+The netlist change builds these three terms with four cells of spare group
+g101, which stands 9 to 41 um from the loads, and no flip-flop or clock
+gate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - spare
+     - inputs
+     - output and loads
+     - function
+   * - ``spare_g101_or2`` (``sg13g2_or2_1``)
+     - ``_01888_``, ``video_in.skip``
+     - ``eco_copy_blocked``, into ``_26011_`` (the configuration gate's
+       enable) and ``_48761_`` (ready's pending-apply term), in place of
+       ``_01888_``
+     - the copy held while ``skip`` is set
+   * - ``spare_g101_nor2`` (``sg13g2_nor2_1``) and ``spare_g101_inv``
+       (``sg13g2_inv_2``)
+     - ``_24653_``, ``video_in.skip``
+     - ``eco_beat_ready``, into ``_48768_`` B2 in place of ``_24653_``
+     - ready's beat result ORed with ``skip``
+   * - ``spare_g101_mux2`` (``sg13g2_mux2_1``)
+     - ``_24649_`` on A0, its own tied-low A1, ``video_in.skip`` on S
+     - ``eco_idle_ready_n``, into ``_48769_`` A2 in place of ``_24649_``
+     - the inverse of ready's no-beat result, cleared while ``skip`` is set
+
+Revision bit 0 moves to the tie-high cell of its pair, which sets the
+version field to 0x03. On release 2.1's routing the old access is walled in
+on Metal2 (``_01089_`` runs between the two ties' pins and ``_01121_`` above
+the old via), so no Metal2 stub keeps its spacing. The splice carries the
+bit's own Metal3 on to the new pin's column and drops a Via2 and a Metal2
+run onto it there, and removes the old access's Via1, Metal2 and Via2. The
+bit net therefore changes on Via1, Metal2, Via2 and Metal3, against a
+target of Metal1, Via1 and Metal2 (review row C4 and the ECO's pending
+list).
