@@ -290,7 +290,11 @@ RTL of release 2.0.
      - medium
      - The ECO cuts the old pin's Via1 and the Metal2 over it and draws a
        Metal2 stub with a Via1 onto the other tie. The layers report holds
-       each bit net to Metal1, Via1 and Metal2.
+       each bit net to Metal1, Via1 and Metal2. From release 2.2 the splice
+       removes every Metal1 shape and Via1 inside the old pin's box and
+       searches the stub around other nets; where the old access is walled
+       in on Metal2 it carries the bit's own Metal3 to the new pin, which the
+       layers report fails (release 2.2, ``signoff/pending``).
      - sign-off ``lvs`` and ``drc`` on the ECO layout; ``make eco-layers``
    * - C5
      - With no CI step applying the ``eco/`` patches, the ECO
@@ -454,3 +458,87 @@ Rows J1 to J5 come from the plan review of release 2.1, which closes release
      - ``measured_global_route`` in ``flow/common.tcl``; ``make
        route-overflow`` in the own checks, with
        ``tests/test_route_overflow.py`` (14 cases)
+
+Rows K1 to K6 come from the plan review of release 2.2, the metal-only ECO
+``apply_drop`` on release 2.1. K6 is the defect that the ECO mends.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The new revision fails the locked testbench on the patched RTL: the
+       block testbench and ``tests/cases/config.txt`` read ``ID``
+       0x504C5802 with a full mask, and the model and a unit bench expect
+       0x02.
+     - high
+     - The ECO's test patch carries the ``ID`` checks of 0x504C5803 into
+       the copy's block testbench, cases, model and unit benches. The
+       sources keep release 2.1's.
+     - ``eco/apply_drop/tests.patch``; the ECO configurations' ``bench``
+       (S13); ``make eco-tests-release`` shows the ``ID`` checks failing on
+       release 2.1's RTL
+   * - K2
+     - The extra testbench cannot carry the new checks: the ECO copy left
+       out ``tests/extra/``, and the shared configuration part named the
+       root's extra testbench, so the ECO configurations would have run
+       release 2.1's ``apply_drop``, which fails on the fixed RTL.
+     - high
+     - The copy takes ``tests/extra/``, each configuration names its own
+       extra testbench, and ``make extra-bench`` reads the configuration
+       under test.
+     - ``flow/eco.mk`` (``eco-copy``, ``eco-extra-bench``),
+       ``tools/sim.mk``; CI steps ``eco-copy`` and ``eco-extra-bench``
+   * - K3
+     - The shared part's ``[frozen]`` and ``[[fault]]`` break the ECO
+       configurations: a second ``[frozen]`` is an error, the inherited one
+       would pass a moved or resized cell, and the inherited fault patches
+       the root RTL that the ECO's bench never simulates.
+     - high
+     - ``[frozen]``, ``[[fault]]``, ``[[extra_bench]]``, ``[files]`` and
+       ``[power]`` stand in each configuration. The ECO's frozen table holds
+       release 2.1's routed DEF, and its fault rebuilds the copy.
+     - sign-off ``frozen`` and ``faults`` in the ECO configurations (S13);
+       the fault runs the copy's extra testbench by command, since a bench
+       fault cannot see it (``signoff/pending``, tool row)
+   * - K4
+     - A ready term read from the apply request adds a ``clk_reg`` to
+       ``clk`` hold path through spares that metal cannot pad, beside the
+       path that sets the early ``clk_reg`` window (0.3877 ns fast, floor
+       0.27 ns).
+     - medium
+     - Ready reads ``skip`` alone, a ``clk`` register. The ECO's paths and
+       the views' window are checked at the fast corner at both grades.
+     - ``make eco-paths-views`` (hold through the new cells +0.344 ns fast
+       at both periods) and ``make eco-views-compare`` (early window 0.36 ns
+       at both clocks, set by the same path as in release 2.1)
+   * - K5
+     - The 130 MHz ECO configuration has no right design description: the
+       grade's is built from the root ``design.json`` with release 2.1's
+       RTL, and the copy's keeps 8.51 ns clocks, so the workload would run
+       at 117.5 MHz and the power check would miss (row G4).
+     - medium
+     - ``make eco-copy`` builds the 130 MHz description from the copy's at
+       7.69 and 15.38 ns, and ``scripts/grade_design.py`` names its input.
+     - ``signoff/ondes_plx_eco_apply_drop_130.toml``; its ``power`` and
+       ``goals`` (S13)
+   * - K6
+     - After a soft clear, ``plx_video_in`` still drops the rest of the
+       interrupted dwell but takes the end of the clear for a dwell
+       boundary: a pending apply is copied during the drop,
+       ``APPLY_PENDING`` reads 0 while the dwell still arrives, and a change
+       of ``DWELL_CELLS`` runs its flush pass with ``s_video_tready`` low for
+       up to 4,096 cycles inside one dwell. Releases 1.0 to 2.1 have it.
+     - high
+     - ECO ``apply_drop``: the copy term gains ``!skip`` and ``skip`` is
+       ORed into ready's no-beat and beat results, built with four spare
+       cells of group g101 and no flip-flop. The revision becomes 0x03.
+     - the extra testbench's ``apply_drop`` (14 rounds; 12 fail on every
+       release from 1.0 to 2.1) and the lanes unit bench at both ``LANES``;
+       ``make eco-tests-release``; sign-off ``equiv`` and the fault
+       ``release_2_1_terms`` in the ECO configurations (S13)

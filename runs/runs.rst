@@ -203,6 +203,16 @@ cells and macros over the L-shaped core.
      - 0, 0 after repair; 0 in the repair round and the trunk ECO round
      - 0
      - 46.9%, spares included
+   * - E2
+     - 1416a20
+     - metal-only ECO ``apply_drop`` on R12's routed database, GDS, views at both grades; whole sign-off S13 (four configurations)
+     - +1.140 at 8.51 ns, +0.320 at 7.69 ns
+     - 0.00
+     - +21.95
+     - +0.030
+     - 0 in the ECO's route of its changed nets; R12's routes kept
+     - 0
+     - 46.9%, spares included
 
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
@@ -257,3 +267,9 @@ is its sign-off at both grades from a clean checkout of d9315a0
 T0, F1, F3) are in ``route_r12.rst``, with their overflow at the first
 global route and after repair; they ran in the working folder and their
 layouts are not kept.
+
+E2 is release 2.2: the metal-only ECO ``apply_drop`` on R12's routed
+database, four spare cells of group g101 and revision bit 0 rewired, every
+other net held. S13 is ``make signoff`` from a clean checkout of 1416a20,
+which rebuilt R12 byte for byte, built E2 and signed both off at both
+grades (``signoff_s13.rst``); its slack is the sign-off command's.
