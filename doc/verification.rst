@@ -95,8 +95,24 @@ would expect instead: an apply written during the interrupted dwell is held
 until that dwell's ``s_video_tlast``, and ``s_video_tready`` does not drop
 during the rest. The RTL copies the set when the clear ends, so this run
 fails on it. It stays out of sign-off, and ``make sim-apply-drop-expected``
-passes only while it fails on its own checks (README, Open). ``make test``
-runs both targets.
+passes only while it fails on its own checks. ``make test`` runs both
+targets on release 2.1's sources.
+
+Release 2.2's ECO copy replaces these with its test patch
+(``eco/apply_drop/tests.patch``). There ``apply_drop`` checks the expected
+behaviour in 14 rounds: an apply written with ``SOFT_CLEAR``, while
+``CLEAR_BUSY`` reads 1 and after it has fallen, with and without a change
+of ``DWELL_CELLS``, rests that end before and after the clear, ``APPLY``
+written again while pending, a second soft clear in the rest, and a dwell
+whose first beat is accepted in the cycle the clear request reaches the
+core. Each round checks ``s_video_tready`` at the dwell rate for every
+dropped beat, ``APPLY_PENDING`` until the rest's ``s_video_tlast``, the
+cycle of the copy through the ports, and the next dwell's length. The lanes
+unit bench adds four rounds at ``LANES`` = 2 and 4 that check the copy
+cycle and the whole new set. ``make eco-extra-bench ECO=apply_drop`` runs
+the copy's extra testbench, and ``make eco-tests-release ECO=apply_drop``
+shows rounds 0 to 9, 12 and 13 and both lanes runs failing on release
+2.1's RTL (run S13, ``runs/signoff_s13.rst``).
 
 Coverage and mutants
 --------------------
