@@ -112,7 +112,8 @@ unit bench adds four rounds at ``LANES`` = 2 and 4 that check the copy
 cycle and the whole new set. ``make eco-extra-bench ECO=apply_drop`` runs
 the copy's extra testbench, and ``make eco-tests-release ECO=apply_drop``
 shows rounds 0 to 9, 12 and 13 and both lanes runs failing on release
-2.1's RTL (run S13, ``runs/signoff_s13.rst``).
+2.1's RTL (run in the working folder on the sources of 1416a20;
+``runs/signoff_s13.rst`` lists the rounds).
 
 Coverage and mutants
 --------------------
