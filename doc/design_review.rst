@@ -514,9 +514,9 @@ Rows K1 to K6 come from the plan review of release 2.2, the metal-only ECO
      - medium
      - Ready reads ``skip`` alone, a ``clk`` register. The ECO's paths and
        the views' window are checked at the fast corner at both grades.
-     - ``make eco-paths-views`` (hold through the new cells +0.344 ns fast
-       at both periods) and ``make eco-views-compare`` (early window 0.36 ns
-       at both clocks, set by the same path as in release 2.1)
+     - ``make eco-paths`` on S13's parasitics (hold through the new cells
+       +0.342 ns fast at both periods) and ``make eco-views-compare`` (early window 0.36 ns
+       at both clocks in S13, set by the same path as in release 2.1)
    * - K5
      - The 130 MHz ECO configuration has no right design description: the
        grade's is built from the root ``design.json`` with release 2.1's

@@ -1205,8 +1205,8 @@ their last gates and no new path starts in ``clk_reg``. ``plx_regs`` sets
 the revision to 0x03.
 
 The netlist change builds these three terms with four cells of spare group
-g101, which stands 9 to 41 um from the loads, and no flip-flop or clock
-gate:
+g101, which stands 9 to 41 um from the loads (spare report of layout E2,
+run S13), and no flip-flop or clock gate:
 
 .. list-table::
    :header-rows: 1

@@ -504,8 +504,8 @@ spare and each rewired load pin, one mode and corner a session as sign-off
 times them, with S13's parasitics of the 117.5 MHz ECO configuration, at
 both periods (``build/eco/apply_drop/reports/eco_paths.rpt``). ``make
 eco-paths-views``, part of ``make eco``, does the same on the views'
-extraction before sign-off and fails on a negative slack there; it read the
-same paths within 0.1 ns.
+extraction before sign-off and fails on a negative slack there; on E2's
+views in the working folder it read the same paths within 0.1 ns.
 
 .. list-table::
    :header-rows: 1
