@@ -238,7 +238,7 @@ eco_paths = @mkdir -p $(ECO_REPORTS); rm -f $(2); \
 		grep '^PATH' $(ECO_DIR)/eco_paths.log | sed "s/^PATH /PATH $$3 /" | tee -a $(2); \
 	done; \
 	test -s $(2); \
-	awk '$$6 != "all" && $$7 < 0 { bad = 1; print "eco-paths: negative slack through " $$6 " in " $$3 " at the " $$4 " corner and " $$2 " ns" } \
+	awk '$$7 < 0 { bad = 1; print "eco-paths: negative slack through " $$6 " in " $$3 " at the " $$4 " corner and " $$2 " ns" } \
 		END { exit bad }' $(2)
 
 eco-paths: $(ECO_PNR)/final.def

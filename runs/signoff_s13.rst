@@ -541,11 +541,12 @@ at ``s_video_tready`` or ``flush_start``, in ``clk``, so no hold repair was
 needed. The tightest setup path through them runs from ``DWELL_CELLS``
 (``clk_reg``) through the nor2 and inverter into ready; it is the path that
 sets the 130 MHz window's late edge in the views (below). None of these
-paths is among the five worst of either clock. The report's first line per
-run, the session's worst slack over every path, times the input ports
-against budgets at the clock pins that sign-off moves along the tree, so it
-reads lower than sign-off (a hold of -0.686 ns at an input port) and is not
-a sign-off figure.
+paths is among the five worst of either clock. In S13 the report also gave
+a first line per run with the session's worst slack over every path; that
+session times the input ports against budgets at the clock pins, which
+sign-off moves along the tree, so it read lower than sign-off (a hold of
+-0.686 ns at an input port). The line was not a sign-off figure and has
+been dropped from the report (commit after 1416a20).
 
 Power and the ``clk_reg`` window at both clocks
 -----------------------------------------------

@@ -7,9 +7,6 @@ lassign $::env(ECO_PATHS_RUN) mode corner
 source flow/read_views.tcl
 set side [read_routed_timing $::env(ECO_PATHS_DEF) $::env(ECO_PATHS_SPEF_DIR) $mode $corner]
 
-# Report the worst slack of the mode and corner
-puts [format "PATH %s %s %s all %.3f" $mode $corner $side [worst_slack -$side]]
-
 # Report the worst path from a register through each pin
 # Sign-off times the paths from input ports against budgets that it moves along the clock tree, which
 # this session does not, so those are left to sign-off's own port checks.
