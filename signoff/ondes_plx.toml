@@ -2,7 +2,7 @@
 include = ["signoff/ondes_plx.limits.toml", "signoff/ondes_plx_common.toml"]
 design = "design.json"
 
-# Release 2.1's layout
+# Release 2.3's layout
 [files]
 synth = "build/synth/ondes_plx.v"
 def = "build/pnr/final.def"
@@ -32,6 +32,15 @@ reason = "the chip holds the block's abstract of release 1.1"
 [[fault]]
 patch = "tests/faults/keep_first_loads.patch"
 fails = "bench"
+
+# A pending apply must wait for the last beat of a dwell that a soft clear interrupted (design review K6):
+# with release 2.1's copy and ready terms back, the extra testbench's apply_drop run fails. Sign-off's
+# bench check runs the block testbench, which this fault passes, so the extra testbench runs by command.
+[[fault]]
+name = "release_2_1_terms"
+patch = "tests/faults/release_2_1_terms.patch"
+command = "make extra-bench EXTRA_BENCH_CONFIG=signoff/ondes_plx.toml"
+says = "test=apply_drop        FAIL"
 
 [power]
 workload = "test=workload"

@@ -14,7 +14,7 @@ module ondes_plx_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_PLOTS_SENT = 12'h040;
   localparam logic [11:0] ADDR_PLOTS_DROPPED = 12'h044;
-  localparam logic [31:0] ID_VALUE = 32'h504C_5802;
+  localparam logic [31:0] ID_VALUE = 32'h504C_5804;
 
   // Clocks and resets
 

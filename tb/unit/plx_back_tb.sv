@@ -1009,7 +1009,7 @@ module plx_back_tb;
     logic [31:0] value;
 
     $display("regs: identifier and reset values");
-    expect_read(12'h000, 32'h504C_5802, "ID");
+    expect_read(12'h000, 32'h504C_5804, "ID");
     expect_read(12'h008, 32'h0000_0040, "STATUS");
     expect_read(12'h010, 32'd2048, "DWELL_CELLS");
     expect_read(12'h014, 32'h0008_0210, "CFAR_WINDOW");

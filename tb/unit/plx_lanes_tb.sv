@@ -433,6 +433,59 @@ module plx_lanes_tb #(
         end
     end
 
+    // Check a dropped rest with an apply pending
+    // While rest_watch is set, ready must keep the rate of a dwell (every cycle with four lanes, the
+    // cycle after each beat low with two) and the pending apply must not be copied. The cycles of the
+    // last dropped beat, of the copy and of the fall of clear_busy are kept for the round's checks.
+    bit rest_watch = 1'b0;
+    bit rest_fired = 1'b0;
+    int rest_off_rate = 0;
+    int rest_off_first = 0;
+    int rest_copies = 0;
+    bit done_before = 1'b0;
+    bit clear_before = 1'b0;
+    int rest_cycle = 0;
+    int rest_last_cycle = -10;
+    int copy_seen_cycle = 0;
+    int clear_fall_cycle = 0;
+    bit ready_after [3];
+    bit flush_after [3];
+
+    always @(negedge clk) begin
+        rest_cycle++;
+        if (rst_n) begin
+            if (rest_watch) begin
+                if ((LANES == 4) ? !s_video_tready : (s_video_tready == rest_fired)) begin
+                    if (rest_off_rate == 0) begin
+                        rest_off_first = rest_cycle;
+                    end
+                    rest_off_rate++;
+                end
+                if (apply_done_toggle != done_before) begin
+                    rest_copies++;
+                end
+                if (s_video_tvalid && s_video_tready && s_video_tlast) begin
+                    rest_last_cycle = rest_cycle;
+                end
+            end
+            for (int after = 0; after < 3; after++) begin
+                if (rest_cycle == rest_last_cycle + after) begin
+                    ready_after[after] = s_video_tready;
+                    flush_after[after] = flush_start;
+                end
+            end
+            if (apply_done_toggle != done_before) begin
+                copy_seen_cycle = rest_cycle;
+            end
+            if (clear_before && !clear_busy) begin
+                clear_fall_cycle = rest_cycle;
+            end
+        end
+        rest_fired   = s_video_tvalid && s_video_tready;
+        done_before  = apply_done_toggle;
+        clear_before = clear_busy;
+    end
+
     // Stimulus helpers
     task automatic tick();
         @(posedge clk);
@@ -677,6 +730,102 @@ module plx_lanes_tb #(
         end
     endtask
 
+    // Interrupt a dwell and apply while its rest is dropped
+    // The apply is requested with the clear or once the clear has ended. The copy is made in the
+    // cycle after the rest's last beat, or at the end of the clear if that comes later. A short rest
+    // ends within the clear only with the busy model on, so the checks follow the order seen.
+    task automatic run_apply_drop(input int round, input bit with_clear, input bit new_length, input bit long_rest);
+        int      length = active.dwell_cells;
+        int      azimuth = $urandom % 65536;
+        int      rest_beats = long_rest ? 1500 : 6;
+        int      copy_expected;
+        config_t next_cfg;
+        string   name = $sformatf("apply drop round %0d", round);
+        string   moment = "after the clear";
+
+        wait_quiet();
+        wait_apply();
+        next_cfg = random_config(1'b0);
+        next_cfg.dwell_cells = !new_length ? length : (length == 48) ? 40 : 48;
+        if (with_clear) begin
+            moment = "with the clear";
+        end
+        $display("[%0t] %s: L=%0d to L=%0d, apply %s, rest of %0d beats", $time, name, length,
+                 next_cfg.dwell_cells, moment, rest_beats);
+
+        // Start the dwell
+        make_samples(length, 0);
+        for (int r = 0; r < length; r++) begin
+            received[r] = 1'b1;
+        end
+        start_cfg.push_back(active);
+        start_az.push_back(azimuth);
+        predict(1000 + round, active);
+        for (int b = 0; b < 4; b++) begin
+            logic [63:0] data;
+            for (int k = 0; k < 4; k++) begin
+                data[16*k +: 16] = 16'(sample[4*(b % 2) + k][b / 2]);
+            end
+            send_beat(data, {1'(b % 2), 16'(azimuth), 11'(b / 2)}, 1'b0);
+        end
+
+        // Clear and drop the rest
+        clear_toggle = ~clear_toggle;
+        stage_config(next_cfg);
+        if (with_clear) begin
+            request_apply();
+        end
+        rest_off_rate = 0;
+        rest_copies = 0;
+        rest_watch = 1'b1;
+        fork
+            for (int b = 4; b < 4 + rest_beats; b++) begin
+                send_beat(64'($urandom), {1'(b % 2), 16'(azimuth), 11'(b / 2)}, b == 3 + rest_beats);
+            end
+            if (!with_clear) begin
+                while (clear_done_toggle != clear_toggle) begin
+                    tick();
+                end
+                request_apply();
+            end
+        join
+        rest_watch = 1'b0;
+
+        // Check the copy and ready after the last dropped beat
+        // The monitor samples at the falling edge, so the checks wait for two more of them. It sees
+        // the copy and the end of the clear one cycle after the edge that makes them, so a copy in the
+        // cycle after the last dropped beat is seen two cycles after that beat.
+        wait_apply();
+        repeat (2) tick();
+        copy_expected = (clear_fall_cycle > rest_last_cycle + 2) ? clear_fall_cycle : rest_last_cycle + 2;
+        $display("[%0t] %s: last dropped beat in cycle %0d, clear over in cycle %0d, copy seen in cycle %0d",
+                 $time, name, rest_last_cycle, clear_fall_cycle, copy_seen_cycle);
+        if (rest_off_rate != 0) begin
+            fail($sformatf("%s: s_video_tready off the dwell rate in %0d cycles of the dropped rest, first in cycle %0d",
+                           name, rest_off_rate, rest_off_first));
+        end
+        if (rest_copies != 0) begin
+            fail($sformatf("%s: apply copied during the dropped rest", name));
+        end
+        if (copy_seen_cycle != copy_expected) begin
+            fail($sformatf("%s: copy seen in cycle %0d, expected in cycle %0d", name, copy_seen_cycle,
+                           copy_expected));
+        end
+        if (ready_after[1]) begin
+            fail($sformatf("%s: s_video_tready high in the cycle after the last dropped beat", name));
+        end
+        if ((copy_expected == rest_last_cycle + 2) && (ready_after[2] == new_length)) begin
+            fail($sformatf("%s: s_video_tready %0d two cycles after the last dropped beat", name, ready_after[2]));
+        end
+        if ((copy_expected == rest_last_cycle + 2) && (flush_after[2] != new_length)) begin
+            fail($sformatf("%s: flush_start %0d two cycles after the last dropped beat", name, flush_after[2]));
+        end
+
+        // Take the next dwell with the new set
+        active = next_cfg;
+        run_dwell(1100 + round, 1'b0);
+    endtask
+
     // Run the dwells
     initial begin
         int seed;
@@ -736,6 +885,12 @@ module plx_lanes_tb #(
             end
             run_dwell(d, back_to_back);
         end
+
+        // Apply during a dropped rest
+        run_apply_drop(0, 1'b1, 1'b0, 1'b1);
+        run_apply_drop(1, 1'b0, 1'b1, 1'b1);
+        run_apply_drop(2, 1'b1, 1'b1, 1'b0);
+        run_apply_drop(3, 1'b0, 1'b0, 1'b1);
 
         wait_quiet();
         if (expected.size() != 0) begin
