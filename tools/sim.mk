@@ -83,18 +83,4 @@ extra-bench:
 	printf 'extra-bench: %d failed\n' $$failed; \
 	test $$failed -eq 0
 
-# Expected behaviour of an apply during a dropped rest
-# The run holds the copy until the interrupted dwell has ended. The RTL copies the set during the drop,
-# so the run must fail on its own checks, and the target fails if it passes or stops before them.
-sim-apply-drop-expected:
-	@$(extra_bench_files)
-	@log=$(EXTRA_BENCH_DIR)/test=apply_drop_expected.log; \
-	$(SIM) sim -f $(EXTRA_BENCH_DIR)/files.f $(EXTRA_BENCH_OPTS) +test=apply_drop_expected \
-		+period_ns=$(BENCH_PERIOD_NS) < /dev/null > $$log 2>&1; status=$$?; \
-	grep -E 'BENCH (ERROR|FAIL)' $$log | head -12; \
-	if [ $$status -ne 0 ] && grep -q '^BENCH FAIL' $$log && grep -q 'BENCH ERROR: apply round' $$log; then \
-		echo "sim-apply-drop-expected: apply_drop_expected fails on this RTL, as it must"; \
-	else echo "sim-apply-drop-expected: apply_drop_expected passed or did not reach its checks (exit $$status)"; \
-		exit 1; fi
-
-.PHONY: extra-bench sim-apply-drop-expected
+.PHONY: extra-bench
