@@ -151,6 +151,30 @@ proc clock_pair_hold_margin {} {
     set_clock_uncertainty -hold $late -from [get_clocks clk] -to [get_clocks clk_reg]
 }
 
+# Setup kept in hand on the paths between clk and clk_reg for what the last routes still move, in ns
+set route_setup_margin 0.03
+
+# Setup uncertainty of every clock in the constraints, in ns
+set clock_setup_uncertainty 0.26
+
+# Hold the setup side of the window too
+# A later clk_reg takes setup from the paths from clk_reg into clk, and an earlier one from the paths
+# from clk into clk_reg, so each crossing keeps the other edge's promise and the integration notes'
+# 0.02 ns above the clocks' own uncertainty, at the flow's period. The clock port offset reads the
+# paths into clk_reg that much better here than in the views. An uncertainty between two clocks takes
+# the place of each clock's own, so the own one is added back.
+proc clock_pair_setup_floor {side} {
+    expr {$::env(PNR_WINDOW_[string toupper $side]) + 0.02}
+}
+
+proc clock_pair_setup_margin {} {
+    set early [expr {$::clock_setup_uncertainty + [clock_pair_setup_floor early] + $::route_setup_margin \
+        + $::clock_port_offset}]
+    set late [expr {$::clock_setup_uncertainty + [clock_pair_setup_floor late] + $::route_setup_margin}]
+    set_clock_uncertainty -setup $early -from [get_clocks clk] -to [get_clocks clk_reg]
+    set_clock_uncertainty -setup $late -from [get_clocks clk_reg] -to [get_clocks clk]
+}
+
 # Open a stage behind the clock tree, with propagated clocks and port budgets against the tree
 proc load_clocked_stage {stage {mode func} {corners {slow fast}}} {
     set ::clock_tree_built 1
@@ -158,6 +182,7 @@ proc load_clocked_stage {stage {mode func} {corners {slow fast}}} {
     set_propagated_clock [all_clocks]
     sram_hold_margin
     clock_pair_hold_margin
+    clock_pair_setup_margin
 }
 
 # Write the worst slack of each path class, for the estimate against extraction
@@ -226,15 +251,115 @@ proc sram_edge_bands {} {
     return $bands
 }
 
+# Hold each revision pair's other access free on Metal2, and return the obstructions
+# A later revision change cuts the Via1 on the used tie's pin and draws a Metal2 stub to the other tie's
+# pin, so no other net may cross between the two pins' access columns. The obstruction starts a via
+# pad and a spacing beyond the used column, which stays free for the net, and covers the other pin's
+# column and pad. It keeps its spacing to the grid's Metal2 pads on the rails. MOVED maps a bit to the
+# cell that still carries its wiring, where an ECO has just moved the bit's net to the other cell.
+proc revision_access_blockages {{moved {}}} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set metal2 [[ord::get_db_tech] findLayer Metal2]
+    set pitch [expr {round(0.48 * $dbu)}]
+    set pad [expr {round(0.145 * $dbu)}]
+    set spacing [expr {round(0.21 * $dbu)}]
+    set reach [expr {round(0.2 * $dbu)}]
+
+    # Collect the grid's shapes on Metal2 and its vias onto Metal2
+    set grid_pads {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach special [$net getSWires] {
+            foreach box [$special getWires] {
+                if {[$box isVia]} {
+                    set via [$box getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$box getBlockVia]
+                    }
+                    set on_metal2 [expr {$metal2 in [list [$via getBottomLayer] [$via getTopLayer]]}]
+                } else {
+                    set on_metal2 [expr {[$box getTechLayer] eq $metal2}]
+                }
+                if {$on_metal2} {
+                    lappend grid_pads [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+        }
+    }
+
+    set obstructions {}
+    for {set bit 0} {$bit < 8} {incr bit} {
+        # Find both pins' access columns and the tie in use
+        set columns {}
+        set used [expr {[dict exists $moved $bit] ? [dict get $moved $bit] : ""}]
+        foreach {side pin} {tie_high L_HI tie_low L_LO} {
+            set name "regs.revision.g_bit\[$bit\].$side"
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                error "revision access: no cell $name"
+            }
+            set iterm [$inst findITerm $pin]
+            set box [$iterm getBBox]
+            set column [expr {(([$box xMin] + $pitch - 1) / $pitch) * $pitch}]
+            if {$column > [$box xMax]} {
+                error "revision access: no Metal2 track over $name/$pin"
+            }
+            dict set columns $side [list $column [$box yMin] [$box yMax]]
+            set net [$iterm getNet]
+            if {![dict exists $moved $bit] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+                set used $side
+            }
+        }
+        if {$used eq ""} {
+            error "revision access: bit $bit has no tie output in use"
+        }
+        set other [expr {$used eq "tie_high" ? "tie_low" : "tie_high"}]
+        lassign [dict get $columns $used] used_x used_y0 used_y1
+        lassign [dict get $columns $other] other_x other_y0 other_y1
+
+        # Block from beyond the used column's pad to the other pin's column, over both pins
+        set direction [expr {$other_x > $used_x ? 1 : -1}]
+        set near [expr {$used_x + $direction * ($pad + $spacing)}]
+        set far [expr {$other_x + $direction * $reach}]
+        set x0 [expr {min($near, $far)}]
+        set x1 [expr {max($near, $far)}]
+        set pins_y0 [expr {min($used_y0, $other_y0)}]
+        set pins_y1 [expr {max($used_y1, $other_y1)}]
+        set y0 [expr {$pins_y0 - $reach}]
+        set y1 [expr {$pins_y1 + $reach}]
+
+        # Keep the spacing to the grid's pads on the rails above and below
+        foreach box $grid_pads {
+            lassign $box px0 py0 px1 py1
+            if {$px1 + $spacing <= $x0 || $px0 - $spacing >= $x1 || $py1 + $spacing <= $y0 || $py0 - $spacing >= $y1} {
+                continue
+            }
+            if {$py1 + $spacing <= $pins_y0} {
+                set y0 [expr {max($y0, $py1 + $spacing)}]
+            } elseif {$py0 - $spacing >= $pins_y1} {
+                set y1 [expr {min($y1, $py0 - $spacing)}]
+            } else {
+                error "revision access: a grid shape lies within spacing of bit $bit's pins"
+            }
+        }
+        lappend obstructions [odb::dbObstruction_create $block $metal2 $x0 $y0 $x1 $y1]
+    }
+    return $obstructions
+}
+
 # Repair antennas, fill the rows and route in detail, then count the violations
 # Decap cells would break rule M1.b, so only plain fill cells go in, ahead of detailed routing. The edge
-# bands keep trunk vias off the SRAMs' long edges while the router runs.
+# bands keep trunk vias off the SRAMs' long edges, and the revision blockages keep the revision pairs'
+# other accesses free, while the router runs.
 proc fill_and_route {name} {
     repair_antennas sg13g2_antennanp -ratio_margin 30
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect
     check_placement -verbose
-    set bands [sram_edge_bands]
+    set bands [concat [sram_edge_bands] [revision_access_blockages]]
     set drc_report $::pnr_dir/reports/${name}_drc.rpt
     file delete $drc_report
     detailed_route -output_drc $drc_report -verbose 1

@@ -405,6 +405,7 @@ read_mode_sdc func
 set_propagated_clock [all_clocks]
 sram_hold_margin
 clock_pair_hold_margin
+clock_pair_setup_margin
 
 # Repair setup and hold
 estimate_parasitics -placement

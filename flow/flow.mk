@@ -29,10 +29,10 @@ PNR_COMMON := flow/common.tcl flow/read_views.tcl flow/kit_rc.tcl flow/sram_cloc
 PNR_SDC := $(wildcard constraints/*.sdc) $(PNR_LONGLIFE_SDC)
 
 .PHONY: pnr pnr-setup pnr-floorplan pnr-scan pnr-pdn pnr-place pnr-report pnr-image \
-	pnr-stitch pnr-spares pnr-cts pnr-shift-hold pnr-route pnr-repair pnr-trunk-eco pnr-crossing-hold pnr-congestion-map pnr-gds pnr-final-image pnr-summary \
+	pnr-stitch pnr-spares pnr-cts pnr-shift-hold pnr-route pnr-repair pnr-trunk-eco pnr-crossing-check pnr-congestion-map pnr-gds pnr-final-image pnr-summary \
 	check-chains check-floorplan test-check-floorplan clean-pnr
 
-pnr: pnr-report pnr-image check-floorplan pnr-summary pnr-crossing-hold pnr-gds pnr-final-image pnr-congestion-map
+pnr: pnr-report pnr-image check-floorplan pnr-summary pnr-crossing-check pnr-gds pnr-final-image pnr-congestion-map
 pnr-setup: $(PNR_DIR)/setup.odb
 pnr-floorplan: $(PNR_DIR)/floorplan.odb
 pnr-scan: $(PNR_DIR)/scan.odb
@@ -117,7 +117,7 @@ PNR_CELL_GDS = $(KIT_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach macro,
 
 pnr-gds: $(PNR_DIR)/ondes_plx.gds
 pnr-final-image: $(PNR_DIR)/reports/final.png
-pnr-crossing-hold: $(PNR_DIR)/reports/crossing_hold.rpt
+pnr-crossing-check: $(PNR_DIR)/reports/crossing_hold.rpt $(PNR_DIR)/reports/crossing_setup.rpt
 
 # Picture of the first global route's usage bands and overflow over the placed cells and SRAMs
 pnr-congestion-map: $(PNR_DIR)/reports/congestion.png

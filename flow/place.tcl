@@ -186,8 +186,9 @@ foreach macro [insts_of_master RM_IHPSG13_*] {
     place_read_registers $macro
 }
 
-# Model the planned SRAM clock terms
+# Model the planned SRAM clock terms, and keep the clk_reg window's setup side
 planned_sram_arrivals
+clock_pair_setup_margin
 
 # Place for timing and routes
 # The placer judges congestion with the router's derated capacity, and spreads the cells where the routes

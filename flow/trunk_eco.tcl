@@ -37,8 +37,8 @@ proc trunk_spots {round} {
 # obstruction. The obstructions go again once the nets are routed.
 route_settings
 
-# Keep trunk vias off the SRAMs' long edges while the ECO routes
-set obstructions [sram_edge_bands]
+# Keep trunk vias off the SRAMs' long edges and the revision pairs' other accesses free while the ECO routes
+set obstructions [concat [sram_edge_bands] [revision_access_blockages]]
 
 for {set round 1} {$round <= $rounds} {incr round} {
     set spots [trunk_spots $round]

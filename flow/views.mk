@@ -103,15 +103,21 @@ $(VIEWS_DIR)/ondes_plx_%.lib: flow/views_timing.tcl flow/views_derate.py flow/vi
 	@grep -E '^(worst slack|tns|views:)' $(VIEWS_WORK)/views_timing_$*.log
 	python3 flow/views_derate.py $(VIEWS_WORK)/ondes_plx_$*_underated.lib -o $@
 
-# Hold between clk and clk_reg on the flow's final layout, with the views' fast parasitics and constraints
-# (make pnr-crossing-hold, part of make pnr)
-# The views' parasitics must be the final database's, so the rule stops if the views are set to another one.
-$(PNR_DIR)/reports/crossing_hold.rpt: flow/crossing_hold.tcl $(PNR_COMMON) $(PNR_DIR)/final.odb \
-		$(VIEWS_DIR)/ondes_plx_fast.spef $(VIEWS_WORK)/ondes_plx_func_model.sdc | $(PNR_DIR)/reports
+# Hold and setup between clk and clk_reg on the flow's final layout, with the views' parasitics and
+# constraints (make pnr-crossing-check, part of make pnr)
+# Hold is timed with the fast parasitics, setup with the slow ones at the 130 MHz grade's period. The
+# views' parasitics must be the final database's, so the rules stop if the views are set to another one.
+PNR_CROSSING_SPEF_hold = $(VIEWS_DIR)/ondes_plx_fast.spef
+PNR_CROSSING_SPEF_setup = $(VIEWS_DIR)/ondes_plx_slow.spef
+PNR_CROSSING_SDC_hold = $(VIEWS_WORK)/ondes_plx_func_model.sdc
+PNR_CROSSING_SDC_setup = $(VIEWS_WORK)/ondes_plx_func130_model.sdc
+
+$(PNR_DIR)/reports/crossing_%.rpt: flow/crossing_check.tcl $(PNR_COMMON) $(PNR_DIR)/final.odb \
+		$(VIEWS_SPEFS) $(VIEWS_MODEL_SDCS) | $(PNR_DIR)/reports
 	@test "$(VIEWS_ODB)" = "$(PNR_DIR)/final.odb" \
-		|| { echo "crossing hold: the views are set to $(VIEWS_ODB), not $(PNR_DIR)/final.odb"; exit 1; }
-	PNR_CROSSING_SPEF=$(VIEWS_DIR)/ondes_plx_fast.spef PNR_CROSSING_SDC=$(VIEWS_WORK)/ondes_plx_func_model.sdc \
-		$(call pnr_run,crossing_hold)
+		|| { echo "crossing $*: the views are set to $(VIEWS_ODB), not $(PNR_DIR)/final.odb"; exit 1; }
+	PNR_CROSSING_CHECK=$* PNR_CROSSING_SPEF=$(PNR_CROSSING_SPEF_$*) PNR_CROSSING_SDC=$(PNR_CROSSING_SDC_$*) \
+		$(call pnr_run,crossing_check,crossing_$*)
 
 # Constraints of each mode in one file, with the clock arrival calls resolved on this layout
 $(VIEWS_WORK)/arrival_%.txt: flow/views_arrival.tcl flow/views_common.tcl flow/views.mk $(VIEWS_ODB) $(PNR_SDC) \
