@@ -10,6 +10,23 @@ set file [open $eco_dir/routed_nets.txt]
 set routed_nets [split [string trim [read $file]] "\n"]
 close $file
 
+# Skip both routes when no net changed its pins
+# A change of the revision alone leaves nothing to route. The splice still reads a routed design and
+# the overflow check the route's figures, so both are written with nothing routed.
+if {![llength $routed_nets]} {
+    file mkdir $eco_dir/reports
+    set file [open $eco_dir/reports/eco.metrics w]
+    puts $file "overflow_eco 0"
+    puts $file "violations_eco 0"
+    puts $file "held_markers_eco 0"
+    puts $file "routed_nets_eco 0"
+    close $file
+    write_def $eco_dir/routed.def
+    puts "eco_route: no net to route, so no global or detailed route ran"
+    puts "eco_route: done in [expr {[clock seconds] - $stage_start}] s"
+    exit 0
+}
+
 # Hold every other net as special wiring
 # The router otherwise moves neighbours of the changed nets, the clock trunks among them, even where
 # their wires are fixed. Special wires stay as drawn and block the router like the power grid.
@@ -48,8 +65,23 @@ puts "eco_route: [llength $held] nets held with $shapes shapes, [llength $routed
 file mkdir $eco_dir/reports
 set pnr_dir $eco_dir
 set env(PNR_ROUTE_HOOK) ""
+
+# Keep the revision pairs' other accesses free while the router runs
+# A bit that this ECO moves keeps its wiring on the old cell until the splice draws its stub.
+set moved {}
+set file [open $eco_dir/revision_moves.tsv]
+foreach line [lrange [split [string trim [read $file]] "\n"] 1 end] {
+    lassign [split $line "\t"] - old_cell
+    regexp {g_bit\[(\d+)\]\.(tie_\w+)} $old_cell - bit side
+    dict set moved $bit $side
+}
+close $file
+set obstructions [revision_access_blockages $moved]
 set overflow [measured_global_route eco -verbose]
 detailed_route -output_drc $eco_dir/route_drc.rpt -verbose 1
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # Stop on a violation that touches a routed net
 # The report also holds the notch pins of every layout and the revision nets' old vias, which are
@@ -79,6 +111,7 @@ set file [open $eco_dir/reports/eco.metrics w]
 puts $file "overflow_eco $overflow"
 puts $file "violations_eco $own"
 puts $file "held_markers_eco $others"
+puts $file "routed_nets_eco [llength $routed_nets]"
 close $file
 if {$own} {
     error "eco_route: the routed nets are not clean, see $eco_dir/route_drc.rpt"

@@ -133,7 +133,11 @@ def main():
     print(f"eco_picture: {args.block_png}, {width} x {height} pixels at {BLOCK_UM} um")
 
     # Draw a close view of the used spares and the longest changed nets around them
-    points = [placed[name][1:] for name in used]
+    # A change of the revision alone uses no spare, so the moved revision cells take their place.
+    points = [placed[name][1:] for name in used or pairs]
+    if not points:
+        print("eco_picture: the ECO uses no spare and moves no revision bit", file=sys.stderr)
+        return 1
     points += [point for _, start, end in wires for point in (start, end)
                if min(abs(point[1] - y) for _, y in points) < 60]
     x0 = min(x for x, _ in points) - MARGIN_UM

@@ -195,6 +195,63 @@ def first_clash(nets, net, shapes, via_point, extra_vias=()):
     return clash(nets, net, boxes, "Metal2", VIA1_OR_VIA2)
 
 
+def uncovered(rect, boxes):
+    # Parts of a rectangle that none of the boxes covers
+    pieces = [rect]
+    for box in boxes:
+        left = []
+        for x0, y0, x1, y1 in pieces:
+            if box[0] >= x1 or box[2] <= x0 or box[1] >= y1 or box[3] <= y0:
+                left.append((x0, y0, x1, y1))
+                continue
+            if x0 < box[0]:
+                left.append((x0, y0, box[0], y1))
+            if box[2] < x1:
+                left.append((box[2], y0, x1, y1))
+            middle = (max(x0, box[0]), min(x1, box[2]))
+            if y0 < box[1]:
+                left.append((middle[0], y0, middle[1], box[1]))
+            if box[3] < y1:
+                left.append((middle[0], box[3], middle[1], y1))
+        pieces = left
+    return [piece for piece in pieces if piece[0] < piece[2] and piece[1] < piece[3]]
+
+
+def between(first, second):
+    # Rectangle between two boxes that do not touch, on each axis their overlap or the gap
+    sides = []
+    for low, high in ((0, 2), (1, 3)):
+        if first[high] < second[low]:
+            sides.append((first[high], second[low]))
+        elif second[high] < first[low]:
+            sides.append((second[high], first[low]))
+        else:
+            sides.append((max(first[low], second[low]), min(first[high], second[high])))
+    return sides[0][0], sides[1][0], sides[0][1], sides[1][1]
+
+
+def own_notch(elements, shapes, via_point):
+    # First Metal2 wire, patch or via pad of the net's own wiring that the stub comes within spacing of
+    # without touching it, where no other shape of the net fills the gap between them. The gap is then a
+    # notch in one polygon, which the spacing rule counts as well, such as a Via2 pad that stands 5 nm
+    # out of its wire beside the stub's first run.
+    stub = wire_boxes(shapes) + [via_box(via_point)]
+    own = []
+    for element in elements:
+        layer, points, via = element_points(element)
+        if points and (via and VIA1_OR_VIA2.match(via) or layer == "Metal2" and not via):
+            own.append((element, element_box(element, VIA_PAD if via else HALF_WIDTH_M2)))
+    every = [box for _, box in own] + stub
+    for element, box in own:
+        for piece in stub:
+            near = (box[0] < piece[2] + SPACING_M2 and piece[0] < box[2] + SPACING_M2
+                    and box[1] < piece[3] + SPACING_M2 and piece[1] < box[3] + SPACING_M2)
+            touching = box[0] <= piece[2] and piece[0] <= box[2] and box[1] <= piece[3] and piece[1] <= box[3]
+            if near and not touching and uncovered(between(box, piece), every):
+                return element
+    return None
+
+
 def metal3_bridge(nets, net, elements, old_point, new_point, old_rects):
     # The net's Metal3 over the old access, carried on to the new pin's column, with a Via2 and a
     # Metal2 run down to the pin. The old access's Via2 and Metal2 patch go with its Via1.
@@ -314,7 +371,7 @@ def main():
         path = None
         for turn in stub_turns(old_point, new_point, dbu):
             shapes = stub_shapes(old_point, new_point, turn)
-            if first_clash(nets, net, shapes, new_point) is None:
+            if first_clash(nets, net, shapes, new_point) is None and own_notch(elements, shapes, new_point) is None:
                 path = shapes
                 break
         bridge = None
