@@ -1,10 +1,8 @@
 # Metal-only ECOs on a routed release
 # The release's RTL, tests and flow stay as they are. An ECO's RTL and test changes are patches in
 # eco/NAME/, applied here to a copy of the sources, and its netlist change is a script on the routed
-# database that uses the spare cells and adds, moves or resizes no cell.
-# eco/apply_drop/ is release 2.2's ECO on release 2.1, which make signoff runs (RELEASE_ECO in the
-# Makefile). eco/clear_gap/ holds release 1.3's ECO on release 1.2 as its record: its patches are in
-# the sources now, so applying them again stops, and its change script names release 1.2's nets.
+# database that uses the spare cells and adds, moves or resizes no cell. ECOs on earlier releases stay
+# at the commits of the releases that they serve.
 
 ECO ?=
 ECO_DIR = build/eco/$(ECO)
@@ -254,3 +252,50 @@ eco-paths-views: $(ECO_PNR)/final.def eco-views
 eco-layout-picture: flow/route_image.tcl $(ECO_PNR)/final.def
 	PNR_DIR=$(ECO_PNR) PNR_IMAGE=runs/layout.png PNR_IMAGE_RESOLUTION=4.0 QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit -log $(ECO_PNR)/logs/layout_picture.log flow/route_image.tcl
+
+# Trial revision ECO on the release, never released
+# The trial sets the revision to 0xFB on Metal1, Via1 and Metal2 alone and uses no spare. Its layout is
+# made again on every run from the release's database as it stands (-o), because remaking that database
+# after a newer synthesis would change the trial's base. Each step is a recipe line of its own that notes
+# a failure, as in the sign-off target.
+REVISION_TRIAL = revision_trial
+REVISION_TRIAL_DIR = build/eco/$(REVISION_TRIAL)
+REVISION_TRIAL_CONFIG = signoff/ondes_plx_eco_$(REVISION_TRIAL).toml
+REVISION_TRIAL_SIGNOFF = build/signoff/$(REVISION_TRIAL)
+REVISION_TRIAL_FAILED = $(REVISION_TRIAL_DIR)/failed.txt
+REVISION_TRIAL_DAMAGED = $(REVISION_TRIAL_DIR)/damaged
+revision_trial_make = $(MAKE) --no-print-directory -o $(PNR_DIR)/final.odb ECO=$(REVISION_TRIAL)
+
+.PHONY: revision-trial revision-trial-damaged
+
+# Check the trial's layout with sign-off and the layer check
+# A sign-off run with --only ends in SIGNOFF PARTIAL when none of its checks failed.
+revision-trial:
+	@mkdir -p $(REVISION_TRIAL_DIR); rm -f $(REVISION_TRIAL_FAILED) $(REVISION_TRIAL_DIR)/pnr/final.def
+	$(revision_trial_make) -k eco-copy eco-synth eco-layout eco-gds || echo layout >> $(REVISION_TRIAL_FAILED)
+	signoff run $(REVISION_TRIAL_CONFIG) --only frozen,equiv,drc,lvs,routing -j $(SIGNOFF_JOBS) \
+		--out $(REVISION_TRIAL_SIGNOFF) | tee $(REVISION_TRIAL_DIR)/signoff.log; \
+		test $${PIPESTATUS[0]} -eq 0 && tail -1 $(REVISION_TRIAL_DIR)/signoff.log | grep -qE '^SIGNOFF (PARTIAL|PASS)' \
+		|| echo signoff >> $(REVISION_TRIAL_FAILED)
+	$(revision_trial_make) eco-layers || echo eco-layers >> $(REVISION_TRIAL_FAILED)
+	$(MAKE) --no-print-directory revision-trial-damaged || echo revision-trial-damaged >> $(REVISION_TRIAL_FAILED)
+	@if [ -s $(REVISION_TRIAL_FAILED) ]; then echo "revision-trial: FAIL:" $$(cat $(REVISION_TRIAL_FAILED)); exit 1; fi
+	@echo "revision-trial: PASS"
+
+# Check that the layer check fails on a copy of the trial with one revision stub drawn on Metal3
+revision-trial-damaged:
+	$(revision_trial_make) eco-layout
+	@mkdir -p $(REVISION_TRIAL_DAMAGED)
+	python3 scripts/eco_damage_stub.py --def $(REVISION_TRIAL_DIR)/pnr/final.def \
+		--revision-moves $(REVISION_TRIAL_DIR)/pnr/revision_moves.tsv --out $(REVISION_TRIAL_DAMAGED)/final.def \
+		| tee $(REVISION_TRIAL_DAMAGED)/damage.log; test $${PIPESTATUS[0]} -eq 0
+	@net=$$(sed -n 's/^eco_damage_stub: net //p' $(REVISION_TRIAL_DAMAGED)/damage.log); \
+	python3 scripts/eco_layers.py --base $(PNR_DIR)/final.def --eco $(REVISION_TRIAL_DAMAGED)/final.def \
+		--revision-moves $(REVISION_TRIAL_DIR)/pnr/revision_moves.tsv --report $(REVISION_TRIAL_DAMAGED)/eco_layers.rpt \
+		> $(REVISION_TRIAL_DAMAGED)/eco_layers.log; status=$$?; \
+	grep -E '^(FAIL|eco layers)' $(REVISION_TRIAL_DAMAGED)/eco_layers.log; \
+	if [ $$status -ne 0 ] && grep -q "^FAIL: revision net $$net changed on .*Metal3" $(REVISION_TRIAL_DAMAGED)/eco_layers.log; then \
+		echo "revision-trial-damaged: PASS, the layer check fails on $$net with its stub on Metal3"; \
+	else \
+		echo "revision-trial-damaged: FAIL, the layer check did not fail on $$net with its stub on Metal3"; exit 1; \
+	fi

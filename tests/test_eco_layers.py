@@ -81,6 +81,21 @@ def main():
             print(f"test: case {name} expected exit {status} with '{words}'")
             failed += 1
 
+    # A stub piece that the damage script draws on Metal3 must fail
+    print("case stub_metal3: the revision stub's last piece moved onto Metal3")
+    damage = subprocess.run([sys.executable, "scripts/eco_damage_stub.py", "--def", str(work / "clean.def"),
+                             "--revision-moves", str(work / "moves.tsv"), "--out", str(work / "stub_metal3.def")],
+                            capture_output=True, text=True)
+    run = subprocess.run([sys.executable, "scripts/eco_layers.py", "--base", str(work / "base.def"),
+                          "--eco", str(work / "stub_metal3.def"), "--revision-moves", str(work / "moves.tsv")],
+                         capture_output=True, text=True)
+    print(f"  exit {run.returncode}: {run.stdout.strip().splitlines()[-1] if run.stdout.strip() else '(no output)'}")
+    if damage.returncode == 0 and run.returncode != 0 and "revision net bit changed on Metal3" in run.stdout:
+        passed += 1
+    else:
+        print(f"test: the stub on Metal3 was not caught ({damage.stdout.strip() or 'no damage output'})")
+        failed += 1
+
     # A missing layout must fail too
     print("case missing: a missing ECO layout")
     run = subprocess.run([sys.executable, "scripts/eco_layers.py", "--base", str(work / "base.def"),
