@@ -33,39 +33,27 @@ grade-design: $(GRADE_130_DESIGN)
 $(GRADE_130_DESIGN): design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --design design.json --period $(GRADE_130_PERIOD) --out $@
 
-# Sign-off of release 2.2: release 2.1's routed layout and its ECO, each at both grades, 117.5 MHz and
-# 130 MHz, with the project's own checks on each layout, the grid current at the 130 MHz workload and
-# the views compared at both grades, which give the clk_reg window. Every step runs even when one
-# before it fails, and any failure fails the target.
+# Sign-off of release 2.3 at both grades, 117.5 MHz and 130 MHz, with the project's own checks, the grid
+# current at the 130 MHz workload, the views compared at both grades, which give the clk_reg window, and
+# the trial revision change on the routed layout. Every step runs even when one before it fails, and any
+# failure fails the target.
 # Each step is a recipe line of its own and writes its name to SIGNOFF_FAILED when it fails. A line that
 # calls make is run even by make -n, so sharing one shell line with the sign-off runs would start them.
 # SIGNOFF_FLAGS=--record writes the runs' figures to runs/signoff.csv.
 SIGNOFF_JOBS ?= 12
 SIGNOFF_FLAGS ?=
 SIGNOFF_FAILED = build/signoff_failed.txt
-RELEASE_ECO = apply_drop
 
-signoff: all release-1.1-floorplan $(GRADE_130_DESIGN) release-eco
+signoff: all release-1.1-floorplan $(GRADE_130_DESIGN)
 	@rm -f $(SIGNOFF_FAILED)
 	signoff run signoff/ondes_plx.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo ondes_plx >> $(SIGNOFF_FAILED)
 	signoff run signoff/ondes_plx_130.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || echo ondes_plx_130 >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own-checks || echo own-checks >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory grid-current-130 || echo grid-current-130 >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory views-compare || echo views-compare >> $(SIGNOFF_FAILED)
-	signoff run signoff/ondes_plx_eco_$(RELEASE_ECO).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-		|| echo ondes_plx_eco_$(RELEASE_ECO) >> $(SIGNOFF_FAILED)
-	signoff run signoff/ondes_plx_eco_$(RELEASE_ECO)_130.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-		|| echo ondes_plx_eco_$(RELEASE_ECO)_130 >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-own-checks || echo eco-own-checks >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-grid-current-130 || echo eco-grid-current-130 >> $(SIGNOFF_FAILED)
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-views-compare || echo eco-views-compare >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory revision-trial || echo revision-trial >> $(SIGNOFF_FAILED)
 	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL:" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
 	@echo "signoff: every run and check passed"
-
-# ECO of the release on release 2.1's routed layout: the patched copy, its layout and views, and the
-# patched RTL's synthesis
-release-eco: all
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco eco-synth
 
 # Floorplan of release 1.1, rebuilt from its commit in a worktree
 # The chip holds the block's abstract, so sign-off's frozen check holds ports, pins and outline to it.
@@ -83,4 +71,4 @@ $(RELEASE_1_1_DIR)/build/pnr/floorplan.def:
 test: cases-check bench extra-bench unit test-longlife
 	@echo "test: cases, bench, extra bench, unit benches and the long-life refusal passed"
 
-.PHONY: default all test signoff release-eco release-1.1-floorplan grade-design
+.PHONY: default all test signoff release-1.1-floorplan grade-design

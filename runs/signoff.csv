@@ -27,45 +27,3 @@ ondes_plx_130,setup_slack_ns,0.32026
 ondes_plx_130,synth_cells,32419
 ondes_plx_130,timed_endpoints,42898
 ondes_plx_130,wire_length_um,2.94631e+06
-ondes_plx_eco_apply_drop,bench_cycles_per_range_cell,2
-ondes_plx_eco_apply_drop,cell_area_um2,884598
-ondes_plx_eco_apply_drop,core_area_um2,4.18364e+06
-ondes_plx_eco_apply_drop,die_area_um2,4.24004e+06
-ondes_plx_eco_apply_drop,excepted_endpoints,11984
-ondes_plx_eco_apply_drop,exceptions,12
-ondes_plx_eco_apply_drop,hold_slack_ns,0.030277
-ondes_plx_eco_apply_drop,max_delays_ns,58.51
-ondes_plx_eco_apply_drop,period_ns,8.51
-ondes_plx_eco_apply_drop,power_mw,47.6101
-ondes_plx_eco_apply_drop,setup_slack_ns,1.14026
-ondes_plx_eco_apply_drop,synth_cells,32424
-ondes_plx_eco_apply_drop,timed_endpoints,42898
-ondes_plx_eco_apply_drop,wire_length_um,2.94649e+06
-ondes_plx_eco_apply_drop_130,bench_cycles_per_range_cell,2
-ondes_plx_eco_apply_drop_130,cell_area_um2,884598
-ondes_plx_eco_apply_drop_130,core_area_um2,4.18364e+06
-ondes_plx_eco_apply_drop_130,die_area_um2,4.24004e+06
-ondes_plx_eco_apply_drop_130,excepted_endpoints,11984
-ondes_plx_eco_apply_drop_130,exceptions,12
-ondes_plx_eco_apply_drop_130,hold_slack_ns,0.030277
-ondes_plx_eco_apply_drop_130,max_delays_ns,57.69
-ondes_plx_eco_apply_drop_130,period_ns,7.69
-ondes_plx_eco_apply_drop_130,power_mw,52.6666
-ondes_plx_eco_apply_drop_130,setup_slack_ns,0.32026
-ondes_plx_eco_apply_drop_130,synth_cells,32424
-ondes_plx_eco_apply_drop_130,timed_endpoints,42898
-ondes_plx_eco_apply_drop_130,wire_length_um,2.94649e+06
-ondes_plx_eco_clear_gap,bench_cycles_per_range_cell,2
-ondes_plx_eco_clear_gap,cell_area_um2,886995
-ondes_plx_eco_clear_gap,core_area_um2,4.18364e+06
-ondes_plx_eco_clear_gap,die_area_um2,4.24004e+06
-ondes_plx_eco_clear_gap,excepted_endpoints,11984
-ondes_plx_eco_clear_gap,exceptions,12
-ondes_plx_eco_clear_gap,hold_slack_ns,0.029906
-ondes_plx_eco_clear_gap,max_delays_ns,58.51
-ondes_plx_eco_clear_gap,period_ns,8.51
-ondes_plx_eco_clear_gap,power_mw,47.8092
-ondes_plx_eco_clear_gap,setup_slack_ns,0.579764
-ondes_plx_eco_clear_gap,synth_cells,32282
-ondes_plx_eco_clear_gap,timed_endpoints,42898
-ondes_plx_eco_clear_gap,wire_length_um,3.01752e+06

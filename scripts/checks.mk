@@ -66,10 +66,10 @@ l-utilization:
 	python3 scripts/l_utilization.py --def $(CHECK_DEF) --settings $(CHECK_SETTINGS) \
 		--report $(CHECK_REPORT_DIR)/l_utilization.rpt
 
-# Pins of the LEF view against release 1.3's
+# Pins of the LEF view against release 2.1's
 # Antenna figures that moved are listed, and a pin added, removed or changed in shape, layer or direction fails.
 LEF_PINS_LEF ?= build/views/ondes_plx.lef
-LEF_PINS_REFERENCE ?= runs/lef_pins_2_0.tsv
+LEF_PINS_REFERENCE ?= runs/lef_pins_2_1.tsv
 
 lef-pins-compare: scripts/lef_pins.py $(LEF_PINS_REFERENCE)
 	python3 scripts/lef_pins.py compare $(LEF_PINS_REFERENCE) $(LEF_PINS_LEF) --report $(CHECK_REPORT_DIR)/lef_pins_compare.rpt \
@@ -151,3 +151,24 @@ test-own-checks:
 
 .PHONY: clock-trunks clock-slew grid-current grid-current-130 scan-shift tm2-spacing l-utilization clock-gating spare-cells \
 	lef-pins-compare own-checks test-own-checks signoff-paths cell-split report-excerpts crossing-counts route-overflow
+
+# Worst setup and hold paths through the apply fix of release 2.3
+# The fix adds terms on the skip register's loads into ready's register and the configuration gate's
+# enable, so the paths from skip and into both ends are timed on sign-off's parasitics at both clocks.
+NEW_LOGIC_PINS = video_in.skip$$_DFF_PP0_/Q video_in.s_video_tready$$_DFF_PP0_/D video_in.config_gate.gate_cell/GATE
+NEW_LOGIC_RUNS = "func slow 8.51" "func fast 8.51" "func slow 7.69" "func fast 7.69"
+
+new-logic-paths:
+	@mkdir -p $(CHECK_REPORT_DIR); rm -f $(CHECK_REPORT_DIR)/new_logic_paths.rpt; \
+	for run in $(NEW_LOGIC_RUNS); do \
+		set -- $$run; \
+		PLX_CLK_PERIOD=$$3 ECO_PATHS_RUN="$$1 $$2" ECO_PATHS_DEF=$(CHECK_DEF) ECO_PATHS_SPEF_DIR=$(CHECK_SIGNOFF_DIR)/parasitics \
+		ECO_PATHS_PINS='$(NEW_LOGIC_PINS)' $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl \
+			> $(CHECK_REPORT_DIR)/new_logic_paths.log 2>&1 || { tail -5 $(CHECK_REPORT_DIR)/new_logic_paths.log; exit 1; }; \
+		grep '^PATH' $(CHECK_REPORT_DIR)/new_logic_paths.log | sed "s/^PATH /PATH $$3 /" | tee -a $(CHECK_REPORT_DIR)/new_logic_paths.rpt; \
+	done; \
+	test -s $(CHECK_REPORT_DIR)/new_logic_paths.rpt; \
+	awk '$$7 == "none" || $$7 < 0 { bad = 1; print "new-logic-paths: no path or negative slack through " $$6 " in " $$3 " at the " $$4 " corner and " $$2 " ns" } \
+		END { exit bad }' $(CHECK_REPORT_DIR)/new_logic_paths.rpt
+
+.PHONY: new-logic-paths
