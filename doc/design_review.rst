@@ -161,8 +161,9 @@ RTL of release 2.0.
      - The gates are written in the RTL, because synthesis gated none of
        the registers behind the clk_reg-to-clk toggle synchronizers. The
        synthesized netlist is proved equal to the RTL frozen at e93e0cc
-       (from release 2.0, to release 1.3's merged RTL at 9fe198f),
-       from reset, with each gate standing for its enable.
+       (from release 2.0, to release 1.3's merged RTL at 9fe198f, and from
+       release 2.3, to its own RTL at 4b88484), from reset, with each gate
+       standing for its enable.
      - ``make eq-frozen`` (equal; not equal, naming the gate, with the
        soft-clear term taken out)
    * - P3
@@ -294,8 +295,11 @@ RTL of release 2.0.
        removes every Metal1 shape and Via1 inside the old pin's box and
        searches the stub around other nets; where the old access is walled
        in on Metal2 it carries the bit's own Metal3 to the new pin, which the
-       layers report fails (release 2.2, ``signoff/pending``).
-     - sign-off ``lvs`` and ``drc`` on the ECO layout; ``make eco-layers``
+       layers report fails (release 2.2's pending list). From release 2.3
+       the flow keeps each pair's other access free (row L2).
+     - sign-off ``lvs`` and ``drc`` on the ECO layout; ``make eco-layers``;
+       from release 2.3, ``make revision-trial`` and
+       ``make revision-trial-damaged``
    * - C5
      - With no CI step applying the ``eco/`` patches, the ECO
        configuration's design check finds no files, and coverage or
@@ -304,7 +308,9 @@ RTL of release 2.0.
      - CI runs ``make eco-copy`` (the target ``make signoff`` uses) and the
        ECO configuration's lock, design, bench, coverage and mutants into
        their own output folder.
-     - ``.ci/run`` steps eco-copy and eco-signoff-sources
+     - ``.ci/run`` steps eco-copy and eco-signoff-sources while an ECO was
+       the release (releases 1.3 and 2.2). Release 2.3 has no ECO, so the
+       steps left CI.
 
 130 MHz grade
 -------------
@@ -414,7 +420,9 @@ Rows J1 to J5 come from the plan review of release 2.1, which closes release
        expect stays out of sign-off as a target that must fail.
      - ``tests/extra/``: run ``apply_drop`` in ``[[extra_bench]]`` passes;
        ``make sim-apply-drop-expected`` passes only while
-       ``apply_drop_expected`` fails, and both are in ``make test``
+       ``apply_drop_expected`` fails, and both are in ``make test`` (to
+       release 2.2's sources; release 2.3 removes the run and the target,
+       row L1)
    * - J2
      - An incremental route after the trunk ECO can move clock trunks with
        nothing checking them again, a stage placed before it is undone by
@@ -425,8 +433,9 @@ Rows J1 to J5 come from the plan review of release 2.1, which closes release
        settings and edge bands, and the flow times the final database at
        the fast corner.
      - ``flow/repair.tcl``, ``flow/repair_rounds.tcl`` and
-       ``flow/crossing_hold.tcl``; the trunk report runs after the last
-       route (``make clock-trunks``, S12)
+       ``flow/crossing_hold.tcl`` (``flow/crossing_check.tcl`` from release
+       2.3); the trunk report runs after the last route (``make
+       clock-trunks``, S12)
    * - J3
      - Sign-off's parasitics do not exist while ``make signoff`` builds the
        layout, so reading them stops a clean build or reads the previous
@@ -446,7 +455,8 @@ Rows J1 to J5 come from the plan review of release 2.1, which closes release
        margins carry the floor plus a margin that a run sizes.
      - ``tests/test_views_compare.py`` (8 cases, damaged crossing reports
        fail); margins of 0.42 and 0.55 ns from ``flow/common.tcl``, sized in
-       ``runs/route_r12.rst``; ``make pnr-crossing-hold`` after the trunk ECO
+       ``runs/route_r12.rst``; ``make pnr-crossing-hold`` after the trunk
+       ECO (``make pnr-crossing-check`` from release 2.3, row L4)
    * - J5
      - Overflow can be reported as zero without being measured: the trunk
        ECO's routes have no report, a missing report reads 0, and a fresh
@@ -460,7 +470,9 @@ Rows J1 to J5 come from the plan review of release 2.1, which closes release
        ``tests/test_route_overflow.py`` (14 cases)
 
 Rows K1 to K6 come from the plan review of release 2.2, the metal-only ECO
-``apply_drop`` on release 2.1. K6 is the defect that the ECO mends.
+``apply_drop`` on release 2.1. K6 is the defect that the ECO mends. The
+ECO's folder and configurations that they name stand at release 2.2's
+commit b820d33. Release 2.3 carries the fix in its sources (rows L1 to L5).
 
 .. list-table::
    :header-rows: 1
@@ -493,7 +505,8 @@ Rows K1 to K6 come from the plan review of release 2.2, the metal-only ECO
        extra testbench, and ``make extra-bench`` reads the configuration
        under test.
      - ``flow/eco.mk`` (``eco-copy``, ``eco-extra-bench``),
-       ``tools/sim.mk``; CI steps ``eco-copy`` and ``eco-extra-bench``
+       ``tools/sim.mk``; CI steps ``eco-copy`` and ``eco-extra-bench`` (to
+       release 2.2)
    * - K3
      - The shared part's ``[frozen]`` and ``[[fault]]`` break the ECO
        configurations: a second ``[frozen]`` is an error, the inherited one
@@ -504,8 +517,10 @@ Rows K1 to K6 come from the plan review of release 2.2, the metal-only ECO
        ``[power]`` stand in each configuration. The ECO's frozen table holds
        release 2.1's routed DEF, and its fault rebuilds the copy.
      - sign-off ``frozen`` and ``faults`` in the ECO configurations (S13);
-       the fault runs the copy's extra testbench by command, since a bench
-       fault cannot see it (``signoff/pending``, tool row)
+       the fault runs the copy's extra testbench by command, because
+       sign-off's bench check runs the block testbench alone, as its notes
+       say. Release 2.2's pending list called this a limit of sign-off,
+       which it was not.
    * - K4
      - A ready term read from the apply request adds a ``clk_reg`` to
        ``clk`` hold path through spares that metal cannot pad, beside the
@@ -541,4 +556,82 @@ Rows K1 to K6 come from the plan review of release 2.2, the metal-only ECO
      - the extra testbench's ``apply_drop`` (14 rounds; 12 fail on every
        release from 1.0 to 2.1) and the lanes unit bench at both ``LANES``;
        ``make eco-tests-release``; sign-off ``equiv`` and the fault
-       ``release_2_1_terms`` in the ECO configurations (S13)
+       ``release_2_1_terms`` in the ECO configurations (S13). In release
+       2.3 the same tests and fault stand in the sources (row L1).
+
+Rows L1 to L5 come from the plan review of release 2.3, a new all-layer
+base that carries release 2.2's function in its sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - With the fix in the sources, ``make test`` fails, and CI with it.
+       ``make sim-apply-drop-expected`` passes only while the run
+       ``apply_drop_expected`` fails, and release 2.2's test patch removes
+       that run from the extra testbench.
+     - high
+     - The run and the target leave the extra testbench and ``make test``.
+       The fault ``release_2_1_terms``, which puts release 2.1's copy and
+       ready terms back, takes their place in both configurations and runs
+       the extra testbench by command.
+     - ``make test`` passes (CI step tests); sign-off ``faults`` catches the
+       fault by its ``apply_drop`` failure at both grades (run S14)
+   * - L2
+     - A Metal2 blockage over the whole span of the revision pairs covers
+       the grid's via stack in their row. The eight pairs span 37.44 um and
+       the straps stand every 30.24 um, so a Metal1 to TopMetal1 stack with
+       a Metal2 pad always lies among them, and the router marks it and the
+       route checks fail. Left in the final database, such a blockage also
+       covers the stub of the next revision, on which sign-off's routing
+       check fails.
+     - high
+     - One obstruction a pair, clear of the grid's Metal2 pads, is made
+       before each detailed route and destroyed after it, so the final
+       database holds none. The trial revision change runs sign-off's
+       routing check.
+     - ``revision_access_blockages``, made before and destroyed after
+       every detailed route; ``make route-overflow`` with no overflow and
+       no violation in any route (run S14); sign-off ``routing`` on the
+       trial (``make revision-trial``)
+   * - L3
+     - A trial that only moves the revision on release 2.3's layout has no
+       reference for equivalence, since the sources' netlist reads 0x04 on
+       all eight bits, and a trial configuration that includes the base
+       configuration carries a second ``[frozen]``, which is an error.
+     - medium
+     - The trial is an ECO folder with its own RTL patch to 0xFB, its own
+       synthesis as the reference, and a configuration of its own with one
+       ``[frozen]`` table against release 2.3's routed DEF. Unlike the
+       trial of rows E1 and E2, it is kept: it runs no bench, and ``make
+       signoff`` rebuilds it on every run.
+     - ``eco/revision_trial/`` and
+       ``signoff/ondes_plx_eco_revision_trial.toml``; sign-off ``frozen``
+       and ``equiv`` on the trial (``make revision-trial``)
+   * - L4
+     - Nothing in the flow holds the setup side of the ``clk_reg`` window.
+       The late edge is the smaller of the hold from ``clk`` into
+       ``clk_reg`` and the setup from ``clk_reg`` into ``clk``, less
+       0.02 ns. In release 2.2 the 130 MHz late edge was set by setup from
+       ``regs.dwell_cells`` into ``s_video_tready``, at 0.5345 ns against
+       the 0.47 ns needed (run S13).
+     - medium
+     - Placement, the clock tree, routing and repair hold each crossing's
+       setup at the promise plus 0.02 ns and a route margin, and the final
+       crossing check times setup at the slow corner and stops below either
+       floor.
+     - ``clock_pair_setup_margin`` in the flow's stages; ``make
+       pnr-crossing-check``; ``make views-compare`` at both clocks (run S14)
+   * - L5
+     - Locking release 2.3's block testbench would fail the lock check of
+       the release 2.1 and 2.2 rebuilds, whose files expect 0x504C5802.
+     - medium
+     - ``tb/ondes_plx_tb.sv`` and ``tests/cases/config.txt`` stay out of the
+       lock as long as those releases must rebuild.
+     - the lock holds neither file; sign-off ``lock`` passes (run S14)

@@ -4,7 +4,9 @@ Ondes-PLX interface
 This page gives everything that is seen at the ports and in the registers of
 ``ondes_plx``. The processing behind the ports is specified in the plan
 (Ondes-PLX specification, sections Detection and Plot forming), and the
-numbers here are the ones that a testbench checks.
+numbers here are the ones that a testbench checks. The page describes
+release 2.3 and says where earlier releases differ. You tell the releases
+apart by the ``ID`` register.
 
 Ports
 -----
@@ -205,9 +207,10 @@ in which the request reaches the core, the beat accepted in that cycle and
 every later beat of the dwell, up to and including the one with
 ``s_video_tlast``, are accepted and dropped without counting protocol
 errors. ``s_video_tready`` stays high for them at the dwell rate above, also
-while an apply is pending (see Registers). A
-dwell whose first beat is accepted in that same cycle is dropped whole in
-the same way. If the clear is still running after the ``s_video_tlast``
+while an apply is pending, in releases 2.2 and 2.3. In releases 1.0 to 2.1 a
+pending apply is copied during the drop and pulls ``s_video_tready`` low
+(see Registers). A dwell whose first beat is accepted in that same cycle is
+dropped whole in the same way. If the clear is still running after the ``s_video_tlast``
 beat, ``s_video_tready`` is low from the next cycle until the clear ends.
 With no dwell in progress it is low for the whole clear.
 
@@ -332,9 +335,9 @@ write to CTRL or to a counter acts whatever its strobes.
    * - 0x000
      - ``ID``
      - R
-     - 0x504C5802
-     - block identifier and version: 0x504C58 and the revision, 0x02 in
-       release 1.3 (0x01 in releases 1.0 to 1.2)
+     - 0x504C5804
+     - block identifier and version: 0x504C58 and the revision, which
+       differs by release (below)
    * - 0x004
      - ``CTRL``
      - W
@@ -405,6 +408,30 @@ write to CTRL or to a counter acts whatever its strobes.
      - 0
      - replies that overwrote a valid entry of the store
 
+The version field (bits [7:0]) comes from tie cells that a change of the
+lower metal layers can set, so it tells every release apart, also one made
+by a metal-only change.
+
+.. list-table:: ``ID`` by release
+   :header-rows: 1
+
+   * - releases
+     - ``ID``
+     - differences from this page
+   * - 1.0 to 1.2
+     - 0x504C5801
+     - a soft clear between a plot's two beats loses the second beat, and
+       a pending apply is copied during a dropped dwell rest
+   * - 1.3 to 2.1
+     - 0x504C5802
+     - a pending apply is copied during a dropped dwell rest
+   * - 2.2
+     - 0x504C5803
+     - none
+   * - 2.3
+     - 0x504C5804
+     - none
+
 The read-write registers are staging registers. Their fields read back as
 written and their other bits read 0. The limits in the table are applied
 when the set is copied into the core (a ``REF`` of 0 is used as 1, an ``M``
@@ -453,14 +480,16 @@ cycle and the cycle after the rest's last beat. The first dwell after the
 interrupted dwell's ``s_video_tlast`` is processed with the new set in every
 case.
 
-Releases 1.0 to 2.1 take the end of the soft clear for a dwell boundary
-instead (see the integration notes, Errata). There, an apply that is pending
-when the clear ends is copied in the cycle the clear ends, and one written
-after ``CLEAR_BUSY`` has fallen is copied in the cycle after the request
-reaches the core, with ``s_video_tready`` low in that cycle. ``APPLY_PENDING``
-then reads 0 while the rest is still arriving, and a copy that changes
-``DWELL_CELLS`` runs its flush pass during the drop, with ``s_video_tready``
-low for the whole pass. With those releases, write ``APPLY`` only after the
+Releases 2.2 and 2.3 behave as described above. Release 2.2 made the change
+by a metal-only ECO on release 2.1's layout, and release 2.3 carries it in
+its sources. Releases 1.0 to 2.1 take the end of the soft clear for a dwell
+boundary instead (see the integration notes, Errata). There, an apply that
+is pending when the clear ends is copied in the cycle the clear ends, and
+one written after ``CLEAR_BUSY`` has fallen is copied in the cycle after the
+request reaches the core, with ``s_video_tready`` low in that cycle.
+``APPLY_PENDING`` then reads 0 while the rest is still arriving, and a copy
+that changes ``DWELL_CELLS`` runs its flush pass during the drop, with
+``s_video_tready`` low for the whole pass. With those releases, write ``APPLY`` only after the
 interrupted dwell has ended.
 
 Concurrent events
@@ -478,7 +507,8 @@ Concurrent events
        clear
    * - ``CTRL.APPLY`` written during a dwell
      - the set is copied at the end of that dwell, also when a soft clear
-       interrupts it and its rest is dropped (see Registers)
+       interrupts it and its rest is dropped, in releases 2.2 and 2.3.
+       Releases 1.0 to 2.1 copy it during the drop (see Registers).
    * - ``CTRL.APPLY`` written again while pending
      - one copy, of the registers as they are at the dwell boundary
    * - a reply stored while a plot is tagged

@@ -700,10 +700,12 @@ obstructions, for up to five rounds, each a micron wider than the last and,
 from the second round, on Metal5 over a Metal4 piece too. A 1.5 um band of
 Metal4 along each SRAM's long edges is held in every detailed route, because
 a trunk that drops to Metal4 right beside an SRAM's Metal4 obstruction must
-narrow there. After the trunk ECO, the flow extracts the final database and
-stops if either crossing between ``clk`` and ``clk_reg`` keeps less hold than
-the floor of the promised window at the fast corner, timed with the views'
-constraints.
+narrow there. From release 2.3 a Metal2 obstruction at each revision pair is
+held in the same way (see All-layer revision with release 2.2's function,
+below). After the trunk ECO, the flow extracts the final database and stops
+if either crossing between ``clk`` and ``clk_reg`` keeps less hold than the
+floor of the promised window at the fast corner, or, from release 2.3, less
+setup at the slow corner, timed with the views' constraints.
 
 The router marks each pin on the notch's two inner edges where its shape
 touches the outline, because it takes the notch for an obstruction. These 66
@@ -966,13 +968,20 @@ difference uses a parallel-prefix subtract. No register changes, and
 ``make eq-frozen`` proves the netlist equal to the RTL of 9fe198f, so the
 ports behave as in release 1.3 cycle for cycle.
 
+Release 2.3 takes release 2.2's metal-only fix (ECO apply_drop, review row
+K6) into the sources at commit 4b88484, with its tests, and ``REVISION``
+reads 0x04. That commit is the new reference of ``make eq-frozen``.
+
 ECO readiness
 -------------
 
 Release 1.2 is the base for later metal-only fixes. It keeps the function
 and the abstract of release 1.1 and adds spare cells and a revision field
 that a change of Metal1 and Metal2 can set. Release 1.3 is the first
-metal-only change on it (ECO clear_gap, below).
+metal-only change on it (ECO clear_gap, below). The all-layer releases 2.0,
+2.1 and 2.3 keep the spares and the revision pairs, and release 2.2 is a
+metal-only change on release 2.1. The procedure below serves fixes on
+release 2.3 in the same way.
 
 Spare cells
 ~~~~~~~~~~~
@@ -1053,7 +1062,10 @@ in one row, four rows below the core's north edge and centred on the
 ``s_axil_rdata`` pins, and sets them dont_touch before tie repair, which
 would otherwise give each load a tie cell of its own and leave the unused
 cell anywhere. The spare cell report confirms in the routed DEF that each
-pair abuts with one output open, and reads the value (0x01).
+pair abuts with one output open, and reads the value (0x04 in release 2.3).
+From release 2.3 every detailed route keeps each pair's other access free
+on Metal2, so that the stub of a later revision has room (see All-layer
+revision with release 2.2's function, below).
 
 Abstract
 ~~~~~~~~
@@ -1094,10 +1106,12 @@ listed in ``build/pnr/spare_cells.tsv``).
    ``eco_revision``), lifting dont_touch from the cells and nets it touches,
    checks the used spares against the list, and drops the wires of every
    net whose pins changed. ``flow/eco_route.tcl`` holds every other net as
-   special wiring, routes the changed nets, counts the global route's
+   special wiring, holds the revision pairs' other accesses free as the
+   flow's routes do, routes the changed nets, counts the global route's
    overflow over the whole grid into the ECO's route metrics, and stops on
-   a violation that touches them. ``scripts/eco_splice.py`` writes their
-   wiring into the changed design. For each revision bit it removes every
+   a violation that touches them. A change with no net of its own to
+   route, such as a revision alone, skips both routes.
+   ``scripts/eco_splice.py`` writes their wiring into the changed design. For each revision bit it removes every
    Metal1 shape and Via1 inside the old tie pin's box, and routes a Metal2
    stub with a Via1 onto the other tie of the pair, at the access that the
    router gave that pin in the other pairs, trying runs up to 4 um above
@@ -1119,9 +1133,9 @@ listed in ``build/pnr/spare_cells.tsv``).
    ``[frozen]`` table against the base's routed DEF that keeps ports, pins,
    pin order, outline, placement, base layers, clock tree and netlist, with
    the rewired cells under ``except`` and the unchanged metal and via layers
-   under ``layers``, at each grade. ``make signoff`` runs them after the
-   base's sign-off, and ``make eco-own-checks`` runs the project's checks
-   on the ECO's layout.
+   under ``layers``, at each grade. While the fix is the release,
+   ``make signoff`` runs them after the base's sign-off, and ``make
+   eco-own-checks`` runs the project's checks on the ECO's layout.
 
 The held nets are needed because the router, left alone, moves the
 neighbours of the nets it routes, clock trunks among them, even where their
@@ -1240,3 +1254,141 @@ run onto it there, and removes the old access's Via1, Metal2 and Via2. The
 bit net therefore changes on Via1, Metal2, Via2 and Metal3, against a
 target of Metal1, Via1 and Metal2 (review row C4 and the ECO's pending
 list).
+
+All-layer revision with release 2.2's function (release 2.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.3 is a new all-layer base with release 2.2's function. The change
+that release 2.2 made in the metal now stands in the RTL (commit 4b88484).
+``plx_video_in``'s copy term gains ``!skip``, and ready's ``taking`` term
+gains ``(skip && !LAST)``. While the rest of an interrupted dwell is
+dropped, the copy waits, and ready stays high after a cycle without a beat
+and after every beat but the dwell's last. Both terms read only ``skip``,
+so the late port paths keep their last gates, as in release 2.2.
+``REVISION`` reads 0x04, and ``ID`` reads 0x504C5804. The ECO's tests moved into the sources with
+the change (Ondes-PLX verification, Apply during a dropped rest).
+
+The revision access is kept free
+................................
+
+A revision change cuts the Via1 on the used tie's pin and draws a Metal2
+stub to the other tie's pin (ECO procedure, above), so no other net may
+cross between the two pins' access columns. On release 2.1's layout R12,
+five of the eight pairs had another net's Metal2 between or over their pins,
+bits 0, 2, 3, 4 and 6. The nets are local ones of the AXI4-Lite
+write-address logic in the rows above and below, which cross the pair row:
+``_01089_``, ``_01121_``, ``_01093_``, ``net14156``, ``net5962`` and
+``regs.aw_word_held[8]``. Only bit 0 had to move in release 2.2, and it
+needed a Metal3 bridge. A move of bit 2, 3, 4 or 6 would have stopped the
+splice outright.
+
+Every detailed route now holds a Metal2 obstruction at each pair while the
+router runs: the route stage, each repair round, the trunk ECO and an
+ECO's own route (``revision_access_blockages`` in ``flow/common.tcl``). An
+access column is the first Metal2 track (0.48 um pitch) over a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge of the obstruction
+     - position
+   * - toward the used pin
+     - a via pad (0.145 um) and a spacing (0.21 um) beyond the used pin's
+       access column, which stays free for the net's own via
+   * - toward the other pin
+     - 0.2 um beyond the other pin's access column
+   * - top and bottom
+     - 0.2 um beyond both pins' heights, trimmed to keep 0.21 um from the
+       grid's Metal2 pads and vias on the rails
+
+The pairs span 37.44 um of their row and the grid's straps stand every
+30.24 um, so a via stack from Metal1 to TopMetal1, with its Metal2 pad,
+always lies among them. A single blockage over the span covers it, and the
+router marks the overlap (review row L2). The obstruction is destroyed after
+each route, as the SRAM edge bands are, so the final database holds none
+and a later revision's stub is not drawn into one.
+
+The setup side of the window
+............................
+
+The integration notes give the ``clk_reg`` window as two hold limits, but
+setup bounds it as well. A later ``clk_reg`` takes setup slack from the
+paths from ``clk_reg`` into ``clk``, and an earlier one from the paths from
+``clk`` into ``clk_reg``. The late edge is therefore the smaller of the hold
+from ``clk`` into ``clk_reg`` and the setup from ``clk_reg`` into ``clk``,
+less 0.02 ns, and the early edge is bounded in the same way. In release 2.2
+the 130 MHz late edge was set by setup from ``regs.dwell_cells`` into
+``s_video_tready``, 0.5345 ns against the 0.47 ns needed (run S13), and
+nothing in the flow held it (review row L4).
+
+Placement, the clock tree, the route stage and the repair rounds now set an
+inter-clock setup uncertainty at 7.69 ns, where setup is tighter than at
+8.51 ns, so that each crossing keeps the promise, the integration notes'
+0.02 ns and a route margin. An uncertainty between two clocks replaces
+each clock's own 0.26 ns, so that is added back. All figures are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - edge
+     - promise
+     - floor
+     - route margin
+     - clock port offset
+     - uncertainty set
+   * - ``clk_reg`` into ``clk``
+     - late
+     - 0.45
+     - 0.47
+     - 0.03
+     -
+     - 0.76
+   * - ``clk`` into ``clk_reg``
+     - early
+     - 0.27
+     - 0.29
+     - 0.03
+     - 0.05
+     - 0.63
+
+The flow's constraints drive the clock ports through a buffer, which the
+views leave out and which delays ``clk_reg``'s tree about 0.05 ns more than
+``clk``'s (run R12a). The flow therefore reads setup into ``clk_reg`` that
+much better than the views do, and that crossing carries the offset too.
+The final crossing check (``make pnr-crossing-check``, part of ``make
+pnr``) times hold at the fast corner as before, and setup at the slow
+corner with the views' slow parasitics and the 130 MHz model constraints.
+It stops if either crossing keeps less than its floor.
+
+The trial revision change
+.........................
+
+A trial shows on every build that a revision can still be moved on Metal1,
+Via1 and Metal2 alone. It is an ECO, ``eco/revision_trial/``, with an RTL
+patch that sets ``REVISION`` to 0xFB, which flips every bit of 0x04, a
+change script that calls ``eco_revision 0xFB``, and an empty spare list.
+Its configuration, ``signoff/ondes_plx_eco_revision_trial.toml``, holds one
+``[frozen]`` table against release 2.3's routed DEF, which keeps the
+placement and the base layers and holds Via2 and every layer above it.
+``make revision-trial`` copies and synthesizes the patched sources, makes
+the trial's layout from release 2.3's routed database, runs ``signoff run
+... --only frozen,equiv,drc,lvs,routing`` into an output folder of its own,
+and then ``make eco-layers``. ``make revision-trial-damaged`` draws one
+stub of the trial on Metal3, and the layer check must fail on that copy.
+The ECO route has no net of its own to route here, so it skips both
+routes. The trial is never released.
+
+Sign-off and CI
+...............
+
+``make signoff`` builds release 2.3's layout and signs off
+``signoff/ondes_plx.toml`` and ``signoff/ondes_plx_130.toml``. It then runs
+the own checks, the grid current at 130 MHz, the views compared at both
+grades and the trial. It no longer builds release 2.1's layout or applies
+an ECO. The ECOs ``clear_gap`` and ``apply_drop`` and their configurations
+stay at the commits of the releases that they serve (release 2.2's at
+b820d33), and the ECO procedure serves ECOs on release 2.3. CI runs the
+tests, the sources' sign-off at both grades and the flow through placement
+with its checks, and the steps that copied and signed off the ECO's
+sources have left it.

@@ -74,46 +74,27 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
        control mutants (18 by the block bench alone) and 28 of 30 in all
    * - ``apply_drop``
      - the extra testbench's run of an apply that is pending while the rest
-       of a dwell interrupted by a soft clear is dropped, in four rounds: an
-       apply written after ``CLEAR_BUSY`` has fallen with the same and with
-       a shorter ``DWELL_CELLS``, and an apply written with the clear with a
-       longer and with the same length. It checks the behaviour that the
-       interface's Registers section gives: where ``s_video_tready`` drops
-       and for how long, ``APPLY_PENDING`` and ``FLUSH_BUSY`` during the drop
-       and when ``CLEAR_BUSY`` falls, and that the next dwell runs with the
-       new set and no protocol error
+       of a dwell interrupted by a soft clear is dropped, in 14 rounds: an
+       apply written with ``SOFT_CLEAR``, while ``CLEAR_BUSY`` reads 1 and
+       after it has fallen, with and without a change of ``DWELL_CELLS``,
+       rests that end before and after the clear, ``APPLY`` written again
+       while pending, a second soft clear in the rest, and a dwell whose
+       first beat is accepted in the cycle the clear request reaches the
+       core. Each round checks ``s_video_tready`` at the dwell rate for
+       every dropped beat, ``APPLY_PENDING`` until the rest's
+       ``s_video_tlast``, the cycle of the copy through the ports, and the
+       next dwell's length, as the interface's Registers section gives them
 
 All eleven runs pass (sign-off S4, bench check), in about 3.3 s together as timed in S2. The
 ECO of release 1.3 adds a twelfth, ``clear_gap``, in its patched copy (below), and from release 2.0
 the sources carry it, so every sign-off runs twelve. Unit testbenches for the
 detection unit, the lanes at ``LANES`` = 4 and 2, and the back end run with
-``make unit``. ``make extra-bench`` runs the extra testbench's runs, which it
-reads from the sign-off configuration, in the simulator.
-
-The run ``apply_drop_expected`` of the extra testbench checks what a user
-would expect instead: an apply written during the interrupted dwell is held
-until that dwell's ``s_video_tlast``, and ``s_video_tready`` does not drop
-during the rest. The RTL copies the set when the clear ends, so this run
-fails on it. It stays out of sign-off, and ``make sim-apply-drop-expected``
-passes only while it fails on its own checks. ``make test`` runs both
-targets on release 2.1's sources.
-
-Release 2.2's ECO copy replaces these with its test patch
-(``eco/apply_drop/tests.patch``). There ``apply_drop`` checks the expected
-behaviour in 14 rounds: an apply written with ``SOFT_CLEAR``, while
-``CLEAR_BUSY`` reads 1 and after it has fallen, with and without a change
-of ``DWELL_CELLS``, rests that end before and after the clear, ``APPLY``
-written again while pending, a second soft clear in the rest, and a dwell
-whose first beat is accepted in the cycle the clear request reaches the
-core. Each round checks ``s_video_tready`` at the dwell rate for every
-dropped beat, ``APPLY_PENDING`` until the rest's ``s_video_tlast``, the
-cycle of the copy through the ports, and the next dwell's length. The lanes
-unit bench adds four rounds at ``LANES`` = 2 and 4 that check the copy
-cycle and the whole new set. ``make eco-extra-bench ECO=apply_drop`` runs
-the copy's extra testbench, and ``make eco-tests-release ECO=apply_drop``
-shows rounds 0 to 9, 12 and 13 and both lanes runs failing on release
-2.1's RTL (run in the working folder on the sources of 1416a20;
-``runs/signoff_s13.rst`` lists the rounds).
+``make unit``. The lanes unit testbench adds four rounds of an apply during
+a dropped rest, at ``LANES`` = 2 and 4, which check the copy cycle and the
+whole new set. ``make extra-bench`` runs the extra testbench's runs, which it
+reads from the sign-off configuration, in the simulator. ``make test`` runs
+the case check, the block testbench, the extra testbench, the unit
+testbenches and the long-life refusal test, and it is the first step of CI.
 
 Coverage and mutants
 --------------------
@@ -254,6 +235,74 @@ dropped dwell's ``s_video_tlast`` once its clear has ended. A check in the
 lanes unit testbench (commit c1a5632) and the extra testbench (above)
 catch it, and only the extra testbench counts in sign-off. By the locked
 bench alone, 18 of 20 control mutants are caught.
+
+Apply during a dropped rest
+---------------------------
+
+Release 2.1's extra testbench checked what its RTL did, a copy during the
+drop, in a four-round ``apply_drop``. Beside it, the run
+``apply_drop_expected`` checked the behaviour that a user would expect and
+had to fail, and ``make sim-apply-drop-expected`` in ``make test`` passed
+only while it failed. Release 2.2 made the change by a metal-only ECO, and
+its test patch (``eco/apply_drop/tests.patch`` at commit b820d33) replaced
+both runs in the ECO's copy with the 14 rounds above and added the lanes
+rounds. On release 2.1's RTL, ``make eco-tests-release ECO=apply_drop``
+showed rounds 0 to 9, 12 and 13 and both lanes runs failing (run in the
+working folder on the sources of 1416a20, with the rounds listed in the
+record of run S13).
+
+Release 2.3 carries the fix and these tests in its sources (commit
+4b88484). The run ``apply_drop_expected`` and its target are gone, because
+the target could pass only while the RTL kept the defect (review row L1).
+Every ``ID`` check reads 0x504C5804: the block testbench, which differs
+from release 2.1's (f2636e5) in that line alone, the cases that the model
+writes into ``tests/cases/config.txt``, the model, the unit testbenches and
+the spare report's expected revision. The block testbench and
+``tests/cases/config.txt`` stay out of the lock, because the rebuilds of
+releases 2.1 and 2.2 take the same lock and their copies of both files
+expect 0x504C5802 (row L5).
+
+Both sign-off configurations, at 117.5 MHz and 130 MHz, plant the same two
+faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - change
+     - caught by
+   * - ``keep_first_loads``
+     - release 1.2's ``keep_first`` back on the plot output's pointer,
+       count and busy loads
+     - sign-off's bench check (``fails = "bench"``), in ``clear_gap``
+   * - ``release_2_1_terms``
+     - release 2.1's copy and ready terms back in ``plx_video_in``
+     - ``make extra-bench`` with the configuration under test, run by
+       command, which must print ``test=apply_drop        FAIL``
+
+With release 2.1's terms the block testbench passes, and only ``apply_drop``
+and the lanes rounds fail (run S13, on release 2.2's copy). Release 2.2 first
+gave this fault ``fails = "bench"``, saw it go uncaught, and entered that on
+its pending list as a limit of sign-off. It was no fault of sign-off. Its
+notes say that the bench check runs the design's own testbench and that an
+extra testbench counts for coverage and mutants, and they give the
+``command`` and ``says`` form for a fault that an own test catches. That is
+the form that release 2.2's configurations then used, and release 2.3 keeps
+it.
+
+``make eq-frozen`` proves the synthesized netlist equal to release 2.3's RTL
+at 4b88484, since the new terms change the function. Releases 1.3 to 2.1
+took the RTL of 9fe198f as the reference.
+
+No ECO is released on release 2.3, so the CI steps that copied an ECO's
+sources and signed them off (``eco-copy``, ``eco-extra-bench`` and
+``eco-signoff-sources`` at both grades) are gone. ECOs on earlier releases
+stay at the commits of the releases that they serve. ``make revision-trial``
+checks the trial revision change on release 2.3's layout in every ``make
+signoff``: sign-off's frozen, equiv, drc, lvs and routing checks on the
+trial's layout, and the layer report, which must hold every bit net to
+Metal1, Via1 and Metal2. ``make revision-trial-damaged`` draws one revision
+stub of the trial on Metal3, and the layer report must fail on it.
 
 Not covered
 -----------
