@@ -213,6 +213,16 @@ cells and macros over the L-shaped core.
      - 0 in the ECO's route of its changed nets; R12's routes kept
      - 0
      - 46.9%, spares included
+   * - R13
+     - 1754516
+     - routed, repaired on extracted parasitics, GDS, views at both grades; whole sign-off S14 (both grades) and the trial revision change
+     - +1.104 at 8.51 ns, +0.284 at 7.69 ns
+     - 0.00
+     - +21.98
+     - +0.049
+     - 0 in each of the seven global routes (route stage twice, one repair round, four trunk ECO rounds)
+     - 0
+     - 46.8%, spares included
 
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
@@ -273,3 +283,12 @@ database, four spare cells of group g101 and revision bit 0 rewired, every
 other net held. S13 is ``make signoff`` from a clean checkout of 1416a20,
 which rebuilt R12 byte for byte, built E2 and signed both off at both
 grades (``signoff_s13.rst``); its slack is the sign-off command's.
+
+R13 is release 2.3: release 2.2's function in the sources, synthesized and
+built by release 2.1's flow and floorplan with the revision pairs' other
+accesses held free during every detailed route and the crossings' setup
+held to the promised window. A1 was the same build in the working folder on
+the sources of 191937d, with trial sign-off runs at both grades (both
+SIGNOFF PASS, 32 passed each); S14, ``make signoff`` from a clean checkout
+of 1754516, rebuilt the same DEF byte for byte, signed R13 off at both
+grades and ran the trial revision change on it (``signoff_s14.rst``).
