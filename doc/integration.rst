@@ -88,9 +88,23 @@ the final layout keeps less than the window's floor, timed as the views
 time it. ``make views-compare`` fails if either window reads under 0.27 ns
 early or 0.45 ns late.
 
+Setup bounds the window as well, at the other corner: a later ``clk_reg``
+takes setup from the paths from ``clk_reg`` into ``clk``, and an earlier
+one from the paths from ``clk`` into ``clk_reg``. ``make views-compare``
+takes each edge as the smaller of the two kinds, less 0.02 ns. In release
+2.2 at 130 MHz the late edge was set by setup, at 0.51 ns (S13). From
+release 2.3 the flow also holds the setup of both crossings at 7.69 ns to
+at least 0.47 ns from ``clk_reg`` into ``clk`` and 0.29 ns from ``clk`` into
+``clk_reg``, and its final check tests setup as well as hold. On R13, the
+layout of release 2.3, the views read hold at +0.3295 ns from ``clk_reg`` to
+``clk`` and +0.6420 ns from ``clk`` to ``clk_reg`` at the fast corner, and
+setup at 130 MHz no tighter than 1.2588 ns, which allow 0.30 ns early and
+0.62 ns late at both clocks (S14).
+
 Each timing model gives the insertion delay of its clocks as clock tree
-path arcs (at the slow corner 1.02 to 2.55 ns for ``clk`` and 0.53 to
-1.12 ns for ``clk_reg`` over the tables' input slews, on R12; 0.93 to 2.48
+path arcs (at the slow corner 1.03 to 2.54 ns for ``clk`` and 0.45 to
+1.05 ns for ``clk_reg`` over the tables' input slews, on R13; 1.02 to 2.55
+and 0.53 to 1.12 ns on R12; 0.93 to 2.48
 and 0.54 to 1.16 ns on R11; 1.26 to 2.32
 and 0.45 to 1.13 ns on R8, 1.67 to 2.74 and 1.09 to 1.83 ns on R7, 1.23 to
 2.08 and 0.87 to 1.52 ns on R3), which your clock tree builder can balance
@@ -204,11 +218,12 @@ complete group within 200 um (199.2 um at most on S6). Their inputs are tied low
 so they carry no signal and no timing path, and they are on no scan chain.
 The netlist view lists them under names that start with ``spare_``.
 
-The version field of ``ID`` (bits [7:0]) reads 0x02 in release 1.3
-(``ID`` = 0x504C5802) and 0x01 in releases 1.0 to 1.2 (0x504C5801). Each
-bit comes from a tie-high and a tie-low cell side by side, so a revision is
-a change of Metal1, Via1 and Metal2 at those cells, and software can tell
-the revisions apart by ``ID``.
+The version field of ``ID`` (bits [7:0]) reads 0x04 in release 2.3
+(``ID`` = 0x504C5804), 0x03 in release 2.2, 0x02 in releases 1.3 to 2.1 and
+0x01 in releases 1.0 to 1.2. Each bit comes from a tie-high and a tie-low
+cell side by side, so a revision is a change of Metal1, Via1 and Metal2 at
+those cells, and software can tell the revisions apart by ``ID``. From
+release 2.3 the flow keeps each pair's other access free of other nets.
 
 Release 1.3 is the first metal-only change on this base (ECO clear_gap,
 see Errata). It uses three spares of group g034 (an inverter, an AOI and a
@@ -224,6 +239,223 @@ its hold fell by up to 0.12 ns, and the clock-to-output of
 ``m_plot_tlast`` grew by up to 0.05 ns. Time the chip again with the new
 models. Of the 104 spare groups, 103 are complete after the ECO, and every
 cell lies within 203.9 um of one (90% within 124.9 um, run S7).
+
+Release 2.3
+~~~~~~~~~~~
+
+Release 2.3 is a new all-layer base with release 2.2's function, ``ID``
+0x504C5804, pins, outline and grades. The RTL holds release 2.2's fix (see
+Errata), so the function is release 2.2's; the synthesis, placement, clock
+trees and routing are new, built by release 2.1's flow on release 2.1's
+floorplan. Sign-off's frozen check holds ports, pins, pin order and outline
+to release 1.1's floorplan at both grades (run S14). The ``clk_reg`` window
+is 0.30 ns early to 0.62 ns late at both clocks (above); the promise of
+0.27 ns early and 0.45 ns late holds.
+
+The abstract's pins, their layers, shapes and order are release 2.1's:
+``make lef-pins-compare`` against release 2.1's pin table
+(``runs/lef_pins_2_1.tsv``) finds every one of the 359 pins with the same
+direction, layer and shape (run S14). 331 pins carry other antenna figures,
+so run your antenna check at the block's pins again with this LEF. The pins
+whose figures changed, by bus:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - count
+     - any antenna figure
+     - gate area
+     - diffusion area
+   * - ``clk``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``clk_reg``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``m_plot_tdata``
+     - 64
+     - 62
+     - 0
+     - 1
+   * - ``m_plot_tlast``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``m_plot_tready``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``m_plot_tvalid``
+     - 1
+     - 1
+     - 0
+     - 1
+   * - ``rst_n``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_araddr``
+     - 12
+     - 10
+     - 8
+     - 3
+   * - ``s_axil_arready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_arvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_awaddr``
+     - 12
+     - 10
+     - 0
+     - 2
+   * - ``s_axil_awready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_awvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_bready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_bresp``
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``s_axil_bvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_rdata``
+     - 32
+     - 32
+     - 0
+     - 1
+   * - ``s_axil_rready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_rresp``
+     - 2
+     - 2
+     - 0
+     - 0
+   * - ``s_axil_rvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_wdata``
+     - 32
+     - 32
+     - 0
+     - 2
+   * - ``s_axil_wready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_axil_wstrb``
+     - 4
+     - 4
+     - 2
+     - 0
+   * - ``s_axil_wvalid``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_video_tdata``
+     - 64
+     - 64
+     - 35
+     - 9
+   * - ``s_video_tlast``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``s_video_tready``
+     - 1
+     - 1
+     - 0
+     - 1
+   * - ``s_video_tuser``
+     - 28
+     - 28
+     - 19
+     - 6
+   * - ``s_video_tvalid``
+     - 1
+     - 1
+     - 1
+     - 1
+   * - ``scan_en``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``scan_in``
+     - 8
+     - 5
+     - 0
+     - 0
+   * - ``scan_out``
+     - 8
+     - 6
+     - 0
+     - 0
+   * - ``ssr_clk``
+     - 1
+     - 1
+     - 1
+     - 0
+   * - ``ssr_data``
+     - 64
+     - 50
+     - 1
+     - 0
+   * - ``ssr_ready``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``ssr_rst_n``
+     - 1
+     - 1
+     - 0
+     - 0
+   * - ``ssr_valid``
+     - 1
+     - 1
+     - 0
+     - 0
+
+The timing models change with the layout. Balance your tree against
+release 2.3's insertion delays (above). Release 2.3 takes the place of 2.1
+or 2.2 with no change of floorplan or wiring.
 
 Release 2.2
 ~~~~~~~~~~~
@@ -687,8 +919,8 @@ Errata
      - 1.0 to 2.1
      - 0x504C5801, 0x504C5802
    * - none known
-     - 2.2
-     - 0x504C5803
+     - 2.2, 2.3
+     - 0x504C5803, 0x504C5804
 
 The plot FIFO writes a plot while it reads out the plots before it, and a
 write takes the RAM for its cycle. When the sink takes a plot's first beat
@@ -733,12 +965,17 @@ Software tells the revisions apart by ``ID`` (0x504C5801 in releases 1.0 to
 older revision, write ``CTRL.APPLY`` only after the interrupted dwell has
 ended, or write it with no soft clear pending and no dwell cut short.
 
+Release 2.3 carries the same fix in its sources, on a new all-layer base,
+and behaves as release 2.2 does. Releases 1.0 to 2.1 have the defect and
+releases 2.2 and 2.3 do not; ``ID`` tells them apart (0x504C5803 in release
+2.2, 0x504C5804 in release 2.3).
+
 Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
 ``build/views/``, and plain ``make`` builds them with the layout. These are
-release 2.0's. Every file is generated from the layout, so a new layout
+release 2.3's. Every file is generated from the layout, so a new layout
 needs only a new ``make views``, which fails if the views disagree with
 each other or with the routed DEF. The functional models and SDC come once
 for each grade: ``func`` at 117.5 MHz and ``func130`` at 130 MHz. The
@@ -890,8 +1127,10 @@ The summary of each session is in ``readback_<mode>_<corner>.txt`` in the
 views' work folder. The LEF, the models and the SDC load, and the block is
 placed with every pin on track. Setup is met in every session at 117.5 MHz
 and in the 130 MHz sessions at the typical and fast corners. In the
-130 MHz slow session the plot outputs miss by 0.097 ns on release 2.1
-(``m_plot_tdata[5]``, S12) and by 0.146 ns on release 2.0 (its views from
+130 MHz slow session the plot outputs miss by 0.235 ns on release 2.3
+(``m_plot_tvalid``, R13's views, read back after run A1 in the working
+folder), by 0.097 ns on release 2.1 (``m_plot_tdata[5]``, S12) and by
+0.146 ns on release 2.0 (its views from
 S11, read back after S12), because the empty top's clock reaches the block's pin with
 no tree while the port budget counts from the clock at the registers, on
 average 1.78 ns later at the slow corner. A chip whose tree balances
