@@ -227,26 +227,14 @@ ECO_PATHS_PINS = $(shell sed -n 's/^\(spare_[a-z0-9_]*\)\t.*/\1/p' eco/$(ECO)/sp
 ECO_PATHS_RUNS = "func slow 8.51" "func fast 8.51" "func slow 7.69" "func fast 7.69" "shift slow 8.51" "shift fast 8.51"
 ECO_VIEWS_PARASITICS = $(ECO_DIR)/views_parasitics
 
-eco_paths = @mkdir -p $(ECO_REPORTS); rm -f $(2); \
-	for run in $(ECO_PATHS_RUNS); do \
-		set -- $$run; \
-		PLX_CLK_PERIOD=$$3 ECO_PATHS_RUN="$$1 $$2" ECO_PATHS_DEF=$(ECO_PNR)/final.def ECO_PATHS_SPEF_DIR=$(1) \
-		ECO_PATHS_PINS="$(ECO_PATHS_PINS)" $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl \
-			> $(ECO_DIR)/eco_paths.log 2>&1 || { tail -5 $(ECO_DIR)/eco_paths.log; exit 1; }; \
-		grep '^PATH' $(ECO_DIR)/eco_paths.log | sed "s/^PATH /PATH $$3 /" | tee -a $(2); \
-	done; \
-	test -s $(2); \
-	awk '$$7 < 0 { bad = 1; print "eco-paths: negative slack through " $$6 " in " $$3 " at the " $$4 " corner and " $$2 " ns" } \
-		END { exit bad }' $(2)
-
 eco-paths: $(ECO_PNR)/final.def
-	$(call eco_paths,$(ECO_SIGNOFF_DIR)/parasitics,$(ECO_REPORTS)/eco_paths.rpt)
+	@$(call pin_paths,$(ECO_PNR)/final.def,$(ECO_SIGNOFF_DIR)/parasitics,$(ECO_PATHS_PINS),$(ECO_PATHS_RUNS),$(ECO_REPORTS)/eco_paths.rpt,eco-paths)
 
 eco-paths-views: $(ECO_PNR)/final.def eco-views
 	@mkdir -p $(ECO_VIEWS_PARASITICS)
 	ln -sfn $(abspath $(ECO_VIEWS_DIR))/ondes_plx_slow.spef $(ECO_VIEWS_PARASITICS)/slow_1p08V_125C.spef
 	ln -sfn $(abspath $(ECO_VIEWS_DIR))/ondes_plx_fast.spef $(ECO_VIEWS_PARASITICS)/fast_1p32V_m40C.spef
-	$(call eco_paths,$(ECO_VIEWS_PARASITICS),$(ECO_REPORTS)/eco_paths_views.rpt)
+	@$(call pin_paths,$(ECO_PNR)/final.def,$(ECO_VIEWS_PARASITICS),$(ECO_PATHS_PINS),$(ECO_PATHS_RUNS),$(ECO_REPORTS)/eco_paths_views.rpt,eco-paths)
 
 # Small picture of the ECO's routed layout for the README, written into runs/
 eco-layout-picture: flow/route_image.tcl $(ECO_PNR)/final.def

@@ -152,23 +152,31 @@ test-own-checks:
 .PHONY: clock-trunks clock-slew grid-current grid-current-130 scan-shift tm2-spacing l-utilization clock-gating spare-cells \
 	lef-pins-compare own-checks test-own-checks signoff-paths cell-split report-excerpts crossing-counts route-overflow
 
+# Worst setup and hold path from a register through each pin, one mode and corner a session:
+# $(call pin_paths,DEF,PARASITICS,PINS,RUNS,REPORT,NAME), each run a "mode corner period" triple
+# The report fails on a negative slack.
+pin_paths = mkdir -p $(dir $(5)); rm -f $(5); \
+	for run in $(4); do \
+		set -- $$run; \
+		PLX_CLK_PERIOD=$$3 ECO_PATHS_RUN="$$1 $$2" ECO_PATHS_DEF=$(1) ECO_PATHS_SPEF_DIR=$(2) \
+		ECO_PATHS_PINS='$(3)' $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl \
+			> $(5:.rpt=.log) 2>&1 || { tail -5 $(5:.rpt=.log); exit 1; }; \
+		grep '^PATH' $(5:.rpt=.log) | sed "s/^PATH /PATH $$3 /" | tee -a $(5); \
+	done; \
+	test -s $(5); \
+	awk '$$7 < 0 { bad = 1; print "$(6): negative slack through " $$6 " in " $$3 " at the " $$4 " corner and " $$2 " ns" } \
+		END { exit bad }' $(5)
+
 # Worst setup and hold paths through the apply fix of release 2.3
 # The fix adds terms on the skip register's loads into ready's register and the configuration gate's
 # enable, so the paths from skip and into both ends are timed on sign-off's parasitics at both clocks.
+# Each pin must have a path.
 NEW_LOGIC_PINS = video_in.skip$$_DFF_PP0_/Q video_in.s_video_tready$$_DFF_PP0_/D video_in.config_gate.gate_cell/GATE
 NEW_LOGIC_RUNS = "func slow 8.51" "func fast 8.51" "func slow 7.69" "func fast 7.69"
 
 new-logic-paths:
-	@mkdir -p $(CHECK_REPORT_DIR); rm -f $(CHECK_REPORT_DIR)/new_logic_paths.rpt; \
-	for run in $(NEW_LOGIC_RUNS); do \
-		set -- $$run; \
-		PLX_CLK_PERIOD=$$3 ECO_PATHS_RUN="$$1 $$2" ECO_PATHS_DEF=$(CHECK_DEF) ECO_PATHS_SPEF_DIR=$(CHECK_SIGNOFF_DIR)/parasitics \
-		ECO_PATHS_PINS='$(NEW_LOGIC_PINS)' $(OPENROAD) -no_init -no_splash -threads 4 -exit scripts/eco_paths.tcl \
-			> $(CHECK_REPORT_DIR)/new_logic_paths.log 2>&1 || { tail -5 $(CHECK_REPORT_DIR)/new_logic_paths.log; exit 1; }; \
-		grep '^PATH' $(CHECK_REPORT_DIR)/new_logic_paths.log | sed "s/^PATH /PATH $$3 /" | tee -a $(CHECK_REPORT_DIR)/new_logic_paths.rpt; \
-	done; \
-	test -s $(CHECK_REPORT_DIR)/new_logic_paths.rpt; \
-	awk '$$7 == "none" || $$7 < 0 { bad = 1; print "new-logic-paths: no path or negative slack through " $$6 " in " $$3 " at the " $$4 " corner and " $$2 " ns" } \
+	@$(call pin_paths,$(CHECK_DEF),$(CHECK_SIGNOFF_DIR)/parasitics,$(NEW_LOGIC_PINS),$(NEW_LOGIC_RUNS),$(CHECK_REPORT_DIR)/new_logic_paths.rpt,new-logic-paths) \
+		&& awk '$$7 == "none" { bad = 1; print "new-logic-paths: no path through " $$6 " in " $$3 " at the " $$4 " corner and " $$2 " ns" } \
 		END { exit bad }' $(CHECK_REPORT_DIR)/new_logic_paths.rpt
 
 .PHONY: new-logic-paths

@@ -1,4 +1,4 @@
-# Timing through the ECO's cells
+# Timing through named pins
 
 set pins $::env(ECO_PATHS_PINS)
 lassign $::env(ECO_PATHS_RUN) mode corner
