@@ -22,12 +22,3 @@ set fifo_words [get_cells *ssr_cdc.g_entry*.word*]
 set_max_delay $clk_period -ignore_clock_latency -from $fifo_words -to [get_clocks clk]
 # The word has been still for the synchronizer's two cycles when it is taken, so there is no hold check.
 set_false_path -hold -from $fifo_words -to [get_clocks clk]
-
-# Bound the read-side reset into the ssr_clk alive flag
-set read_reset [get_cells *sync_ssr_read_reset.stages*]
-set alive_sync [get_cells *ssr_cdc.sync_read_alive.*]
-# The clk-side reset clears this ssr_clk synchronizer, whose input is 0 whenever that reset releases.
-# The release is therefore held to one clk period instead of being timed to ssr_clk.
-set_max_delay $clk_period -ignore_clock_latency -from $read_reset -to $alive_sync
-# The release cannot change a stage that already holds 0, so there is no removal check.
-set_false_path -hold -from $read_reset -to $alive_sync

@@ -207,7 +207,7 @@ in which the request reaches the core, the beat accepted in that cycle and
 every later beat of the dwell, up to and including the one with
 ``s_video_tlast``, are accepted and dropped without counting protocol
 errors. ``s_video_tready`` stays high for them at the dwell rate above, also
-while an apply is pending, in releases 2.2 and 2.3. In releases 1.0 to 2.1 a
+while an apply is pending, in releases 2.2 to 2.4. In releases 1.0 to 2.1 a
 pending apply is copied during the drop and pulls ``s_video_tready`` low
 (see Registers). A dwell whose first beat is accepted in that same cycle is
 dropped whole in the same way. If the clear is still running after the ``s_video_tlast``
@@ -335,7 +335,7 @@ write to CTRL or to a counter acts whatever its strobes.
    * - 0x000
      - ``ID``
      - R
-     - 0x504C5804
+     - 0x504C5805
      - block identifier and version: 0x504C58 and the revision, which
        differs by release (below)
    * - 0x004
@@ -425,11 +425,14 @@ by a metal-only change.
    * - 1.3 to 2.1
      - 0x504C5802
      - a pending apply is copied during a dropped dwell rest
-   * - 2.2
-     - 0x504C5803
-     - none
-   * - 2.3
-     - 0x504C5804
+   * - 2.2 and 2.3
+     - 0x504C5803, 0x504C5804
+     - a soft clear written during the clear after ``rst_n`` opens
+       ``s_video_tready`` for one cycle and drops the dwell waiting there,
+       and ``ssr_rst_n`` alone can store a stale or mixed reply and count a
+       reply that was never stored
+   * - 2.4
+     - 0x504C5805
      - none
 
 The read-write registers are staging registers. Their fields read back as
@@ -466,6 +469,12 @@ counting errors. ``STATUS.CLEAR_BUSY`` is high from the write until the
 clear has finished. The reply store, the active configuration and a pending
 apply are kept.
 
+A soft clear written while the 512-cycle clear after ``rst_n`` is running
+starts a pass of its own when that clear ends. ``s_video_tready`` stays low
+through both passes, ``CLEAR_BUSY`` reads 1 until the second pass ends, and a
+dwell offered in the meantime waits and is then accepted from its first
+beat.
+
 The rest of a dwell that a soft clear interrupted still counts as a dwell
 in progress for a pending apply, also after ``CLEAR_BUSY`` has fallen. The
 copy waits for that dwell's ``s_video_tlast``, ``APPLY_PENDING`` reads 1
@@ -480,9 +489,9 @@ cycle and the cycle after the rest's last beat. The first dwell after the
 interrupted dwell's ``s_video_tlast`` is processed with the new set in every
 case.
 
-Releases 2.2 and 2.3 behave as described above. Release 2.2 made the change
-by a metal-only ECO on release 2.1's layout, and release 2.3 carries it in
-its sources. Releases 1.0 to 2.1 take the end of the soft clear for a dwell
+Releases 2.2 to 2.4 behave as described above. Release 2.2 made the change
+by a metal-only ECO on release 2.1's layout, and releases 2.3 and 2.4 carry
+it in their sources. Releases 1.0 to 2.1 take the end of the soft clear for a dwell
 boundary instead (see the integration notes, Errata). There, an apply that
 is pending when the clear ends is copied in the cycle the clear ends, and
 one written after ``CLEAR_BUSY`` has fallen is copied in the cycle after the
@@ -507,7 +516,7 @@ Concurrent events
        clear
    * - ``CTRL.APPLY`` written during a dwell
      - the set is copied at the end of that dwell, also when a soft clear
-       interrupts it and its rest is dropped, in releases 2.2 and 2.3.
+       interrupts it and its rest is dropped, in releases 2.2 to 2.4.
        Releases 1.0 to 2.1 copy it during the drop (see Registers).
    * - ``CTRL.APPLY`` written again while pending
      - one copy, of the registers as they are at the dwell boundary
@@ -537,11 +546,13 @@ Resets
        the SSR FIFO return to their reset values. The detection state is
        cleared by a 512-cycle pass after the release.
    * - ``ssr_rst_n``
-     - 2 ``ssr_clk`` cycles plus 3 ``clk`` cycles
-     - resets the SSR FIFO, its write side directly and its read pointer
-       and synchronizers through a copy of ``ssr_rst_n`` synchronized into
-       ``clk``. Replies not yet in the reply store are lost. The reply store,
-       the registers and the core are kept.
+     - 3 ``ssr_clk`` cycles plus 3 ``clk`` cycles
+     - resets the SSR FIFO through a two-stage synchronizer on each side.
+       The read pointer and its synchronizers are cleared on the second
+       ``clk`` edge after the assertion and the write side on the second
+       ``ssr_clk`` edge, so each side changes only on edges of its own
+       clock. Replies not yet in the reply store are lost. The reply store,
+       its counters, the registers and the core are kept.
    * - soft clear (``CTRL.SOFT_CLEAR``)
      - one write
      - as described under Registers

@@ -32,8 +32,12 @@ RST_CORE, RST_SSR, RST_BOTH = 1, 2, 3
 # clk stopped over the release of a reset
 RST_CLOCK_HELD = 4
 
-# 2 ssr_clk + 3 clk cycles, rounded up
+# CTRL.SOFT_CLEAR written as soon as the AXI4-Lite port opens after the release
+RST_SOFT_CLEAR = 8
+
+# Minimum lengths, rounded up: rst_n 2 ssr_clk + 3 clk cycles, ssr_rst_n 3 ssr_clk + 3 clk cycles
 RESET_NS = 126
+SSR_RESET_NS = 176
 
 
 class Case:
@@ -221,15 +225,22 @@ class Case:
 
     # Resets
 
-    def reset(self, kind, offset=-1, pre=0, post=0, length=RESET_NS):
-        """Reset pulse, with a reply sent offset clk cycles before it and one right after"""
+    def reset(self, kind, offset=-1, pre=0, post=0, length=None):
+        """Reset pulse, with a reply sent offset clk cycles before it and one right after
+
+        Each reset is held for its own minimum length, the longer one when both are pulsed.
+        """
         self.settle_replies()
+        if length is None:
+            length = SSR_RESET_NS if kind & RST_SSR else RESET_NS
         self.emit("reset", kind, length, offset, pre, post)
         if kind & RST_CORE:
             self.model.reset()
             self.uncertain_replies = 0
         elif offset >= 0:
             self.uncertain_replies += 1
+        if kind & RST_SOFT_CLEAR:
+            self.model.soft_clear()
         if post:
             self.model.ssr_reply(post)
             self.replies_in_flight = True
@@ -500,6 +511,31 @@ def case_resets():
     case.note("the store survives ssr_rst_n")
     case.reset(RST_SSR, pre=0, post=mk(41, 800, 0o3333, 3, 1))
     traffic(700, 50)
+    case.check_counters()
+
+    # Three hits on 2,048 cells open the runs at M = 3, so a lost first dwell loses every plot
+    def opened(azimuth, seed):
+        targets = [(100, 102, 1, 2, 9000), (1500, 1500, 1, 5, 20000)]
+        for d in range(3):
+            case.dwell(azimuth + 100 * d, seed=seed + d, mask=0x3F, targets=targets)
+        case.idle()
+        count = case.plot_count
+        setup()
+        assert case.plot_count - count == 2, case.plot_count - count
+
+    case.note("rst_n alone, soft clear as the port opens, a dwell waiting from the release")
+    case.reset(RST_CORE | RST_SOFT_CLEAR)
+    opened(1300, 80)
+    case.check_counters()
+
+    case.note("the same with no dwell offered")
+    case.reset(RST_CORE | RST_SOFT_CLEAR)
+    # CLEAR_BUSY holds after the reset's own pass, which ends by clk edge 520
+    case.wait(560)
+    case.read(plx.ADDR_STATUS, 2, 2)
+    case.poll(plx.ADDR_STATUS, 2, 0)
+    case.idle()
+    opened(1700, 90)
     case.finish()
     return case
 

@@ -60,19 +60,20 @@ module ondes_plx #(
   assign scan_out    = '0;
 
   // Resets
-  // Both sides of the SSR FIFO see rst_n and ssr_rst_n. The write side is
-  // released by ssr_clk and the read side by clk.
+  // rst_n clears every domain at once. ssr_rst_n enters each side of the SSR FIFO through that
+  // side's synchronizer, so each side is cleared on an edge of its own clock and the reply store
+  // never sees the read side change between clk edges. The read side is cleared within three clk
+  // cycles and the write pointer no sooner than one ssr_clk cycle, which is longer while clk runs
+  // over three times as fast, so the read side's synchronizer is held when the pointer jumps to 0.
   logic core_rst_n;
   logic reg_rst_n;
-  logic ssr_side_rst_n;
   logic ssr_write_rst_n;
   logic ssr_read_rst_n;
-
-  assign ssr_side_rst_n = rst_n & ssr_rst_n;
 
   plx_reset_sync sync_core_reset (
     .clk        (clk),
     .rst_n      (rst_n),
+    .hold_n     (1'b1),
     .test_mode  (test_mode),
     .rst_sync_n (core_rst_n)
   );
@@ -80,20 +81,23 @@ module ondes_plx #(
   plx_reset_sync sync_reg_reset (
     .clk        (clk_reg),
     .rst_n      (rst_n),
+    .hold_n     (1'b1),
     .test_mode  (test_mode),
     .rst_sync_n (reg_rst_n)
   );
 
   plx_reset_sync sync_ssr_write_reset (
     .clk        (ssr_clk),
-    .rst_n      (ssr_side_rst_n),
+    .rst_n      (rst_n),
+    .hold_n     (ssr_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (ssr_write_rst_n)
   );
 
   plx_reset_sync sync_ssr_read_reset (
     .clk        (clk),
-    .rst_n      (ssr_side_rst_n),
+    .rst_n      (rst_n),
+    .hold_n     (ssr_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (ssr_read_rst_n)
   );
@@ -425,6 +429,7 @@ module ondes_plx #(
     .ssr_data    (ssr_data[51:0]),
     .clk         (clk),
     .rst_n       (ssr_read_rst_n),
+    .block_rst_n (rst_n),
     .reply_valid (reply_valid),
     .reply_data  (reply_data),
     .reply_ready (reply_ready),

@@ -9,6 +9,7 @@ module plx_ssr_cdc (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        block_rst_n,
   output logic        reply_valid,
   output logic [51:0] reply_data,
   input  logic        reply_ready,
@@ -105,13 +106,13 @@ module plx_ssr_cdc (
   );
 
   // Hold ssr_ready low until the read side has left reset too
-  // This synchronizer takes the read-side reset, so it runs while the write
-  // side is still held and ssr_ready can rise within four ssr_clk cycles of
-  // the release. Its input is 0 whenever that reset is released, so the
-  // release cannot make the first stage metastable.
+  // This synchronizer is cleared by the block reset alone, so it runs while the write side is
+  // still held and ssr_ready can rise within four ssr_clk cycles of the release. Its input is 0
+  // whenever that reset releases, so the release cannot make the first stage metastable. An SSR
+  // reset reaches it only through read_alive, on ssr_clk edges.
   plx_sync #(.WIDTH(1)) sync_read_alive (
     .clk   (ssr_clk),
-    .rst_n (rst_n),
+    .rst_n (block_rst_n),
     .d     (read_alive),
     .q     (read_alive_sync)
   );

@@ -225,7 +225,7 @@ module plx_video_in #(
         // Register ready for the next cycle
         // A dropped rest keeps ready high at the dwell rate until its last beat, also while an apply
         // waits. skip is registered state, so the late port paths keep their last gates.
-        assign taking = ((mode_choice == MODE_IDLE) && !(apply_pending && !copy_config)) ||
+        assign taking = ((mode_choice == MODE_IDLE) && !clear_pending && !(apply_pending && !copy_config)) ||
                         (mode_choice == MODE_RECEIVE) || (mode_choice == MODE_EXTRA) ||
                         ((mode_choice == MODE_CLEAR) && skip_choice) || (skip && !LAST);
 

@@ -53,7 +53,7 @@ clock-gating: $(CHECK_NETLIST) $(CHECK_DEF)
 SPARE_LEFS = $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(foreach macro,$(MACROS),$(KIT_REF)/sg13g2_sram/lef/$(macro).lef)
 
 # An ECO names the spares it used and its revision.
-SPARE_REVISION ?= 0x04
+SPARE_REVISION ?= 0x05
 SPARE_USED ?=
 
 spare-cells: $(CHECK_NETLIST) $(CHECK_DEF) $(CHECK_SPARE_MANIFEST) flow/spare_kinds.tsv

@@ -18,7 +18,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[crossing]]
 scheme = "synchroniser"
 from = ["ssr_cdc.read_gray", "ssr_cdc.write_gray"]
-reason = "Gray-coded SSR FIFO pointers, one bit changes at a time"
+reason = "Gray-coded SSR FIFO pointers, one bit changes at a time; the write pointer's clear lands while the read side's synchronizer is held in reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ssr_cdc.read_alive"]
+reason = "the read side's alive flag, which holds ssr_ready low until the read side runs"
 
 [[crossing]]
 scheme = "qualified"
@@ -27,20 +32,15 @@ reason = "SSR FIFO words, read in clk only once the synchronized write pointer s
 
 [[crossing]]
 scheme = "reset"
-from = ["ssr_cdc.read_alive", "sync_ssr_read_reset.stages[1]"]
-reason = "the read side's reset and alive flag clear the ssr_clk synchronizer that holds ssr_ready low until the read side runs; its input is 0 when the reset releases"
-
-[[crossing]]
-scheme = "reset"
 from = ["ssr_rst_n"]
 to = ["sync_ssr_read_reset.stages", "sync_ssr_write_reset.stages"]
-reason = "the SSR reset pin, released through a synchronizer in each domain it clears"
+reason = "the SSR reset pin, taken by a synchronizer in each domain it clears, which asserts and releases that domain's reset on its own clock"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["sync_core_reset.stages", "sync_reg_reset.stages", "sync_ssr_read_reset.stages", "sync_ssr_write_reset.stages"]
-reason = "the block reset pin, released through a synchronizer in each domain"
+to = ["sync_core_reset.stages", "sync_reg_reset.stages", "sync_ssr_read_reset.stages", "sync_ssr_write_reset.stages", "ssr_cdc.sync_read_alive.meta", "ssr_cdc.sync_read_alive.q"]
+reason = "the block reset pin, released through a synchronizer in each domain; it also clears the ssr_clk synchronizer of the read side's alive flag, whose input is 0 when the reset releases"
 
 # Structure
 [[allow]]

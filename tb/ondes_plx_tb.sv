@@ -1,20 +1,23 @@
 // Ondes-PLX testbench
 `timescale 1ns/1ps
 
-module ondes_plx_tb;
+module ondes_plx_tb #(
+  parameter logic [31:0] ID_VALUE = 32'h504C_5805
+);
 
   localparam int MAX_ERRORS_SHOWN = 40;
   localparam int MAX_ERRORS = 200;
   localparam int VIDEO_READY_LIMIT = 520;
+  localparam int CLEAR_PASS_CYCLES = 512;
   localparam int PORT_READY_LIMIT = 5;
   localparam real WATCHDOG_NS = 3_000_000.0;
   localparam real RESET_NS = 200.0;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_CTRL = 12'h004;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_PLOTS_SENT = 12'h040;
   localparam logic [11:0] ADDR_PLOTS_DROPPED = 12'h044;
-  localparam logic [31:0] ID_VALUE = 32'h504C_5804;
 
   // Clocks and resets
 
@@ -212,8 +215,13 @@ module ondes_plx_tb;
       fail("AXI4-Lite response valid during rst_n");
   end
 
+  // ssr_rst_n alone clears the write side on the second ssr_clk edge after it falls, so ssr_ready
+  // is checked from the third edge on.
+  int ssr_reset_edges = 0;
+
   always @(posedge ssr_clk) begin
-    if (started && (!rst_n || !ssr_rst_n) && ssr_ready)
+    ssr_reset_edges <= ssr_rst_n ? 0 : ssr_reset_edges + 1;
+    if (started && (!rst_n || (!ssr_rst_n && ssr_reset_edges >= 2)) && ssr_ready)
       fail("ssr_ready high during a reset");
   end
 
@@ -225,9 +233,11 @@ module ondes_plx_tb;
   end
 
   always @(negedge ssr_rst_n) begin
+    repeat (2)
+      @(posedge ssr_clk);
     #0.5;
-    if (started && ssr_ready)
-      fail("ssr_ready did not fall at once with ssr_rst_n");
+    if (started && !ssr_rst_n && ssr_ready)
+      fail("ssr_ready did not fall on the second ssr_clk edge of ssr_rst_n");
   end
 
   // AXI4-Lite checks
@@ -310,7 +320,8 @@ module ondes_plx_tb;
     #1;
   endtask
 
-  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe);
+  task automatic axi_write(logic [11:0] addr, logic [31:0] data, logic [3:0] strobe,
+                          bit skew = 1'b1);
     int address_delay;
     int data_delay;
     int response_delay;
@@ -319,9 +330,9 @@ module ondes_plx_tb;
     while (write_busy)
       reg_edge();
     write_busy = 1'b1;
-    address_delay = axi_skew ? $urandom_range(2) : 0;
-    data_delay = axi_skew ? $urandom_range(2) : 0;
-    response_delay = axi_skew ? $urandom_range(2) : 0;
+    address_delay = (axi_skew && skew) ? $urandom_range(2) : 0;
+    data_delay = (axi_skew && skew) ? $urandom_range(2) : 0;
+    response_delay = (axi_skew && skew) ? $urandom_range(2) : 0;
     address_sent = 1'b0;
     data_sent = 1'b0;
     s_axil_awaddr = addr;
@@ -672,6 +683,67 @@ module ondes_plx_tb;
       fail($sformatf("%s high %0d edges after the reset, more than %0d", name, edges, limit));
   endtask
 
+  // Soft clear written as the AXI4-Lite port opens after rst_n
+  // The port must stay closed for the reset's clear pass and then for the soft clear's own pass.
+  // From its first rise, s_video_tready must stay high until a dwell is offered, and a STATUS read
+  // taken after that rise must no longer show CLEAR_BUSY.
+
+  bit video_opened = 1'b0;
+  bit status_after_open = 1'b0;
+  int busy_reads = 0;
+
+  always @(posedge clk_reg) begin
+    if (s_axil_arvalid && s_axil_arready)
+      status_after_open <= video_opened && s_axil_araddr == ADDR_STATUS;
+    if (s_axil_rvalid && s_axil_rready && status_after_open && s_axil_rdata[1]) begin
+      busy_reads++;
+      if (busy_reads == 1)
+        fail("STATUS.CLEAR_BUSY read 1 after s_video_tready had risen");
+    end
+  end
+
+  task automatic soft_clear_at_release();
+    longint start = reg_cycle;
+    axi_write(ADDR_CTRL, 32'h2, 4'hF, 1'b0);
+    $display("[%0t] CTRL.SOFT_CLEAR taken %0d clk_reg edges after the release", $time,
+             (aw_stamp > w_stamp ? aw_stamp : w_stamp) - start);
+  endtask
+
+  task automatic check_ready_after_clear();
+    int edges = 0;
+    int limit = 2 * VIDEO_READY_LIMIT;
+    bit fell = 1'b0;
+    while (!s_video_tready && edges <= 4 * limit) begin
+      clk_edge();
+      edges++;
+    end
+    $display("[%0t] s_video_tready high %0d clk edges after the release and soft clear", $time,
+             edges);
+    if (edges < 2 * CLEAR_PASS_CYCLES)
+      fail($sformatf("s_video_tready high %0d clk edges after the release, during the clear",
+                     edges));
+    if (edges > limit)
+      fail($sformatf("s_video_tready high %0d clk edges after the release, more than %0d", edges,
+                     limit));
+    busy_reads = 0;
+    video_opened = 1'b1;
+
+    // Hold ready until the first dwell
+    while (!s_video_tvalid && !video_busy) begin
+      if (!s_video_tready && !fell) begin
+        fail($sformatf("s_video_tready fell %0d clk edges after the release, before any dwell",
+                       edges));
+        fell = 1'b1;
+      end
+      clk_edge();
+      edges++;
+    end
+    video_opened = 1'b0;
+    if (busy_reads > 0)
+      $display("[%0t] %0d STATUS reads showed CLEAR_BUSY after s_video_tready had risen", $time,
+               busy_reads);
+  endtask
+
   task automatic first_read_after_release();
     logic [31:0] data;
     longint start = reg_cycle;
@@ -788,7 +860,12 @@ module ondes_plx_tb;
       end
       clock_hold = 1'b0;
     end
-    if (kind[0])
+    if (kind[3])
+      fork
+        soft_clear_at_release();
+        check_ready_after_clear();
+      join_none
+    else if (kind[0])
       fork
         check_ready_after_release("s_video_tready", VIDEO_READY_LIMIT, 0);
       join_none

@@ -1009,7 +1009,7 @@ module plx_back_tb;
     logic [31:0] value;
 
     $display("regs: identifier and reset values");
-    expect_read(12'h000, 32'h504C_5804, "ID");
+    expect_read(12'h000, 32'h504C_5805, "ID");
     expect_read(12'h008, 32'h0000_0040, "STATUS");
     expect_read(12'h010, 32'd2048, "DWELL_CELLS");
     expect_read(12'h014, 32'h0008_0210, "CFAR_WINDOW");
@@ -1136,7 +1136,6 @@ module plx_back_tb;
   // SSR FIFO
 
   logic        ssr_rst_n = 1'b1;
-  logic        ssr_side_rst_n;
   logic        ssr_write_rst_n;
   logic        ssr_read_rst_n;
   logic        ssr_valid = 1'b0;
@@ -1146,18 +1145,18 @@ module plx_back_tb;
   logic [51:0] cdc_data;
   logic        cdc_ready = 1'b0;
 
-  assign ssr_side_rst_n = rst_n & ssr_rst_n;
-
   plx_reset_sync sync_ssr_write (
     .clk        (ssr_clk),
-    .rst_n      (ssr_side_rst_n),
+    .rst_n      (rst_n),
+    .hold_n     (ssr_rst_n),
     .test_mode  (1'b0),
     .rst_sync_n (ssr_write_rst_n)
   );
 
   plx_reset_sync sync_ssr_read (
     .clk        (clk),
-    .rst_n      (ssr_side_rst_n),
+    .rst_n      (rst_n),
+    .hold_n     (ssr_rst_n),
     .test_mode  (1'b0),
     .rst_sync_n (ssr_read_rst_n)
   );
@@ -1170,6 +1169,7 @@ module plx_back_tb;
     .ssr_data    (ssr_data),
     .clk         (clk),
     .rst_n       (ssr_read_rst_n),
+    .block_rst_n (rst_n),
     .reply_valid (cdc_valid),
     .reply_data  (cdc_data),
     .reply_ready (cdc_ready),

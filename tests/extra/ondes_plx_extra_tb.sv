@@ -16,7 +16,7 @@ module ondes_plx_extra_tb;
   localparam logic [11:0] ADDR_DWELL_CELLS = 12'h010;
   localparam logic [11:0] ADDR_THRESH_0 = 12'h018;
   localparam logic [11:0] ADDR_PROTOCOL_ERRORS = 12'h048;
-  localparam logic [31:0] ID_VALUE = 32'h504C_5804;
+  localparam logic [31:0] ID_VALUE = 32'h504C_5805;
 
   // Clocks and resets
 
