@@ -242,7 +242,7 @@ eco-layout-picture: flow/route_image.tcl $(ECO_PNR)/final.def
 		$(OPENROAD) -no_init -exit -log $(ECO_PNR)/logs/layout_picture.log flow/route_image.tcl
 
 # Trial revision ECO on the release, never released
-# The trial sets the revision to 0xFB on Metal1, Via1 and Metal2 alone and uses no spare. Its layout is
+# The trial sets the revision to 0xFA on Metal1, Via1 and Metal2 alone and uses no spare. Its layout is
 # made again on every run from the release's database as it stands (-o), because remaking that database
 # after a newer synthesis would change the trial's base. Each step is a recipe line of its own that notes
 # a failure, as in the sign-off target.

@@ -1,4 +1,4 @@
 # Trial of the revision field
 
-# Set the revision to 0xFB
-eco_revision 0xFB
+# Set the revision to 0xFA
+eco_revision 0xFA
