@@ -106,9 +106,18 @@ route-overflow:
 	python3 scripts/route_overflow.py --reports $(PNR_DIR)/reports --rst $(CHECK_REPORT_DIR)/route_overflow.rst \
 		$(if $(ROUTE_OVERFLOW_ECO_REPORTS),--eco-reports $(ROUTE_OVERFLOW_ECO_REPORTS))
 
+# Reset-domain crossings of the synthesized netlist
+# The scan and test inputs are held at their functional values, so the test-mode reset bypass drops out.
+RESET_CROSSINGS_LIBERTY ?= $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+reset-crossings: $(SYNTH_NETLIST)
+	python3 scripts/reset_crossings.py --netlist $(SYNTH_NETLIST) --liberty $(RESET_CROSSINGS_LIBERTY) --top $(TOP) \
+		--hold test_mode=0 --hold scan_en=0 --partial ssr_rst_n --block rst_n \
+		--report $(CHECK_REPORT_DIR)/reset_crossings.rpt
+
 # Run every check, and report each verdict even after a failure
 OWN_CHECKS = clock-trunks clock-slew grid-current scan-shift sim-reset-x tm2-spacing l-utilization clock-gating spare-cells \
-	lef-pins-compare route-overflow
+	lef-pins-compare route-overflow reset-crossings
 
 own-checks:
 	@failed=""; \
@@ -137,7 +146,8 @@ OWN_CHECK_TESTS = \
 	"python3 tests/test_congestion_map.py --work $(CHECK_TEST_DIR)/congestion_map" \
 	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --revision $(SPARE_REVISION) --work $(CHECK_TEST_DIR)/spare_cells" \
 	"python3 tests/test_lef_pins.py --lef $(LEF_PINS_LEF) --work $(CHECK_TEST_DIR)/lef_pins" \
-	"python3 tests/test_views_compare.py --views $(VIEWS_DIR) --work $(CHECK_TEST_DIR)/views_compare"
+	"python3 tests/test_views_compare.py --views $(VIEWS_DIR) --work $(CHECK_TEST_DIR)/views_compare" \
+	"python3 tests/test_reset_crossings.py --liberty $(RESET_CROSSINGS_LIBERTY) --work $(CHECK_TEST_DIR)/reset_crossings"
 
 test-own-checks:
 	@failed=0; total=0; \
@@ -150,7 +160,8 @@ test-own-checks:
 	test $$failed -eq 0
 
 .PHONY: clock-trunks clock-slew grid-current grid-current-130 scan-shift tm2-spacing l-utilization clock-gating spare-cells \
-	lef-pins-compare own-checks test-own-checks signoff-paths cell-split report-excerpts crossing-counts route-overflow
+	lef-pins-compare own-checks test-own-checks signoff-paths cell-split report-excerpts crossing-counts route-overflow \
+	reset-crossings
 
 # Worst setup and hold path from a register through each pin, one mode and corner a session:
 # $(call pin_paths,DEF,PARASITICS,PINS,RUNS,REPORT,NAME), each run a "mode corner period" triple
