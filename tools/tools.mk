@@ -121,10 +121,11 @@ build/eq:
 # Equivalence with the frozen RTL
 # The clock gates of release 1.1 are written into the RTL, so the synthesized netlist is also proved equal
 # to the reference RTL at FROZEN_COMMIT, cycle by cycle from both resets, with each library clock gate
-# standing for the enable of its flip-flops. The reference is release 2.3's RTL (4b88484); releases 1.3
-# to 2.1 used the RTL of 9fe198f, and releases 1.1 and 1.2 the RTL frozen at e93e0cc. Scan enable is held
+# standing for the enable of its flip-flops. The reference is release 2.4's RTL (a6fd55f); release 2.3
+# used its own RTL (4b88484), releases 1.3 to 2.1 the RTL of 9fe198f, and releases 1.1 and 1.2 the RTL
+# frozen at e93e0cc. Scan enable is held
 # at 0, outside shift, and the synthesis stages guide the search.
-FROZEN_COMMIT ?= 4b88484
+FROZEN_COMMIT ?= a6fd55f
 FROZEN_DIR = $(realpath build/eq)/frozen
 
 eq-frozen: EQ_JOB_CANDIDATE = 'in/net.v'
