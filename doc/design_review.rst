@@ -635,3 +635,57 @@ base that carries release 2.2's function in its sources.
      - ``tb/ondes_plx_tb.sv`` and ``tests/cases/config.txt`` stay out of the
        lock as long as those releases must rebuild.
      - the lock holds neither file; sign-off ``lock`` passes (run S14)
+
+Rows M1 to M3 are faults of release 2.3 found by reading its RTL against
+the interface after its sign-off, and the one that the fix of M2 brings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - A ``CTRL.SOFT_CLEAR`` written during the 512-cycle clear after
+       ``rst_n`` waits for that clear. The cycle that leaves it sets ready
+       from the idle mode and the apply request alone, so
+       ``s_video_tready`` is high for one cycle, a waiting beat is taken as
+       the soft clear starts, and the whole dwell is dropped with its plots.
+     - high
+     - The idle term of ready also needs no clear request pending. The
+       soft clear runs its own pass after the reset's, and the port opens
+       when it ends.
+     - ``resets``: rst_n at its minimum length with the soft clear written
+       as the AXI4-Lite port opens, with a dwell waiting and with none
+       (fails on release 2.3); the fault ``release_2_3_ready`` in both
+       configurations (sign-off ``faults``)
+   * - M2
+     - ``ssr_rst_n`` clears the SSR FIFO's read side through the reset
+       synchronizers' clear pins, asynchronously to ``clk``, while the
+       reply store, its clock gates and the SSR counters, which it keeps,
+       read ``reply_valid`` and ``reply_data``. A clear inside their setup
+       window can store a mixed or stale reply as the newest and count a
+       reply that was never stored.
+     - high
+     - ``ssr_rst_n`` enters each side's ``plx_reset_sync`` on ``hold_n``, so
+       each side's reset asserts on its own clock. ``rst_n`` alone clears
+       the synchronizers and the alive flag's ``ssr_clk`` synchronizer.
+     - ``make reset-crossings`` on the synthesized netlist (2,127
+       violations on release 2.3's, none on release 2.4's); sign-off
+       ``crossings`` with the new entries; ``resets`` with ``ssr_rst_n``
+       alone at eight offsets of a transfer
+   * - M3
+     - With the resets asserted on each side's clock, the write pointer
+       jumps to 0 up to three ``ssr_clk`` cycles after ``ssr_rst_n`` falls.
+       At the old minimum length of 126 ns the read side can release
+       first and take stale words as replies.
+     - medium
+     - The minimum length of ``ssr_rst_n`` becomes three ``ssr_clk``
+       cycles plus three ``clk`` cycles (176 ns). The order also needs
+       ``clk`` over three times as fast as ``ssr_clk``.
+     - The timing table in the plan (reasoning only, since a zero-delay
+       simulation cannot show a stage that settles late); ``resets`` at
+       176 ns

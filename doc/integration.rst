@@ -119,10 +119,15 @@ Resets
 ------
 
 ``rst_n`` and ``ssr_rst_n`` are active low and may be asserted
-asynchronously. Each must stay low for at least two ``ssr_clk`` cycles plus
-three ``clk`` cycles (about 126 ns), with every clock running, so that every
-synchronizer and the SSR FIFO's pointers are cleared. The release is
-synchronized inside the block. The two resets need no order between them:
+asynchronously. ``rst_n`` must stay low for at least two ``ssr_clk`` cycles
+plus three ``clk`` cycles (about 126 ns) and ``ssr_rst_n`` for at least three
+``ssr_clk`` cycles plus three ``clk`` cycles (about 176 ns), with every clock
+running, so that every synchronizer and the SSR FIFO's pointers are cleared.
+``rst_n`` clears the block at once and its release is synchronized inside
+the block. ``ssr_rst_n`` is taken by a synchronizer on each side of the SSR
+FIFO, so each side is cleared and released on its own clock, and the order
+of the two clears needs ``clk`` to run over three times as fast as
+``ssr_clk``. The two resets need no order between them:
 each may be asserted and released on its own, and ``ssr_ready`` stays low
 until both sides of the SSR FIFO are out of reset. After ``rst_n`` the
 block clears its
@@ -218,8 +223,8 @@ complete group within 200 um (199.2 um at most on S6). Their inputs are tied low
 so they carry no signal and no timing path, and they are on no scan chain.
 The netlist view lists them under names that start with ``spare_``.
 
-The version field of ``ID`` (bits [7:0]) reads 0x04 in release 2.3
-(``ID`` = 0x504C5804), 0x03 in release 2.2, 0x02 in releases 1.3 to 2.1 and
+The version field of ``ID`` (bits [7:0]) reads 0x05 in release 2.4
+(``ID`` = 0x504C5805), 0x04 in release 2.3, 0x03 in release 2.2, 0x02 in releases 1.3 to 2.1 and
 0x01 in releases 1.0 to 1.2. Each bit comes from a tie-high and a tie-low
 cell side by side, so a revision is a change of Metal1, Via1 and Metal2 at
 those cells, and software can tell the revisions apart by ``ID``. From
@@ -918,9 +923,17 @@ Errata
        clear interrupted is still being dropped.
      - 1.0 to 2.1
      - 0x504C5801, 0x504C5802
+   * - A soft clear written during the clear after ``rst_n`` drops the
+       dwell waiting at the video port.
+     - 1.0 to 2.3
+     - 0x504C5801 to 0x504C5804
+   * - ``ssr_rst_n`` alone can store a stale or mixed reply and count a
+       reply that was never stored.
+     - 1.0 to 2.3
+     - 0x504C5801 to 0x504C5804
    * - none known
-     - 2.2, 2.3
-     - 0x504C5803, 0x504C5804
+     - 2.4
+     - 0x504C5805
 
 The plot FIFO writes a plot while it reads out the plots before it, and a
 write takes the RAM for its cycle. When the sink takes a plot's first beat
@@ -967,8 +980,37 @@ ended, or write it with no soft clear pending and no dwell cut short.
 
 Release 2.3 carries the same fix in its sources, on a new all-layer base,
 and behaves as release 2.2 does. Releases 1.0 to 2.1 have the defect and
-releases 2.2 and 2.3 do not; ``ID`` tells them apart (0x504C5803 in release
-2.2, 0x504C5804 in release 2.3).
+releases 2.2 to 2.4 do not; ``ID`` tells them apart (0x504C5803 in release
+2.2, 0x504C5804 in release 2.3, 0x504C5805 in release 2.4).
+
+A ``CTRL.SOFT_CLEAR`` written while the 512-cycle clear after ``rst_n`` is
+still running waits for that clear. In releases 1.0 to 2.3,
+``s_video_tready`` then rises for one cycle when the reset's clear ends
+(the 520th ``clk`` edge after the release), a beat waiting there is taken as
+the soft clear starts, and the whole dwell is accepted and dropped with no
+plot and no protocol error. With no dwell offered, ``s_video_tready`` is high
+for that one cycle and low again until the soft clear's own pass ends. A
+driver that writes the soft clear in its start-up sequence loses the first
+dwell. With those releases, wait until ``STATUS.CLEAR_BUSY`` reads 0 after
+the reset before writing ``CTRL.SOFT_CLEAR``, or start the Doppler
+processor only after the soft clear has ended. Release 2.4 keeps the port
+closed until the soft clear's pass has ended and then takes the waiting
+dwell whole.
+
+In releases 1.0 to 2.3, ``ssr_rst_n`` clears the SSR FIFO's read side
+asynchronously to ``clk``, while the reply store and the SSR counters read
+it. A clear that lands in the cycle that moves a reply into the store, or
+while the pointers are settling, can store a stale or mixed reply as the
+newest one, so every primary plot that overlaps it leaves with a wrong
+mode 3/A code and mode C altitude until 16 newer replies have replaced it,
+and ``SSR_REPLIES`` or ``SSR_OVERFLOW`` can count a reply that was never
+stored. It is rare and does not repeat. With those releases, assert
+``rst_n`` with ``ssr_rst_n``, or discard the SSR association of the plots
+that follow an SSR reset until 16 replies have arrived. Release 2.4 clears
+each side of the FIFO on its own clock, and ``ssr_rst_n`` must then be held
+for at least 176 ns (Resets). The releases from 1.0 to 2.3 carry the same
+ready term and the same SSR reset structure in their sources (read at each
+release's commit, not simulated).
 
 Views
 -----

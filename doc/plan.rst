@@ -972,6 +972,10 @@ Release 2.3 takes release 2.2's metal-only fix (ECO apply_drop, review row
 K6) into the sources at commit 4b88484, with its tests, and ``REVISION``
 reads 0x04. That commit is the new reference of ``make eq-frozen``.
 
+Release 2.4 mends two defects of release 2.3 at commit a6fd55f (review rows
+M1 to M3, and the section on release 2.4 below), and ``REVISION`` reads
+0x05. That commit is the reference of ``make eq-frozen`` from then on.
+
 ECO readiness
 -------------
 
@@ -1366,10 +1370,10 @@ The trial revision change
 
 A trial shows on every build that a revision can still be moved on Metal1,
 Via1 and Metal2 alone. It is an ECO, ``eco/revision_trial/``, with an RTL
-patch that sets ``REVISION`` to 0xFB, which flips every bit of 0x04, a
-change script that calls ``eco_revision 0xFB``, and an empty spare list.
-Its configuration, ``signoff/ondes_plx_eco_revision_trial.toml``, holds one
-``[frozen]`` table against release 2.3's routed DEF, which keeps the
+patch that sets ``REVISION`` to 0xFA, which flips every bit of release
+2.4's 0x05, a change script that calls ``eco_revision 0xFA``, and an empty
+spare list. Its configuration, ``signoff/ondes_plx_eco_revision_trial.toml``,
+holds one ``[frozen]`` table against the release's routed DEF, which keeps the
 placement and the base layers and holds Via2 and every layer above it.
 ``make revision-trial`` copies and synthesizes the patched sources, makes
 the trial's layout from release 2.3's routed database, runs ``signoff run
@@ -1382,13 +1386,81 @@ routes. The trial is never released.
 Sign-off and CI
 ...............
 
-``make signoff`` builds release 2.3's layout and signs off
+``make signoff`` builds the release's layout (release 2.4's from commit
+a6fd55f on) and signs off
 ``signoff/ondes_plx.toml`` and ``signoff/ondes_plx_130.toml``. It then runs
 the own checks, the grid current at 130 MHz, the views compared at both
 grades and the trial. It no longer builds release 2.1's layout or applies
 an ECO. The ECOs ``clear_gap`` and ``apply_drop`` and their configurations
 stay at the commits of the releases that they serve (release 2.2's at
-b820d33), and the ECO procedure serves ECOs on release 2.3. CI runs the
+b820d33), and the ECO procedure serves ECOs on the current release. CI runs the
 tests, the sources' sign-off at both grades and the flow through placement
 with its checks, and the steps that copied and signed off the ECO's
 sources have left it.
+
+Ready during a pending clear and the SSR reset (release 2.4)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.4 is a new all-layer base with two changes of function, built by
+release 2.3's flow on its floorplan (review rows M1 to M3).
+
+A clear request that reaches the core while the 512-cycle clear after
+``rst_n`` runs waits until that clear ends, because a clear already running
+takes no new request. ``plx_video_in`` then leaves ``MODE_CLEAR`` for
+``MODE_IDLE`` with the request pending, and the idle term of ready's
+``taking`` now needs no clear request pending as well as no apply waiting.
+Ready stays low in that cycle, the request starts its own pass in the next
+one with no beat taken, and the port opens when the second pass ends. Every
+other mode takes a request in the cycle it arrives, so ``MODE_CLEAR`` is the
+only way into ``MODE_IDLE`` with one pending.
+
+``ssr_rst_n`` no longer reaches a clear pin. Each side of the SSR FIFO has a
+``plx_reset_sync`` that ``rst_n`` clears and that takes ``ssr_rst_n`` on its
+``hold_n`` input, so the side's reset asserts and releases on its own clock.
+The reply store, its clock gates and the SSR counters, which ``ssr_rst_n``
+keeps, then see the read side change only on ``clk`` edges. The alive flag's
+``ssr_clk`` synchronizer is cleared by ``rst_n`` alone, and its input is 0
+whenever that reset releases.
+
+The write pointer still jumps to 0 when the write side clears, so the read
+side's synchronizer must already be held, and the write side must have
+cleared before the read side releases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event, after ``ssr_rst_n`` falls or rises
+     - earliest
+     - latest
+   * - read side cleared
+     - 1 ``clk`` cycle
+     - 3 ``clk`` cycles (25.5 ns at 117.5 MHz)
+   * - write pointer cleared
+     - 1 ``ssr_clk`` cycle (50 ns)
+     - 3 ``ssr_clk`` cycles (150 ns)
+   * - read side released
+     - 1 ``clk`` cycle
+     - 3 ``clk`` cycles
+   * - write side released
+     - 1 ``ssr_clk`` cycle
+     - 3 ``ssr_clk`` cycles
+
+The third cycle allows for a first stage that settles the wrong way. The
+read side is cleared first while ``clk`` runs over three times as fast as
+``ssr_clk`` (5.9 times at 117.5 MHz against 20 MHz). A reset of three
+``ssr_clk`` cycles lets the write pointer clear before the read side can
+release. Three ``clk`` cycles on top, as in ``rst_n``'s length, leave room
+for the stages' clock-to-output and the trees' insertion delays, so
+``ssr_rst_n``'s minimum length becomes three ``ssr_clk`` cycles plus three
+``clk`` cycles (176 ns). ``ssr_ready`` falls
+with the write side, on the second ``ssr_clk`` edge after the assertion, and
+rises after the release no later than before.
+
+``make reset-crossings`` reads the synthesized netlist with ``test_mode``
+and ``scan_en`` at 0 and reports every flip-flop, clock gate and SRAM input
+that ``ssr_rst_n`` does not clear but that takes data, an enable or a clock
+from a flip-flop that ``ssr_rst_n`` clears asynchronously, and every
+flip-flop with a clear that ``rst_n`` does not reach. Sign-off's crossing
+check does not judge reset-domain crossings. ``REVISION`` reads 0x05, the
+trial revision change moves it to 0xFA, and ``make signoff`` builds and
+signs off release 2.4.

@@ -39,7 +39,8 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
      - ``rst_n``, ``ssr_rst_n`` and the soft clear alone and together at
        their minimum length, at eight offsets of an SSR transfer, with the
        core clock stopped, and an access in the first cycle after each
-       release
+       release; a soft clear written as the AXI4-Lite port opens after
+       ``rst_n``, with a dwell waiting from the release and with none
    * - ``clear``
      - soft clear with a plot's first beat offered and not taken (R10, S5)
    * - ``config``
@@ -254,7 +255,7 @@ record of run S13).
 Release 2.3 carries the fix and these tests in its sources (commit
 4b88484). The run ``apply_drop_expected`` and its target are gone, because
 the target could pass only while the RTL kept the defect (review row L1).
-Every ``ID`` check reads 0x504C5804: the block testbench, which differs
+Every ``ID`` check reads the release's value, 0x504C5805 in release 2.4: the block testbench, which differs
 from release 2.1's (f2636e5) in that line alone, the cases that the model
 writes into ``tests/cases/config.txt``, the model, the unit testbenches and
 the spare report's expected revision. The block testbench and
@@ -262,7 +263,7 @@ the spare report's expected revision. The block testbench and
 releases 2.1 and 2.2 take the same lock and their copies of both files
 expect 0x504C5802 (row L5).
 
-Both sign-off configurations, at 117.5 MHz and 130 MHz, plant the same two
+Both sign-off configurations, at 117.5 MHz and 130 MHz, plant the same three
 faults:
 
 .. list-table::
@@ -279,6 +280,9 @@ faults:
      - release 2.1's copy and ready terms back in ``plx_video_in``
      - ``make extra-bench`` with the configuration under test, run by
        command, which must print ``test=apply_drop        FAIL``
+   * - ``release_2_3_ready``
+     - release 2.3's idle term of ready, without the pending clear
+     - sign-off's bench check (``fails = "bench"``), in ``resets``
 
 With release 2.1's terms the block testbench passes, and only ``apply_drop``
 and the lanes rounds fail (run S13, on release 2.2's copy). Release 2.2 first
@@ -290,9 +294,9 @@ extra testbench counts for coverage and mutants, and they give the
 the form that release 2.2's configurations then used, and release 2.3 keeps
 it.
 
-``make eq-frozen`` proves the synthesized netlist equal to release 2.3's RTL
-at 4b88484, since the new terms change the function. Releases 1.3 to 2.1
-took the RTL of 9fe198f as the reference.
+``make eq-frozen`` proves the synthesized netlist equal to release 2.4's RTL
+at a6fd55f. Release 2.3 took its own RTL at 4b88484, and releases 1.3 to
+2.1 the RTL of 9fe198f.
 
 No ECO is released on release 2.3, so the CI steps that copied an ECO's
 sources and signed them off (``eco-copy``, ``eco-extra-bench`` and
@@ -304,6 +308,33 @@ trial's layout, and the layer report, which must hold every bit net to
 Metal1, Via1 and Metal2. ``make revision-trial-damaged`` draws one revision
 stub of the trial on Metal3, and the layer report must fail on it.
 
+Soft clear after reset and the SSR reset
+---------------------------------------
+
+Release 2.4 adds two rounds to ``resets`` (review row M1). In both,
+``rst_n`` is held for its minimum length, 126 ns, and ``CTRL.SOFT_CLEAR`` is
+written with no delay as the AXI4-Lite port opens, three ``clk_reg`` edges
+after the release. In the first round the Doppler processor offers beat 0
+of a 2,048-cell dwell from the release and sends three dwells back to back,
+whose targets need all three dwells at M = 3, so a lost first dwell loses
+both plots that the model expects. In the second round no dwell is
+offered: ``s_video_tready`` must rise once, between 1,024 and 1,040 ``clk``
+edges after the release, and stay high until a dwell comes, and no
+``STATUS`` read taken after it rises may show ``CLEAR_BUSY``. On release
+2.3's RTL the run fails at both clocks, with ``s_video_tready`` high 519
+edges after the release, both plots missing and 80 reads of
+``CLEAR_BUSY`` after ready rose. Release 2.4 opens the port 1,037 edges
+after the release. The window of 1,040 edges leaves three edges over that.
+
+A reset that pulses ``ssr_rst_n`` now holds it for 176 ns, its new minimum
+(review row M3), and the testbench checks ``ssr_ready`` low from the second
+``ssr_clk`` edge of ``ssr_rst_n``, where the write side clears. The
+reset-domain structure behind review row M2 is not visible at zero delay,
+so ``make reset-crossings`` checks it on the synthesized netlist: release
+2.3's fails with 2,127 violations and release 2.4's passes, and
+``tests/test_reset_crossings.py`` shows the check failing on small netlists
+with each kind of violation.
+
 Not covered
 -----------
 
@@ -314,7 +345,12 @@ Not covered
   arranged from the ports for the same reason. The unit testbench covers
   the full FIFO.
 * The top-level runs use ``LANES`` = 4 only. ``LANES`` = 2 is tested in the
-  lanes unit testbench.
+  lanes unit testbench. The soft clear after reset is not run at
+  ``LANES`` = 2.
+* The order of the SSR FIFO's two clears under ``ssr_rst_n`` rests on the
+  timing table in the plan, which needs ``clk`` over three times as fast as
+  ``ssr_clk``. No timed simulation asserts ``ssr_rst_n`` at steps across a
+  ``clk`` period, and none lets a synchronizer's first stage settle late.
 
 Assertion
 ---------
