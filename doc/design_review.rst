@@ -658,7 +658,7 @@ the interface after its sign-off, and the one that the fix of M2 brings.
      - The idle term of ready also needs no clear request pending. The
        soft clear runs its own pass after the reset's, and the port opens
        when it ends.
-     - ``resets``: rst_n at its minimum length with the soft clear written
+     - ``config``: rst_n at its minimum length with the soft clear written
        as the AXI4-Lite port opens, with a dwell waiting and with none
        (fails on release 2.3); the fault ``release_2_3_ready`` in both
        configurations (sign-off ``faults``)
@@ -676,7 +676,8 @@ the interface after its sign-off, and the one that the fix of M2 brings.
      - ``make reset-crossings`` on the synthesized netlist (2,127
        violations on release 2.3's, none on release 2.4's); sign-off
        ``crossings`` with the new entries; ``resets`` with ``ssr_rst_n``
-       alone at eight offsets of a transfer
+       alone at eight offsets of a transfer, and ``config`` with it alone
+       at its minimum length
    * - M3
      - With the resets asserted on each side's clock, the write pointer
        jumps to 0 up to three ``ssr_clk`` cycles after ``ssr_rst_n`` falls.
@@ -687,5 +688,5 @@ the interface after its sign-off, and the one that the fix of M2 brings.
        cycles plus three ``clk`` cycles (176 ns). The order also needs
        ``clk`` over three times as fast as ``ssr_clk``.
      - The timing table in the plan (reasoning only, since a zero-delay
-       simulation cannot show a stage that settles late); ``resets`` at
+       simulation cannot show a stage that settles late); ``config`` at
        176 ns

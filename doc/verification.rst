@@ -39,14 +39,15 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
      - ``rst_n``, ``ssr_rst_n`` and the soft clear alone and together at
        their minimum length, at eight offsets of an SSR transfer, with the
        core clock stopped, and an access in the first cycle after each
-       release; a soft clear written as the AXI4-Lite port opens after
-       ``rst_n``, with a dwell waiting from the release and with none
+       release
    * - ``clear``
      - soft clear with a plot's first beat offered and not taken (R10, S5)
    * - ``config``
      - several registers applied together (R9), a ``DWELL_CELLS`` change with
        open runs and back (R6, S4), limits, byte strobes, counter clears,
-       reset in test mode
+       reset in test mode; a soft clear written as the AXI4-Lite port opens
+       after ``rst_n``, with a dwell waiting from the release and with none
+       (M1), and ``ssr_rst_n`` alone at its minimum length (M3)
    * - ``protocol``
      - early ``s_video_tlast``, extra beats, beats out of order,
        ``PROTOCOL_ERRORS``
@@ -282,7 +283,7 @@ faults:
        command, which must print ``test=apply_drop        FAIL``
    * - ``release_2_3_ready``
      - release 2.3's idle term of ready, without the pending clear
-     - sign-off's bench check (``fails = "bench"``), in ``resets``
+     - sign-off's bench check (``fails = "bench"``), in ``config``
 
 With release 2.1's terms the block testbench passes, and only ``apply_drop``
 and the lanes rounds fail (run S13, on release 2.2's copy). Release 2.2 first
@@ -311,7 +312,8 @@ stub of the trial on Metal3, and the layer report must fail on it.
 Soft clear after reset and the SSR reset
 ---------------------------------------
 
-Release 2.4 adds two rounds to ``resets`` (review row M1). In both,
+Release 2.4 adds two rounds to ``config`` (review row M1), since the case
+file of ``resets`` is locked and ``config``'s is not. In both,
 ``rst_n`` is held for its minimum length, 126 ns, and ``CTRL.SOFT_CLEAR`` is
 written with no delay as the AXI4-Lite port opens, three ``clk_reg`` edges
 after the release. In the first round the Doppler processor offers beat 0
@@ -326,9 +328,12 @@ edges after the release, both plots missing and 80 reads of
 ``CLEAR_BUSY`` after ready rose. Release 2.4 opens the port 1,037 edges
 after the release. The window of 1,040 edges leaves three edges over that.
 
-A reset that pulses ``ssr_rst_n`` now holds it for 176 ns, its new minimum
-(review row M3), and the testbench checks ``ssr_ready`` low from the second
-``ssr_clk`` edge of ``ssr_rst_n``, where the write side clears. The
+A third round in ``config`` holds ``ssr_rst_n`` alone for 176 ns, its new
+minimum (review row M3), with a reply stored before it and one sent at once
+after it. ``resets`` still holds both resets for 126 ns, from its locked
+case file, and passes at that length in a simulation without delays. The
+testbench checks ``ssr_ready`` low from the second ``ssr_clk`` edge of
+``ssr_rst_n``, where the write side clears. The
 reset-domain structure behind review row M2 is not visible at zero delay,
 so ``make reset-crossings`` checks it on the synthesized netlist: release
 2.3's fails with 2,127 violations and release 2.4's passes, and

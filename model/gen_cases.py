@@ -36,6 +36,8 @@ RST_CLOCK_HELD = 4
 RST_SOFT_CLEAR = 8
 
 # Minimum lengths, rounded up: rst_n 2 ssr_clk + 3 clk cycles, ssr_rst_n 3 ssr_clk + 3 clk cycles
+# The resets run holds both resets for 126 ns, as its locked case file was written before the SSR
+# reset's minimum grew, and the config run holds ssr_rst_n for its own minimum.
 RESET_NS = 126
 SSR_RESET_NS = 176
 
@@ -225,14 +227,9 @@ class Case:
 
     # Resets
 
-    def reset(self, kind, offset=-1, pre=0, post=0, length=None):
-        """Reset pulse, with a reply sent offset clk cycles before it and one right after
-
-        Each reset is held for its own minimum length, the longer one when both are pulsed.
-        """
+    def reset(self, kind, offset=-1, pre=0, post=0, length=RESET_NS):
+        """Reset pulse, with a reply sent offset clk cycles before it and one right after"""
         self.settle_replies()
-        if length is None:
-            length = SSR_RESET_NS if kind & RST_SSR else RESET_NS
         self.emit("reset", kind, length, offset, pre, post)
         if kind & RST_CORE:
             self.model.reset()
@@ -511,31 +508,6 @@ def case_resets():
     case.note("the store survives ssr_rst_n")
     case.reset(RST_SSR, pre=0, post=mk(41, 800, 0o3333, 3, 1))
     traffic(700, 50)
-    case.check_counters()
-
-    # Three hits on 2,048 cells open the runs at M = 3, so a lost first dwell loses every plot
-    def opened(azimuth, seed):
-        targets = [(100, 102, 1, 2, 9000), (1500, 1500, 1, 5, 20000)]
-        for d in range(3):
-            case.dwell(azimuth + 100 * d, seed=seed + d, mask=0x3F, targets=targets)
-        case.idle()
-        count = case.plot_count
-        setup()
-        assert case.plot_count - count == 2, case.plot_count - count
-
-    case.note("rst_n alone, soft clear as the port opens, a dwell waiting from the release")
-    case.reset(RST_CORE | RST_SOFT_CLEAR)
-    opened(1300, 80)
-    case.check_counters()
-
-    case.note("the same with no dwell offered")
-    case.reset(RST_CORE | RST_SOFT_CLEAR)
-    # CLEAR_BUSY holds after the reset's own pass, which ends by clk edge 520
-    case.wait(560)
-    case.read(plx.ADDR_STATUS, 2, 2)
-    case.poll(plx.ADDR_STATUS, 2, 0)
-    case.idle()
-    opened(1700, 90)
     case.finish()
     return case
 
@@ -754,6 +726,46 @@ def case_config():
         case.read(addr)
     case.dwell(3600, seed=80, mask=0xFF, early=40)
     case.idle()
+
+    # Three hits on 2,048 cells open the runs at M = 3, so a lost first dwell loses every plot
+    mk = plx.make_reply
+
+    def setup():
+        case.configure(full=True, cells=64, mofn=0x0101, ssr=(0x0200 << 16) | 2)
+
+    def opened(azimuth, seed):
+        targets = [(100, 102, 1, 2, 9000), (1500, 1500, 1, 5, 20000)]
+        for d in range(3):
+            case.dwell(azimuth + 100 * d, seed=seed + d, mask=0x3F, targets=targets)
+        case.idle()
+        count = case.plot_count
+        setup()
+        assert case.plot_count - count == 2, case.plot_count - count
+
+    case.note("rst_n alone, soft clear as the port opens, a dwell waiting from the release")
+    case.reset(RST_CORE | RST_SOFT_CLEAR)
+    opened(1300, 80)
+    case.check_counters()
+
+    case.note("the same with no dwell offered")
+    case.reset(RST_CORE | RST_SOFT_CLEAR)
+    # CLEAR_BUSY holds after the reset's own pass, which ends by clk edge 520
+    case.wait(560)
+    case.read(plx.ADDR_STATUS, 2, 2)
+    case.poll(plx.ADDR_STATUS, 2, 0)
+    case.idle()
+    opened(1700, 90)
+    case.check_counters()
+
+    case.note("ssr_rst_n alone at its own minimum length, with a reply stored before and one after")
+    case.reply(mk(11, 150, 0o1111, 1, 1))
+    case.dwell(2000, seed=100, mask=0x3F, targets=[(10, 12, 1, 2, 9000)])
+    case.idle()
+    case.reset(RST_SSR, pre=0, post=mk(41, 800, 0o3333, 3, 1), length=SSR_RESET_NS)
+    case.dwell(2100, seed=101, mask=0x3F, targets=[(10, 12, 1, 2, 9000)])
+    case.dwell(2200, seed=102, mask=0x3F, targets=[(40, 40, 1, 6, 7000)])
+    case.idle()
+    case.check_counters()
     case.finish()
     return case
 

@@ -43,7 +43,7 @@ command = "make extra-bench EXTRA_BENCH_CONFIG=signoff/ondes_plx.toml"
 says = "test=apply_drop        FAIL"
 
 # A soft clear written during the clear after rst_n must keep the video port closed until it ends
-# (design review M1): with the pending request out of ready's idle term, the bench's resets run fails.
+# (design review M1): with the pending request out of ready's idle term, the bench's config run fails.
 [[fault]]
 patch = "tests/faults/release_2_3_ready.patch"
 fails = "bench"
