@@ -77,7 +77,7 @@ if {[llength [trunk_spots final]]} {
     puts "trunk_eco: pieces left after $rounds rounds"
 }
 
-# Write the stage and the final views
+# Write the stage, the final database and the routed DEF
 save_stage trunk_eco
 write_db $pnr_dir/final.odb
-write_def $pnr_dir/final.def
+write_def $pnr_dir/routed.def

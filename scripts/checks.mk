@@ -147,7 +147,8 @@ OWN_CHECK_TESTS = \
 	"python3 tests/test_spare_cells.py --def $(PNR_DIR)/final.def --netlist $(PNR_DIR)/final.v --manifest $(PNR_DIR)/spare_cells.tsv --revision $(SPARE_REVISION) --work $(CHECK_TEST_DIR)/spare_cells" \
 	"python3 tests/test_lef_pins.py --lef $(LEF_PINS_LEF) --work $(CHECK_TEST_DIR)/lef_pins" \
 	"python3 tests/test_views_compare.py --views $(VIEWS_DIR) --work $(CHECK_TEST_DIR)/views_compare" \
-	"python3 tests/test_reset_crossings.py --liberty $(RESET_CROSSINGS_LIBERTY) --work $(CHECK_TEST_DIR)/reset_crossings"
+	"python3 tests/test_reset_crossings.py --liberty $(RESET_CROSSINGS_LIBERTY) --work $(CHECK_TEST_DIR)/reset_crossings" \
+	"python3 tests/test_def_net_order.py --work $(CHECK_TEST_DIR)/def_net_order"
 
 test-own-checks:
 	@failed=0; total=0; \
