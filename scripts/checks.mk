@@ -179,11 +179,12 @@ pin_paths = mkdir -p $(dir $(5)); rm -f $(5); \
 	awk '$$7 < 0 { bad = 1; print "$(6): negative slack through " $$6 " in " $$3 " at the " $$4 " corner and " $$2 " ns" } \
 		END { exit bad }' $(5)
 
-# Worst setup and hold paths through the apply fix of release 2.3
-# The fix adds terms on the skip register's loads into ready's register and the configuration gate's
-# enable, so the paths from skip and into both ends are timed on sign-off's parasitics at both clocks.
-# Each pin must have a path.
-NEW_LOGIC_PINS = video_in.skip$$_DFF_PP0_/Q video_in.s_video_tready$$_DFF_PP0_/D video_in.config_gate.gate_cell/GATE
+# Worst setup and hold paths through the changes of release 2.4
+# Ready's idle term reads the pending clear, and each SSR synchronizer's last stage drives its side's
+# clear pins, so the paths from the clear request into ready's register and from both last stages
+# (recovery and removal) are timed on sign-off's parasitics at both clocks. Each pin must have a path.
+NEW_LOGIC_PINS = video_in.clear_taken$$_DFFE_PP0P_/Q video_in.s_video_tready$$_DFF_PP0_/D \
+	sync_ssr_read_reset.stages[1]$$_DFF_PN0_/Q sync_ssr_write_reset.stages[1]$$_DFF_PN0_/Q
 NEW_LOGIC_RUNS = "func slow 8.51" "func fast 8.51" "func slow 7.69" "func fast 7.69"
 
 new-logic-paths:
