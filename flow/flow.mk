@@ -199,15 +199,22 @@ $(PNR_DIR)/%.v: flow/netlist.tcl $(PNR_COMMON) $(PNR_DIR)/%.odb
 
 # Constraint check on a stage, failing on an unconstrained endpoint, a loop,
 # an unclocked register or a constraint whose objects match nothing
+# ssr_rst_n enters the SSR reset synchronizers' first stages as data. The port has no clock, so the timer
+# lists those two inputs as unconstrained, although the resets' maximum delay holds the path and sign-off
+# judges the synchronizers as crossings. They are the only endpoints that the check lets stand.
 PNR_CHECK_STAGE ?= place
+PNR_CHECK_UNCLOCKED = sync_ssr_read_reset.stages[0]$$_DFF_PN0_/D sync_ssr_write_reset.stages[0]$$_DFF_PN0_/D
 check-constraints: check-constraints-func check-constraints-shift
 
 check-constraints-%: $(PNR_DIR)/$(PNR_CHECK_STAGE).odb $(PNR_SDC) | $(PNR_DIR)/logs
 	PNR_MODE=$* PNR_CHECK_STAGE=$(PNR_CHECK_STAGE) $(call pnr_run,check_setup,check_setup_$*)
 	@log=$(PNR_DIR)/logs/check_setup_$*.log; \
-	if grep -E 'STA-[0-9]+\].*(not found|does nothing)|unconstrained endpoints|no clock|combinational loop|Warning: There (is|are)' $$log; then \
+	endpoints=$$(awk '/unconstrained endpoints/ { list = 1; next } list && /^  / { print $$1; next } { list = 0 }' $$log \
+		| grep -v -x -F $(foreach pin,$(PNR_CHECK_UNCLOCKED),-e '$(pin)')); \
+	if [ -n "$$endpoints" ] || grep -P 'STA-[0-9]+\].*(not found|does nothing)|no clock|combinational loop|Warning: There (is|are) (?!.*unconstrained endpoints)' $$log; then \
+		echo "$$endpoints" | head -20; \
 		echo "check-constraints: $* on $(PNR_CHECK_STAGE) failed, see $$log"; exit 1; \
-	else echo "check-constraints: $* on $(PNR_CHECK_STAGE) clean"; fi
+	else echo 'check-constraints: $* on $(PNR_CHECK_STAGE) clean, except the synchronizer inputs $(PNR_CHECK_UNCLOCKED)'; fi
 
 .PHONY: check-constraints
 
