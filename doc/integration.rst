@@ -99,11 +99,14 @@ at least 0.47 ns from ``clk_reg`` into ``clk`` and 0.29 ns from ``clk`` into
 layout of release 2.3, the views read hold at +0.3295 ns from ``clk_reg`` to
 ``clk`` and +0.6420 ns from ``clk`` to ``clk_reg`` at the fast corner, and
 setup at 130 MHz no tighter than 1.2588 ns, which allow 0.30 ns early and
-0.62 ns late at both clocks (S14).
+0.62 ns late at both clocks (S14). On R14, the layout of release 2.4, they
+read +0.3589 ns and +0.6057 ns of hold and no less than 1.3187 ns of setup,
+which allow 0.33 ns early and 0.58 ns late at both clocks (S16).
 
 Each timing model gives the insertion delay of its clocks as clock tree
-path arcs (at the slow corner 1.03 to 2.54 ns for ``clk`` and 0.45 to
-1.05 ns for ``clk_reg`` over the tables' input slews, on R13; 1.02 to 2.55
+path arcs (at the slow corner 0.90 to 2.42 ns for ``clk`` and 0.46 to
+1.01 ns for ``clk_reg`` over the tables' input slews, on R14; 1.03 to 2.54
+and 0.45 to 1.05 ns on R13; 1.02 to 2.55
 and 0.53 to 1.12 ns on R12; 0.93 to 2.48
 and 0.54 to 1.16 ns on R11; 1.26 to 2.32
 and 0.45 to 1.13 ns on R8, 1.67 to 2.74 and 1.09 to 1.83 ns on R7, 1.23 to
@@ -244,6 +247,30 @@ its hold fell by up to 0.12 ns, and the clock-to-output of
 ``m_plot_tlast`` grew by up to 0.05 ns. Time the chip again with the new
 models. Of the 104 spare groups, 103 are complete after the ECO, and every
 cell lies within 203.9 um of one (90% within 124.9 um, run S7).
+
+Release 2.4
+~~~~~~~~~~~
+
+Release 2.4 is a new all-layer base that mends the two defects of release
+2.3 in the Errata below, with ``ID`` 0x504C5805 and release 2.3's pins,
+outline and grades. A soft clear written during the clear after ``rst_n``
+keeps ``s_video_tready`` low until its own pass has ended, and
+``ssr_rst_n`` reaches each side of the SSR FIFO through that side's
+synchronizer. Hold ``ssr_rst_n`` low for at least 176 ns (Resets). The
+synthesis, placement, clock trees and routing are new, built by release
+2.3's flow on its floorplan. Sign-off's frozen check holds ports, pins,
+pin order and outline to release 1.1's floorplan at both grades (run S16).
+The ``clk_reg`` window is 0.33 ns early to 0.58 ns late at both clocks
+(above); the promise of 0.27 ns early and 0.45 ns late holds.
+
+The abstract's pins, their layers, shapes and order are release 2.1's:
+``make lef-pins-compare`` against release 2.1's pin table
+(``runs/lef_pins_2_1.tsv``) finds every one of the 359 pins with the same
+direction, layer and shape (run S16). 320 pins carry other antenna figures
+than release 2.1's, so run your antenna check at the block's pins again
+with this LEF. The timing models change with the layout. Balance your tree
+against release 2.4's insertion delays (above). Release 2.4 takes the place
+of 2.1, 2.2 or 2.3 with no change of floorplan or wiring.
 
 Release 2.3
 ~~~~~~~~~~~

@@ -1464,3 +1464,11 @@ flip-flop with a clear that ``rst_n`` does not reach. Sign-off's crossing
 check does not judge reset-domain crossings. ``REVISION`` reads 0x05, the
 trial revision change moves it to 0xFA, and ``make signoff`` builds and
 signs off release 2.4.
+
+The flow's last step now writes ``final.def`` from the trunk ECO's routed
+DEF. It reads that DEF back with the open reader that sign-off uses,
+extracts it, and writes again, in layer order, the wiring of every net
+whose extracted network leaves a pin apart (vias from below first, then the
+layer's wires and patches, then the vias up). The result is extracted
+again and must hold no such net and no routed net left out. The geometry
+does not change. Release 2.4's layout needed it for one spare tie net.
