@@ -1194,13 +1194,13 @@ the same name. Each session:
 
 The summary of each session is in ``readback_<mode>_<corner>.txt`` in the
 views' work folder. The LEF, the models and the SDC load, and the block is
-placed with every pin on track. Setup is met in every session at 117.5 MHz
-and in the 130 MHz sessions at the typical and fast corners. In the
-130 MHz slow session the plot outputs miss by 0.235 ns on release 2.3
-(``m_plot_tvalid``, R13's views, read back after run A1 in the working
-folder), by 0.097 ns on release 2.1 (``m_plot_tdata[5]``, S12) and by
-0.146 ns on release 2.0 (its views from
-S11, read back after S12), because the empty top's clock reaches the block's pin with
+placed with every pin on track. On release 2.4 setup is met in every
+session, at both grades (R14's views, read back in S16's checkout after
+the run). In the 130 MHz slow session the plot outputs missed by 0.235 ns
+on release 2.3 (``m_plot_tvalid``, R13's views, read back after run A1 in
+the working folder), by 0.097 ns on release 2.1 (``m_plot_tdata[5]``,
+S12) and by 0.146 ns on release 2.0 (its views from S11, read back after
+S12), because the empty top's clock reaches the block's pin with
 no tree while the port budget counts from the clock at the registers, on
 average 1.78 ns later at the slow corner. A chip whose tree balances
 against the block's insertion delay, as above, gives the outputs that time

@@ -310,7 +310,7 @@ Metal1, Via1 and Metal2. ``make revision-trial-damaged`` draws one revision
 stub of the trial on Metal3, and the layer report must fail on it.
 
 Soft clear after reset and the SSR reset
----------------------------------------
+----------------------------------------
 
 Release 2.4 adds two rounds to ``config`` (review row M1), since the case
 file of ``resets`` is locked and ``config``'s is not. In both,

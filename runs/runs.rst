@@ -223,6 +223,16 @@ cells and macros over the L-shaped core.
      - 0 in each of the seven global routes (route stage twice, one repair round, four trunk ECO rounds)
      - 0
      - 46.8%, spares included
+   * - R14
+     - d056a93
+     - routed, repaired on extracted parasitics, final DEF read back and extracted, GDS, views at both grades; whole sign-off S16 (both grades) and the trial revision change
+     - +1.068 at 8.51 ns, +0.248 at 7.69 ns
+     - 0.00
+     - +21.92
+     - +0.011
+     - 0 in each of the three global routes (route stage twice, one repair round; no trunk ECO round)
+     - 0
+     - 46.9%, spares included
 
 The records of these runs are ``place_p1.rst``, ``place_p2.rst``,
 ``route_r1.rst`` and, for the whole sign-off runs on R1 and R2,
@@ -292,3 +302,14 @@ the sources of 191937d, with trial sign-off runs at both grades (both
 SIGNOFF PASS, 32 passed each); S14, ``make signoff`` from a clean checkout
 of 1754516, rebuilt the same DEF byte for byte, signed R13 off at both
 grades and ran the trial revision change on it (``signoff_s14.rst``).
+
+R14 is release 2.4: release 2.3's flow and floorplan with the sources that
+mend its soft clear after reset and its SSR reset, and a final DEF that is
+read back and extracted. The build in the working folder on the sources of
+d056a93 gave the same final DEF byte for byte as S16. S15, ``make signoff``
+from a clean checkout of 000655a, failed the lock check on the changed
+``resets`` case file and the parasitics check on one net whose wiring the
+extractor split when read back from the DEF; it was stopped during the
+117.5 MHz DRC and its layout is not kept. S16, ``make signoff`` from a clean
+checkout of d056a93, signed R14 off at both grades and ran the trial
+revision change on it (``signoff_s16.rst``, which also records S15).
