@@ -203,8 +203,9 @@ Test
 ----
 
 ``scan_en`` and ``test_mode`` must be 0 in functional use. In test mode the
-reset synchronizers are bypassed, so ``rst_n`` and ``ssr_rst_n`` reach every
-flip-flop directly. The block has eight scan chains, from ``scan_in[i]`` to
+reset synchronizers are bypassed, so ``rst_n`` reaches every flip-flop that
+has a reset directly, and ``ssr_rst_n`` the pointers of both sides of the SSR
+FIFO. The block has eight scan chains, from ``scan_in[i]`` to
 ``scan_out[i]``. Their order, length and clock are in the scan-chain
 definitions file that is delivered with the layout.
 

@@ -568,5 +568,6 @@ port's clock after the release. On the video port it is no later than the
 520th ``clk`` edge after the release of ``rst_n``, once the 512-cycle clear
 is done.
 
-In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` and
-``ssr_rst_n`` reach every flip-flop directly.
+In ``test_mode`` the reset synchronizers are bypassed, so ``rst_n`` reaches
+every flip-flop that has a reset directly, and ``ssr_rst_n`` the pointers of
+both sides of the SSR FIFO.
