@@ -435,8 +435,7 @@ one stub of ``_01837_`` drawn on Metal3, failed it as it must.
 CI
 --
 
-CI (``.ci/run`` from a clean clone with an empty ``HOME``) ran twice beside
-the runs:
+CI (``.ci/run`` from a clean clone with an empty ``HOME``) ran three times:
 
 .. list-table::
    :header-rows: 1
@@ -456,6 +455,10 @@ the runs:
      - 16 passed: tests 98 s, the sources' sign-off 197 and 20 s, the
        reset-crossing check and its tests 19 s, the flow through placement
        322 s, the rest 103 s
+   * - dde7d40
+     - 16
+     - 705 (11 min 45 s wall)
+     - 16 passed
 
 ``make test-own-checks`` in S16's checkout after the run: 0 of 19 tests
 failed, the new ones among them (reset crossings, 18 cases; DEF net order,
