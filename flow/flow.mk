@@ -111,17 +111,21 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/routed.def: $(PNR_DIR)/trunk_eco.odb
 # Final DEF, extracted as read back from the file
 # A reader that takes each net's wiring in the order written can leave a pin apart from the rest where
 # the geometry joins it, which LVS does not see. Each net whose extracted wiring leaves a pin apart gets
-# its wiring written in layer order, and the DEF is extracted again and must have none left.
+# its wiring written in layer order, and the DEF is extracted again and must have none left. With no such
+# net the first pass is the check, and the DEF goes on unchanged.
 DEF_EXTRACT = DEF_EXTRACT_LEFS="$(PNR_LEFS)" DEF_EXTRACT_RULES=$(VIEWS_RULES) $(OPENROAD) -no_init -no_splash -threads 4 -exit
 $(PNR_DIR)/final.def: flow/def_extract.tcl scripts/def_net_order.py $(PNR_DIR)/routed.def | $(PNR_DIR)/reports
 	DEF_EXTRACT_DEF=$(PNR_DIR)/routed.def DEF_EXTRACT_SPEF=$(PNR_DIR)/routed.spef $(DEF_EXTRACT) \
 		-log $(PNR_DIR)/logs/def_extract_routed.log flow/def_extract.tcl > /dev/null || { tail -20 $(PNR_DIR)/logs/def_extract_routed.log; exit 1; }
 	python3 scripts/def_net_order.py --def $(PNR_DIR)/routed.def --spef $(PNR_DIR)/routed.spef \
 		--out $(PNR_DIR)/final_ordered.def --report $(PNR_DIR)/reports/net_order.rpt
-	DEF_EXTRACT_DEF=$(PNR_DIR)/final_ordered.def DEF_EXTRACT_SPEF=$(PNR_DIR)/final_ordered.spef $(DEF_EXTRACT) \
-		-log $(PNR_DIR)/logs/def_extract_final.log flow/def_extract.tcl > /dev/null || { tail -20 $(PNR_DIR)/logs/def_extract_final.log; exit 1; }
-	python3 scripts/def_net_order.py --def $(PNR_DIR)/final_ordered.def --spef $(PNR_DIR)/final_ordered.spef \
-		--report $(PNR_DIR)/reports/net_order_final.rpt --check
+	if grep -q '^open' $(PNR_DIR)/reports/net_order.rpt; then \
+		DEF_EXTRACT_DEF=$(PNR_DIR)/final_ordered.def DEF_EXTRACT_SPEF=$(PNR_DIR)/final_ordered.spef $(DEF_EXTRACT) \
+			-log $(PNR_DIR)/logs/def_extract_final.log flow/def_extract.tcl > /dev/null \
+			|| { tail -20 $(PNR_DIR)/logs/def_extract_final.log; exit 1; }; \
+		python3 scripts/def_net_order.py --def $(PNR_DIR)/final_ordered.def --spef $(PNR_DIR)/final_ordered.spef \
+			--report $(PNR_DIR)/reports/net_order_final.rpt --check || exit 1; \
+	fi
 	rm -f $(PNR_DIR)/routed.spef $(PNR_DIR)/final_ordered.spef
 	mv $(PNR_DIR)/final_ordered.def $@
 
