@@ -440,6 +440,29 @@ def case_ssr():
     return case
 
 
+def reset_at_each_offset(case, kind, setup, length=RESET_NS):
+    """A reset at each of the eight cycles of a reply crossing, with traffic after each"""
+    mk = plx.make_reply
+    # ranges of uncertain replies are far from every plot of these 64-cell dwells
+    far = 2000
+    name = {RST_SSR: "ssr_rst_n alone", RST_CORE: "rst_n alone", RST_BOTH: "both resets"}
+    held = "" if length == RESET_NS else f", held {length} ns"
+    case.note(f"{name[kind]} at each cycle of a reply crossing{held}")
+    for offset in range(0, 8):
+        case.reset(kind, offset, pre=mk(far, 0, 0o7000 + offset, offset, 0),
+                   post=mk(far + 1, 0, 0o6000 + offset, offset, 0), length=length)
+        if kind & RST_CORE:
+            case.idle()
+            setup()
+            case.reply(mk(11, 700, 0o2000 + offset, 2, 1))
+        case.dwell(700 + 50 * offset, seed=30 + offset, mask=0x3F,
+                   targets=[(10, 11, 1, 2, 9000)])
+        case.idle()
+    case.dwell(1200, seed=41, mask=0x3F)
+    case.idle()
+    case.check_counters()
+
+
 def case_resets():
     case = Case("resets")
     mk = plx.make_reply
@@ -472,24 +495,8 @@ def case_resets():
     traffic(500, 20)
     case.drain()
 
-    # ranges of uncertain replies are far from every plot of these 64-cell dwells
-    far = 2000
     for kind in (RST_SSR, RST_CORE, RST_BOTH):
-        name = {RST_SSR: "ssr_rst_n alone", RST_CORE: "rst_n alone", RST_BOTH: "both resets"}
-        case.note(f"{name[kind]} at each cycle of a reply crossing")
-        for offset in range(0, 8):
-            case.reset(kind, offset, pre=mk(far, 0, 0o7000 + offset, offset, 0),
-                       post=mk(far + 1, 0, 0o6000 + offset, offset, 0))
-            if kind & RST_CORE:
-                case.idle()
-                setup()
-                case.reply(mk(11, 700, 0o2000 + offset, 2, 1))
-            case.dwell(700 + 50 * offset, seed=30 + offset, mask=0x3F,
-                       targets=[(10, 11, 1, 2, 9000)])
-            case.idle()
-        case.dwell(1200, seed=41, mask=0x3F)
-        case.idle()
-        case.check_counters()
+        reset_at_each_offset(case, kind, setup)
 
     case.note("clk stopped over the release of both resets, then a reply at once")
     case.reset(RST_BOTH | RST_CLOCK_HELD, post=mk(12, 900, 0o4444, 4, 1))
@@ -766,6 +773,13 @@ def case_config():
     case.dwell(2200, seed=102, mask=0x3F, targets=[(40, 40, 1, 6, 7000)])
     case.idle()
     case.check_counters()
+    # The store must start empty, or the uncertain replies around each reset could overflow it
+    case.note("rst_n alone, so that the resets at each cycle start with an empty reply store")
+    case.reset(RST_CORE)
+    case.idle()
+    setup()
+    for kind in (RST_SSR, RST_BOTH):
+        reset_at_each_offset(case, kind, setup, length=SSR_RESET_NS)
     case.finish()
     return case
 
