@@ -674,7 +674,8 @@ the interface after its sign-off, and the one that the fix of M2 brings.
        each side's reset asserts on its own clock. ``rst_n`` alone clears
        the synchronizers and the alive flag's ``ssr_clk`` synchronizer.
      - ``make reset-crossings`` on the synthesized netlist (2,127
-       violations on release 2.3's, none on release 2.4's); sign-off
+       violations on release 2.3's, none on release 2.4's, run S16 and
+       its record); sign-off
        ``crossings`` with the new entries; ``resets`` with ``ssr_rst_n``
        alone at eight offsets of a transfer, and ``config`` with it alone
        at its minimum length
@@ -689,4 +690,4 @@ the interface after its sign-off, and the one that the fix of M2 brings.
        ``clk`` over three times as fast as ``ssr_clk``.
      - The timing table in the plan (reasoning only, since a zero-delay
        simulation cannot show a stage that settles late); ``config`` at
-       176 ns
+       176 ns, also at each cycle of a reply crossing

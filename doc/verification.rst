@@ -47,7 +47,8 @@ You run every case with ``make bench`` (Verilator) or ``make sim-bench``
        open runs and back (R6, S4), limits, byte strobes, counter clears,
        reset in test mode; a soft clear written as the AXI4-Lite port opens
        after ``rst_n``, with a dwell waiting from the release and with none
-       (M1), and ``ssr_rst_n`` alone at its minimum length (M3)
+       (M1), and ``ssr_rst_n`` alone and with ``rst_n`` at its minimum
+       length, also at each cycle of a reply crossing (M3)
    * - ``protocol``
      - early ``s_video_tlast``, extra beats, beats out of order,
        ``PROTOCOL_ERRORS``
@@ -325,18 +326,21 @@ edges after the release, and stay high until a dwell comes, and no
 ``STATUS`` read taken after it rises may show ``CLEAR_BUSY``. On release
 2.3's RTL the run fails at both clocks, with ``s_video_tready`` high 519
 edges after the release, both plots missing and 80 reads of
-``CLEAR_BUSY`` after ready rose. Release 2.4 opens the port 1,037 edges
-after the release. The window of 1,040 edges leaves three edges over that.
+``CLEAR_BUSY`` after ready rose (working folder, recorded with run S16).
+Release 2.4 opens the port 1,037 edges after the release (S16's bench). The window of 1,040 edges leaves three edges over that.
 
 A third round in ``config`` holds ``ssr_rst_n`` alone for 176 ns, its new
 minimum (review row M3), with a reply stored before it and one sent at once
-after it. ``resets`` still holds both resets for 126 ns, from its locked
-case file, and passes at that length in a simulation without delays. The
+after it, and ``config`` then repeats ``resets``' rounds at each of the eight
+cycles of a reply crossing with ``ssr_rst_n`` alone and with both resets
+held for 176 ns, from an empty reply store. ``resets`` still holds both
+resets for 126 ns, from its locked case file, and passes at that length in
+a simulation without delays. The
 testbench checks ``ssr_ready`` low from the second ``ssr_clk`` edge of
 ``ssr_rst_n``, where the write side clears. The
 reset-domain structure behind review row M2 is not visible at zero delay,
 so ``make reset-crossings`` checks it on the synthesized netlist: release
-2.3's fails with 2,127 violations and release 2.4's passes, and
+2.3's fails with 2,127 violations and release 2.4's passes (S16 and its record), and
 ``tests/test_reset_crossings.py`` shows the check failing on small netlists
 with each kind of violation.
 

@@ -312,4 +312,7 @@ from a clean checkout of 000655a, failed the lock check on the changed
 extractor split when read back from the DEF; it was stopped during the
 117.5 MHz DRC and its layout is not kept. S16, ``make signoff`` from a clean
 checkout of d056a93, signed R14 off at both grades and ran the trial
-revision change on it (``signoff_s16.rst``, which also records S15).
+revision change on it (``signoff_s16.rst``, which also records S15). S17
+signed off the tests that came after it (commit 4990a58: lock, bench,
+coverage, mutants, faults and gatesim at both grades, in the working
+folder; recorded in ``signoff_s16.rst``).

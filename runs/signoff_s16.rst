@@ -464,6 +464,54 @@ CI (``.ci/run`` from a clean clone with an empty ``HOME``) ran three times:
 failed, the new ones among them (reset crossings, 18 cases; DEF net order,
 6 cases).
 
+S17, the tests after S16
+------------------------
+
+After S16, the ``config`` run gained the eight-offset rounds of
+``ssr_rst_n`` alone and of both resets held for 176 ns (commit 4990a58),
+and the final DEF step stopped extracting twice when no net is written
+again (the final DEF unchanged byte for byte on R14). S17 is
+``signoff run --only lock,bench,coverage,mutants,faults,gatesim`` in the
+working folder on those sources, at both grades (the 117.5 MHz gatesim in a
+run of its own):
+
+::
+
+  signoff 1.6d: ondes_plx (block, ihp-sg13g2); logs in build/signoff/tests_117
+  PASS  lock         3 of 3 items passed, 0 s
+  PASS  bench        17 of 17 items passed, 28 s
+  PASS  coverage     3 of 3 items passed, 52 s
+  PASS  mutants      2 of 2 items passed, 196 s
+  PASS  faults       3 of 3 items passed, 49 s
+  PASS  gatesim      24 of 24 items passed, 122 s
+  signoff 1.6d: ondes_plx_130 (block, ihp-sg13g2); logs in build/signoff/tests_130
+  PASS  lock         2 of 2 items passed, 0 s
+  PASS  bench        17 of 17 items passed, 28 s
+  PASS  coverage     3 of 3 items passed, 72 s
+  PASS  gatesim      24 of 24 items passed, 115 s
+  PASS  mutants      2 of 2 items passed, 227 s
+  PASS  faults       3 of 3 items passed, 69 s
+
+Coverage stays 99.83% of lines and 99.77% of branches, and mutants 28 of
+30, 19 of 20 in control, at both grades. The rest of S16 does not read the
+case files.
+
+Review of the change
+--------------------
+
+A reading of the change against release 2.3 (``git diff 78e73de``,
+``duplicates --change --base 78e73de``) mended two things in commits of
+their own: the final DEF step's second extraction when nothing was written
+again, and the missing resets at each cycle of a crossing at the new
+length. It left these, listed in the README's Open:
+``scripts/reset_crossings.py`` reads the netlist and the Liberty with
+readers of its own beside the narrower ones of ``clock_gating.py`` and
+``spare_cells.py``; the DEF step mends at the text of the DEF what the
+open reader makes of the path order, since neither the writer nor the
+reader is the project's; the constraint gate names the two synchronizer
+inputs rather than the constraints timing them; and the new test repeats
+the harness of the other own checks' tests.
+
 Not run
 -------
 
