@@ -435,7 +435,7 @@ one stub of ``_01837_`` drawn on Metal3, failed it as it must.
 CI
 --
 
-CI (``.ci/run`` from a clean clone with an empty ``HOME``) ran three times:
+CI (``.ci/run`` from a clean clone with an empty ``HOME``) ran four times:
 
 .. list-table::
    :header-rows: 1
@@ -459,6 +459,11 @@ CI (``.ci/run`` from a clean clone with an empty ``HOME``) ran three times:
      - 16
      - 705 (11 min 45 s wall)
      - 16 passed
+   * - e990f8c
+     - 16
+     - 707
+     - 16 passed, with the ``config`` run's new rounds and the final DEF step
+       as they are now
 
 ``make test-own-checks`` in S16's checkout after the run: 0 of 19 tests
 failed, the new ones among them (reset crossings, 18 cases; DEF net order,
