@@ -5,7 +5,7 @@ This page gives everything that is seen at the ports and in the registers of
 ``ondes_plx``. The processing behind the ports is specified in the plan
 (Ondes-PLX specification, sections Detection and Plot forming), and the
 numbers here are the ones that a testbench checks. The page describes
-release 2.3 and says where earlier releases differ. You tell the releases
+release 2.4 and says where earlier releases differ. You tell the releases
 apart by the ``ID`` register.
 
 Ports
@@ -184,23 +184,27 @@ received beat as the beat it expects next, whatever its ``tuser``:
   is processed as a miss, with magnitude 0 in the CFAR windows.
 * Beats after the last beat of cell ``DWELL_CELLS`` - 1 are extra beats. Each
   one counts a protocol error and is dropped, up to and including the beat
-  with ``s_video_tlast``. The next beat starts a new dwell.
+  with ``s_video_tlast``. The next beat starts a new dwell. Extra beats are
+  accepted at the dwell rate, and the drain is counted from the beat with
+  ``s_video_tlast``.
 
 ``s_video_tready`` is high while the block accepts beats. Within a dwell it
-is high on every cycle with ``LANES`` = 4 (one range cell every two cycles)
-and on every other cycle with ``LANES`` = 2. It is low:
+is high on every cycle with ``LANES`` = 4 (one range cell every two cycles),
+and with ``LANES`` = 2 it is low in the cycle after each accepted beat. This
+is the dwell rate. It is low:
 
 * while ``rst_n`` is asserted, and for the 512-cycle clear of the detection
   state after it,
 * during a soft clear and its 512-cycle clear of the detection state,
   except while the rest of an interrupted dwell is being dropped (below),
-* at the end of each dwell, from its last cell until the CFAR lanes have
-  evaluated every cell, the detection unit has written back every record and
-  the plot former has converted every closed stretch (at most
-  2 x (``REF`` + ``GUARD`` + 1) + 32 cycles, plus the write-back of the last
-  stretch and the plot former's latency),
-* during a flush pass after a change of ``DWELL_CELLS`` (two cycles a cell of
-  the old length).
+* at the end of each dwell, until the CFAR lanes have evaluated every cell,
+  the detection unit has written back every record and every closed stretch
+  has been converted and tagged. This takes at most
+  (8 / ``LANES``) x (``REF`` + ``GUARD`` + 1 + *U*) + 34 cycles after the
+  dwell's last beat, where *U* is the number of cells not received in full,
+* during a flush pass after a change of ``DWELL_CELLS``, for two cycles a
+  cell of the old length plus at most 25 cycles, counted from the cycle of
+  the copy.
 
 A soft clear does not close the port on a dwell in progress. From the cycle
 in which the request reaches the core, the beat accepted in that cycle and
@@ -277,7 +281,8 @@ can go empty for up to two cycles, also between the two beats of a plot.
      - that reply's mode C valid bit, else 0
    * - [120:109]
      - ``MODE_C_ALT``
-     - that reply's mode C altitude, else 0
+     - that reply's mode C altitude as received, whatever its mode C valid
+       bit, else 0
    * - [121]
      - ``CUT``
      - a cell of the stretch reached 32 dwells
@@ -346,9 +351,10 @@ write to CTRL or to a counter acts whatever its strobes.
    * - 0x008
      - ``STATUS``
      - R
-     -
+     - 0x42 (``LANES`` = 4), 0x22 (``LANES`` = 2)
      - [0] ``APPLY_PENDING``, [1] ``CLEAR_BUSY``, [2] ``FLUSH_BUSY``,
-       [7:4] ``LANES``
+       [7:4] ``LANES``. ``CLEAR_BUSY`` also reads 1 during the 512-cycle
+       clear after ``rst_n``. Other bits read 0.
    * - 0x010
      - ``DWELL_CELLS``
      - RW
@@ -438,7 +444,8 @@ by a metal-only change.
 The read-write registers are staging registers. Their fields read back as
 written and their other bits read 0. The limits in the table are applied
 when the set is copied into the core (a ``REF`` of 0 is used as 1, an ``M``
-above ``N`` as ``N``).
+above ``N`` as ``N``). A value outside its range is used as the nearer
+limit.
 The counters are 32 bits wide, wrap, and live in the ``clk`` domain.
 
 Configuration is applied as one set. Writing ``CTRL.APPLY`` sets
@@ -446,7 +453,10 @@ Configuration is applied as one set. Writing ``CTRL.APPLY`` sets
 dwell boundary, which is the first cycle in which no dwell is in progress
 (the previous dwell has finished its end-of-dwell drain, a soft clear has
 ended and the rest of any dwell it interrupted has arrived, or no dwell has
-started since reset). ``APPLY_PENDING`` then clears.
+started since reset). After ``rst_n`` the first boundary is the end of the
+512-cycle clear, so an apply written during that clear is copied when it
+ends, with the staging registers as they are then. ``APPLY_PENDING`` then
+clears.
 A dwell whose first beat is accepted after ``APPLY_PENDING`` reads 0 is
 processed with the new set.
 If the new ``DWELL_CELLS`` differs from the old one, the copy is followed by
@@ -458,16 +468,20 @@ copy.
 Writing ``CTRL.SOFT_CLEAR`` clears the core without touching the registers or
 the counters: the video input, the CFAR history, the detection state (a
 512-cycle pass of zero records), the dwell azimuth table, the plot former and
-the plot FIFO. Runs in progress are discarded without a plot. A plot whose
-first beat has been offered on ``m_plot_tvalid`` is sent in full, both beats,
-before the FIFO is emptied, also when its first beat has been taken and the
-output is empty while its second beat is read. Releases 1.0 to 1.2 lose the
-second beat when the clear lands in that gap (see the integration notes,
-Errata). If a dwell was in progress, its remaining beats
-up to and including ``s_video_tlast`` are accepted and dropped without
-counting errors. ``STATUS.CLEAR_BUSY`` is high from the write until the
-clear has finished. The reply store, the active configuration and a pending
-apply are kept.
+the plot FIFO. Runs in progress are discarded without a plot. A soft clear
+ends a flush pass in progress. A plot whose first beat has been offered on
+``m_plot_tvalid`` is sent in full, both beats, also when its first beat has
+been taken and the output is empty while its second beat is read. The clear
+ends only after the sink has taken that plot's second beat, so
+``CLEAR_BUSY`` reads 1 and ``s_video_tready`` stays closed to a new dwell
+until then. Releases 1.0 to 1.2 lose the second beat when the clear lands
+in that gap (see the integration notes, Errata). If a dwell was in progress,
+its remaining beats up to and including ``s_video_tlast``, extra beats
+included, are accepted and dropped without counting errors.
+``STATUS.CLEAR_BUSY`` is high from the write until the clear has finished. A
+``SOFT_CLEAR`` written while a soft clear is pending or running is absorbed
+by it. The reply store, the active configuration and a pending apply are
+kept.
 
 A soft clear written while the 512-cycle clear after ``rst_n`` is running
 starts a pass of its own when that clear ends. ``s_video_tready`` stays low
@@ -501,16 +515,67 @@ that changes ``DWELL_CELLS`` runs its flush pass during the drop, with
 ``s_video_tready`` low for the whole pass. With those releases, write ``APPLY`` only after the
 interrupted dwell has ended.
 
+The register actions and the counters take effect within these bounds,
+in ``clk`` cycles. The write's edge is the ``clk_reg`` edge at which
+``s_axil_bvalid`` rises for the write, and the ``clk`` cycle that begins at
+it is its first cycle.
+
+.. list-table:: Latencies
+   :header-rows: 1
+
+   * - from
+     - to
+     - bound
+   * - write of ``CTRL.SOFT_CLEAR``
+     - the request reaches the core, and a beat accepted in that cycle is
+       dropped
+     - the first cycle, unless a clear is pending or running (above)
+   * - write of ``CTRL.SOFT_CLEAR``, no plot held
+     - the clear ends: ``CLEAR_BUSY`` falls, and ``s_video_tready`` rises
+       unless a dwell rest or a flush follows
+     - 518 cycles after the write's edge, which is the 512-cycle pass and 6
+       cycles more
+   * - write of ``CTRL.SOFT_CLEAR``, a plot held (its first beat offered)
+     - the clear ends
+     - as above, or 4 cycles after the edge that takes the plot's second
+       beat if that is later
+   * - write of ``CTRL.APPLY`` with no dwell in progress
+     - the set is copied
+     - in the first or second cycle, so it is active from the next
+       ``clk_reg`` edge, unless a beat accepted in the first cycle starts a
+       dwell. During a dwell and its drain, a flush or a clear, the copy
+       waits for the dwell boundary
+   * - write to a counter
+     - the counter is cleared
+     - at the end of the first cycle. An event at the write's edge or later
+       is counted after the clear
+   * - a counted event
+     - the counter holds it
+     - at the ``clk`` edge after the event's edge (the edge that takes the
+       beat or the plot's second beat, or stores the reply). The second
+       count of a beat that is both out of place and early comes one edge
+       later
+   * - a reply taken on ``ssr_clk``
+     - the reply is in the reply store and takes part in tagging
+     - by the fifth ``clk`` edge after the ``ssr_clk`` edge that takes it,
+       with the clocks of the Ports table
+   * - AXI4-Lite read
+     - the value is taken
+     - from the cycle that ends at the edge of the read's address
+       handshake, so at most one cycle before that edge
+
 Concurrent events
 -----------------
 
 .. list-table::
    :header-rows: 1
 
-   * - events in one cycle
+   * - events
      - outcome
    * - AXI4-Lite write and read of one address accepted together
      - the read returns the value before the write
+   * - AXI4-Lite read accepted after a write's response
+     - the read returns the value after that write, a counter clear included
    * - write to a counter and its increment
      - the counter reads 1 afterwards: the increment is counted after the
        clear
@@ -525,8 +590,9 @@ Concurrent events
        store, so a plot tagged in the same cycle does not see it
    * - a plot arrives at a full plot FIFO while a beat is read
      - the FIFO is full when it holds 128 plots, counted at the plot's first
-       write; a read in the same cycle does not make room, and the plot is
-       dropped and counted
+       write, and the 128 plots include the one in the output buffer; a read
+       in the same cycle does not make room, and the plot is dropped and
+       counted
    * - write response and read response ready together
      - the two channels are independent; their order is free
 

@@ -223,7 +223,53 @@ is written as all zero, ``hist`` and tentative runs included. The dwell
 azimuth table is not shifted, so the flushed plots refer to the last dwell.
 
 After ``rst_n`` and after a soft clear, every record of the four banks is
-written as zero in 512 cycles.
+written as zero in 512 cycles. A soft clear ends a flush pass in progress.
+
+Waits of the video input
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The video input closes ``s_video_tready`` after a dwell, for a flush and for
+a clear, and opens it again once every unit's busy flag has been low for
+four cycles. The bounds of the interface page follow from the pipeline
+depths below, with ``F`` = 8 / ``LANES`` the cycles a cell and cycle 0 the
+one that takes the dwell's last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - last cell sent to the lanes, after ``U`` missing cells at one every
+       ``F`` cycles
+     - 1 + ``F`` x ``U``
+   * - drain steps of the lanes, one every ``F`` cycles
+     - ``F`` x (``W`` + ``G``)
+   * - lane pipeline of the last step (step, RAM, hold, ``F`` sum phases,
+       pick, scale, two multiply stages, compare)
+     - 7 + ``F``
+   * - Doppler combiner
+     - 2
+   * - detection read (four stages) and merge
+     - 5
+   * - emission of the last stretch, two cycles later when the stretch
+       before it ended at the cell before (``LANES`` = 4 only)
+     - 2, at most 4
+   * - plot former and SSR association while busy
+     - 12
+   * - four quiet cycles, then ``s_video_tready`` is registered
+     - 4
+
+The sum, the first cycle with ``s_video_tready`` high again, is
+``F`` x (``W`` + ``G`` + 1 + ``U``) + 35 at ``LANES`` = 4 and + 33 at
+``LANES`` = 2, so the port is low for at most
+``F`` x (``W`` + ``G`` + 1 + ``U``) + 34 cycles after cycle 0. A flush
+starts in the cycle after the copy and visits the old length ``L`` two cycles
+a cell, so its last cell is injected 2 x ``L`` cycles after the copy. Read,
+merge, emission, plot former, association and the quiet cycles add 25.
+A soft clear reaches the core in the cycle that begins at the write's edge
+(the ``clk_reg`` edge at which ``s_axil_bvalid`` rises), starts its
+512-cycle pass two cycles later and ends after four quiet cycles, 518
+cycles after the write's edge.
 
 Dwell azimuth table
 ~~~~~~~~~~~~~~~~~~~
@@ -278,11 +324,13 @@ The single-port 256x64 RAM holds 128 plots, two words each. Writes have
 priority over reads. A two-beat output buffer keeps ``m_plot_tvalid`` high on
 consecutive cycles while no write is pending, and a write can hold the
 second beat of a plot back for two cycles after the first is taken. A soft
-clear keeps a plot from the cycle its first beat is offered until its second
-beat is loaded (``second_beat[0]``), so that the plot leaves whole even when
-the clear lands in that gap. A plot that finds 128 plots in
-the FIFO is dropped and counted in ``PLOTS_DROPPED``, and the video input is
-never held for it.
+clear keeps a plot from the cycle its first beat is offered until the sink
+has taken its second beat, so that the plot leaves whole even when the clear
+lands in that gap. ``second_beat[0]`` keeps the second beat in the RAM, and
+``output_clear_busy`` holds the clear open until that beat is taken. A plot
+that finds 128 plots in the FIFO, the one in the output buffer included, is
+dropped and counted in ``PLOTS_DROPPED``, and the video input is never held
+for it.
 
 Clocks
 ------
