@@ -84,3 +84,42 @@ extra-bench:
 	test $$failed -eq 0
 
 .PHONY: extra-bench
+
+# Latency bench, every run at four and at two lanes
+# LATENCY_BENCH_PLUSARGS reaches every run, for example +tighten=1 to lower each bound by a cycle.
+LATENCY_BENCH_DIR ?= build/latency_bench
+LATENCY_BENCH_TOP = ondes_plx_latency_tb
+LATENCY_BENCH_RUNS ?= drain extra rate flush clear clear_held counters ssr reset
+LATENCY_BENCH_LANES ?= 4 2
+LATENCY_BENCH_PLUSARGS ?=
+LATENCY_BENCH_TIMEOUT ?= 120
+LATENCY_BENCH_OPTS = --top $(LATENCY_BENCH_TOP) -DFUNCTIONAL --threads 1 --seed 1
+
+latency-bench:
+	@mkdir -p $(LATENCY_BENCH_DIR)
+	@printf '%s\n' tests/latency/$(LATENCY_BENCH_TOP).sv $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_LIBRARIES) \
+		> $(LATENCY_BENCH_DIR)/files.f
+	@test -n "$(strip $(BENCH_RTL))" && test -n "$(strip $(LATENCY_BENCH_RUNS))" \
+		&& test -n "$(strip $(LATENCY_BENCH_LANES))" \
+		|| { echo "latency-bench: no sources, runs or lane counts"; exit 1; }
+	@failed=0; total_start=$$(date +%s.%N); \
+	for lanes in $(LATENCY_BENCH_LANES); do \
+		for run in $(LATENCY_BENCH_RUNS); do \
+			name=lanes$$lanes-$$run; log=$(LATENCY_BENCH_DIR)/$$name.log; start=$$(date +%s.%N); \
+			timeout $(LATENCY_BENCH_TIMEOUT) $(SIM) sim -f $(LATENCY_BENCH_DIR)/files.f $(LATENCY_BENCH_OPTS) \
+				-G LANES=$$lanes --cache $(LATENCY_BENCH_DIR)/cache_lanes$$lanes \
+				+test=$$run +period_ns=$(BENCH_PERIOD_NS) $(LATENCY_BENCH_PLUSARGS) \
+				< /dev/null > $$log 2>&1; status=$$?; \
+			seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+			if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] \
+				&& ! grep -q 'BENCH FAIL' $$log; then verdict=PASS; \
+			else verdict=FAIL; failed=$$((failed + 1)); fi; \
+			printf 'latency-bench: %-20s %s  %6.2f s  %s\n' $$name $$verdict $$seconds $$log; \
+			grep -h '^LATENCY' $$log | sed 's/^/  /' || true; \
+		done; \
+	done; \
+	seconds=$$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	printf 'latency-bench: %d failed, %.1f s in all\n' $$failed $$seconds; \
+	test $$failed -eq 0
+
+.PHONY: latency-bench
