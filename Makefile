@@ -68,7 +68,7 @@ $(RELEASE_1_1_DIR)/build/pnr/floorplan.def:
 	$(MAKE) -C $(RELEASE_1_1_DIR) pnr-floorplan
 
 # Functional tests and the self-tests of the project's own checks
-test: cases-check bench extra-bench unit test-longlife
-	@echo "test: cases, bench, extra bench, unit benches and the long-life refusal passed"
+test: cases-check bench extra-bench latency-bench unit test-longlife
+	@echo "test: cases, bench, extra bench, latency bench, unit benches and the long-life refusal passed"
 
 .PHONY: default all test signoff release-1.1-floorplan grade-design
