@@ -96,8 +96,57 @@ detection unit, the lanes at ``LANES`` = 4 and 2, and the back end run with
 a dropped rest, at ``LANES`` = 2 and 4, which check the copy cycle and the
 whole new set. ``make extra-bench`` runs the extra testbench's runs, which it
 reads from the sign-off configuration, in the simulator. ``make test`` runs
-the case check, the block testbench, the extra testbench, the unit
-testbenches and the long-life refusal test, and it is the first step of CI.
+the case check, the block testbench, the extra testbench, the latency
+testbench, the unit testbenches and the long-life refusal test, and it is
+the first step of CI.
+
+Latency bench
+-------------
+
+The latency testbench ``tests/latency/ondes_plx_latency_tb.sv`` checks the
+cycle bounds of the interface page through the ports: the Video input's
+drain and flush, and the Registers section's soft clear and Latencies table.
+``make latency-bench`` runs each of its nine runs at ``LANES`` = 4 and 2 in
+the simulator, in about 12 s. Every bound is checked as an upper limit, and
+each run prints the measured value beside it. With
+``LATENCY_BENCH_PLUSARGS=+tighten=1`` every bound is one cycle lower, and
+the runs whose worst case meets its bound fail. Run L1 has the figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``drain``
+     - a dwell that opens one-cell runs at cells L-3 and L-1 and one that
+       closes both at its end, at five ``REF`` and ``GUARD`` pairs, with
+       full dwells, an early ``s_video_tlast`` (also on a cell's first
+       beat), gaps and a late last beat; a dwell with no plot; two, eight
+       and sixteen adjacent cells and eight single cells at the end
+   * - ``extra``
+     - one, two and five extra beats: the dwell rate, one protocol error
+       each, the drain from the ``s_video_tlast`` beat
+   * - ``rate``
+     - ``s_video_tready`` in every cycle of six dwells, ``s_video_tvalid``
+       gapped from 0 to 900 per mille
+   * - ``flush``
+     - a ``DWELL_CELLS`` change from 64 to 48 and back, applied between
+       dwells and pending at a dwell's end, with ``FLUSH_BUSY`` and the
+       ``FLUSH`` flag of the flushed plots
+   * - ``clear``
+     - the soft clear's 518 cycles with ``STATUS`` polled at four rates,
+       and a second ``SOFT_CLEAR`` that must not lengthen it
+   * - ``clear_held``
+     - a plot's first beat held at the output by ``m_plot_tready``, released
+       at five times around the clear's end
+   * - ``counters``
+     - an out-of-place beat and a read at each offset after it, and reads
+       after a counter write
+   * - ``ssr``
+     - 200 replies at every phase of ``clk`` and reads of ``SSR_REPLIES``
+   * - ``reset``
+     - ``STATUS`` in and after the clear after ``rst_n``, the port at eight
+       release phases, and an apply written during that clear
 
 Coverage and mutants
 --------------------
@@ -353,9 +402,14 @@ Not covered
 * A plot arriving at a full plot FIFO in the cycle of a read cannot be
   arranged from the ports for the same reason. The unit testbench covers
   the full FIFO.
-* The top-level runs use ``LANES`` = 4 only. ``LANES`` = 2 is tested in the
-  lanes unit testbench. The soft clear after reset is not run at
-  ``LANES`` = 2.
+* The block testbench's runs use ``LANES`` = 4 only. At ``LANES`` = 2 the
+  block runs in the latency testbench and the lanes unit testbench, but no
+  plot is compared with the model there. The soft clear after reset is not
+  run at ``LANES`` = 2.
+* The simulator models no metastability, so the latency testbench cannot
+  reach the one or two edges that a late synchronizer capture adds to the
+  SSR and reset bounds. It runs in the four-state simulator only, and
+  sign-off's bench, coverage and mutant checks do not run it.
 * The order of the SSR FIFO's two clears under ``ssr_rst_n`` rests on the
   timing table in the plan, which needs ``clk`` over three times as fast as
   ``ssr_clk``. No timed simulation asserts ``ssr_rst_n`` at steps across a
