@@ -9,8 +9,8 @@ The page's flush, soft clear and register latencies had no figure either.
 The bounds were counted from the RTL of release 2.4 (the plan's Waits of
 the video input) and written into the page in commit 584222b. Run L1 then
 checked them through the ports with the new latency testbench
-(``make latency-bench``, nine runs at each of ``LANES`` = 4 and 2), on a
-clean checkout of commit 218ee35.
+(``make latency-bench``, nine runs at each of ``LANES`` = 4 and 2), in the
+working folder at commit 218ee35, with no file changed.
 
 .. code-block:: text
 
