@@ -1299,24 +1299,24 @@ module ondes_plx_latency_tb #(
     end
     repeat (40)
       clk_edge();
-    read_register(ADDR_PLOTS_SENT, value);
-    if (value != 2)
-      fail($sformatf("PLOTS_SENT reads %0d, expected 2", value));
-    reg_write(ADDR_PLOTS_SENT, 32'h0, write);
-    reg_read(ADDR_PLOTS_SENT, value, accepted);
-    $display("[%0t] PLOTS_SENT cleared, read at response + %0d: %0d", $time, accepted - write.response_edge,
+    clear_counter("PLOTS_SENT", ADDR_PLOTS_SENT, 2);
+    clear_counter("SSR_REPLIES", ADDR_SSR_REPLIES, 2);
+  endtask
+
+  // Read a quiet counter, clear it and read it again
+  task automatic clear_counter(string name, logic [11:0] address, int expected);
+    logic [31:0] value;
+    longint accepted;
+    write_t write;
+    read_register(address, value);
+    if (value != expected)
+      fail($sformatf("%s reads %0d, expected %0d", name, value, expected));
+    reg_write(address, 32'h0, write);
+    reg_read(address, value, accepted);
+    $display("[%0t] %s cleared, read at response + %0d: %0d", $time, name, accepted - write.response_edge,
              value);
     if (value != 0)
-      fail($sformatf("PLOTS_SENT reads %0d after its write", value));
-    read_register(ADDR_SSR_REPLIES, value);
-    if (value != 2)
-      fail($sformatf("SSR_REPLIES reads %0d, expected 2", value));
-    reg_write(ADDR_SSR_REPLIES, 32'h0, write);
-    reg_read(ADDR_SSR_REPLIES, value, accepted);
-    $display("[%0t] SSR_REPLIES cleared, read at response + %0d: %0d", $time, accepted - write.response_edge,
-             value);
-    if (value != 0)
-      fail($sformatf("SSR_REPLIES reads %0d after its write", value));
+      fail($sformatf("%s reads %0d after its write", name, value));
   endtask
 
   // SSR replies
