@@ -526,6 +526,12 @@ module ondes_plx_latency_tb #(
              mofn);
   endtask
 
+  task automatic set_window(int ref_cells, int guard);
+    write_register(ADDR_CFAR_WINDOW, window_word(ref_cells, guard));
+    write_register(ADDR_CTRL, CTRL_APPLY);
+    wait_applied("window change");
+  endtask
+
   task automatic expect_errors(string name, int count);
     logic [31:0] data;
     read_register(ADDR_PROTOCOL_ERRORS, data);
@@ -633,6 +639,22 @@ module ondes_plx_latency_tb #(
       drain_excess = run - base;
   endtask
 
+  // Open runs in one dwell and close them at the end of the next
+  // Both drains are checked, and the second dwell must send a plot from each of firsts.
+  task automatic open_then_close(string name, int cells, int targets [$], int firsts [$], int ref_cells,
+                                 int guard, int second_beats, int gap_permille = 0, int last_delay = 0,
+                                 int missing = 0);
+    int empty [$];
+    dwell_t dwell;
+    int first;
+    send_dwell({name, ", dwell 1"}, 2 * cells, targets, 0, dwell);
+    check_drain({name, ", dwell 1"}, dwell, ref_cells, guard, 0);
+    first = plots.size();
+    send_dwell({name, ", dwell 2"}, second_beats, empty, gap_permille, dwell, last_delay);
+    check_drain({name, ", dwell 2"}, dwell, ref_cells, guard, missing);
+    expect_plots({name, ", dwell 2"}, first, firsts, 1'b0);
+  endtask
+
   // End-of-dwell drain
   // Dwell 1 opens runs at cells L-3 and L-1 and dwell 2 closes both at its very end.
 
@@ -670,18 +692,11 @@ module ondes_plx_latency_tb #(
     foreach (windows[window]) begin
       int ref_cells = windows[window][0];
       int guard = windows[window][1];
-      write_register(ADDR_CFAR_WINDOW, window_word(ref_cells, guard));
-      write_register(ADDR_CTRL, CTRL_APPLY);
-      wait_applied("window change");
+      set_window(ref_cells, guard);
       foreach (cuts[index]) begin
         name = $sformatf("W %0d G %0d, %s", ref_cells, guard, cuts[index].label);
-        send_dwell({name, ", dwell 1"}, 2 * cells, hits, 0, dwell);
-        check_drain({name, ", dwell 1"}, dwell, ref_cells, guard, 0);
-        first = plots.size();
-        send_dwell({name, ", dwell 2"}, 2 * cells - cuts[index].beats_short, none, cuts[index].gap_permille,
-                   dwell, cuts[index].last_delay);
-        check_drain({name, ", dwell 2"}, dwell, ref_cells, guard, cuts[index].missing);
-        expect_plots({name, ", dwell 2"}, first, hits, 1'b0);
+        open_then_close(name, cells, hits, hits, ref_cells, guard, 2 * cells - cuts[index].beats_short,
+                        cuts[index].gap_permille, cuts[index].last_delay, cuts[index].missing);
         if (cuts[index].missing > 0)
           protocol_errors++;
         expect_errors(name, protocol_errors);
@@ -703,9 +718,7 @@ module ondes_plx_latency_tb #(
     foreach (windows[window]) begin
       int ref_cells = windows[window][0];
       int guard = windows[window][1];
-      write_register(ADDR_CFAR_WINDOW, window_word(ref_cells, guard));
-      write_register(ADDR_CTRL, CTRL_APPLY);
-      wait_applied("window change");
+      set_window(ref_cells, guard);
       for (int pattern = 0; pattern < 4; pattern++) begin
         int targets [$];
         int firsts [$];
@@ -735,12 +748,7 @@ module ondes_plx_latency_tb #(
           end
         endcase
         name = $sformatf("W %0d G %0d, %s", ref_cells, guard, name);
-        send_dwell({name, ", dwell 1"}, 2 * cells, targets, 0, dwell);
-        check_drain({name, ", dwell 1"}, dwell, ref_cells, guard, 0);
-        first = plots.size();
-        send_dwell({name, ", dwell 2"}, 2 * cells, none, 0, dwell);
-        check_drain({name, ", dwell 2"}, dwell, ref_cells, guard, 0);
-        expect_plots({name, ", dwell 2"}, first, firsts, 1'b0);
+        open_then_close(name, cells, targets, firsts, ref_cells, guard, 2 * cells);
       end
     end
     $display("LATENCY drain LANES=%0d: largest low run - F*(W+G+1+U) with other stretches too = %0d, allowed %0d",
@@ -756,24 +764,17 @@ module ondes_plx_latency_tb #(
     int hits [$] = '{cells - 3, cells - 1};
     int none [$];
     dwell_t dwell;
-    int first;
     string name;
 
     configure(cells, 16, 2, MOFN_ONE);
     foreach (windows[window]) begin
       int ref_cells = windows[window][0];
       int guard = windows[window][1];
-      write_register(ADDR_CFAR_WINDOW, window_word(ref_cells, guard));
-      write_register(ADDR_CTRL, CTRL_APPLY);
-      wait_applied("window change");
+      set_window(ref_cells, guard);
       foreach (extras[index]) begin
         name = $sformatf("W %0d G %0d, %0d extra beats", ref_cells, guard, extras[index]);
-        send_dwell({name, ", dwell 1"}, 2 * cells, hits, 0, dwell);
-        check_drain({name, ", dwell 1"}, dwell, ref_cells, guard, 0);
-        first = plots.size();
-        send_dwell({name, ", dwell 2"}, 2 * cells + extras[index], none, index == 2 ? 300 : 0, dwell);
-        check_drain({name, ", dwell 2"}, dwell, ref_cells, guard, 0);
-        expect_plots({name, ", dwell 2"}, first, hits, 1'b0);
+        open_then_close(name, cells, hits, hits, ref_cells, guard, 2 * cells + extras[index],
+                        index == 2 ? 300 : 0);
         protocol_errors += extras[index];
         expect_errors(name, protocol_errors);
         $display("[%0t] %s: PROTOCOL_ERRORS now %0d", $time, name, protocol_errors);
@@ -936,9 +937,7 @@ module ondes_plx_latency_tb #(
       int ref_cells = windows[window][0];
       int guard = windows[window][1];
       string prefix = $sformatf("W %0d G %0d", ref_cells, guard);
-      write_register(ADDR_CFAR_WINDOW, window_word(ref_cells, guard));
-      write_register(ADDR_CTRL, CTRL_APPLY);
-      wait_applied("window change");
+      set_window(ref_cells, guard);
       flush_between({prefix, ", 64 to 48 between dwells"}, 64, 48, ref_cells, guard);
       flush_between({prefix, ", 48 to 64 between dwells"}, 48, 64, ref_cells, guard);
       flush_pending({prefix, ", 64 to 48 during a closing dwell"}, 64, 48, ref_cells, guard, 1'b0);
