@@ -426,13 +426,12 @@ by a metal-only change.
      - differences from this page
    * - 1.0 to 1.2
      - 0x504C5801
-     - a soft clear between a plot's two beats loses the second beat, and
-       a pending apply is copied during a dropped dwell rest
-   * - 1.3 to 2.1
-     - 0x504C5802
+     - a soft clear between a plot's two beats loses the second beat
+   * - 1.0 to 2.1
+     - 0x504C5801, 0x504C5802
      - a pending apply is copied during a dropped dwell rest
-   * - 2.2 and 2.3
-     - 0x504C5803, 0x504C5804
+   * - 1.0 to 2.3
+     - 0x504C5801 to 0x504C5804
      - a soft clear written during the clear after ``rst_n`` opens
        ``s_video_tready`` for one cycle and drops the dwell waiting there,
        and ``ssr_rst_n`` alone can store a stale or mixed reply and count a
